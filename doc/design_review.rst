@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before design work began. Each fault below was shown on a concrete case worked through the
+plan, and the plan was fixed before the RTL was written. Rows R1 to R10 come from the first review of the plan, rows
+S1 to S6 from a second reading of the fixed plan, and row D1 is a design choice in the strip path that changes the
+plan's structure. The Murphi models of the header cache have not run yet, and their findings will be added as rows
+M1 onwards.
+
+Severity is high when a packet, a header or a ring access can be lost, corrupted or never finished, or when the block
+cannot be built as planned. It is medium when the block works but a replacement choice, a lookup or a physical margin
+is worse than the specification asks.
+
+A coverage entry marked planned has not run yet. It is marked done, with the run that showed it, once it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 35 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Dynamic packets of 192 bytes arrive back to back. The learn of packet A is decided about 12 cycles after its
+       first beat (inner hash, tag read, victim choice), but the header of packet B is complete by cycle 10, so a
+       single posted buffer loaded from the input loses every second learn with no bank conflict at all.
+     - Every header stays staged in the strip path until its learn is decided (see D1). The posted buffer is loaded
+       from the staging in the decision cycle and written to the banks in the next cycle.
+     - Testbench run ``learn_back_to_back``: back-to-back 64, 96 and 192-byte dynamic packets without restore
+       traffic, no learn drop in the counters, and every flow restored byte-exact afterwards. Planned.
+   * - R2
+     - high
+     - A restore hits way 1 in cycle 4 and reads bank 0 in cycle 6, or much later while ``net_tx`` is held. A learn
+       that takes way 1 as its victim writes the banks in between, and the packet leaves with the header of another
+       flow. The same entry is also broken by a learn and a restore lookup of one set at the same edge, and by a ring
+       write of a pinned entry between the victim choice of a learn and its write.
+     - A set scoreboard holds the set from the restore key to the last bank read of that restore, and a learn whose
+       way is held is dropped and counted (narrowed in S2). The tag RAM returns the old word when one edge reads and
+       writes a set, and the tag pipeline bypasses the written word to a read of that set at that edge or the next.
+       A tag write to a set cancels the victim choice and the aging write-back of every operation on that set that
+       has read but not yet written.
+     - Murphi tag pipeline model (``make model``). Testbench run ``same_set``: learns and restores of one set under
+       ``net_tx`` backpressure, checked byte-exact. Planned.
+   * - R3
+     - medium
+     - Aging reads set 21, way 1 at age 14, at the edge a learn writes way 1 with age 0, and then writes back age
+       15, so the new entry is aged out at the next visit. Ages also cannot order two ways used within one aging
+       pass, so a victim chosen by age is not the least recently used.
+     - Any tag write to the set inside its window cancels the aging write-back. One LRU bit per set, held in flops,
+       names the victim.
+     - Murphi models (``make model``). Testbench run ``lru_aging``: learn F1 and F2 in one set, hit F1, learn F3 and
+       check that F2 is evicted, with aging running. Planned.
+   * - R4
+     - high
+     - A 112-byte static header over the 32-bit ring takes 28 writes, about a microsecond. The banks have no write
+       mask, so the header must be staged whole, and a commit that meets a restore read is dropped after the ring
+       has been told that it succeeded. Returning packets of a static interface also spread over the 128 sets by
+       hash and miss.
+     - One 256-bit row register is loaded over the ring and written as one beat by each ``ROW`` command, which waits
+       for a free bank cycle and is never dropped. A rewrite uses the other way of the set. ``BEGIN`` reserves it,
+       the rows are written into it, and ``END`` makes it a valid pinned entry and invalidates the old way in the
+       same cycle. Each command is acknowledged only when it has been carried out. The static key is the interface
+       with a zero hash, in set ``i``.
+     - Testbench run ``static_rewrite``: a static header rewritten under full restore traffic, every returning
+       packet of the interface carries the old or the new header whole, and every inner flow hits. Planned.
+   * - R5
+     - medium
+     - Two IPv6 flows from one source to ``::20`` and ``::21`` on port 443 hash alike from the first inner beat
+       alone, share one entry, and each gets the header of the other.
+     - The hash covers the flow fields of the first two inner beats (addresses, protocol or next header, ports) and
+       leaves out TTL, hop limit, checksums, lengths and ECN. The restore key waits one cycle more for beat 1, and
+       the first output beat comes in cycle 9 of the budget, within the bound of 11.
+     - Testbench run ``flows``: the two flows with different outer headers, each restored with its own header, and
+       the restore latency figure. Planned.
+   * - R6
+     - high
+     - ``svc_tx_tready`` falls in cycle t while beat B is on the pins. Logic that sees only a registered copy of
+       ``tready`` loads beat C at edge t+1, so B is lost and ``tdata`` changes while ``tvalid`` is held. ``net_tx``
+       has the same fault.
+     - Each raw ``tready`` input drives only the hold enable of its output register and skid entry beside the pins.
+       The rest of the pipeline sees the registered copy inside ``rsfp_axis_skid``.
+     - Testbench run ``backpressure`` with random ``tready`` on both outputs and random input gaps. AXI4-Stream
+       protocol assertions on every output port in every run. Planned.
+   * - R7
+     - high
+     - The tag RAMs keep their power-up and scan contents. About 8 of the 128 sets come up with two valid pinned
+       ways, where learns fail for ever, a restore can hit a random entry, and a four-state simulation shows X on
+       ``net_tx_tvalid``.
+     - After every core reset a clear walk writes valid 0 and pinned 0 into all 128 sets of both tag RAMs, which
+       takes 128 cycles. Both inputs and all ring writes are held off until it ends, and the interface note states
+       it.
+     - Four-state Icarus run of the top from X-filled SRAM models (``scripts/xcheck``). Testbench runs on the
+       netlists from random starts. Scan shift simulation followed by reset and traffic. Planned.
+   * - R8
+     - high
+     - A core reset during beat 4 of a 10-beat packet stops both outputs without ``tlast``. The sender resumes with
+       beat 4, which the block takes as a new header, and the ring node cannot tell that the core is in reset
+       without a second crossing.
+     - After a core reset an input discards the tail of a packet that was open (refined in S3). A ring-controlled
+       enable closes the inputs at a packet boundary before a planned reset (refined in S5). The core reset state is
+       synchronized into ``ring_clk`` as the second listed crossing, and the node answers with status 1 while the
+       core is not ready. The core takes a request only after it has seen the request low since its reset ended.
+     - Testbench runs ``reset_core``, ``reset_ring`` and ``reset_both``: each reset alone in mid-traffic and in
+       mid-handshake at its minimum length, both together, and an access in the first cycle after each reset.
+       Planned.
+   * - R9
+     - high
+     - At 7,000 um2 of cells, 50% utilization at 1.6:1 gives a core 223.9 um wide, but the macros alone take
+       207.9 um, and channels that hold read registers and hold buffers need about 9 um each, about 243 um in all.
+     - The channels carry pin escape only. Bank read data goes over one shared AND-OR bus to the west splice
+       register, and hold delay is placed at the launching end in the band. The row then needs about 225 um. The
+       first synthesis reports the cell area against the row width that global route needs before anything is
+       changed.
+     - Trial floorplan and global route on the first synthesis, with the outline derivation in the plan. Planned.
+   * - R10
+     - medium
+     - Three hold buffers an input meet the macros' 50 ps hold only if each macro clock arrives within about 12 ps
+       of its launching flops. A tree built by the stock flow can place a macro clock 150 ps away from them, which
+       would need about 14 buffers a pin.
+     - The macro clock pins are disconnected before the tree is built and hung on the leaf branches of the
+       registers that launch into them, with their arrival 30 to 50 ps ahead. A project script measures the lead.
+     - Clock tree run with the skew script, and the hold buffer count recorded in ``runs/``. Planned.
+   * - S1
+     - high
+     - While a static header is being written into a way, a dynamic learn that misses in the set takes that way as
+       a free way or as its victim and overwrites rows already written, so ``END`` validates a mixed header.
+     - ``BEGIN`` writes the way reserved (valid 0, pinned 1). Until ``END`` a reserved way never hits, is never a
+       victim and is never aged.
+     - Murphi tag pipeline model. Testbench run ``static_rewrite``. Planned.
+   * - S2
+     - high
+     - Steady restore traffic to one set keeps the whole set held by the scoreboard in every cycle, so a static
+       ``BEGIN`` or ``ROW`` to that set waits for ever and its ring access is never acknowledged.
+     - A restore holds the whole set only until its tag read resolves, and after that only the way that hit, until
+       its last bank read. A miss releases the set at once. A static write to the other way then waits only for the
+       lookups already under way.
+     - Murphi tag pipeline model (deadlock check). Testbench run ``static_rewrite`` under full restore traffic.
+       Planned.
+   * - S3
+     - high
+     - After a core reset, a one-cycle gap in ``tvalid`` in the middle of a packet ends the discard, and the tail of
+       the packet is taken as a new packet. A sender that held the first beat of a new packet through the reset
+       loses that beat, because a rule based on ``tvalid`` cannot tell a new packet from a tail.
+     - Each input keeps a packet-open bit, set by a beat without ``tlast`` and cleared by a beat with ``tlast``. A
+       core reset alone keeps the bit, and only a reset of both domains at once clears it. After a core reset an
+       input discards beats through the next ``tlast`` only when the bit is set.
+     - Testbench runs ``reset_core`` and ``reset_both``. Planned.
+   * - S4
+     - high
+     - A reset that is asserted asynchronously but used by synchronous-reset logic reaches its flops on different
+       clock edges, so part of a pipeline or state machine enters reset a cycle before the rest and can act on
+       state that is half cleared.
+     - ``rsfp_reset_sync`` synchronizes assertion as well as release, with flops that have no asynchronous clear.
+       The minimum reset lengths include its two-cycle delay.
+     - Testbench runs ``reset_core``, ``reset_ring`` and ``reset_both`` at the minimum lengths. Sign-off crossing
+       check of the reset synchronizers. Planned.
+   * - S5
+     - high
+     - The planned core reset closes both inputs together. Dynamic packets still in the service come back after
+       their headers have been removed by the clear walk, and are lost.
+     - Each input has its own enable in ``CONTROL``. Software closes ``net_rx`` first, keeps ``svc_rx`` open until
+       the service has returned every packet, and then closes it. Both enables reset to closed.
+     - Testbench run ``reset_core``, planned lossless reset sequence. Planned.
+   * - S6
+     - high
+     - After a ring-only reset the node raises a new request while the core is still carrying out the access from
+       before the reset. The acknowledge of the old access then completes the new one, with the wrong read data or
+       a write that was never done.
+     - When the synchronized request falls during an access, the core finishes that access without acknowledging
+       it and takes a new request only after that.
+     - Testbench run ``reset_ring``, with the reset swept over the cycles of one ring access and an access in the
+       first cycle after the reset. Planned.
+   * - D1
+     - medium
+     - The planned strip delay line of about 12 beats loads the posted buffer at the learn decision, but the
+       decision cycle moves with the header length and with gaps in the input, so the load needs a variable-position
+       select of 1,536 bits.
+     - Open. The strip path keeps either the delay line with that select or two header capture registers of
+       6 x 256 bits, one per packet in turn, written beat by beat as each header arrives.
+     - Testbench run ``learn_back_to_back``. Planned.
