@@ -1,0 +1,220 @@
+Recanati-SFP integration notes
+==============================
+
+Recanati-SFP is a flat hard block in ASAP7 that proxies SRv6 service traffic for one 200G network port. Its west
+edge faces the network pipeline, its east edge faces the host queue manager across a channel, and its north edge
+carries the register ring, the clocks, the resets and scan. The DPU carries two instances, one per network port,
+built from the same GDS. The behaviour at the ports and in the registers is specified in the Recanati-SFP interface
+note, and the floorplan and clocking in the Recanati-SFP plan.
+
+Two revisions are delivered in one outline with identical pin locations. The base revision strips the SRH, and the
+masq revision keeps it on the packet (masquerading proxy). ``INFO[15:8]`` reads 0 in base and 1 in masq, so software
+can tell them apart.
+
+Ports
+-----
+
+Every port is registered beside its pin, except the two ``tready`` inputs, which drive the hold enable of their own
+output register directly. The external delays are the share of the clock period taken outside the block. They are
+counted from the mean clock arrival at the block's registers, not from the clock pin, so the top must balance its own
+registers on these paths to that arrival. The block's insertion delay is pending the first clock tree run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 14 14 16 20
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+     - Driver
+     - Load
+   * - ``net_rx_*``, ``net_tx_*``
+     - west
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+     - BUFx2_ASAP7_75t_L
+     - 5 fF
+   * - ``svc_rx_*``, ``svc_tx_*``
+     - east
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+     - BUFx2_ASAP7_75t_L
+     - 10 fF
+   * - ``ring_*``
+     - north
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+     - BUFx2_ASAP7_75t_L
+     - 5 fF
+   * - ``scan_in``, ``scan_out``
+     - north
+     - chain clock
+     - 40% of period
+     - 40% of period
+     - BUFx2_ASAP7_75t_L
+     - 5 fF
+   * - ``core_clk``, ``ring_clk``
+     - north
+     - 
+     - 
+     - 
+     - BUFx2_ASAP7_75t_L
+     - 
+   * - ``core_rst_n``, ``ring_rst_n``
+     - north
+     - asynchronous
+     - 
+     - 
+     - BUFx2_ASAP7_75t_L
+     - 
+   * - ``scan_en``, ``ring_node_id``
+     - north
+     - static
+     - 
+     - 
+     - BUFx2_ASAP7_75t_L
+     - 
+
+Scan chain 15 runs on ``ring_clk`` and chains 0 to 14 on ``core_clk``, so ``scan_in[15]`` and ``scan_out[15]`` are
+timed on ``ring_clk``. Both clocks run at 100 MHz in scan shift, which makes 40% of the period 4 ns. ``scan_en`` is
+0 in functional mode and 1 in scan shift, and ``ring_node_id`` is a strap. Neither changes within a mode.
+
+Pin locations
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Edge
+     - Range
+     - Ports
+   * - west
+     - north band
+     - ``net_rx_*`` (strip input)
+   * - west
+     - south band
+     - ``net_tx_*`` (restore output)
+   * - east
+     - north band
+     - ``svc_tx_*`` (strip output)
+   * - east
+     - south band
+     - ``svc_rx_*`` (restore input)
+   * - north
+     - whole edge
+     - ``ring_*``, ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``scan_*``
+
+The stream pins are on M4 and M6, and the block's supply pins are on M9. The exact pin order and coordinates are
+part of the hand-off views and are the same in both revisions.
+
+Two instances
+-------------
+
+Both instances use one GDS, LEF and timing model. They are told apart only by the ``ring_node_id[3:0]`` strap, which
+the top ties to a different constant for each instance and to no other node on the same ring. The strap must be
+stable whenever ``ring_rst_n`` is deasserted. Each instance then answers only the ring requests whose node field
+equals its strap and forwards every other frame.
+
+The ring master keeps at most one request outstanding on the ring. A request sent to an instance before its previous
+request has been answered is discarded without a response, so the master must wait for each response or time out.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, with no phase relation between them. Both clocks must run
+while either reset is asserted, because each reset is synchronized in its own clock for assertion and release alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Reset
+     - Minimum low time
+     - Outcome seen at the ports
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - Both ``tready`` outputs go to 0 and both outputs go idle. Counters, registers and the header cache are
+       cleared. The ring answers every access with status 1 until the cache has been cleared, 128 cycles after the
+       release.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - ``ring_out_valid`` is 0 and arriving frames are lost. Traffic and registers are not affected.
+   * - both
+     - both of the above
+     - As both alone, and each input forgets whether a packet was open.
+
+At power-up both resets must be asserted together, each for at least its minimum length while the other is also
+low, because only a reset of both domains clears the packet state of the inputs. After every core reset, software
+must configure the block again before traffic resumes:
+
+#. Wait until an access to ``INFO`` is answered with status 0, which shows that the cache has been cleared.
+#. Write ``AGE_INTERVAL``, the SID table and ``STATIC_IFACE``.
+#. Write every static header again, since a core reset clears static entries too.
+#. Open the inputs in ``CONTROL``.
+
+Core reset in traffic
+^^^^^^^^^^^^^^^^^^^^^
+
+A core reset asserted in mid-traffic ends every open output packet without ``tlast``. The receivers on ``svc_tx`` and
+``net_tx`` see ``tvalid`` fall in the middle of a packet, and the next beat after the reset is the first beat of a new
+packet. Those receivers must therefore be reset together with the block, or drop a packet that is cut off when the
+block is reset. The senders on ``net_rx`` and ``svc_rx`` need no action. An input whose packet was open when the reset
+came discards the rest of that packet up to its ``tlast``, and counts it in ``INPUT_DISCARDS``.
+
+Planned reset
+^^^^^^^^^^^^^
+
+A planned core reset loses no packet when it follows the sequence in the interface note (Resets). Software closes the
+strip input first and waits for ``STATUS`` bit 0. It then leaves the restore input open until the service has
+returned every packet it holds, because those packets need the headers that the reset clears. Only then does it close
+the restore input, wait for ``STATUS`` bit 1 and assert ``core_rst_n``. How long the service holds packets is a
+property of the service and not of this block.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, with its pins on M9. The static IR-drop limit of 3% per rail is taken whole by
+this level, so the top's own grid drop adds to it. The data banks are counted at 5 mW each and the tag RAMs at 1.5 mW
+each, 33 mW for the eight macros, by the specification's figures. The block's total power and its drop are measured
+on the workload run at sign-off and are pending.
+
+Hand-off views
+--------------
+
+The hand-off is built by make from the repository for each revision. None of the views exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - layout of the block, with the eight macros as empty cells (the kit has no macro layout)
+   * - LEF
+     - abstract with pins, obstructions and the supply pins on M9
+   * - Liberty
+     - timing model of the block at the slow and fast corners, each written in a session of its own
+   * - netlist
+     - final Verilog netlist with scan
+   * - SPEF
+     - parasitics extracted from the final layout
+   * - SDC
+     - constraints of the modes func and shift
+   * - pin order
+     - every pin with its layer and location, identical for base and masq
+
+Estimates
+^^^^^^^^^
+
+The SRAM macros of the kit are abstracts with one typical Liberty view (clock to output 218 ps, setup and hold 50 ps)
+and no layout. Sign-off derates them by 10% at every corner. Every timing figure through a macro, and so the block's
+timing model on those arcs, is an estimate until real memories replace them. The macro powers are the
+specification's figures and not a model. The block's own SRAM simulation models are behavioural, written for this
+project.

@@ -1,0 +1,511 @@
+Recanati-SFP plan
+=================
+
+Recanati-SFP is the SRv6 service-function proxy engine of one 200G network port. Packets from the network enter on
+the west edge, lose their outer IPv6 header and Segment Routing Header in the strip path, and leave on the east edge
+toward a service. Packets that come back from the service enter on the east edge, get their cached outer header again
+in the restore path, and leave on the west edge. A header cache of eight SRAM macros lies in a row between the two
+paths, and a 32-bit register ring in its own clock reaches the configuration, the SID table, the static headers and
+the counters. What is seen at the ports and in the registers is specified in the Recanati-SFP interface note, and this
+plan does not repeat it.
+
+We build one flat level, ``recanati_sfp``, in ASAP7 at 1.0 GHz. Any partition boundary would cut the 256-bit buses
+that cross the whole block. With no hierarchy, every timing path and the whole IR-drop budget belong to this level.
+
+Units
+-----
+
+Every unit is a module of its own with the prefix ``rsfp_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Unit
+     - Function
+     - Placed in
+   * - ``rsfp_strip_parser``
+     - Outer IPv6 and SRH fields, SID match over ``NUM_SIDS`` entries, header rules, header length, Segments Left
+       decrement and next segment for the learned header
+     - north band, west end
+   * - ``rsfp_strip_aligner``
+     - ``net_rx`` input, header staging, byte rotator that removes the outer header, transit register, ``svc_tx``
+       output, learn request
+     - north band, west to east
+   * - ``rsfp_hcache_post``
+     - One-header posted buffer, beat b above bank b
+     - north band over the macro row
+   * - ``rsfp_hcache_tag``
+     - Tag pipeline for restore lookups, learns, aging, clear walk and static commands, set scoreboard, LRU bits
+     - east end, beside the tag RAMs
+   * - ``rsfp_hcache_data``
+     - Six bank wrappers, bank address and enable arbitration, shared read bus to the west
+     - macro row
+   * - ``rsfp_flow_hash``
+     - Inner-flow hash of the first two inner beats, one copy in each path
+     - north band and south band
+   * - ``rsfp_restore_lookup``
+     - Restore key, static key selection, miss and malformed drop
+     - south band, east end
+   * - ``rsfp_restore_inserter``
+     - Packet FIFO that is also the east-to-west transit, header read sequence, payload length rewrite, splice
+       rotator, ``net_tx`` output
+     - south band, east to west
+   * - ``rsfp_regs``
+     - Registers, SID table, static row register, 16 counters, core side of the ring handshake
+     - north band
+   * - ``rsfp_ring_node``
+     - Ring frames in ``ring_clk``, node address from ``ring_node_id``, ring side of the handshake
+     - north edge
+   * - wrappers
+     - ``rsfp_data_bank`` (fakeram7_256x256), ``rsfp_tag_ram`` (fakeregfile_128x64), ``rsfp_clock_gate`` (ICG with
+       its test enable on ``scan_en``), ``rsfp_sync``, ``rsfp_reset_sync``, ``rsfp_axis_skid``
+     - where used
+
+``NUM_SIDS`` sets the size of the SID table and is the one sizing parameter. It is 8 as planned and may be set
+within 4 to 12 after the first synthesis to come nearest 47,000 cells. ``INFO`` reports the value built.
+
+Revisions
+---------
+
+Both revisions are built from one repository and signed off by one configuration whose variable ``revision`` is
+``base`` or ``masq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Revision
+     - RTL
+     - Floorplan
+   * - base
+     - ``rtl/`` as frozen
+     - designed here
+   * - masq
+     - ``rtl/`` with the final drop applied by make as a patch from ``eco/masquerade/`` to a copy under ``build/``
+     - die, core outline and every pin read from the base database, placement inside free to change
+
+The final drop adds the masquerading proxy. The SRH stays on the packet, the strip path writes the last segment
+into the destination, and the restore path writes back the segment that Segments Left points to, which can lie in
+any of header beats 0 to 5. It adds about 8% more logic, which raises the starting utilization from 50% to 54% in
+the same outline. The latency bounds are unchanged, so the masq restore path spends most of its spare cycles waiting
+for the beat that holds the segment.
+
+Pipelines
+---------
+
+Latency is counted from the cycle in which the first beat of a packet is accepted at the input (cycle 0) to the
+first cycle in which its first output beat is valid, without contention. The bound is 11 cycles on each path in both
+revisions. Each 256-bit path is registered at its input pins, after its rotator, in the middle of the block and at
+its output pins.
+
+Strip path
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - 0 to 1
+     - beats 0 and 1 into the west input register
+   * - 2
+     - destination address complete, compared against every SID
+   * - 3
+     - match encode, SRH checks, header length, rotate amount registered in one copy per 32-bit slice
+   * - up to 7
+     - input beats 5 and 6 arrive, which the first inner beat needs for a 176-byte header
+   * - 8
+     - rotator output register
+   * - 9
+     - transit register in the middle of the block
+   * - 10
+     - ``svc_tx`` output register, first output beat valid
+
+The budget gives a strip latency of 10 cycles for the longest header, one spare cycle under the bound.
+
+Restore path
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - 0 to 1
+     - beat 0 into the east input register
+   * - 2
+     - beat 1 into the east input register
+   * - 3
+     - flow hash and key registered
+   * - 4
+     - tag RAM read, two-way compare and hit select inside the read cycle, registered
+   * - 5
+     - bank 0 address and enable registered at the bank
+   * - 6
+     - bank 0 read onto the shared read bus, header beat 0 at the west splice register
+   * - 7 to 9
+     - payload length rewrite, splice, ``net_tx`` output register, first output beat valid
+
+The budget gives a restore latency of 9 cycles, two spare cycles under the bound.
+
+Header cache
+------------
+
+The cache holds 256 headers of up to 192 bytes in 128 sets of two ways. Way ``w`` of every set lives in tag RAM
+``w`` at the address of the set. The header of entry ``{set, way}`` is stored at that 8-bit address in the six data
+banks, with beat ``b`` in bank ``b``, so a header is written in one cycle and read one beat a cycle.
+
+Tag entry
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - valid
+     - entry hits and can be restored
+   * - 1
+     - pinned
+     - static entry, or a way reserved for a static write
+   * - 7:2
+     - interface
+     - return interface of the key
+   * - 32:8
+     - hash
+     - flow hash bits 31:7, above the set index
+   * - 36:33
+     - age
+     - aging visits since the last learn
+   * - 44:37
+     - length
+     - header length ``HL`` in bytes
+   * - 63:45
+     - 
+     - 0
+
+The two flags give four states. A free way has valid 0 and pinned 0, a reserved way valid 0 and pinned 1, a dynamic
+entry valid 1 and pinned 0, and a static entry valid 1 and pinned 1 with a zero hash.
+
+A dynamic key is ``{interface, H[31:7]}`` in set ``H[6:0]``, where ``H`` is the flow hash of the inner packet. The
+hash covers the addresses, the protocol or next header and the ports, so a packet gives the same key when it is
+stripped and when it comes back from the service.
+A static key of interface ``i`` is ``{i, 0}`` in set ``i``, so static entries can occupy only sets 0 to 63 and at
+most two of them share a set.
+
+Operations
+^^^^^^^^^^
+
+The tag RAMs have one read and one write port each. Both RAMs are read together at the address of one set, and
+each is written on its own. A restore lookup has the read port first, but a learn that has waited one cycle goes
+ahead of it. Aging uses only cycles in which the read port is otherwise idle.
+
+* A learn reads its set, decides in the next cycle, loads the posted buffer at that edge, and in the following cycle
+  writes every beat of the header and the tag together. A miss takes an invalid way that is not reserved (way 0
+  first), else the way that the set's LRU bit names, never a pinned or reserved way.
+* A restore lookup reads its set and resolves hit or miss inside the read cycle. A hit makes its way the most
+  recently used.
+* One LRU bit per set, 128 flops in all, names the way to replace. A learn write and a restore hit set it to the
+  other way.
+* Aging visits the sets in turn, one every ``AGE_INTERVAL`` cycles, when the read port is otherwise idle. It reads a
+  set and later writes back every valid dynamic entry with its age plus one, or invalid when the age was already 15.
+* After every core reset a clear walk writes zero into all 128 sets of both tag RAMs, one set a cycle. Nothing else
+  uses the tag RAMs until it ends, and ``cache_ready`` rises after it.
+* A static header is written by ``BEGIN``, ``ROW`` and ``END`` commands (see Static entries in the interface note).
+  ``BEGIN`` writes the way reserved, each ``ROW`` writes the 256-bit row register into one bank of that way, and
+  ``END`` writes the static tag and invalidates the other way of the set when it holds the old static entry of the
+  same interface.
+
+Ordering rules
+^^^^^^^^^^^^^^
+
+The cache keeps these rules, which are also the properties of the Murphi models:
+
+* A restore read of a bank comes first. A posted learn write that meets a restore read of a bank it needs in the same
+  cycle is dropped whole and counted, and its tag is not written.
+* The tag of a learned entry is written in the cycle its beats are written, so a valid tag never points at a partial
+  header.
+* A set scoreboard holds the whole set from the cycle a restore key is registered until its tag read resolves, and
+  after that only the way that hit, until the last bank read of that restore. A miss releases the set at once. A
+  learn whose chosen way is held is dropped, and ``BEGIN`` and ``ROW`` wait until their way is not held.
+* The tag RAM returns the old word when one edge reads and writes the same set. The tag pipeline bypasses a word
+  written at that edge or the next to a read of that set.
+* A tag write to a set cancels the victim choice of every learn and the write-back of every aging visit that has read
+  that set but not yet written it. A cancelled learn is dropped and counted, and a cancelled aging write-back is
+  skipped.
+* Pinned and reserved ways are never victims and never age. A learn into a set with no way that may be replaced is
+  dropped and counted.
+* Static commands are never dropped. A ``ROW`` waits for a cycle in which its bank is neither read by a restore nor
+  written by a learn, and each command is acknowledged on the ring only when it has been carried out.
+
+Register ring
+-------------
+
+The ring carries two-word frames (a header and a data word) at 100 MHz from node to node. The header holds the
+response and write flags, a status, a 4-bit node number and a 12-bit register word address, and the register map is
+given in the interface note. A node forwards every response and every request for another node one cycle after it
+arrives, or behind its own response when it is sending one. It takes off a request whose node number equals its
+``ring_node_id`` strap, carries it out, and sends its own response in the next free slot on the ring. The two
+instances on the DPU share one GDS and are told apart by their straps only.
+
+The ring node runs in ``ring_clk`` and the registers in ``core_clk``. An access crosses by a four-phase handshake:
+
+#. The node raises ``ring_request`` from a flop, with the address, write flag and write data held in flops and
+   stable while the request is up.
+#. The core sees the request through a two-flop ``rsfp_sync``, carries out the access and raises
+   ``core_acknowledge`` from a flop, with the status and read data held stable while it is up.
+#. The node sees the acknowledge through its own ``rsfp_sync``, takes the status and data, sends the response and
+   lowers the request.
+#. The core sees the request low and lowers the acknowledge, and the node waits to see the acknowledge low before it
+   raises a new request.
+
+The held buses need no synchronizer, because each is stable for at least two cycles of the receiving clock before
+the synchronized control is used. Each path of the two crossings has a ``set_max_delay`` of 1.0 ns, well inside those
+two cycles. The second crossing carries ``cache_ready`` from ``core_clk`` into ``ring_clk``. While it is low the node
+answers every access at once with status 1 and abandons a request still waiting for its acknowledge.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and enters its own clock through ``rsfp_reset_sync``, which synchronizes
+assertion and release with two flops that have no asynchronous clear. Every flop that needs a reset uses the
+synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset, and synchronizing the
+assertion as well keeps every flop of a pipeline entering reset on the same edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Reset
+     - Minimum low time
+     - Why it suffices
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - The synchronizer passes the reset two cycles late at both ends, so every flop sees at least seven cycles of
+       synchronized reset, and one edge is enough to clear it. The core is then not ready until the 128-cycle clear
+       walk after release has ended, over 12 ``ring_clk`` cycles, so the ring node sees it through its two-flop
+       synchronizer on every reset.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles (40 ns)
+     - The node's synchronizer passes the reset at least three cycles long, and ``ring_request`` is low throughout.
+       The core's two-flop synchronizer of the request takes 2 ns, which the 40 ns low time covers 20 times, so the
+       core always sees the request fall and finishes an access in progress without acknowledging it.
+   * - both
+     - both of the above
+     - As both alone. The input packet-open bits are cleared only while both synchronized resets are asserted in
+       ``core_clk``.
+
+A core reset clears the datapath, the registers, the counters and the cache, and ends any open output packet without
+``tlast``. The inputs accept no beat before the clear walk has ended, and ``CONTROL`` resets to both inputs closed.
+An input whose packet was open when the reset came discards the tail of that packet, as the interface note gives
+under Resets. A ring reset clears the ring node only, and traffic and registers go on.
+
+A planned core reset loses no packet when software closes the strip input first, waits until the service has
+returned every packet, and then closes the restore input, as the interface note gives step by step. The restore
+input stays open to the end because the packets still in the service need their cached headers, which the clear walk
+removes.
+
+Floorplan
+---------
+
+The data flow sets the floorplan. The strip path runs west to east in the north band, the restore path east to west
+in the south band, and the macro row lies between them. The data banks have their read data on the lower half of
+their pin edge (``rd_out`` from 0 to 36.8 um) and their write data, address and clock on the upper half (``wd_in``
+from 39.7 to 76.5 um, controls up to 83.7 um), so the row faces its writes to the strip band above and its reads to
+the restore band below.
+
+Outline
+^^^^^^^
+
+The starting utilization is the standard-cell area at the floorplan over the core area less the macro area, because
+the final drop's 8% more logic then raises it from 50% to 54%. At 50% the core area is the macro area plus twice the
+cell area, at a width of 1.6 times the height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - macro area, 6 x (33.25 x 84) + 2 x (8.36 x 33.6)
+     - 17,320 um2
+   * - macro row, 6 x 33.25 + 8.36 (tag RAMs stacked)
+     - 207.9 um
+   * - row with three channels and the east strip (plan estimate)
+     - about 225 um
+   * - cell area needed for a 225 um wide core at 50%
+     - 7,160 um2
+   * - core width at 7,000 um2 of cells, for comparison
+     - 223.9 um
+   * - standard-cell area, core and die size
+     - pending the first synthesis and floorplan run
+
+With ``C`` the cell area, the core is ``sqrt(1.6 x (17,320 + 2C))`` wide and ``sqrt((17,320 + 2C) / 1.6)`` tall.
+At 7,200 um2 that gives a core of 225.3 x 140.8 um, with 56.8 um of height left above and below the 84 um row for
+the two bands. The bands then hold every cell, since the channels hold none. If the first synthesis and the row width
+that global route needs disagree with 50% at 1.6:1, both figures are reported before anything is changed, and
+neither the logic nor the macros are resized to close the gap.
+
+Macro row
+^^^^^^^^^
+
+From west to east the row holds B0 (MY), a channel, B1 (R0) and B2 (MY), a channel, B3 (R0) and B4 (MY), a channel,
+B5 (R0), and the two tag RAMs stacked with their pins facing a narrow east strip. In R0 a bank has its pins on its
+west edge, so each facing pair shares one channel and three channels serve six banks. The banks hold the beats in
+order from west to east, so beat 0, which every restore reads first, has the shortest way to the west splice
+register.
+
+The channels are for pin escape only. They hold no standard cells, and their width is set at global route, with M4
+stubs out of the pins and the buses carried on M5 to M7 over the macros. Read data from each bank goes through one
+AND-OR stage onto a shared 256-bit bus and reaches the west splice register in the read cycle, about 430 ps from B5
+(plan estimate on the typical-only macro view). Hold delay on the macro inputs is placed at the launching end in the
+band, not in the channels.
+
+Bands
+^^^^^
+
+* North band, west to east: ``net_rx`` input, parser, header staging and rotator, transit register, ``svc_tx``
+  output. The posted buffer has beat ``b`` above bank ``b``, and the bank address and enable registers sit above
+  each pin edge.
+* South band, east to west: ``svc_rx`` input and restore lookup at the east end beside the tag RAMs, the packet FIFO
+  along the band, and the splice and ``net_tx`` registers at the west end.
+* North edge: ring node, registers, reset synchronizers.
+
+Pins
+^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 15 35
+
+   * - Edge
+     - Interface
+     - Pins
+     - Range
+   * - west
+     - ``net_rx`` (strip input)
+     - 291
+     - north band
+   * - west
+     - ``net_tx`` (restore output)
+     - 291
+     - south band
+   * - east
+     - ``svc_tx`` (strip output)
+     - 297
+     - north band
+   * - east
+     - ``svc_rx`` (restore input)
+     - 297
+     - south band
+   * - north
+     - ring, ``ring_node_id``
+     - 70
+     - whole edge
+   * - north
+     - clocks, resets, ``scan_en``, ``scan_in``, ``scan_out``
+     - 37
+     - whole edge
+
+The west and east pins are spread over the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch). A band about 28 um
+tall (plan estimate until the floorplan run) has 583 M4 tracks and 437 M6 tracks, so an interface of 291 or 297 pins
+split between the two layers takes every third or fourth track. Every port is registered beside its pin, so the pin
+ranges also fix where the port registers are placed. The masq revision reads every pin location from the base
+database.
+
+Layers
+^^^^^^
+
+Signals use M1 to M7, and the 256-bit buses cross over the macros on M5 to M7. M8 and M9 carry only power, and the
+block's supply pins are on M9.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Source and loads
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - north edge, every flop but the ring node and its synchronizers, all eight macros
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - north edge, ring node, asynchronous to ``core_clk``
+
+In mode func ``scan_en`` is 0, and in mode shift it is 1 with both clocks at 100 MHz. Every clock gate is an ICG
+with its test enable on ``scan_en``, so shift reaches every flop.
+
+Clock tree
+^^^^^^^^^^
+
+The tree is built for the registers only. The ten clock pins of the macros (one on each data bank, two on each tag
+RAM) are disconnected before the tree is built. The tree's wires are planned on M5 and the tree is built with M5's
+resistance (19 ohm/um against the platform's default estimate of 51 ohm/um), which keeps its insertion delay short.
+After the tree is built, each macro clock pin is hung on a leaf
+branch of the registers that launch into it, with its arrival 30 to 50 ps ahead of theirs. The hold check at a macro
+input then gains that lead, so the macros' 50 ps hold is met with at most about two delay cells an input, placed at
+the launching end. The lead costs the same amount of setup on the paths into the macros and gives it back on the read
+paths out of them. The project's skew script measures the lead of every macro clock pin and the skew at the port
+registers.
+
+Scan
+^^^^
+
+There are 16 chains. Chains 0 to 14 hold the ``core_clk`` flops and chain 15 the ``ring_clk`` flops, so no chain
+mixes the two clocks. The synchronizer flops are on no chain, and no chain can end on a synchronizer's first stage.
+The ASAP7 scan flop has only an inverted output, so the chains invert. It has no asynchronous reset either, and the
+RTL uses none. Chain lengths are pending the first scan insertion.
+
+Power grid
+----------
+
+Standard-cell rails and the lower straps are on M1 to M7, shared with signal routing. M8 and M9 carry the straps that
+feed them, and the supply pins of the block are on M9. The macros have their supply pins on M4 across their whole
+height, and the grid reaches them from the straps above.
+
+Static IR drop must stay within 3% per rail, and with no hierarchy the whole 3% belongs to this level. The drop is
+judged at the typical corner (0.70 V), where 3% is 21 mV on VDD and 21 mV on VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load
+     - Count
+     - Power
+     - Current at 0.70 V
+   * - data bank (fakeram7_256x256)
+     - 6
+     - 5 mW each
+     - 7.1 mA each
+   * - tag RAM (fakeregfile_128x64)
+     - 2
+     - 1.5 mW each
+     - 2.1 mA each
+   * - macros in all
+     - 8
+     - 33 mW
+     - 47 mA
+   * - standard cells
+     - 
+     - pending the workload power run
+     - 
+
+The macro powers are the specification's figures, not a model of the kit's macros, which have no power view. With
+the macros alone the grid must keep the effective resistance from the M9 pins to the farthest macro below about
+0.45 ohm per rail (21 mV over 47 mA). That is an estimate, and it falls as the standard-cell current is added. The
+drop itself is measured by the sign-off IR analysis on the workload's activity, and no figure is claimed until that
+run.
