@@ -65,6 +65,44 @@ Every unit is a module of its own with the prefix ``rsfp_``.
 ``NUM_SIDS`` sets the size of the SID table and is the one sizing parameter. It is 8 as planned and may be set
 within 4 to 12 after the first synthesis to come nearest 47,000 cells. ``INFO`` reports the value built.
 
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Target
+     - Value
+     - Checked by
+   * - ``core_clk``
+     - 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 30 ps, hold also at FF with 8 ps
+     - sign-off timing, both modes
+   * - ``ring_clk``, scan shift
+     - 100 MHz, asynchronous to ``core_clk``
+     - sign-off timing, mode shift
+   * - strip and restore latency
+     - at most 11 cycles each, both revisions
+     - testbench figures
+   * - strip and restore rate
+     - 256 Gb/s each, one beat per cycle
+     - testbench workload run
+   * - outline
+     - about 1.6 times as wide as tall, 50% starting utilization (54% in masq)
+     - floorplan check script
+   * - routing layers
+     - signals on M1 to M7, power only on M8 and M9
+     - sign-off routing, floorplan check script
+   * - static IR drop
+     - at most 3% per rail
+     - sign-off IR analysis
+   * - threshold voltage mix
+     - SLVT on at most 35% of cells, LVT unrestricted
+     - not yet checked by a script
+   * - size
+     - about 47,000 cells (51,000 in masq) and eight SRAM macros
+     - first synthesis
+
 Revisions
 ---------
 
@@ -447,6 +485,17 @@ Clocking
 
 In mode func ``scan_en`` is 0, and in mode shift it is 1 with both clocks at 100 MHz. Every clock gate is an ICG
 with its test enable on ``scan_en``, so shift reaches every flop.
+
+Constraints
+^^^^^^^^^^^
+
+Each mode has its own SDC. Setup is timed at the slow corner and hold at the slow and fast corners, with 5% derates
+early and late on cells and nets and 10% on the two macro masters, whose Liberty view is typical only. The port
+budgets are given in the integration notes. ``scan_en`` is held at 0 in func and at 1 in shift by case analysis.
+
+The only exceptions are on the two crossings and the asynchronous reset inputs. Each of their paths has a
+``set_max_delay`` of 1.0 ns that ignores clock latency, with its hold check removed, because the receiving side
+samples it only through a two-flop synchronizer or after one. There is no clock group and no multicycle path.
 
 Clock tree
 ^^^^^^^^^^
