@@ -221,7 +221,8 @@ Replacement and aging
 
 Each set has one LRU bit, which names the way to replace. A learn write and a restore hit make their way the most
 recently used. A learn that misses takes an invalid way that is not reserved (way 0 first), else the LRU way, never a
-pinned or reserved way.
+pinned or reserved way. When the LRU bit names a pinned or reserved way, the learn takes the other way if that way
+holds a dynamic entry.
 
 Aging visits the sets in turn, one set every ``AGE_INTERVAL`` cycles when the tag memories are otherwise idle, and
 is off while ``AGE_INTERVAL`` is 0. A visit adds one to the age of each valid dynamic entry of the set, and
@@ -241,7 +242,10 @@ A static header of interface ``i`` is written into set ``i``, way ``w``, by this
 
 To replace a static header under traffic, software writes the new header into the way that does not hold the current
 one. Until ``END`` every packet of the interface gets the old header, and from ``END`` on the new one, never a mix.
-``REMOVE`` makes the way free. The commands of a sequence must use the same interface and way.
+``REMOVE`` makes the way free. The commands of a sequence must use the same interface and way. The block carries
+out each command as written and does not check the sequence, so a ``BEGIN`` on the way that holds the interface's
+current entry makes the interface miss until ``END``. A ``ROW`` with a row above 5, and an ``END`` whose ``HL`` is not
+a multiple of 8 from 40 to 192, are ignored and answered with status 0.
 
 Each ``STATIC_CMD`` write is acknowledged on the ring only when it has been carried out. ``BEGIN`` and ``ROW`` wait
 while a restore still reads the way. ``ROW`` also waits for a cycle in which its bank is neither read by a restore nor
@@ -279,7 +283,7 @@ cycle with ``ring_in_valid`` clear. The first word is the header and the second 
      - register word address
 
 Every frame that is a response, or is a request for another node, is sent on ``ring_out`` unchanged, one cycle after
-it arrived. A request whose node matches ``ring_node_id`` is taken off the ring and carried out. Its response is then
+it arrived, or later when it waits behind a response that this node inserts. A request whose node matches ``ring_node_id`` is taken off the ring and carried out. Its response is then
 sent on ``ring_out`` as a two-word frame with the same header, bit 31 set and the status filled in, and with the read
 data (reads) or the written data (writes) as its second word. A response frame needs at least one free cycle before
 it, and forwarded frames wait behind it. The master keeps at most one request outstanding on the ring, so a request to
@@ -438,8 +442,8 @@ and release alike. Both clocks must run while a reset is asserted.
    * - ``core_rst_n`` alone
      - 8 ``core_clk`` cycles
      - Datapath registers, counters and the cache are cleared. Open output packets end without ``tlast``. Both
-       ``tready`` outputs stay 0 until the cache has been cleared (128 cycles after release) and the inputs have been
-       opened again in ``CONTROL``. The ring node answers every access with status 1 meanwhile.
+       ``tready`` outputs stay 0 until the cache has been cleared (128 cycles after release), and then until the
+       inputs have been opened again in ``CONTROL``, except to discard the tail of an open packet (below). The ring node answers every access with status 1 meanwhile.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
      - The ring node is cleared, ``ring_out_valid`` is 0, and frames that arrive are lost. An access in progress in
@@ -451,7 +455,9 @@ and release alike. Both clocks must run while a reset is asserted.
 Each input remembers whether a packet is open, that is, whether its last beat accepted had ``tlast`` clear. A core
 reset alone keeps this state. After the reset, an input whose packet was open discards beats up to and including the
 next ``tlast`` (``INPUT_DISCARDS``), and an input whose packet was closed takes its next beat as the start of a
-packet. Only a reset of both domains at once clears the state, so the first beat after such a reset starts a packet.
+packet. The discard starts as soon as the cache has been cleared, whether or not the input has been opened again in
+``CONTROL``. Only a reset of both domains at once, with both resets low together for at least 8 ``core_clk`` cycles,
+clears the state, so the first beat after such a reset starts a packet.
 
 A planned core reset loses no packet when software first closes the strip input, waits for ``STATUS`` bit 0, waits
 until the service has returned every packet, closes the restore input, waits for ``STATUS`` bit 1, and only then
