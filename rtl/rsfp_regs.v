@@ -94,7 +94,7 @@ module rsfp_regs #(
   wire        accept = (state == STATE_IDLE) & request_sync & request_seen_low & cache_ready;
   wire        write_strobe = (state == STATE_EXECUTE) & access_write;
   wire        request_kept = request_sync & ~request_dropped;
-  wire        select_static_cmd_write;
+  wire        static_command_issue;
   wire        mapped;
   wire [31:0] read_value;
 
@@ -139,7 +139,7 @@ module rsfp_regs #(
           state <= STATE_EXECUTE;
         end
         STATE_EXECUTE: begin
-          if (select_static_cmd_write) begin
+          if (static_command_issue) begin
             state <= STATE_STATIC;
           end
           else if (request_kept) begin
@@ -170,7 +170,7 @@ module rsfp_regs #(
     if (rst) begin
       acknowledge <= 1'b0;
     end
-    else if (state == STATE_EXECUTE && !select_static_cmd_write) begin
+    else if (state == STATE_EXECUTE && !static_command_issue) begin
       acknowledge <= request_kept;
     end
     else if (state == STATE_STATIC && static_cmd_done) begin
@@ -230,7 +230,17 @@ module rsfp_regs #(
   assign mapped = select_info | select_control | select_status | select_age_interval | (|select_static_iface) |
                   (|select_sid_address) | (|select_sid_control) | (|select_static_row) | select_static_cmd |
                   (|select_counter);
-  assign select_static_cmd_write = select_static_cmd & access_write;
+
+  // A ROW above row 5, or an END whose length is not a multiple of 8 from 40 to 192, is acknowledged at once and
+  // never reaches the cache.
+  wire [1:0]  command_field_op = access_data[31:30];
+  wire [2:0]  command_field_row = access_data[18:16];
+  wire [7:0]  command_field_length = access_data[7:0];
+  wire        command_row_bad = (command_field_op == 2'd1) & (command_field_row > 3'd5);
+  wire        command_length_bad = (command_field_op == 2'd2) & ((command_field_length[2:0] != 3'd0) |
+                                   (command_field_length < 8'd40) | (command_field_length > 8'd192));
+
+  assign static_command_issue = select_static_cmd & access_write & ~command_row_bad & ~command_length_bad;
 
   // CONTROL AND AGING
   reg  [1:0]  control;
@@ -359,7 +369,7 @@ module rsfp_regs #(
     if (rst) begin
       command_valid <= 1'b0;
     end
-    else if (state == STATE_EXECUTE && select_static_cmd_write) begin
+    else if (state == STATE_EXECUTE && static_command_issue) begin
       command_valid <= 1'b1;
     end
     else if (static_cmd_done) begin
@@ -368,12 +378,12 @@ module rsfp_regs #(
   end
 
   always @(posedge clk) begin
-    if (state == STATE_EXECUTE && select_static_cmd_write) begin
-      command_op <= access_data[31:30];
+    if (state == STATE_EXECUTE && static_command_issue) begin
+      command_op <= command_field_op;
       command_iface <= access_data[29:24];
       command_way <= access_data[20];
-      command_row <= access_data[18:16];
-      command_length <= access_data[7:0];
+      command_row <= command_field_row;
+      command_length <= command_field_length;
     end
   end
 

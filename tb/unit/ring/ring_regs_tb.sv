@@ -503,6 +503,22 @@ module ring_regs_tb;
     if (last_command !== {2'd2, 6'd63, 3'd0, 1'b0, 1'b0, 3'd0, 8'd0, 8'd192})
       fail("END command fields");
 
+    // commands outside the allowed rows and lengths are answered without reaching the cache
+    commands_before = command_starts;
+    write_register(12'h0A8, {2'd1, 6'd3, 3'd0, 1'b0, 1'b0, 3'd6, 8'd0, 8'd0}, 2'd0);
+    write_register(12'h0A8, {2'd1, 6'd3, 3'd0, 1'b0, 1'b0, 3'd7, 8'd0, 8'd0}, 2'd0);
+    write_register(12'h0A8, {2'd2, 6'd3, 3'd0, 1'b0, 1'b0, 3'd0, 8'd0, 8'd32}, 2'd0);
+    write_register(12'h0A8, {2'd2, 6'd3, 3'd0, 1'b0, 1'b0, 3'd0, 8'd0, 8'd200}, 2'd0);
+    write_register(12'h0A8, {2'd2, 6'd3, 3'd0, 1'b0, 1'b0, 3'd0, 8'd0, 8'd44}, 2'd0);
+    if (command_starts != commands_before)
+      fail("an ignored static command reached the cache");
+    write_register(12'h0A8, {2'd2, 6'd3, 3'd0, 1'b0, 1'b0, 3'd0, 8'd0, 8'd40}, 2'd0);
+    write_register(12'h0A8, {2'd1, 6'd3, 3'd0, 1'b0, 1'b0, 3'd5, 8'd0, 8'd0}, 2'd0);
+    write_register(12'h0A8, {2'd0, 6'd3, 3'd0, 1'b0, 1'b0, 3'd7, 8'd0, 8'd1}, 2'd0);
+    write_register(12'h0A8, {2'd3, 6'd3, 3'd0, 1'b0, 1'b0, 3'd7, 8'd0, 8'd1}, 2'd0);
+    if (command_starts != commands_before + 4)
+      fail("an allowed static command did not reach the cache");
+
     // counters
     for (i = 0; i < 16; i = i + 1)
       write_register(12'h0C0 + i, 32'hFFFF_FFFF, 2'd0);
