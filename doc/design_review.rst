@@ -111,9 +111,9 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
      - At 7,000 um2 of cells, 50% utilization at 1.6:1 gives a core 223.9 um wide, but the macros alone take
        207.9 um, and channels that hold read registers and hold buffers need about 9 um each, about 243 um in all.
      - The channels carry pin escape only. Bank read data goes over one shared AND-OR bus to the west splice
-       register, and hold delay is placed at the launching end in the band. The row then needs about 225 um. The
-       first synthesis reports the cell area against the row width that global route needs before anything is
-       changed.
+       register, and hold delay is placed at the launching end in the band. The row then needs about 225 um, or
+       227.7 um with the channel widths of the floorplan script. The first synthesis reports the cell area against
+       the row width that global route needs before anything is changed.
      - Trial floorplan and global route on the first synthesis, with the outline derivation in the plan. Planned.
    * - R10
      - medium

@@ -51,7 +51,7 @@ registers on these paths to that arrival. The block's insertion delay is pending
      - 4 ns
      - BUFx2_ASAP7_75t_L
      - 5 fF
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``, ``scan_en``
      - north
      - chain clock
      - 40% of period
@@ -72,17 +72,11 @@ registers on these paths to that arrival. The block's insertion delay is pending
      - 
      - BUFx2_ASAP7_75t_L
      - 
-   * - ``scan_en``, ``ring_node_id``
-     - north
-     - static
-     - 
-     - 
-     - BUFx2_ASAP7_75t_L
-     - 
 
 Scan chain 15 runs on ``ring_clk`` and chains 0 to 14 on ``core_clk``, so ``scan_in[15]`` and ``scan_out[15]`` are
-timed on ``ring_clk``. Both clocks run at 100 MHz in scan shift, which makes 40% of the period 4 ns. ``scan_en`` is
-0 in functional mode and 1 in scan shift, and ``ring_node_id`` is a strap. Neither changes within a mode.
+timed on ``ring_clk``, and ``scan_en`` with chains 0 to 14 on ``core_clk``. Both clocks run at 100 MHz in scan
+shift, which makes 40% of the period 4 ns. ``scan_en`` is 0 in functional mode and 1 in scan shift. ``ring_node_id``
+is a strap and is timed with the ring inputs.
 
 Pin locations
 ^^^^^^^^^^^^^
@@ -146,11 +140,11 @@ while either reset is asserted, because each reset is synchronized in its own cl
      - 4 ``ring_clk`` cycles
      - ``ring_out_valid`` is 0 and arriving frames are lost. Traffic and registers are not affected.
    * - both
-     - both of the above
+     - both of the above, low together for at least 8 ``core_clk`` cycles
      - As both alone, and each input forgets whether a packet was open.
 
-At power-up both resets must be asserted together, each for at least its minimum length while the other is also
-low, because only a reset of both domains clears the packet state of the inputs. After every core reset, software
+At power-up both resets must be low together for at least 8 ``core_clk`` cycles, and each for at least its own
+minimum, because only a reset of both domains clears the packet state of the inputs. After every core reset, software
 must configure the block again before traffic resumes:
 
 #. Wait until an access to ``INFO`` is answered with status 0, which shows that the cache has been cleared.
@@ -165,7 +159,9 @@ A core reset asserted in mid-traffic ends every open output packet without ``tla
 ``net_tx`` see ``tvalid`` fall in the middle of a packet, and the next beat after the reset is the first beat of a new
 packet. Those receivers must therefore be reset together with the block, or drop a packet that is cut off when the
 block is reset. The senders on ``net_rx`` and ``svc_rx`` need no action. An input whose packet was open when the reset
-came discards the rest of that packet up to its ``tlast``, and counts it in ``INPUT_DISCARDS``.
+came raises ``tready`` as soon as the cache has been cleared, even while it is closed in ``CONTROL``, discards the
+rest of that packet up to its ``tlast``, and counts it in ``INPUT_DISCARDS``. A sender that gives up a packet during a
+core reset must still end it with ``tlast``, or the input discards its next packet as the tail.
 
 Planned reset
 ^^^^^^^^^^^^^

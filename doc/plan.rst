@@ -335,14 +335,15 @@ assertion as well keeps every flop of a pipeline entering reset on the same edge
        The core's two-flop synchronizer of the request takes 2 ns, which the 40 ns low time covers 20 times, so the
        core always sees the request fall and finishes an access in progress without acknowledging it.
    * - both
-     - both of the above
-     - As both alone. The input packet-open bits are cleared only while both synchronized resets are asserted in
-       ``core_clk``.
+     - both of the above, low together for at least 8 ``core_clk`` cycles
+     - As both alone. The input packet-open bits are cleared only while the core reset and the ring reset, each
+       synchronized into ``core_clk`` in two cycles, are asserted together. Eight cycles of overlap at the pins leave
+       at least five cycles in which both are seen.
 
 A core reset clears the datapath, the registers, the counters and the cache, and ends any open output packet without
 ``tlast``. The inputs accept no beat before the clear walk has ended, and ``CONTROL`` resets to both inputs closed.
-An input whose packet was open when the reset came discards the tail of that packet, as the interface note gives
-under Resets. A ring reset clears the ring node only, and traffic and registers go on.
+An input whose packet was open when the reset came then discards the tail of that packet even while it is closed, as
+the interface note gives under Resets. A ring reset clears the ring node only, and traffic and registers go on.
 
 A planned core reset loses no packet when software closes the strip input first, waits until the service has
 returned every packet, and then closes the restore input, as the interface note gives step by step. The restore
@@ -375,35 +376,38 @@ cell area, at a width of 1.6 times the height.
      - 17,320 um2
    * - macro row, 6 x 33.25 + 8.36 (tag RAMs stacked)
      - 207.9 um
-   * - row with three channels and the east strip (plan estimate)
-     - about 225 um
-   * - cell area needed for a 225 um wide core at 50%
-     - 7,160 um2
-   * - core width at 7,000 um2 of cells, for comparison
-     - 223.9 um
+   * - row with three 5.18 um channels and a 4.32 um east strip
+     - 227.7 um
+   * - cell area that gives a 227.7 um wide core at 50% and 1.6:1
+     - 7,547 um2
+   * - core at that cell area
+     - 227.7 x 142.3 um
    * - standard-cell area, core and die size
      - pending the first synthesis and floorplan run
 
 With ``C`` the cell area, the core is ``sqrt(1.6 x (17,320 + 2C))`` wide and ``sqrt((17,320 + 2C) / 1.6)`` tall.
-At 7,200 um2 that gives a core of 225.3 x 140.8 um, with 56.8 um of height left above and below the 84 um row for
-the two bands. The bands then hold every cell, since the channels hold none. If the first synthesis and the row width
-that global route needs disagree with 50% at 1.6:1, both figures are reported before anything is changed, and
-neither the logic nor the macros are resized to close the gap.
+The channel and strip widths are those of the floorplan script, which stops and reports both widths when the derived
+core is narrower than the row. At 7,547 um2 the 84 um row leaves 58.3 um of height for the two bands, about 29 um
+each, and the bands hold every cell, since the channels hold none. The core edges are rounded up to the 2.16 um row
+grid and the 0.432 um column grid, which keep the macro pins on track, and the die adds a 2.16 um margin on every
+side. If the first synthesis and the row width that global route needs disagree with 50% at 1.6:1, both figures are
+reported before anything is changed, and neither the logic nor the macros are resized to close the gap.
 
 Macro row
 ^^^^^^^^^
 
 From west to east the row holds B0 (MY), a channel, B1 (R0) and B2 (MY), a channel, B3 (R0) and B4 (MY), a channel,
-B5 (R0), and the two tag RAMs stacked with their pins facing a narrow east strip. In R0 a bank has its pins on its
-west edge, so each facing pair shares one channel and three channels serve six banks. The banks hold the beats in
+B5 (R0), and the two tag RAMs stacked in MY with their pins facing a narrow east strip. In R0 a bank has its pins on
+its west edge, so each facing pair shares one channel and three channels serve six banks. The row is centred in the
+core height, and the tag RAMs are centred on the row. The banks hold the beats in
 order from west to east, so beat 0, which every restore reads first, has the shortest way to the west splice
 register.
 
-The channels are for pin escape only. They hold no standard cells, and their width is set at global route, with M4
-stubs out of the pins and the buses carried on M5 to M7 over the macros. Read data from each bank goes through one
-AND-OR stage onto a shared 256-bit bus and reaches the west splice register in the read cycle, about 430 ps from B5
-(plan estimate on the typical-only macro view). Hold delay on the macro inputs is placed at the launching end in the
-band, not in the channels.
+The channels are for pin escape only. A hard placement blockage keeps standard cells and repair buffers out of them.
+Their width of 5.18 um is checked at the first global route, with M4 stubs out of the pins and the buses carried on M5
+to M7 over the macros. Read data from each bank goes through one AND-OR stage onto a shared 256-bit bus and reaches
+the west splice register in the read cycle, about 430 ps from B5 (plan estimate on the typical-only macro view). Hold
+delay on the macro inputs is placed at the launching end in the band, not in the channels.
 
 Bands
 ^^^^^
@@ -451,11 +455,12 @@ Pins
      - 37
      - whole edge
 
-The west and east pins are spread over the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch). A band about 28 um
-tall (plan estimate until the floorplan run) has 583 M4 tracks and 437 M6 tracks, so an interface of 291 or 297 pins
-split between the two layers takes every third or fourth track. Every port is registered beside its pin, so the pin
-ranges also fix where the port registers are placed. The masq revision reads every pin location from the base
-database.
+The west and east pins are spread over the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch), and the north pins
+over the vertical layers M5 and M7. Each band's pin range keeps 1 um clear of the row and of the core edge. In a range
+about 27 um tall there are 562 M4 tracks and 421 M6 tracks, so an interface of 291 or 297 pins split between the two
+layers takes about every third track, and pins stand at least two tracks apart. Every port is registered beside its
+pin, so the pin ranges also fix where the port registers are placed. The masq revision reads every pin location from
+the base database.
 
 Layers
 ^^^^^^
