@@ -287,26 +287,81 @@ Register ring
 
 The ring carries two-word frames (a header and a data word) at 100 MHz from node to node. The header holds the
 response and write flags, a status, a 4-bit node number and a 12-bit register word address, and the register map is
-given in the interface note. A node forwards every response and every request for another node one cycle after it
-arrives, or behind its own response when it is sending one. It takes off a request whose node number equals its
-``ring_node_id`` strap, carries it out, and sends its own response in the next free slot on the ring. The two
-instances on the DPU share one GDS and are told apart by their straps only.
+given in the interface note. The two instances on the DPU share one GDS and are told apart by their
+``ring_node_id`` straps only.
+
+Ring node
+^^^^^^^^^
+
+The node samples ``ring_in_valid`` every cycle, and a run of valid words starts when it rises. The first word
+classifies the run. A request whose node field equals the strap is taken when the node is idle and discarded when it
+is busy, and every other run is forwarded through the output register one cycle later. A taken run is a frame only
+if it ends after exactly two words, and any other length is dropped without a response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Work
+   * - ``IDLE``
+     - request fields load from the input, so they stay stable while a request is up
+   * - ``ISSUE``
+     - frame complete. With the synchronized ``cache_ready`` at 0 the answer is status 1 at once. Otherwise the node
+       waits for the synchronized acknowledge to be 0 and raises ``ring_request``.
+   * - ``WAIT``
+     - the synchronized acknowledge takes the status and read data and drops the request. The synchronized
+       ``cache_ready`` falling abandons the access with status 1 and wins when both come together.
+   * - ``RESPOND``, ``SEND_HEADER``, ``SEND_DATA``
+     - the response header (bit 31 set, status filled in) and the read or written data, then one forced idle cycle
+
+A response starts only when the output register is idle in that cycle and the forward buffer is empty. Words that
+arrive while the response owns the output go into a forward buffer of three entries (99 flops), which keeps run
+boundaries and shortens a run of idle cycles to one entry. The buffer is empty when a response starts, takes at most
+one entry in each of the three response cycles, and then drains one entry a cycle, so three entries are enough. With
+one request outstanding on the ring nothing else arrives while the node answers, and in normal use forwarding takes
+exactly one cycle.
+
+Handshake
+^^^^^^^^^
 
 The ring node runs in ``ring_clk`` and the registers in ``core_clk``. An access crosses by a four-phase handshake:
 
-#. The node raises ``ring_request`` from a flop, with the address, write flag and write data held in flops and
+#. The node raises ``ring_request`` from a flop, with the write flag, address and write data held in flops and
    stable while the request is up.
-#. The core sees the request through a two-flop ``rsfp_sync``, carries out the access and raises
-   ``core_acknowledge`` from a flop, with the status and read data held stable while it is up.
-#. The node sees the acknowledge through its own ``rsfp_sync``, takes the status and data, sends the response and
-   lowers the request.
-#. The core sees the request low and lowers the acknowledge, and the node waits to see the acknowledge low before it
-   raises a new request.
+#. The core sees the request through a two-flop ``rsfp_sync``. It accepts it only with ``cache_ready`` at 1 and only
+   after it has seen the request low since its own reset ended. The accepting edge copies the held fields into the
+   core, the next cycle decodes the address into one-hot selects, and the one after carries out a write and
+   registers the read data and status. ``core_acknowledge`` then rises from a flop, and status and read data stay
+   stable while it is up. A ``STATIC_CMD`` is acknowledged only when the cache reports it done.
+#. The node sees the acknowledge through its own ``rsfp_sync``, takes the status and data, drops the request and
+   sends the response.
+#. The core sees the request low and drops the acknowledge, and the node raises no new request before it has seen
+   the acknowledge low.
+
+When the synchronized request falls during an access, which only a ring reset can cause, the core finishes the
+access without acknowledging it (a write takes effect and a static command runs to done) and takes a new request only
+after that.
 
 The held buses need no synchronizer, because each is stable for at least two cycles of the receiving clock before
-the synchronized control is used. Each path of the two crossings has a ``set_max_delay`` of 1.0 ns, well inside those
-two cycles. The second crossing carries ``cache_ready`` from ``core_clk`` into ``ring_clk``. While it is low the node
-answers every access at once with status 1 and abandons a request still waiting for its acknowledge.
+the synchronized control is used. Each path of the crossings has a ``set_max_delay`` of 1.0 ns, well inside those two
+cycles. The second crossing carries ``cache_ready`` from ``core_clk`` into ``ring_clk``.
+
+From the state sequence, a register access answers about seven ring cycles after the last word of its request. The
+core's part (two synchronizer stages and three cycles of access) takes under 10 ns, and the rest is the node's own
+synchronizer and states. A ``STATIC_CMD`` takes as long as the cache needs in addition.
+
+Register block
+^^^^^^^^^^^^^^
+
+The SID addresses are stored in ``tdata`` byte order, so the parser compares them without reordering. The SID
+address words, the static row register, ``STATIC_IFACE`` and each counter load through ``rsfp_clock_gate`` groups of
+32 flops, and the small registers use plain enables. A ``ROW`` with a row above 5 or an ``END`` with an invalid
+length is acknowledged at once with status 0 and never reaches the cache.
+
+Counter events are registered once and then added. Counters 13 (``AGED_OUT``) and 15 (``INPUT_DISCARDS``) take a
+second event bit, because both ways of one aging visit or both inputs can count in one cycle. A clearing write wins
+over an event counted in the same cycle.
 
 Resets
 ------
@@ -341,9 +396,13 @@ assertion as well keeps every flop of a pipeline entering reset on the same edge
        at least five cycles in which both are seen.
 
 A core reset clears the datapath, the registers, the counters and the cache, and ends any open output packet without
-``tlast``. The inputs accept no beat before the clear walk has ended, and ``CONTROL`` resets to both inputs closed.
-An input whose packet was open when the reset came then discards the tail of that packet even while it is closed, as
-the interface note gives under Resets. A ring reset clears the ring node only, and traffic and registers go on.
+``tlast``. The inputs accept no beat before the clear walk has ended, and ``CONTROL`` resets to both inputs closed. An
+input whose packet was open when the reset came then discards the tail of that packet even while it is closed, as the
+interface note gives under Resets. A ring reset clears the ring node only, and traffic and registers go on. The node
+keeps tracking runs on its input during reset, because its synchronized reset ends two cycles after the pin rises. A
+request frame that starts in the first cycle after the release is therefore carried out, while a run to be forwarded
+that starts during reset is dropped whole, so no partial frame leaves. A response being sent when the reset comes is
+cut short.
 
 A planned core reset loses no packet when software closes the strip input first, waits until the service has
 returned every packet, and then closes the restore input, as the interface note gives step by step. The restore
