@@ -1,0 +1,584 @@
+// Strip aligner: net_rx input, header staging, byte rotator, transit stage, svc_tx output and learn request.
+module rsfp_strip_aligner (
+  input  wire          clk,
+  input  wire          rst,
+  input  wire          scan_en,
+  input  wire          input_state_rst,
+  input  wire          cache_ready,
+  input  wire          strip_open,
+  output reg           strip_idle,
+
+  // NETWORK RECEIVE
+  input  wire          net_rx_tvalid,
+  output wire          net_rx_tready,
+  input  wire [255:0]  net_rx_tdata,
+  input  wire [31:0]   net_rx_tkeep,
+  input  wire          net_rx_tlast,
+
+  // SERVICE TRANSMIT
+  output wire          svc_tx_tvalid,
+  input  wire          svc_tx_tready,
+  output wire [255:0]  svc_tx_tdata,
+  output wire [31:0]   svc_tx_tkeep,
+  output wire          svc_tx_tlast,
+  output wire [5:0]    svc_tx_tuser,
+
+  // BEATS TO THE PARSER
+  output wire          advance,
+  output wire          beat_valid,
+  output wire [2:0]    beat_index,
+  output wire          beat_last,
+  output wire [255:0]  beat_data,
+  output wire [31:0]   beat_keep,
+  output wire          beat_slot,
+
+  // PARSER RESULTS
+  input  wire [31:0]   rotate_select,
+  input  wire [3:0]    rotate_amount,
+  input  wire [2:0]    header_last_beat,
+  input  wire [2:0]    first_output_beat,
+  input  wire          segment_load,
+  input  wire [127:0]  segment_data,
+  input  wire [7:0]    segments_left_next,
+  input  wire          output_pass,
+  input  wire [5:0]    output_iface,
+  input  wire          fire,
+  input  wire          fire_slot,
+  input  wire          fire_learn,
+  input  wire [5:0]    fire_iface,
+  input  wire [7:0]    fire_length,
+
+  // LEARN REQUEST
+  output reg           learn_valid,
+  input  wire          learn_ready,
+  output wire [5:0]    learn_iface,
+  output wire [31:0]   learn_hash,
+  output wire [7:0]    learn_length,
+  output wire [1535:0] learn_header,
+
+  // COUNTER EVENTS
+  output reg           rx_packet_event,
+  output reg           tx_packet_event,
+  output reg           discard_event
+);
+
+  genvar i;
+  genvar a;
+  genvar s;
+
+  // INPUT ACCEPT
+  // net_rx_tready is one flop that predicts the skid's room, so closing at a boundary needs no gate after it.
+  reg  input_ready;
+  reg  packet_open;
+  reg  discard;
+
+  wire         skid_in_ready;
+  wire         input_valid;
+  wire [288:0] input_word;
+  wire         consume_ready;
+
+  wire port_accept = net_rx_tvalid & input_ready;
+  wire skid_in_valid = port_accept & ~discard;
+  wire packet_open_next = port_accept ? ~net_rx_tlast : packet_open;
+  wire discard_next = discard & ~(port_accept & net_rx_tlast);
+  wire skid_room_next = consume_ready | ~input_valid | (skid_in_ready & ~skid_in_valid);
+  wire input_ready_next = cache_ready & ((packet_open_next & ~discard_next) | strip_open) & skid_room_next;
+
+  // Only a reset of both domains clears the packet-open bit, so a tail cut off by a core reset is discarded.
+  always @(posedge clk) begin
+    if (input_state_rst) begin
+      packet_open <= 1'b0;
+    end else begin
+      packet_open <= packet_open_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      input_ready <= 1'b0;
+      discard <= packet_open_next & ~input_state_rst;
+    end else begin
+      input_ready <= input_ready_next;
+      discard <= discard_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rx_packet_event <= 1'b0;
+      discard_event <= 1'b0;
+    end else begin
+      rx_packet_event <= port_accept & net_rx_tlast & ~discard;
+      discard_event <= port_accept & net_rx_tlast & discard;
+    end
+  end
+
+  assign net_rx_tready = input_ready;
+
+  rsfp_axis_skid #(
+    .WIDTH (289)
+  ) u_input_skid (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (skid_in_valid),
+    .in_ready  (skid_in_ready),
+    .in_data   ({net_rx_tlast, net_rx_tkeep, net_rx_tdata}),
+    .out_valid (input_valid),
+    .out_ready (consume_ready),
+    .out_data  (input_word)
+  );
+
+  wire [255:0] input_data = input_word[255:0];
+  wire [31:0]  input_keep = input_word[287:256];
+  wire         input_last = input_word[288];
+
+  // BEAT TRACKING AND HEADER SLOT ALLOCATION
+  // A first beat waits in the input register until the next header slot is free. The input skid keeps taking
+  // beats meanwhile, which keeps back-to-back packets at one beat a cycle when learns are answered in time.
+  reg  [2:0] beat_count;
+  reg        capture_slot;
+  reg  [1:0] slot_busy;
+
+  wire packet_start = (beat_count == 3'd0);
+  wire hold = input_valid & packet_start & slot_busy[capture_slot];
+  wire consume = input_valid & advance & ~hold;
+
+  assign consume_ready = advance & ~hold;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      beat_count <= 3'd0;
+      capture_slot <= 1'b0;
+    end else if (consume) begin
+      if (input_last) begin
+        beat_count <= 3'd0;
+      end else if (beat_count != 3'd7) begin
+        beat_count <= beat_count + 3'd1;
+      end
+      if (packet_start) begin
+        capture_slot <= ~capture_slot;
+      end
+    end
+  end
+
+  wire current_slot = packet_start ? capture_slot : ~capture_slot;
+
+  assign beat_valid = consume;
+  assign beat_index = beat_count;
+  assign beat_last = input_last;
+  assign beat_data = input_data;
+  assign beat_keep = input_keep;
+  assign beat_slot = current_slot;
+
+  // PREVIOUS BEAT
+  wire         previous_clk;
+  reg  [255:64] previous_data;           // bytes 0 to 7 never reach the output
+  reg  [31:8]   previous_keep;
+
+  rsfp_clock_gate u_previous_gate (
+    .clk       (clk),
+    .enable    (consume),
+    .scan_en   (scan_en),
+    .gated_clk (previous_clk)
+  );
+
+  always @(posedge previous_clk) begin
+    previous_data <= input_data[255:64];
+    previous_keep <= input_keep[31:8];
+  end
+
+  // OUTPUT BEAT SELECTION
+  reg        flush_pending;
+  reg  [1:0] output_count;
+
+  wire keep_at_offset = (rotate_amount[0] & input_keep[8]) | (rotate_amount[1] & input_keep[16]) |
+                        (rotate_amount[2] & input_keep[24]) | (rotate_amount[3] & input_keep[0]);
+  wire inner_beat = (beat_count >= 3'd2);
+  wire produce = consume & inner_beat & (beat_count >= first_output_beat);
+
+  // The last beat still holds inner bytes past the rotate offset, so it goes out alone in the next cycle.
+  wire flush_next = consume & inner_beat & input_last & ~rotate_amount[3] & keep_at_offset &
+                    (beat_count >= header_last_beat);
+  wire flush = advance & flush_pending;
+  wire rotate_load = produce | flush;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      flush_pending <= 1'b0;
+    end else if (advance) begin
+      flush_pending <= flush_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      output_count <= 2'd0;
+    end else if (consume && packet_start) begin
+      output_count <= 2'd0;
+    end else if (rotate_load && output_count != 2'd2) begin
+      output_count <= output_count + 2'd1;
+    end
+  end
+
+  // BYTE ROTATOR
+  // Output byte i is byte i + amount of the previous and current beat pair, amount 8, 16, 24 or 32.
+  wire [255:0] rotated_data;
+  wire [31:0]  rotated_keep;
+  wire [31:0]  keep_high = flush ? 32'd0 : input_keep;
+
+  generate
+    for (i = 0; i < 32; i = i + 1) begin : rotate_byte
+      wire [31:0] source_data;
+      wire [3:0]  source_keep;
+      for (a = 0; a < 4; a = a + 1) begin : amount
+        if (i + 8 * (a + 1) < 32) begin : from_previous
+          assign source_data[8*a+7:8*a] = previous_data[8*(i+8*(a+1))+7:8*(i+8*(a+1))];
+          assign source_keep[a] = previous_keep[i+8*(a+1)];
+        end else begin : from_current
+          assign source_data[8*a+7:8*a] = input_data[8*(i+8*(a+1)-32)+7:8*(i+8*(a+1)-32)];
+          assign source_keep[a] = keep_high[i+8*(a+1)-32];
+        end
+      end
+      wire [3:0] select = rotate_select[4*(i/4)+3:4*(i/4)];
+      assign rotated_data[8*i+7:8*i] = ({8{select[0]}} & source_data[7:0]) | ({8{select[1]}} & source_data[15:8]) |
+                                       ({8{select[2]}} & source_data[23:16]) | ({8{select[3]}} & source_data[31:24]);
+      assign rotated_keep[i] = (rotate_amount[0] & source_keep[0]) | (rotate_amount[1] & source_keep[1]) |
+                               (rotate_amount[2] & source_keep[2]) | (rotate_amount[3] & source_keep[3]);
+    end
+  endgenerate
+
+  // ROTATOR OUTPUT REGISTER
+  reg         rotated_valid;
+  reg         rotated_last;
+  reg         rotated_first;
+  reg         rotated_second;
+  reg         rotated_slot;
+  reg [255:0] rotated_data_q;
+  reg [31:0]  rotated_keep_q;
+  wire        rotated_clk;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rotated_valid <= 1'b0;
+    end else if (advance) begin
+      rotated_valid <= rotate_load;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rotate_load) begin
+      rotated_last <= flush | (input_last & ~flush_next);
+      rotated_first <= (output_count == 2'd0);
+      rotated_second <= (output_count == 2'd1);
+      rotated_slot <= ~capture_slot;
+    end
+  end
+
+  rsfp_clock_gate u_rotated_gate (
+    .clk       (clk),
+    .enable    (rotate_load),
+    .scan_en   (scan_en),
+    .gated_clk (rotated_clk)
+  );
+
+  always @(posedge rotated_clk) begin
+    rotated_data_q <= rotated_data;
+    rotated_keep_q <= rotated_keep;
+  end
+
+  // TRANSIT REGISTER
+  reg         transit_valid;
+  reg         transit_last;
+  reg [5:0]   transit_user;
+  reg [255:0] transit_data;
+  reg [31:0]  transit_keep;
+  wire        transit_load = advance & rotated_valid;
+  wire        transit_clk;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      transit_valid <= 1'b0;
+    end else if (advance) begin
+      transit_valid <= rotated_valid & output_pass;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (transit_load) begin
+      transit_last <= rotated_last;
+      transit_user <= output_iface;
+    end
+  end
+
+  rsfp_clock_gate u_transit_gate (
+    .clk       (clk),
+    .enable    (transit_load),
+    .scan_en   (scan_en),
+    .gated_clk (transit_clk)
+  );
+
+  always @(posedge transit_clk) begin
+    transit_data <= rotated_data_q;
+    transit_keep <= rotated_keep_q;
+  end
+
+  // SERVICE TRANSMIT OUTPUT
+  wire [294:0] output_word;
+
+  rsfp_axis_skid #(
+    .WIDTH (295)
+  ) u_output_skid (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (transit_valid),
+    .in_ready  (advance),
+    .in_data   ({transit_user, transit_last, transit_keep, transit_data}),
+    .out_valid (svc_tx_tvalid),
+    .out_ready (svc_tx_tready),
+    .out_data  (output_word)
+  );
+
+  assign svc_tx_tdata = output_word[255:0];
+  assign svc_tx_tkeep = output_word[287:256];
+  assign svc_tx_tlast = output_word[288];
+  assign svc_tx_tuser = output_word[294:289];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      tx_packet_event <= 1'b0;
+    end else begin
+      tx_packet_event <= svc_tx_tvalid & svc_tx_tready & svc_tx_tlast;
+    end
+  end
+
+  // FLOW HASH OF INNER BEATS 0 AND 1
+  reg  [255:0] hash_first_data;
+  reg  [31:0]  hash_first_keep;
+  wire         hash_first_clk;
+  wire         hash_first_load = rotate_load & (output_count == 2'd0);
+
+  rsfp_clock_gate u_hash_first_gate (
+    .clk       (clk),
+    .enable    (hash_first_load),
+    .scan_en   (scan_en),
+    .gated_clk (hash_first_clk)
+  );
+
+  always @(posedge hash_first_clk) begin
+    hash_first_data <= rotated_data;
+    hash_first_keep <= rotated_keep;
+  end
+
+  wire [255:0] hash_beat0;
+  wire [255:0] hash_beat1;
+
+  generate
+    for (i = 0; i < 32; i = i + 1) begin : hash_mask
+      assign hash_beat0[8*i+7:8*i] = hash_first_data[8*i+7:8*i] & {8{hash_first_keep[i]}};
+      assign hash_beat1[8*i+7:8*i] = rotated_data_q[8*i+7:8*i] & {8{rotated_keep_q[i] & rotated_second}};
+    end
+  endgenerate
+
+  wire [31:0] hash_value;
+
+  rsfp_flow_hash u_flow_hash (
+    .beat0 (hash_beat0),
+    .beat1 (hash_beat1),
+    .hash  (hash_value)
+  );
+
+  wire hash_done = advance & rotated_valid & (rotated_second | (rotated_first & rotated_last));
+
+  // HEADER SLOTS
+  // Each slot holds one packet's header from its first beat until its learn is taken or it is not learned.
+  reg  [1:0]    slot_learn;
+  reg  [1:0]    slot_hashed;
+  reg  [11:0]   slot_iface;
+  reg  [15:0]   slot_length;
+  reg  [63:0]   slot_hash;
+  reg           learn_slot;
+  reg  [47:0]   learn_select;
+  wire [3071:0] slot_header;
+  wire [1:0]    slot_busy_next;
+  wire [1:0]    slot_learn_next;
+  wire [1:0]    slot_hashed_next;
+
+  generate
+    for (s = 0; s < 2; s = s + 1) begin : slot
+      wire allocate = consume & packet_start & (capture_slot == s);
+      wire fired = fire & (fire_slot == s);
+      wire hashed = hash_done & (rotated_slot == s) & slot_learn_next[s];
+      wire taken = learn_valid & learn_ready & (learn_slot == s);
+      wire capture = consume & (current_slot == s);
+
+      // Beats from the first output beat on hold no header bytes and are not captured, so a waiting request holds.
+      wire capture_header = capture & (beat_count < first_output_beat);
+
+      // Only a packet to be learned writes its hash, because the slot of a dropped or static packet may
+      // already belong to the next packet when its hash completes.
+      assign slot_busy_next[s] = allocate | (slot_busy[s] & ~(fired & ~fire_learn) & ~taken);
+      assign slot_learn_next[s] = ~allocate & (slot_learn[s] | (fired & fire_learn));
+      assign slot_hashed_next[s] = ~allocate & (slot_hashed[s] | hashed);
+
+      always @(posedge clk) begin
+        if (rst) begin
+          slot_busy[s] <= 1'b0;
+          slot_learn[s] <= 1'b0;
+          slot_hashed[s] <= 1'b0;
+        end else begin
+          slot_busy[s] <= slot_busy_next[s];
+          slot_learn[s] <= slot_learn_next[s];
+          slot_hashed[s] <= slot_hashed_next[s];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (fired) begin
+          slot_iface[6*s+5:6*s] <= fire_iface;
+          slot_length[8*s+7:8*s] <= fire_length;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (hashed) begin
+          slot_hash[32*s+31:32*s] <= hash_value;
+        end
+      end
+
+      // HEADER CAPTURE
+      // Destination bytes 24 to 39 are not kept, because the learned header carries Segment List[SL - 1] there.
+      reg  [191:0] header_beat0;
+      reg  [191:0] header_beat1;
+      reg  [255:0] header_beat2;
+      reg  [255:0] header_beat3;
+      reg  [255:0] header_beat4;
+      reg  [255:0] header_beat5;
+      reg  [127:0] next_segment;
+      wire [6:0]   header_clk;
+
+      rsfp_clock_gate u_beat0_gate (
+        .clk       (clk),
+        .enable    (capture & (beat_count == 3'd0)),
+        .scan_en   (scan_en),
+        .gated_clk (header_clk[0])
+      );
+
+      rsfp_clock_gate u_beat1_gate (
+        .clk       (clk),
+        .enable    (capture & (beat_count == 3'd1)),
+        .scan_en   (scan_en),
+        .gated_clk (header_clk[1])
+      );
+
+      rsfp_clock_gate u_beat2_gate (
+        .clk       (clk),
+        .enable    (capture_header & (beat_count == 3'd2)),
+        .scan_en   (scan_en),
+        .gated_clk (header_clk[2])
+      );
+
+      rsfp_clock_gate u_beat3_gate (
+        .clk       (clk),
+        .enable    (capture_header & (beat_count == 3'd3)),
+        .scan_en   (scan_en),
+        .gated_clk (header_clk[3])
+      );
+
+      rsfp_clock_gate u_beat4_gate (
+        .clk       (clk),
+        .enable    (capture_header & (beat_count == 3'd4)),
+        .scan_en   (scan_en),
+        .gated_clk (header_clk[4])
+      );
+
+      rsfp_clock_gate u_beat5_gate (
+        .clk       (clk),
+        .enable    (capture_header & (beat_count == 3'd5)),
+        .scan_en   (scan_en),
+        .gated_clk (header_clk[5])
+      );
+
+      rsfp_clock_gate u_segment_gate (
+        .clk       (clk),
+        .enable    (segment_load & (current_slot == s)),
+        .scan_en   (scan_en),
+        .gated_clk (header_clk[6])
+      );
+
+      always @(posedge header_clk[0]) begin
+        header_beat0 <= input_data[191:0];
+      end
+
+      // Segments Left (byte 43) is stored decremented
+      always @(posedge header_clk[1]) begin
+        header_beat1 <= {input_data[255:96], segments_left_next, input_data[87:64]};
+      end
+
+      always @(posedge header_clk[2]) begin
+        header_beat2 <= input_data;
+      end
+
+      always @(posedge header_clk[3]) begin
+        header_beat3 <= input_data;
+      end
+
+      always @(posedge header_clk[4]) begin
+        header_beat4 <= input_data;
+      end
+
+      always @(posedge header_clk[5]) begin
+        header_beat5 <= input_data;
+      end
+
+      always @(posedge header_clk[6]) begin
+        next_segment <= segment_data;
+      end
+
+      assign slot_header[1536*s+1535:1536*s] = {header_beat5, header_beat4, header_beat3, header_beat2,
+                               header_beat1, next_segment, header_beat0};
+    end
+  endgenerate
+
+  // LEARN REQUEST
+  // Headers become ready in packet order, and with both ready the older one is the slot allocated next.
+  wire [1:0] slot_ready_next = slot_busy_next & slot_learn_next & slot_hashed_next;
+  wire       capture_slot_next = (consume & packet_start) ? ~capture_slot : capture_slot;
+  wire       learn_slot_next = (slot_ready_next == 2'b11) ? capture_slot_next : slot_ready_next[1];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      learn_valid <= 1'b0;
+    end else if (!learn_valid || learn_ready) begin
+      learn_valid <= |slot_ready_next;
+    end
+  end
+
+  // One copy of the slot select per 32-bit slice of the header
+  always @(posedge clk) begin
+    if (!learn_valid || learn_ready) begin
+      learn_slot <= learn_slot_next;
+      learn_select <= {48{learn_slot_next}};
+    end
+  end
+
+  assign learn_iface = learn_slot ? slot_iface[11:6] : slot_iface[5:0];
+  assign learn_length = learn_slot ? slot_length[15:8] : slot_length[7:0];
+  assign learn_hash = learn_slot ? slot_hash[63:32] : slot_hash[31:0];
+
+  generate
+    for (i = 0; i < 48; i = i + 1) begin : header_select
+      assign learn_header[32*i+31:32*i] = learn_select[i] ? slot_header[1536+32*i+31:1536+32*i] : slot_header[32*i+31:32*i];
+    end
+  endgenerate
+
+  // IDLE STATUS
+  always @(posedge clk) begin
+    if (rst) begin
+      strip_idle <= 1'b0;
+    end else begin
+      strip_idle <= ~strip_open & ~packet_open & ~input_valid & ~flush_pending & ~rotated_valid & ~transit_valid &
+                    ~svc_tx_tvalid & (slot_busy == 2'b00) & ~learn_valid;
+    end
+  end
+
+endmodule
