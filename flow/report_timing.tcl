@@ -1,0 +1,33 @@
+source $::env(PROJECT_ROOT)/flow/common.tcl
+read_stage 8_detail_place
+read_constraints func
+check_constraints
+set_parasitics
+estimate_parasitics -placement
+
+# SLOW CORNER, FUNCTIONAL MODE
+# Scan flops, clock gates, 5% derates and 30 ps uncertainty are in; clocks are still ideal.
+set report $build/reports/8_timing.rpt
+set paths $build/reports/8_paths.rpt
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 20 -format end >> $report
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1 > $paths
+
+# CELL MIX
+set counts [dict create L 0 R 0 SL 0]
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt] && ![string match TAPCELL* $master]} {
+    dict incr counts $vt
+    incr cells
+  }
+}
+set mix [open $report a]
+dict for {vt count} $counts {
+  puts $mix [format "cells_%s %d (%.1f%%)" $vt $count [expr {100.0 * $count / $cells}]]
+}
+close $mix
+puts [exec cat $report]
