@@ -214,7 +214,7 @@ begin
   reset_all();
 end;
 
--- Decoded without a time reference: every message is taken from the controller's current state.
+-- CORE RESET
 
 rule "core reset and clear walk"
   true

@@ -23,7 +23,7 @@ type
   version_t : 0..1;
   age_t : 0..AGE_LAST;
 
-  -- Keys and bank contents share one type; EMPTY is never a key.
+  -- EMPTY marks a beat never written and is never a key.
   header_t : enum { EMPTY, FLOW1, FLOW2, FLOW3, STATIC };
 
   tag_t : record
@@ -215,7 +215,7 @@ begin
   data[b][w].version := version;
 end;
 
--- STATE AFTER THE CLEAR WALK IS CHECKED FROM ANY POWER-UP CONTENT
+-- POWER-UP AND RESET
 
 ruleset valid0 : boolean; pinned0 : boolean; key0 : header_t;
         valid1 : boolean; pinned1 : boolean; key1 : header_t do
