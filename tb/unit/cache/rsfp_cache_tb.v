@@ -444,6 +444,41 @@ module rsfp_cache_tb;
     end
   endtask
 
+  // Two learns on consecutive cycles: the second reads its set at the edge that writes the first.
+  task learn_pair;
+    input integer flow_a;
+    input integer flow_b;
+    input integer header_length;
+    input integer seed_a;
+    input integer seed_b;
+    integer i;
+    begin
+      @(negedge clk);
+      make_inner(flow_a, 100, 1);
+      make_header(header_length, seed_a);
+      learn_valid = 1'b1;
+      learn_iface = 1;
+      learn_hash = inner_hash(0);
+      learn_length = header_length;
+      for (i = 0; i < 192; i = i + 1)
+        learn_header[8*i +: 8] = (i < header_length) ? header[i] : 8'hxx;
+      @(posedge clk);
+      while (learn_ready !== 1'b1)
+        @(posedge clk);
+      @(negedge clk);
+      make_inner(flow_b, 100, 1);
+      make_header(header_length, seed_b);
+      learn_hash = inner_hash(0);
+      for (i = 0; i < 192; i = i + 1)
+        learn_header[8*i +: 8] = (i < header_length) ? header[i] : 8'hxx;
+      @(posedge clk);
+      while (learn_ready !== 1'b1)
+        @(posedge clk);
+      @(negedge clk);
+      learn_valid = 1'b0;
+    end
+  endtask
+
   task static_command;
     input integer op;
     input integer user;
@@ -744,6 +779,22 @@ module rsfp_cache_tb;
     expect_count_is(7, 1, "LEARN_DROP_HELD");
     learn_flow(flows_in_set[0], 64, 998);
     restore_hit(flows_in_set[0], 64, 9, 64, 998);
+    wait_drain;
+
+    // BYPASS OF A TAG WRITE TO THE NEXT READ
+    // Back-to-back learns of two flows in one set must take both ways.
+    find_set(3000);
+    set_of_flow = flow_set;
+    for (i = 3001; i < 6000; i = i + 1) begin
+      find_set(i);
+      if (flow_set == set_of_flow) begin
+        j = i;
+        i = 6000;
+      end
+    end
+    learn_pair(3000, j, 72, 310, 311);
+    restore_hit(3000, 80, 1, 72, 310);
+    restore_hit(j, 80, 2, 72, 311);
     wait_drain;
 
     // BANK CONFLICTS UNDER RESTORE TRAFFIC
