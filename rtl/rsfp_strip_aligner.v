@@ -553,13 +553,23 @@ module rsfp_strip_aligner (
     end
   end
 
-  // One copy of the slot select per 32-bit slice of the header
   always @(posedge clk) begin
     if (!learn_valid || learn_ready) begin
       learn_slot <= learn_slot_next;
-      learn_select <= {48{learn_slot_next}};
     end
   end
+
+  // One copy of the slot select per 32-bit slice of the header
+  generate
+    for (i = 0; i < 48; i = i + 1) begin : learn_select_copy
+      (* keep *)
+      always @(posedge clk) begin
+        if (!learn_valid || learn_ready) begin
+          learn_select[i] <= learn_slot_next;
+        end
+      end
+    end
+  endgenerate
 
   assign learn_iface = learn_slot ? slot_iface[11:6] : slot_iface[5:0];
   assign learn_length = learn_slot ? slot_length[15:8] : slot_length[7:0];

@@ -181,9 +181,20 @@ module rsfp_strip_parser #(
   reg [2:0]  segment_beat;
   reg        segment_upper;
 
+  // Each slice keeps its own copy of the select, so no select net drives more than 32 rotator bits
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : select_slice
+      (* keep *)
+      always @(posedge clk) begin
+        if (beat_second) begin
+          select_copy[4*i+3:4*i] <= amount_next;
+        end
+      end
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (beat_second) begin
-      select_copy <= {8{amount_next}};
       amount_copy <= amount_next;
       last_header_beat <= (length_beats > 7'd7) ? 3'd7 : length_beats[2:0];
       output_start_beat <= (first_output_sum > 8'd7) ? 3'd7 : first_output_sum[2:0];

@@ -626,6 +626,8 @@ module strip_unit_tb;
     item = make(0, 3, 1, 0, 6, 60);
     item.data[41] = 4;
     queue_packet(item);
+    queue_packet(make(0, 2, 1, 120, 6, 60));
+    queue_packet(make(0, 8, 8, 16, 6, 60));
 
     // Packets that end at or before HL, and packets of one and two beats
     for (int t = 0; t < 4; t++) begin
