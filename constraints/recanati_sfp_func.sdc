@@ -5,6 +5,7 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
+# Functional mode holds the scan enable low, so every scan flop and clock gate works on its functional input.
 set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
