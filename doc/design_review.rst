@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work began. Each fault below was shown on a concrete case worked through the
 plan, and the plan was fixed before the RTL was written. Rows R1 to R10 come from the first review of the plan, rows
 S1 to S6 from a second reading of the fixed plan, and row D1 is a design choice in the strip path that changes the
-plan's structure. The Murphi models of the header cache have not run yet, and their findings will be added as rows
-M1 onwards.
+plan's structure. Rows M1 to M5 are the findings of the Murphi models of the header cache, which check the plan's
+rules as written (``make model``) and with the proposed changes (``make model-proposed``).
 
 Severity is high when a packet, a header or a ring access can be lost, corrupted or never finished, or when the block
 cannot be built as planned. It is medium when the block works but a replacement choice, a lookup or a physical margin
@@ -42,8 +42,10 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        writes a set, and the tag pipeline bypasses the written word to a read of that set at that edge or the next.
        A tag write to a set cancels the victim choice and the aging write-back of every operation on that set that
        has read but not yet written.
-     - Murphi tag pipeline model (``make model``). Testbench run ``same_set``: learns and restores of one set under
-       ``net_tx`` backpressure, checked byte-exact. Planned.
+     - Murphi tag pipeline model, done: ``make model-proposed`` finds no error in 1,794,656 states, and
+       ``make model-mutants`` gives a counterexample without the bypass, the learn cancel or the scoreboard.
+       Testbench run ``same_set``: learns and restores of one set under ``net_tx`` backpressure, checked
+       byte-exact. Planned.
    * - R3
      - medium
      - Aging reads set 21, way 1 at age 14, at the edge a learn writes way 1 with age 0, and then writes back age
@@ -51,7 +53,8 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        pass, so a victim chosen by age is not the least recently used.
      - Any tag write to the set inside its window cancels the aging write-back. One LRU bit per set, held in flops,
        names the victim.
-     - Murphi models (``make model``). Testbench run ``lru_aging``: learn F1 and F2 in one set, hit F1, learn F3 and
+     - Murphi models, done (``make model-proposed`` passes, and the mutant without the aging cancel fails).
+       Testbench run ``lru_aging``: learn F1 and F2 in one set, hit F1, learn F3 and
        check that F2 is evicted, with aging running. Planned.
    * - R4
      - high
@@ -129,16 +132,17 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        a free way or as its victim and overwrites rows already written, so ``END`` validates a mixed header.
      - ``BEGIN`` writes the way reserved (valid 0, pinned 1). Until ``END`` a reserved way never hits, is never a
        victim and is never aged.
-     - Murphi tag pipeline model. Testbench run ``static_rewrite``. Planned.
+     - Murphi models, done (a learn or aging write to a reserved way is an error in both, and
+       ``make model-proposed`` passes). Testbench run ``static_rewrite``. Planned.
    * - S2
      - high
      - Steady restore traffic to one set keeps the whole set held by the scoreboard in every cycle, so a static
        ``BEGIN`` or ``ROW`` to that set waits for ever and its ring access is never acknowledged.
      - A restore holds the whole set only until its tag read resolves, and after that only the way that hit, until
        its last bank read. A miss releases the set at once. A static write to the other way then waits only for the
-       lookups already under way.
-     - Murphi tag pipeline model (deadlock check). Testbench run ``static_rewrite`` under full restore traffic.
-       Planned.
+       lookups already under way (narrowed again in M1 and M2).
+     - Murphi models, done: the rule as written here fails the bounded-wait assertion, which led to M1 and M2.
+       Testbench run ``static_rewrite`` under full restore traffic, and cache scenarios C1 and C2. Planned.
    * - S3
      - high
      - After a core reset, a one-cycle gap in ``tvalid`` in the middle of a packet ends the discard, and the tail of
@@ -181,3 +185,45 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
      - Open. The strip path keeps either the delay line with that select or two header capture registers of
        6 x 256 bits, one per packet in turn, written beat by beat as each header arrives.
      - Testbench run ``learn_back_to_back``. Planned.
+   * - M1
+     - high
+     - A flow in way w keeps sending short restore packets under ``net_tx`` backpressure, and each new restore hits
+       w before the previous one has read its last bank. The way is never free, so a ``BEGIN`` that waits for it,
+       and the whole static write with it, never ends.
+     - ``BEGIN`` does not wait for the hold, since it writes only the tag and a reserved way never hits. ``ROW``
+       waits only for the restores that hit the way, which all looked up before the ``BEGIN``. Proposed, and not
+       yet in the interface note.
+     - Murphi models, done: ``make model`` gives the counterexample, ``make model-proposed`` passes. Cache scenario
+       C1 in the testbench. Planned.
+   * - M2
+     - medium
+     - One-beat restore packets that miss register a key of set i in every cycle. The whole-set hold from key to
+       tag read then covers every cycle, and a ``ROW`` into set i never ends.
+     - Static commands wait only for restores that hit their way. The same-edge bypass already gives a lookup the
+       reserved word. Learns still treat the whole set as held and are dropped and counted. Proposed, and not yet
+       in the interface note.
+     - Murphi tag pipeline model, done, as for M1. Cache scenario C2 in the testbench. Planned.
+   * - M3
+     - medium
+     - The static key ``{i, 0}`` in set i is also the key of a dynamic flow of interface i whose 32-bit hash is i.
+       Once that flow is learned, ``END`` leaves two valid ways with one key. A static lookup can then get the
+       learned header, and a dynamic lookup gets the static header while the interface's ``STATIC_IFACE`` bit is
+       still clear.
+     - The tag compare includes the pinned bit. A static lookup matches only pinned entries, and a dynamic lookup
+       and a learn match only unpinned ones. Proposed, and not yet in the interface note.
+     - Murphi messages model, done, as for M1. Cache scenario C3 in the testbench. Planned.
+   * - M4
+     - low
+     - A victim rule of "the LRU way unless pinned or reserved, else drop" drops a learn when the LRU bit names the
+       static or reserved way and the other way holds a dynamic entry.
+     - The learn takes the other way when the LRU way is pinned or reserved and the other way is neither, as the
+       interface note states.
+     - Murphi tag pipeline model, done (the variant with the drop rule fails). Cache scenario C4 in the testbench.
+       Planned.
+   * - M5
+     - info
+     - With the same-edge bypass, the learn cancel and the scoreboard in place, the bypass of a word written at
+       the following edge changes no result, and with both bypass edges the learn cancel changes none.
+     - None needed. Either rule, but not both, can be left out if the tag compare path needs the time.
+     - Murphi tag pipeline model variants, done (1,831,088 states without the second bypass edge). Cache scenarios
+       C5 and C11. Planned.

@@ -282,6 +282,11 @@ The cache keeps these rules, which are also the properties of the Murphi models:
 * Static commands are never dropped. A ``ROW`` waits for a cycle in which its bank is neither read by a restore nor
   written by a learn, and each command is acknowledged on the ring only when it has been carried out.
 
+The Murphi models show that two of these rules need changing before the static path can promise to finish, and that
+the tag compare must include the pinned bit (rows M1 to M3 of the design review). With ``BEGIN`` carried out without
+waiting, static commands waiting only for restores that hit their way, and static and dynamic lookups kept apart by
+the pinned bit, both models pass. The interface note does not state these changes yet.
+
 Register ring
 -------------
 
