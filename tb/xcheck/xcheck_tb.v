@@ -92,12 +92,18 @@ module xcheck_tb;
   integer ring_failures = 0;
   integer core_checks = 0;
   integer ring_checks = 0;
+  integer strip_ready_cycles = 0;
+  integer restore_ready_cycles = 0;
 
   wire [5:0] core_controls = {net_rx_tready, net_tx_tvalid, net_tx_tlast, svc_tx_tvalid, svc_tx_tlast, svc_rx_tready};
 
   always @(posedge core_clk) begin
     if (core_checking) begin
       core_checks = core_checks + 1;
+      if (net_rx_tready === 1'b1)
+        strip_ready_cycles = strip_ready_cycles + 1;
+      if (svc_rx_tready === 1'b1)
+        restore_ready_cycles = restore_ready_cycles + 1;
       if (^core_controls === 1'bx) begin
         core_failures = core_failures + 1;
         if (core_failures <= 10)
@@ -219,6 +225,8 @@ module xcheck_tb;
 
     if (core_checks == 0 || ring_checks == 0)
       $display("XCHECK FAIL: no cycle was checked");
+    else if (strip_ready_cycles == 0 || restore_ready_cycles == 0)
+      $display("XCHECK FAIL: an input never became ready after it was opened over the ring");
     else if (core_failures != 0 || ring_failures != 0)
       $display("XCHECK FAIL: %0d core cycles and %0d ring cycles with an unknown control output", core_failures,
                ring_failures);
