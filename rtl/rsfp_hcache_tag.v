@@ -25,6 +25,7 @@ module rsfp_hcache_tag (
   input  wire        lookup_valid,
   input  wire [6:0]  lookup_set,
   input  wire [30:0] lookup_key,        // {hash[31:7], interface}
+  input  wire        lookup_pinned,     // static key, matches pinned entries only
   output wire        lookup_grant,
   output wire        lookup_hit,
   output wire        lookup_way,
@@ -85,6 +86,7 @@ module rsfp_hcache_tag (
   reg         read_age;
   reg [6:0]   read_set;
   reg [30:0]  read_key;
+  reg         read_pinned;
   reg         learn_wait;
   reg         end_wait;
 
@@ -123,12 +125,14 @@ module rsfp_hcache_tag (
 
   // HOLD CHECKS
   // A restore holds its whole set from its key register until its tag read resolves, then only the way that hit.
+  // Static rows wait only for restores that hit their way, because a reserved way never hits and a wait on the
+  // whole set could last as long as lookups of that set keep coming.
   reg held_learn;
   reg held_static;
 
   always @* begin
     held_learn = (lookup_valid & (lookup_set == learn_set)) | (read_lookup & (read_set == learn_set));
-    held_static = (lookup_valid & (lookup_set == static_set)) | (read_lookup & (read_set == static_set));
+    held_static = 1'b0;
     for (i = 0; i < SB_DEPTH; i = i + 1) begin
       if (sb_valid[i] & (sb_set[i] == learn_set) & (sb_way[i] == learn_way))
         held_learn = 1'b1;
@@ -147,10 +151,11 @@ module rsfp_hcache_tag (
   assign event_learn_drop_pinned = learn_pinned_drop;
 
   // STATIC WRITES WITHOUT A READ
-  // BEGIN and REMOVE use the write port only in a cycle that no learn or read-modify-write owns.
+  // BEGIN and REMOVE use the write port only in a cycle that no learn or read-modify-write owns. BEGIN does not
+  // wait for restores of its way: it writes only the tag, and a steady flow of hits could hold the way for ever.
   wire write_port_free = ~learn_pending & ~read_end & ~read_age & ~clear_active;
   wire static_simple = static_active & ((static_cmd_op == OP_BEGIN) | (static_cmd_op == OP_REMOVE));
-  wire static_simple_go = static_simple & write_port_free & ((static_cmd_op == OP_REMOVE) | ~held_static);
+  wire static_simple_go = static_simple & write_port_free;
   wire row_invalid = static_active & (static_cmd_op == OP_ROW) & (static_cmd_row > 3'd5);
   wire end_invalid = static_active & (static_cmd_op == OP_END) & ~end_length_ok;
 
@@ -215,6 +220,7 @@ module rsfp_hcache_tag (
   always @(posedge clk) begin
     read_set <= tag_read_address;
     read_key <= lookup_key;
+    read_pinned <= lookup_pinned;
   end
 
   // TAG WRITE PORT
@@ -250,8 +256,9 @@ module rsfp_hcache_tag (
   wire       pinned_1 = word_1[1];
 
   // LOOKUP RESOLVE
-  wire lookup_hit_0 = valid_0 & (word_0[32:2] == read_key);
-  wire lookup_hit_1 = valid_1 & (word_1[32:2] == read_key);
+  // The pinned bit is part of the key, so a dynamic flow whose hash equals a static key never meets that entry.
+  wire lookup_hit_0 = valid_0 & (pinned_0 == read_pinned) & (word_0[32:2] == read_key);
+  wire lookup_hit_1 = valid_1 & (pinned_1 == read_pinned) & (word_1[32:2] == read_key);
 
   assign lookup_hit = lookup_hit_0 | lookup_hit_1;
   assign lookup_way = ~lookup_hit_0;
@@ -274,8 +281,10 @@ module rsfp_hcache_tag (
 
   // LEARN DECISION
   wire [30:0] learn_key = {learn_hash[31:7], learn_iface};
-  wire        learn_hit_0 = valid_0 & (word_0[32:2] == learn_key);
-  wire        learn_hit_1 = valid_1 & (word_1[32:2] == learn_key);
+  wire        learn_match_0 = valid_0 & (word_0[32:2] == learn_key);
+  wire        learn_match_1 = valid_1 & (word_1[32:2] == learn_key);
+  wire        learn_hit_0 = learn_match_0 & ~pinned_0;
+  wire        learn_hit_1 = learn_match_1 & ~pinned_1;
   wire        free_0 = ~valid_0 & ~pinned_0;
   wire        free_1 = ~valid_1 & ~pinned_1;
   wire        dynamic_0 = valid_0 & ~pinned_0;
@@ -292,10 +301,11 @@ module rsfp_hcache_tag (
     learn_choice_ok = 1'b1;
     learn_choice_way = 1'b0;
     learn_choice_new = 1'b1;
-    if (learn_hit_0 | learn_hit_1) begin
+    if ((learn_match_0 & pinned_0) | (learn_match_1 & pinned_1))
+      learn_choice_ok = 1'b0;
+    else if (learn_hit_0 | learn_hit_1) begin
       learn_choice_way = ~learn_hit_0;
       learn_choice_new = 1'b0;
-      learn_choice_ok = learn_hit_0 ? ~pinned_0 : ~pinned_1;
     end
     else if (free_0)
       learn_choice_way = 1'b0;

@@ -29,6 +29,7 @@ module rsfp_restore_lookup (
   output wire         lookup_valid,
   output wire [6:0]   lookup_set,
   output wire [30:0]  lookup_key,
+  output wire         lookup_pinned,
   input  wire         lookup_grant,
   input  wire         lookup_hit,
   input  wire         lookup_way,
@@ -207,6 +208,7 @@ module rsfp_restore_lookup (
 
   reg [6:0]  key_set;
   reg [30:0] key_key;
+  reg        key_static;
   reg [15:0] key_inner_length;
 
   always @(posedge clk) begin
@@ -223,6 +225,7 @@ module rsfp_restore_lookup (
       key_malformed <= malformed;
       key_set <= is_static ? {1'b0, first_user} : hash[6:0];
       key_key <= {(is_static ? 25'd0 : hash[31:7]), first_user};
+      key_static <= is_static;
       key_inner_length <= (version == 4'd4) ? length_v4 : length_v6;
     end
   end
@@ -230,6 +233,7 @@ module rsfp_restore_lookup (
   assign lookup_valid = key_valid & ~key_malformed;
   assign lookup_set = key_set;
   assign lookup_key = key_key;
+  assign lookup_pinned = key_static;
 
   // LOOKUP RESULT
   reg        resolve_valid;

@@ -40,7 +40,7 @@ module rsfp_cache_tb;
   wire         restore_idle;
 
   // UNITS UNDER TEST
-  wire        lookup_valid, lookup_grant, lookup_hit, lookup_way, lookup_static, restore_release;
+  wire        lookup_valid, lookup_grant, lookup_hit, lookup_way, lookup_static, lookup_pinned, restore_release;
   wire [6:0]  lookup_set;
   wire [30:0] lookup_key;
   wire [7:0]  lookup_length;
@@ -70,7 +70,7 @@ module rsfp_cache_tb;
     .static_cmd_done (static_cmd_done),
     .learn_valid (learn_valid), .learn_ready (learn_ready), .learn_iface (learn_iface), .learn_hash (learn_hash),
     .learn_length (learn_length),
-    .lookup_valid (lookup_valid), .lookup_set (lookup_set), .lookup_key (lookup_key), .lookup_grant (lookup_grant),
+    .lookup_valid (lookup_valid), .lookup_set (lookup_set), .lookup_key (lookup_key), .lookup_pinned (lookup_pinned), .lookup_grant (lookup_grant),
     .lookup_hit (lookup_hit), .lookup_way (lookup_way), .lookup_length (lookup_length),
     .lookup_static (lookup_static), .restore_release (restore_release),
     .read_valid (read_valid), .read_bank (read_bank), .learn_write (learn_write), .learn_address (learn_address),
@@ -99,7 +99,7 @@ module rsfp_cache_tb;
     .svc_rx_tkeep (svc_rx_tkeep), .svc_rx_tlast (svc_rx_tlast), .svc_rx_tuser (svc_rx_tuser),
     .fifo_push (fifo_push), .fifo_data (fifo_data), .fifo_last (fifo_last), .fifo_bytes (fifo_bytes),
     .fifo_ready (fifo_ready),
-    .lookup_valid (lookup_valid), .lookup_set (lookup_set), .lookup_key (lookup_key), .lookup_grant (lookup_grant),
+    .lookup_valid (lookup_valid), .lookup_set (lookup_set), .lookup_key (lookup_key), .lookup_pinned (lookup_pinned), .lookup_grant (lookup_grant),
     .lookup_hit (lookup_hit), .lookup_way (lookup_way), .lookup_length (lookup_length),
     .lookup_static (lookup_static),
     .desc_push (desc_push), .desc_drop (desc_drop), .desc_set (desc_set), .desc_way (desc_way),
