@@ -583,16 +583,53 @@ Scan
 ^^^^
 
 There are 16 chains. Chains 0 to 14 hold the ``core_clk`` flops and chain 15 the ``ring_clk`` flops, so no chain
-mixes the two clocks. The synchronizer flops are on no chain, and no chain can end on a synchronizer's first stage.
-The ASAP7 scan flop has only an inverted output, so the chains invert. It has no asynchronous reset either, and the
-RTL uses none. Chain lengths are pending the first scan insertion.
+mixes the two clocks. Every flop becomes the ASAP7 scan flop of the same drive and threshold voltage after the
+floorplan, except the stages of the synchronizers, which stay plain and are on no chain. A register that has no scan
+equivalent stops the flow there. The scan flop has only an inverted output, so the chains invert. It has no
+asynchronous reset either, and the RTL uses none.
+
+The chains are stitched by location after global placement. The ``core_clk`` flops are sorted from west to east and
+cut into 15 equal slices, and each slice runs down its west half and up its east half, so that every chain starts
+and ends near its scan pins on the north edge. At 10 ns a shift cycle, the longest chain sets the shift time. Chain
+lengths are pending the first placement run.
 
 Power grid
 ----------
 
-Standard-cell rails and the lower straps are on M1 to M7, shared with signal routing. M8 and M9 carry the straps that
-feed them, and the supply pins of the block are on M9. The macros have their supply pins on M4 across their whole
-height, and the grid reaches them from the straps above.
+The grid is built from the layers below, with the block's supply pins on the M9 straps. The M1 and M2 rails follow
+the cell rows, and the M5 to M7 straps are the local mesh shared with signal routing. The macros have their supply
+pins on M4 bars across their whole height, and the M5 straps of the core grid cross them and connect to them. The
+via arrays from M6 to M7 and from M8 to M9 have an explicit cut pitch, because the default arrays break the cut
+spacing rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails along the cell rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - local mesh, and connection to the macro pins on M4
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - local mesh
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - local mesh
+   * - M8, M9
+     - 1.6 um
+     - 21.6 um
+     - straps, supply pins on M9
 
 Static IR drop must stay within 3% per rail, and with no hierarchy the whole 3% belongs to this level. The drop is
 judged at the typical corner (0.70 V), where 3% is 21 mV on VDD and 21 mV on VSS.
@@ -624,6 +661,8 @@ judged at the typical corner (0.70 V), where 3% is 21 mV on VDD and 21 mV on VSS
 
 The macro powers are the specification's figures, not a model of the kit's macros, which have no power view. With
 the macros alone the grid must keep the effective resistance from the M9 pins to the farthest macro below about
-0.45 ohm per rail (21 mV over 47 mA). That is an estimate, and it falls as the standard-cell current is added. The
+0.45 ohm per rail (21 mV over 47 mA). That is an estimate, and it falls as the standard-cell current is added.
+A core 228 um wide holds about ten M9 straps of each net, so each carries about 5 mA of the macro current if the
+macros draw evenly. The
 drop itself is measured by the sign-off IR analysis on the workload's activity, and no figure is claimed until that
 run.
