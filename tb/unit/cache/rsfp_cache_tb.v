@@ -444,6 +444,28 @@ module rsfp_cache_tb;
     end
   endtask
 
+  // Learn with a hash given by the caller, as the strip would hand over for a flow of that hash.
+  task learn_hash_given;
+    input integer user;
+    input [31:0] hash;
+    input integer header_length;
+    integer i;
+    begin
+      @(negedge clk);
+      learn_valid = 1'b1;
+      learn_iface = user;
+      learn_hash = hash;
+      learn_length = header_length;
+      for (i = 0; i < 192; i = i + 1)
+        learn_header[8*i +: 8] = (i < header_length) ? header[i] : 8'hxx;
+      @(posedge clk);
+      while (learn_ready !== 1'b1)
+        @(posedge clk);
+      @(negedge clk);
+      learn_valid = 1'b0;
+    end
+  endtask
+
   // Two learns on consecutive cycles: the second reads its set at the edge that writes the first.
   task learn_pair;
     input integer flow_a;
@@ -862,6 +884,29 @@ module rsfp_cache_tb;
     static_command(3, 5, 1, 0, 0);
     make_inner(2201, 99, 1);
     queue_rx(5);
+    wait_drain;
+
+    // DYNAMIC FLOW WITH THE KEY OF A STATIC ENTRY
+    // A flow of interface 6 whose hash is 6 is learned before the static entry of interface 6 exists. The static
+    // lookup must still get the static header, and a later learn of that key is dropped.
+    make_header(64, 600);
+    learn_hash_given(6, 32'd6, 64);
+    make_header(72, 601);
+    write_static(6, 1, 72);
+    static_iface[6] = 1'b1;
+    make_inner(2300, 90, 1);
+    make_header(72, 601);
+    queue_rx(6);
+    queue_expect(72);
+    wait_drain;
+    k = count[8];
+    make_header(64, 602);
+    learn_hash_given(6, 32'd6, 64);
+    repeat (4) @(posedge clk);
+    expect_count_is(8, k + 1, "LEARN_DROP_PINNED");
+    static_command(3, 6, 1, 0, 0);
+    make_inner(2301, 90, 1);
+    queue_rx(6);
     wait_drain;
 
     // AGING
