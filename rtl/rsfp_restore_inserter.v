@@ -397,7 +397,7 @@ module rsfp_restore_inserter (
 
   // OUTPUT BUFFER
   // Slots are issued only against credits for these four entries, because bank reads already under way cannot wait.
-  reg  [288:0] west_entry [0:3];
+  wire [1155:0] west_entry;
   reg  [1:0]   west_head;
   reg  [1:0]   west_tail;
   reg  [2:0]   west_count;
@@ -405,14 +405,26 @@ module rsfp_restore_inserter (
   wire         west_empty = (west_count == 3'd0);
   wire [288:0] spliced_bundle = {stage3_last, spliced_keep, spliced};
   wire         skid_in_valid = ~west_empty | stage3_output;
-  wire [288:0] skid_in_data = west_empty ? spliced_bundle : west_entry[west_head];
+  wire [288:0] skid_in_data = west_empty ? spliced_bundle : west_entry[289*west_head +: 289];
   wire         skid_take = skid_in_valid & skid_in_ready;
   wire         west_push = stage3_output & (~west_empty | ~skid_in_ready);
   wire         west_pop = ~west_empty & skid_in_ready;
 
-  always @(posedge clk) begin
-    if (west_push)
-      west_entry[west_tail] <= spliced_bundle;
+  for (entry = 0; entry < 4; entry = entry + 1) begin : g_west_entry
+    wire        entry_clk;
+    reg [288:0] bundle;
+
+    rsfp_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (west_push & (west_tail == entry)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always @(posedge entry_clk)
+      bundle <= spliced_bundle;
+
+    assign west_entry[289*entry +: 289] = bundle;
   end
 
   always @(posedge clk) begin
