@@ -284,6 +284,7 @@ module recanati_sfp #(
   wire                    lookup_valid;
   wire [6:0]              lookup_set;
   wire [30:0]             lookup_key;
+  wire                    lookup_pinned;
   wire                    lookup_grant;
   wire                    lookup_hit;
   wire                    lookup_way;
@@ -328,6 +329,7 @@ module recanati_sfp #(
     .lookup_valid            (lookup_valid),
     .lookup_set              (lookup_set),
     .lookup_key              (lookup_key),
+    .lookup_pinned           (lookup_pinned),
     .lookup_grant            (lookup_grant),
     .lookup_hit              (lookup_hit),
     .lookup_way              (lookup_way),
@@ -420,6 +422,7 @@ module recanati_sfp #(
     .lookup_valid            (lookup_valid),
     .lookup_set              (lookup_set),
     .lookup_key              (lookup_key),
+    .lookup_pinned           (lookup_pinned),
     .lookup_grant            (lookup_grant),
     .lookup_hit              (lookup_hit),
     .lookup_way              (lookup_way),
