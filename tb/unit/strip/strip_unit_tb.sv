@@ -474,6 +474,7 @@ module strip_unit_tb;
 
   // LEARN RESPONDER
   int       learn_delay_max = 2;
+  int       learn_delay_fixed = -1;
   int       learn_wait = -1;
   logic [1581:0] learn_word;
   bit       learn_held = 0;
@@ -514,7 +515,7 @@ module strip_unit_tb;
         end
       end else if (learn_valid) begin
         if (learn_wait < 0)
-          learn_wait = random_range(0, learn_delay_max);
+          learn_wait = (learn_delay_fixed >= 0) ? learn_delay_fixed : random_range(0, learn_delay_max);
         if (learn_wait == 0)
           learn_ready <= 1;
         else
@@ -686,7 +687,7 @@ module strip_unit_tb;
   endtask
 
   // Back-to-back dynamic packets with 64, 96 and 192-byte headers and short inner packets
-  task automatic line_rate();
+  task automatic line_rate(bit check);
     longint start_cycle;
     int start_beats;
     int total_beats = 0;
@@ -704,7 +705,7 @@ module strip_unit_tb;
     while (accepted_beats - start_beats < total_beats)
       @(posedge clk);
     $display("line rate: %0d beats in %0d cycles", total_beats, cycle - start_cycle);
-    if (cycle - start_cycle > total_beats + 2)
+    if (check && cycle - start_cycle > total_beats + 2)
       fail($sformatf("back-to-back packets took %0d cycles for %0d beats", cycle - start_cycle, total_beats));
   endtask
 
@@ -786,8 +787,14 @@ module strip_unit_tb;
     gap_percent = 0;
     ready_percent = 100;
     learn_delay_max = 0;
-    line_rate();
+    line_rate(1);
     wait_drained();
+
+    $display("back-to-back packets at line rate, every learn answered 3 cycles after learn_valid");
+    learn_delay_fixed = 2;
+    line_rate(0);
+    wait_drained();
+    learn_delay_fixed = -1;
 
     $display("back-to-back packets with learns answered after 3 cycles");
     learn_delay_max = 2;
