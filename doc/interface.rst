@@ -168,7 +168,8 @@ Lookup
 A packet on ``svc_rx`` is looked up with the key of its ``tuser`` interface. When the interface's bit in
 ``STATIC_IFACE`` is 1, the key is the static key of that interface, in set ``tuser``. Otherwise the key is the
 interface and the flow hash of the packet, in the set given by the hash. A valid entry of the set whose key matches
-is a hit. A miss drops the packet (``RESTORE_MISS``). The inner packet must be IPv4 or IPv6 (byte 0, bits 7:4, is 4
+is a hit. A static key matches only static entries and a dynamic key only dynamic entries, so a flow whose hash
+equals its interface number never meets the interface's static entry. A miss drops the packet (``RESTORE_MISS``). The inner packet must be IPv4 or IPv6 (byte 0, bits 7:4, is 4
 or 6), or it is dropped (``RESTORE_MALFORMED``) whether or not it would hit.
 
 Output
@@ -247,8 +248,9 @@ out each command as written and does not check the sequence, so a ``BEGIN`` on t
 current entry makes the interface miss until ``END``. A ``ROW`` with a row above 5, and an ``END`` whose ``HL`` is not
 a multiple of 8 from 40 to 192, are ignored and answered with status 0.
 
-Each ``STATIC_CMD`` write is acknowledged on the ring only when it has been carried out. ``BEGIN`` and ``ROW`` wait
-while a restore still reads the way. ``ROW`` also waits for a cycle in which its bank is neither read by a restore nor
+Each ``STATIC_CMD`` write is acknowledged on the ring only when it has been carried out. ``BEGIN``, ``END`` and
+``REMOVE`` write only the tag and wait for nothing but a free tag write cycle. ``ROW`` waits while a restore that hit
+the way before the ``BEGIN`` still reads it, and for a cycle in which its bank is neither read by a restore nor
 written by a learn. These waits end within the packet time of the restores already looked up, and a static write is
 never dropped. Learns whose tag read of the set came before a ``BEGIN``, ``END`` or ``REMOVE`` write are dropped
 (``LEARN_DROP_HELD``).

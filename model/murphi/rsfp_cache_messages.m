@@ -5,8 +5,8 @@ const
   LEARN_CANCEL : true;
   AGING_CANCEL : true;
   SET_SCOREBOARD : true;
-  BEGIN_WAITS_FOR_HOLD : true;
-  COMPARE_PINNED : false;              -- a lookup matches only entries of its own kind
+  BEGIN_WAITS_FOR_HOLD : false;
+  COMPARE_PINNED : true;               -- a lookup matches only entries of its own kind
 
   -- SIZES
   NUM_SLOTS : 2;

@@ -8,8 +8,8 @@ const
   SET_SCOREBOARD : true;
   BANK_CONFLICT_DROP : true;
   CLEAR_WALK : true;
-  BEGIN_WAITS_FOR_HOLD : true;
-  STATIC_WAITS_FOR_LOOKUP : true;
+  BEGIN_WAITS_FOR_HOLD : false;
+  STATIC_WAITS_FOR_LOOKUP : false;
   VICTIM_SKIPS_PINNED_LRU : true;
 
   -- SIZES
