@@ -540,10 +540,9 @@ module rsfp_strip_aligner (
   endgenerate
 
   // LEARN REQUEST
-  // Headers become ready in packet order, and with both ready the older one is the slot allocated next.
+  // Only a hash write makes a slot ready, so at most one slot becomes ready in a cycle, in packet order.
   wire [1:0] slot_ready_next = slot_busy_next & slot_learn_next & slot_hashed_next;
-  wire       capture_slot_next = (consume & packet_start) ? ~capture_slot : capture_slot;
-  wire       learn_slot_next = (slot_ready_next == 2'b11) ? capture_slot_next : slot_ready_next[1];
+  wire       learn_slot_next = slot_ready_next[1];
 
   always @(posedge clk) begin
     if (rst) begin

@@ -166,13 +166,14 @@ module rsfp_strip_parser #(
   end
 
   // ROTATOR CONTEXT
-  // HL in units of 8 bytes is 6 + Hdr Ext Len, so HL mod 32 follows from its two low bits.
-  wire [8:0] length_words = {1'b0, hdr_ext_len} + 9'd6;
-  wire [6:0] length_beats = length_words[8:2];
+  // HL in units of 8 bytes is 6 + Hdr Ext Len, so HL mod 32 follows from its two low bits. A Hdr Ext Len above 18
+  // wraps the beat numbers, which is harmless because that packet is dropped and its beats never leave.
+  wire [4:0] length_words = hdr_ext_len[4:0] + 5'd6;
+  wire [2:0] length_beats = length_words[4:2];
   wire [1:0] length_offset = length_words[1:0];
-  wire [7:0] first_output_sum = {1'b0, length_beats} + {7'd0, (length_offset != 2'd0)};
+  wire [2:0] first_output_sum = length_beats + {2'd0, (length_offset != 2'd0)};
   wire [3:0] amount_next = {length_offset == 2'd0, length_offset == 2'd3, length_offset == 2'd2, length_offset == 2'd1};
-  wire [7:0] segment_beat_sum = segments_left + 8'd2;
+  wire [3:0] segment_beat_sum = segments_left[3:0] + 4'd2;
 
   reg [31:0] select_copy;
   reg [3:0]  amount_copy;
@@ -196,9 +197,9 @@ module rsfp_strip_parser #(
   always @(posedge clk) begin
     if (beat_second) begin
       amount_copy <= amount_next;
-      last_header_beat <= (length_beats > 7'd7) ? 3'd7 : length_beats[2:0];
-      output_start_beat <= (first_output_sum > 8'd7) ? 3'd7 : first_output_sum[2:0];
-      segment_beat <= (segment_beat_sum[7:1] > 7'd7) ? 3'd7 : segment_beat_sum[3:1];
+      last_header_beat <= length_beats;
+      output_start_beat <= first_output_sum;
+      segment_beat <= segment_beat_sum[3:1];
       segment_upper <= segments_left[0];
     end
   end
