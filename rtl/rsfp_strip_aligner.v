@@ -1,4 +1,4 @@
-// Strip aligner: net_rx input, header staging, byte rotator, transit stage, svc_tx output and learn request.
+// Strip aligner with the net_rx input, header staging, byte rotator, transit stage, svc_tx output and learn request.
 module rsfp_strip_aligner (
   input  wire          clk,
   input  wire          rst,
@@ -576,7 +576,9 @@ module rsfp_strip_aligner (
 
   generate
     for (i = 0; i < 48; i = i + 1) begin : header_select
-      assign learn_header[32*i+31:32*i] = learn_select[i] ? slot_header[1536+32*i+31:1536+32*i] : slot_header[32*i+31:32*i];
+      wire [31:0] word_slot0 = slot_header[32*i+31:32*i];
+      wire [31:0] word_slot1 = slot_header[1536+32*i+31:1536+32*i];
+      assign learn_header[32*i+31:32*i] = learn_select[i] ? word_slot1 : word_slot0;
     end
   endgenerate
 

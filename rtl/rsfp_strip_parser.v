@@ -1,4 +1,4 @@
-// Strip parser: outer IPv6 and SRH fields, SID match, header rules and rotate amount.
+// Strip parser for the outer IPv6 and SRH fields, SID match, header rules and rotate amount.
 module rsfp_strip_parser #(
   parameter NUM_SIDS = 8
 ) (
