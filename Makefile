@@ -20,7 +20,7 @@ ORFS_RESULTS = $(BUILD_DIR)/orfs/results/asap7/recanati_sfp/base
 STAGE = mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(1).log; exit $${PIPESTATUS[0]}
 SHELL = /bin/bash
 
-.PHONY: synth floorplan scan tapcell pdn place global_place resize detail_place report check early clean
+.PHONY: synth floorplan scan tapcell pdn place global_place resize detail_place report check early image congestion clean
 
 # SYNTHESIS
 synth: $(BUILD_DIR)/1_synth.v
@@ -75,3 +75,9 @@ early: $(BUILD_DIR)/8_detail_place.odb
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+image: $(BUILD_DIR)/8_detail_place.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/save_image.tcl
+
+congestion: $(BUILD_DIR)/8_detail_place.odb
+	$(call STAGE,congestion)

@@ -17,12 +17,12 @@ set block [ord::get_db_block]
 proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
 
 # MACROS BY MASTER
-# Banks are ordered by the digit after "bank", tag RAMs by the digit after "way".
+# Banks are ordered by the digit after "bank", tag RAMs by the digit after "way" or "tag_ram".
 proc find_macros {master_name key} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} continue
-    if {![regexp "${key}\\D*(\\d+)" [$inst getName] -> index]} {
+    if {![regexp "(?:${key})\\D*(\\d+)" [$inst getName] -> index]} {
       error "$master_name instance [$inst getName] has no $key index"
     }
     lappend found [list $index $inst]
@@ -30,26 +30,34 @@ proc find_macros {master_name key} {
   return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
 set banks [find_macros fakeram7_256x256 bank]
-set tag_rams [find_macros fakeregfile_128x64 way]
+set tag_rams [find_macros fakeregfile_128x64 way|tag_ram]
 if {[llength $banks] != 6 || [llength $tag_rams] != 2} {
   error "expected 6 data banks and 2 tag RAMs, found [llength $banks] and [llength $tag_rams]"
 }
 
 # OUTLINE
 # Core area is the macro area plus twice the standard-cell area, 1.6 times as wide as tall, so that cells fill half of
-# the area that the macros leave.
+# the area that the macros leave. Flops are counted as the scan flops that replace them in the next stage.
+set db [ord::get_db]
 set cell_area 0.0
+set scan_cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
   }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive vt]
+      && ![regexp {\.(sync_meta|sync_out|reset_meta|reset_out)} [$inst getName]]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set scan_cell_area [expr {$scan_cell_area + $area}]
 }
-set core_area [expr {$macro_area + 2.0 * $cell_area}]
+set core_area [expr {$macro_area + 2.0 * $scan_cell_area}]
 set core_height [expr {sqrt($core_area / 1.6)}]
 set core_width [expr {1.6 * $core_height}]
 
@@ -69,7 +77,7 @@ if {[info exists ::env(CORE_WIDTH)]} {
   set core_height $::env(CORE_HEIGHT)
 }
 set outline_report [open $build/reports/outline.txt w]
-foreach {label value} [list cell_area_um2 $cell_area macro_area_um2 $macro_area core_area_um2 $core_area \
+foreach {label value} [list cell_area_um2 $cell_area scan_cell_area_um2 $scan_cell_area macro_area_um2 $macro_area core_area_um2 $core_area \
     derived_width_um $derived_width derived_height_um $derived_height row_width_um $row_width \
     core_width_um $core_width core_height_um $core_height] {
   puts $outline_report [format "%-20s %10.2f" $label $value]

@@ -45,14 +45,14 @@ if {abs($aspect - 1.6) > 0.1} {
 proc by_index {master_name key} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name && [regexp "${key}\\D*(\\d+)" [$inst getName] -> index]} {
+    if {[[$inst getMaster] getName] eq $master_name && [regexp "(?:${key})\\D*(\\d+)" [$inst getName] -> index]} {
       lappend found [list $index $inst]
     }
   }
   return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
 set banks [by_index fakeram7_256x256 bank]
-set tag_rams [by_index fakeregfile_128x64 way]
+set tag_rams [by_index fakeregfile_128x64 way|tag_ram]
 if {[llength $banks] != 6 || [llength $tag_rams] != 2} {
   fail "found [llength $banks] data banks and [llength $tag_rams] tag RAMs, not 6 and 2"
 }
