@@ -1,6 +1,7 @@
 // Two-entry stream register slice with registered ready, valid and data.
 module rsfp_axis_skid #(
-  parameter WIDTH = 32
+  parameter WIDTH    = 32,
+  parameter LAST_BIT = WIDTH - 1   // tlast position, reset so the port is never unknown
 ) (
   input  wire             clk,
   input  wire             rst,
@@ -19,6 +20,7 @@ module rsfp_axis_skid #(
   reg             skid_valid;
   reg [WIDTH-1:0] skid_data;
   reg             ready;
+  reg             output_last;
 
   // out_ready is allowed to be a raw port, so it only selects the hold of the two entries
   wire output_load = out_ready | ~output_valid;
@@ -54,6 +56,18 @@ module rsfp_axis_skid #(
   end
 
   always @(posedge clk) begin
+    if (rst) begin
+      output_last <= 1'b0;
+    end else if (output_load) begin
+      if (skid_valid) begin
+        output_last <= skid_data[LAST_BIT];
+      end else if (accept) begin
+        output_last <= in_data[LAST_BIT];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
     if (accept && !output_load) begin
       skid_data <= in_data;
     end
@@ -61,6 +75,8 @@ module rsfp_axis_skid #(
 
   assign in_ready = ready;
   assign out_valid = output_valid;
-  assign out_data = output_data;
+  wire [WIDTH-1:0] last_mask = {{(WIDTH - 1){1'b0}}, 1'b1} << LAST_BIT;
+
+  assign out_data = (output_data & ~last_mask) | (last_mask & {WIDTH{output_last}});
 
 endmodule

@@ -326,7 +326,8 @@ module rsfp_strip_aligner (
   wire [294:0] output_word;
 
   rsfp_axis_skid #(
-    .WIDTH (295)
+    .WIDTH    (295),
+    .LAST_BIT (288)
   ) u_output_skid (
     .clk       (clk),
     .rst       (rst),
