@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work began. Each fault below was shown on a concrete case worked through the
 plan, and the plan was fixed before the RTL was written. Rows R1 to R10 come from the first review of the plan, rows
 S1 to S6 from a second reading of the fixed plan, and row D1 is a design choice in the strip path that changes the
-plan's structure. Rows M1 to M5 are the findings of the Murphi models of the header cache, which check the plan's
-rules as written (``make model``) and with the proposed changes (``make model-proposed``).
+plan's structure. Rows M1 to M5 are the findings of the Murphi models of the header cache. ``make model`` checks
+the rules as the interface note now states them, with M1 to M3 adopted, and ``make model-mutants`` checks that the
+first rules and each rule left out give their counterexamples.
 
 Severity is high when a packet, a header or a ring access can be lost, corrupted or never finished, or when the block
 cannot be built as planned. It is medium when the block works but a replacement choice, a lookup or a physical margin
@@ -29,8 +30,9 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        single posted buffer loaded from the input loses every second learn with no bank conflict at all.
      - Every header stays staged in the strip path until its learn is decided (see D1). The posted buffer is loaded
        from the staging in the decision cycle and written to the banks in the next cycle.
-     - Testbench run ``learn_back_to_back``: back-to-back 64, 96 and 192-byte dynamic packets without restore
-       traffic, no learn drop in the counters, and every flow restored byte-exact afterwards. Planned.
+     - Strip unit bench, done (see D1). Testbench run ``learn_back_to_back``: back-to-back 64, 96 and 192-byte
+       dynamic packets without restore traffic, no learn drop in the counters, and every flow restored byte-exact
+       afterwards. Planned.
    * - R2
      - high
      - A restore hits way 1 in cycle 4 and reads bank 0 in cycle 6, or much later while ``net_tx`` is held. A learn
@@ -42,9 +44,10 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        writes a set, and the tag pipeline bypasses the written word to a read of that set at that edge or the next.
        A tag write to a set cancels the victim choice and the aging write-back of every operation on that set that
        has read but not yet written.
-     - Murphi tag pipeline model, done: ``make model-proposed`` finds no error in 1,794,656 states, and
-       ``make model-mutants`` gives a counterexample without the bypass, the learn cancel or the scoreboard.
-       Testbench run ``same_set``: learns and restores of one set under ``net_tx`` backpressure, checked
+     - Cache unit bench (``tb/unit/cache/run``), done: a learn of a held key under ``net_tx`` backpressure is dropped
+       and the packet leaves with the old header. Murphi tag pipeline model, done: ``make model`` finds no error in
+       1,794,656 states, and ``make model-mutants`` gives a counterexample without the bypass, the learn cancel or the
+       scoreboard. Testbench run ``same_set``: learns and restores of one set under ``net_tx`` backpressure, checked
        byte-exact. Planned.
    * - R3
      - medium
@@ -53,9 +56,10 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        pass, so a victim chosen by age is not the least recently used.
      - Any tag write to the set inside its window cancels the aging write-back. One LRU bit per set, held in flops,
        names the victim.
-     - Murphi models, done (``make model-proposed`` passes, and the mutant without the aging cancel fails).
-       Testbench run ``lru_aging``: learn F1 and F2 in one set, hit F1, learn F3 and
-       check that F2 is evicted, with aging running. Planned.
+     - Cache unit bench, done: LRU victim with three flows in one set, and aging with ``AGE_INTERVAL`` 1. Murphi
+       models, done (``make model`` passes, and the mutant without the aging cancel fails). Testbench run
+       ``lru_aging``: learn F1 and F2 in one set, hit F1, learn F3 and check that F2 is evicted, with aging running.
+       Planned.
    * - R4
      - high
      - A 112-byte static header over the 32-bit ring takes 28 writes, about a microsecond. The banks have no write
@@ -67,8 +71,10 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        the rows are written into it, and ``END`` makes it a valid pinned entry and invalidates the old way in the
        same cycle. Each command is acknowledged only when it has been carried out. The static key is the interface
        with a zero hash, in set ``i``.
-     - Testbench run ``static_rewrite``: a static header rewritten under full restore traffic, every returning
-       packet of the interface carries the old or the new header whole, and every inner flow hits. Planned.
+     - Cache unit bench, done: a static rewrite into the other way under restore traffic gives every packet the old or
+       the new header whole. Testbench run ``static_rewrite``: a static header rewritten under full restore traffic,
+       every returning packet of the interface carries the old or the new header whole, and every inner flow hits.
+       Planned.
    * - R5
      - medium
      - Two IPv6 flows from one source to ``::20`` and ``::21`` on port 443 hash alike from the first inner beat
@@ -85,8 +91,9 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        has the same fault.
      - Each raw ``tready`` input drives only the hold enable of its output register and skid entry beside the pins.
        The rest of the pipeline sees the registered copy inside ``rsfp_axis_skid``.
-     - Testbench run ``backpressure`` with random ``tready`` on both outputs and random input gaps. AXI4-Stream
-       protocol assertions on every output port in every run. Planned.
+     - Strip unit bench, done: ``svc_tx`` held stable under random ``tready``. Cache unit bench, done: every packet
+       byte-exact under random ``net_tx_tready``. Testbench run ``backpressure`` with random ``tready`` on both outputs and random input gaps.
+       AXI4-Stream protocol assertions on every output port in every run. Planned.
    * - R7
      - high
      - The tag RAMs keep their power-up and scan contents. About 8 of the 128 sets come up with two valid pinned
@@ -133,7 +140,7 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
      - ``BEGIN`` writes the way reserved (valid 0, pinned 1). Until ``END`` a reserved way never hits, is never a
        victim and is never aged.
      - Murphi models, done (a learn or aging write to a reserved way is an error in both, and
-       ``make model-proposed`` passes). Testbench run ``static_rewrite``. Planned.
+       ``make model`` passes). Testbench run ``static_rewrite``. Planned.
    * - S2
      - high
      - Steady restore traffic to one set keeps the whole set held by the scoreboard in every cycle, so a static
@@ -141,7 +148,8 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
      - A restore holds the whole set only until its tag read resolves, and after that only the way that hit, until
        its last bank read. A miss releases the set at once. A static write to the other way then waits only for the
        lookups already under way (narrowed again in M1 and M2).
-     - Murphi models, done: the rule as written here fails the bounded-wait assertion, which led to M1 and M2.
+     - Murphi models, done: the rule as written here fails the bounded-wait assertion (kept as a mutant), which led
+       to M1 and M2.
        Testbench run ``static_rewrite`` under full restore traffic, and cache scenarios C1 and C2. Planned.
    * - S3
      - high
@@ -151,7 +159,8 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
      - Each input keeps a packet-open bit, set by a beat without ``tlast`` and cleared by a beat with ``tlast``. A
        core reset alone keeps the bit, and only a reset of both domains at once clears it. After a core reset an
        input discards beats through the next ``tlast`` only when the bit is set.
-     - Testbench runs ``reset_core`` and ``reset_both``. Planned.
+     - Strip and cache unit benches, done: a core reset in mid-packet discards the tail and counts it once, and both
+       resets together discard nothing. Testbench runs ``reset_core`` and ``reset_both``. Planned.
    * - S4
      - high
      - A reset that is asserted asynchronously but used by synchronous-reset logic reaches its flops on different
@@ -175,33 +184,41 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        a write that was never done.
      - When the synchronized request falls during an access, the core finishes that access without acknowledging
        it and takes a new request only after that.
-     - Testbench run ``reset_ring``, with the reset swept over the cycles of one ring access and an access in the
-       first cycle after the reset. Planned.
+     - Ring unit bench (``tb/unit/ring/run``), done: a ring reset at 24 offsets of a write and during a static
+       command, each followed by an access. Testbench run ``reset_ring``, with the reset swept over the cycles of one
+       ring access and an access in the first cycle after the reset. Planned.
    * - D1
      - medium
      - The planned strip delay line of about 12 beats loads the posted buffer at the learn decision, but the
        decision cycle moves with the header length and with gaps in the input, so the load needs a variable-position
        select of 1,536 bits.
-     - Open. The strip path keeps either the delay line with that select or two header capture registers of
-       6 x 256 bits, one per packet in turn, written beat by beat as each header arrives.
-     - Testbench run ``learn_back_to_back``. Planned.
+     - Two header capture slots of 6 x 256 bits, used by packets in turn. Each slot is written once per packet,
+       beat by beat as its header arrives, through its own clock gates, and a 2:1 select with one registered
+       select copy per 32-bit slice feeds the learn request. The delay line would cost the same 3,072 flops, shift
+       all of them every cycle and need a select over about eight positions, about 10,000 cells more. When every
+       learn is answered three cycles late, a short packet two places behind a 192-byte header waits for a slot,
+       and the R1 profile runs at 92% of line rate without losing a learn. The cache normally answers in one cycle,
+       and a third slot is the fix if the workload run shows the loss.
+     - Strip unit bench (``tb/unit/strip/run``), done: the R1 profile of 96 back-to-back dynamic packets takes 512
+       cycles for 512 beats with learns answered after one cycle, and 558 cycles with every learn three cycles
+       late, no learn lost. Testbench runs ``learn_back_to_back`` and ``workload``. Planned.
    * - M1
      - high
      - A flow in way w keeps sending short restore packets under ``net_tx`` backpressure, and each new restore hits
        w before the previous one has read its last bank. The way is never free, so a ``BEGIN`` that waits for it,
        and the whole static write with it, never ends.
      - ``BEGIN`` does not wait for the hold, since it writes only the tag and a reserved way never hits. ``ROW``
-       waits only for the restores that hit the way, which all looked up before the ``BEGIN``. Proposed, and not
-       yet in the interface note.
-     - Murphi models, done: ``make model`` gives the counterexample, ``make model-proposed`` passes. Cache scenario
-       C1 in the testbench. Planned.
+       waits only for the restores that hit the way, which all looked up before the ``BEGIN``. Adopted in the
+       interface note and the RTL.
+     - Murphi models, done: ``make model`` passes and the first rule, kept as a mutant, gives the counterexample.
+       Cache scenario C1 in the testbench. Planned.
    * - M2
      - medium
      - One-beat restore packets that miss register a key of set i in every cycle. The whole-set hold from key to
        tag read then covers every cycle, and a ``ROW`` into set i never ends.
      - Static commands wait only for restores that hit their way. The same-edge bypass already gives a lookup the
-       reserved word. Learns still treat the whole set as held and are dropped and counted. Proposed, and not yet
-       in the interface note.
+       reserved word. Learns still treat the whole set as held and are dropped and counted. Adopted in the
+       interface note and the RTL.
      - Murphi tag pipeline model, done, as for M1. Cache scenario C2 in the testbench. Planned.
    * - M3
      - medium
@@ -210,14 +227,16 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        learned header, and a dynamic lookup gets the static header while the interface's ``STATIC_IFACE`` bit is
        still clear.
      - The tag compare includes the pinned bit. A static lookup matches only pinned entries, and a dynamic lookup
-       and a learn match only unpinned ones. Proposed, and not yet in the interface note.
-     - Murphi messages model, done, as for M1. Cache scenario C3 in the testbench. Planned.
+       and a learn match only unpinned ones. Adopted in the interface note and the RTL, where the restore lookup
+       passes the static-key flag to the tag compare.
+     - Cache unit bench, done: a learn whose hash equals the static key. Murphi messages model, done, as for M1. Cache
+       scenario C3 in the testbench. Planned.
    * - M4
      - low
      - A victim rule of "the LRU way unless pinned or reserved, else drop" drops a learn when the LRU bit names the
        static or reserved way and the other way holds a dynamic entry.
      - The learn takes the other way when the LRU way is pinned or reserved and the other way is neither, as the
-       interface note states.
+       interface note states. The RTL follows the interface.
      - Murphi tag pipeline model, done (the variant with the drop rule fails). Cache scenario C4 in the testbench.
        Planned.
    * - M5
