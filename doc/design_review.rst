@@ -92,8 +92,9 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
      - Each raw ``tready`` input drives only the hold enable of its output register and skid entry beside the pins.
        The rest of the pipeline sees the registered copy inside ``rsfp_axis_skid``.
      - Strip unit bench, done: ``svc_tx`` held stable under random ``tready``. Cache unit bench, done: every packet
-       byte-exact under random ``net_tx_tready``. Testbench run ``backpressure`` with random ``tready`` on both outputs and random input gaps.
-       AXI4-Stream protocol assertions on every output port in every run. Planned.
+       byte-exact under random ``net_tx_tready``. Testbench run ``backpressure`` with random ``tready`` on both
+       outputs and random input gaps, and AXI4-Stream protocol assertions on every output port in every run.
+       Planned.
    * - R7
      - high
      - The tag RAMs keep their power-up and scan contents. About 8 of the 128 sets come up with two valid pinned
