@@ -29,8 +29,8 @@ Every unit is a module of its own with the prefix ``rsfp_``.
        decrement and next segment for the learned header
      - north band, west end
    * - ``rsfp_strip_aligner``
-     - ``net_rx`` input, header staging, byte rotator that removes the outer header, transit register, ``svc_tx``
-       output, learn request
+     - ``net_rx`` input, two header capture slots, byte rotator that removes the outer header, transit register,
+       ``svc_tx`` output, learn request
      - north band, west to east
    * - ``rsfp_hcache_post``
      - One-header posted buffer, beat b above bank b
@@ -134,11 +134,51 @@ Pipelines
 
 Latency is counted from the cycle in which the first beat of a packet is accepted at the input (cycle 0) to the
 first cycle in which its first output beat is valid, without contention. The bound is 11 cycles on each path in both
-revisions. Each 256-bit path is registered at its input pins, after its rotator, in the middle of the block and at
-its output pins.
+revisions. Each 256-bit path is registered at its input pins, after its rotator or read bus, in the middle of the
+block or along its FIFO, and at its output pins. Every stream port uses ``rsfp_axis_skid``, a two-entry register
+slice whose raw ``tready`` input drives only its own hold enables.
 
 Strip path
 ^^^^^^^^^^
+
+The strip path has one stall, ``advance``, which is the registered ready of the ``svc_tx`` output slice. Every
+positional register loads only when it is 1, so backpressure on ``svc_tx`` freezes the whole path and then stops
+``net_rx`` through the input slice. The parser acts on each beat consumed from the input register together with the
+beat's index in its packet, so gaps in the input move nothing out of step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Stage
+     - Register
+     - Content
+   * - I
+     - ``net_rx`` input slice, at the west pins
+     - beat, ``tkeep``, ``tlast``
+   * - P
+     - previous beat (bytes 8 to 31)
+     - the part of the last consumed beat that the rotator still needs
+   * - A
+     - parser, on beat 0
+     - version, next header, low 8 bytes of the destination compared with every SID
+   * - B
+     - parser, on beat 1
+     - rule bits, match vector, ``HL``, rotate amount in one copy per 32-bit slice, first output beat
+   * - C
+     - parser, one cycle after B
+     - verdict, interface, static flag, header slot
+   * - R
+     - rotator output
+     - rotated beat
+   * - T
+     - transit register, in the middle of the block
+     - beat with ``tuser``, valid only for packets that pass
+   * - O
+     - ``svc_tx`` output slice, at the east pins
+     - port register
+
+With ``q = ceil(HL / 32)``, input beat ``q`` is the first one that completes an inner beat.
 
 .. list-table::
    :header-rows: 1
@@ -146,48 +186,136 @@ Strip path
 
    * - Cycle
      - Work
-   * - 0 to 1
-     - beats 0 and 1 into the west input register
+   * - 0
+     - beat 0 accepted into the input slice
+   * - 1
+     - beat 0 in I: version, next header and destination bytes 24 to 31 against every SID, header slot allocated
+       and beat 0 captured
    * - 2
-     - destination address complete, compared against every SID
+     - beat 1 in I: destination bytes 32 to 39, SRH rules, ``HL``, rotate amount and first output beat registered
+       into B, Segments Left less one captured
    * - 3
-     - match encode, SRH checks, header length, rotate amount registered in one copy per 32-bit slice
-   * - up to 7
-     - input beats 5 and 6 arrive, which the first inner beat needs for a 176-byte header
-   * - 8
-     - rotator output register
-   * - 9
-     - transit register in the middle of the block
-   * - 10
-     - ``svc_tx`` output register, first output beat valid
+     - B to C: first failing rule, lowest matching SID, interface and static flag
+   * - q + 1
+     - input beat ``q`` in I: the rotator joins bytes of the previous beat with bytes of this one into R
+   * - q + 2
+     - R to T, gated by the verdict, with ``tuser``
+   * - q + 3
+     - T into the output slice
+   * - q + 4
+     - first ``svc_tx`` beat valid
 
-The budget gives a strip latency of 10 cycles for the longest header, one spare cycle under the bound.
+The strip latency is therefore ``q + 4`` cycles. The verdict is in C from cycle 4 on, and ``q`` is at least 2, so it
+is always ready when the first inner beat reaches T.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - ``HL`` (bytes)
+     - 64
+     - 72 to 96
+     - 104 to 128
+     - 136 to 160
+     - 168 to 192
+   * - strip latency (cycles)
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+
+These are the figures of the strip unit bench (``tb/unit/strip/run``) on an idle path. The longest header gives 10
+cycles, one under the bound. When the last input beat still holds inner bytes past the rotate offset, one flush
+cycle sends them alone. The next packet produces no output before its input beat 2, so the flush never meets another
+output and costs no input cycle. A packet that is not longer than ``HL`` never reaches an input beat that produces
+output, so the length rule needs no gate on the output and decides only the counter and the learn.
+
+Header staging
+^^^^^^^^^^^^^^
+
+Each packet's header is kept in one of two capture slots, used in turn, until its learn request has been taken. A
+slot holds beat 0 bytes 0 to 23, beat 1 bytes 40 to 63 (with Segments Left already decremented), beats 2 to 5, and a
+128-bit register with Segment List[SL - 1], which supplies the new destination (bytes 24 to 39). Only header beats
+are written, once per packet, each group behind its own clock gate, so a waiting request never changes. A 2:1 select
+with one registered copy per 32-bit slice drives the learn request.
+
+A slot is allocated when the packet's beat 0 is consumed from the input register. It is freed at the verdict when the
+packet is not learned (dropped, too short or of a static SID), and otherwise at the learn handshake. The learn
+request rises from a flop ``q + 4`` cycles after beat 0 is accepted, once the slot has both its verdict and the hash
+of inner beats 0 and 1. Requests go in packet order. A slot takes a hash only while it is marked for learning, so the
+late hash of a dropped packet cannot land in a slot that the next packet already owns.
+
+When both slots are busy, the next packet's beat 0 waits in the input register, and the input slice fills behind it.
+With learns answered one cycle after the request, back-to-back dynamic packets run at line rate. With every learn
+answered three cycles late, a short packet two places behind a 192-byte header waits for a slot, and the R1 profile
+of the strip unit bench takes 558 cycles for 512 beats, with no learn lost. The plan's delay line was not used,
+because its load position moves with ``HL`` and with input gaps, which needs a 1,536-bit select over about eight
+positions, while every one of its 3,072 flops toggles each cycle (design review D1).
 
 Restore path
 ^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 10 18 72
 
    * - Cycle
+     - Unit
      - Work
-   * - 0 to 1
-     - beat 0 into the east input register
+   * - 0
+     - lookup
+     - beat 0 accepted into the ``svc_rx`` input slice
+   * - 1
+     - lookup
+     - beat 0 out of the slice into the packet FIFO and the first-beat register
    * - 2
-     - beat 1 into the east input register
+     - lookup
+     - beat 1 out of the slice, flow hash of beats 0 and 1, key, set, static selection, inner length ``L`` and
+       version check registered
    * - 3
-     - flow hash and key registered
+     - tag
+     - key register drives the tag read arbitration, and the tag RAMs sample the set
    * - 4
-     - tag RAM read, two-way compare and hit select inside the read cycle, registered
+     - tag
+     - tag words with the same-edge bypass, two-way compare including the pinned bit, hit way and ``HL``, then packet
+       descriptor, scoreboard entry and LRU bit registered
    * - 5
-     - bank 0 address and enable registered at the bank
+     - inserter
+     - sequencer issues header slot 0, bank 0 address and enable registered at the bank
    * - 6
-     - bank 0 read onto the shared read bus, header beat 0 at the west splice register
-   * - 7 to 9
-     - payload length rewrite, splice, ``net_tx`` output register, first output beat valid
+     - data
+     - bank 0 samples its address, and the read select copies are registered
+   * - 7
+     - data
+     - bank 0 read data through the AND-OR read bus into the west header register
+   * - 8
+     - inserter
+     - payload length rewrite and splice into the ``net_tx`` output slice
+   * - 9
+     - 
+     - first ``net_tx`` beat valid
 
-The budget gives a restore latency of 9 cycles, two spare cycles under the bound.
+The restore latency is 9 cycles, two under the bound, and the cache unit bench measured 9 over header lengths from
+64 to 192 bytes. The key of a single-beat packet is registered one cycle later, so such a packet takes 10 cycles,
+still within the bound.
+
+The inserter sends each output beat through four slot stages: issue, bank address at the bank, read bus and FIFO
+pop, and splice. A header of ``HL = 32q + r`` bytes takes ``q`` header slots, then one slot per payload beat (the
+first also reads bank ``q`` when ``r`` is not 0 and takes bytes 0 to ``r - 1`` from it), and one flush slot when the
+last beat's bytes and ``r`` exceed 32. Packets that miss or are malformed use discard slots, which pop the FIFO
+without output. The sequencer schedules the next packet's header reads to follow the previous packet's last beat, so
+hits leave back to back at one beat per cycle.
+
+Every output slot takes one of four credits when it is issued and returns it when its beat enters the output slice.
+While ``net_tx`` is held, up to four spliced beats wait in a four-entry west buffer, and the sequencer stops issuing.
+Bank reads therefore follow the output, and a restore keeps its way held in the scoreboard until its last bank read
+has been issued. Four credits cover the four-cycle loop from issue to the output slice, so they keep one beat per
+cycle.
+
+The packet FIFO holds 8 beats and is also the east-to-west transit of the south band. The descriptor queue and the
+set scoreboard hold 8 entries each. Every descriptor has a beat in the FIFO, so neither can overflow, and a lookup is
+granted only while the scoreboard has room.
 
 Header cache
 ------------
@@ -233,59 +361,87 @@ entry valid 1 and pinned 0, and a static entry valid 1 and pinned 1 with a zero 
 
 A dynamic key is ``{interface, H[31:7]}`` in set ``H[6:0]``, where ``H`` is the flow hash of the inner packet. The
 hash covers the addresses, the protocol or next header and the ports, so a packet gives the same key when it is
-stripped and when it comes back from the service.
-A static key of interface ``i`` is ``{i, 0}`` in set ``i``, so static entries can occupy only sets 0 to 63 and at
-most two of them share a set.
+stripped and when it comes back from the service. A static key of interface ``i`` is ``{i, 0}`` in set ``i``, so
+static entries can occupy only sets 0 to 63 and at most two of them share a set. The compare includes the pinned
+bit, so a static lookup matches only static entries and a dynamic lookup or a learn only dynamic ones, even for a
+flow whose hash equals its interface number.
 
-Operations
-^^^^^^^^^^
+Tag ports
+^^^^^^^^^
 
-The tag RAMs have one read and one write port each. Both RAMs are read together at the address of one set, and
-each is written on its own. A restore lookup has the read port first, but a learn that has waited one cycle goes
-ahead of it. Aging uses only cycles in which the read port is otherwise idle.
+The tag RAMs have one read and one write port each. Both RAMs are read together at the address of one set, and each
+is written on its own. The read port goes, in order of priority, to a learn that has waited one cycle, an ``END``
+that has waited one cycle, a restore key, a learn, an ``END``, and an aging visit. ``END`` and aging are never read
+in a learn's decision cycle, because the learn writes in the next one. The write port takes one operation a cycle:
+the clear walk, a learn write, an ``END`` or aging write-back, or, in a cycle that no other writer owns, ``BEGIN``
+and ``REMOVE``.
 
-* A learn reads its set, decides in the next cycle, loads the posted buffer at that edge, and in the following cycle
-  writes every beat of the header and the tag together. A miss takes an invalid way that is not reserved (way 0
-  first), else the way that the set's LRU bit names, never a pinned or reserved way.
-* A restore lookup reads its set and resolves hit or miss inside the read cycle. A hit makes its way the most
-  recently used.
-* One LRU bit per set, 128 flops in all, names the way to replace. A learn write and a restore hit set it to the
-  other way.
-* Aging visits the sets in turn, one every ``AGE_INTERVAL`` cycles, when the read port is otherwise idle. It reads a
-  set and later writes back every valid dynamic entry with its age plus one, or invalid when the age was already 15.
-* After every core reset a clear walk writes zero into all 128 sets of both tag RAMs, one set a cycle. Nothing else
-  uses the tag RAMs until it ends, and ``cache_ready`` rises after it.
-* A static header is written by ``BEGIN``, ``ROW`` and ``END`` commands (see Static entries in the interface note).
-  ``BEGIN`` writes the way reserved, each ``ROW`` writes the 256-bit row register into one bank of that way, and
-  ``END`` writes the static tag and invalidates the other way of the set when it holds the old static entry of the
-  same interface.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 44 24
+
+   * - Operation
+     - Tag read
+     - Decision
+     - Tag write
+   * - restore lookup
+     - cycle after the key
+     - hit way and ``HL``, descriptor and scoreboard entry registered
+     - none (LRU bit in flops)
+   * - learn
+     - decision cycle D
+     - key hit on a dynamic way, else a drop on a pinned key match, else a free way (way 0 first), else the LRU way
+       if it is dynamic, else the other way if it is dynamic, else dropped
+     - D + 1, with every beat of the header, unless cancelled, held or in conflict
+   * - ``END``
+     - cycle Y
+     - static word, and the other way invalid when it holds a valid static entry of the same interface
+     - Y + 1
+   * - aging visit
+     - cycle A
+     - age plus one on valid dynamic ways, invalid at age 15
+     - A + 1, changed ways only
+   * - ``BEGIN``, ``REMOVE``
+     - none
+     - 
+     - cycle of issue
+   * - clear walk
+     - none
+     - 
+     - 128 cycles after every core reset, both RAMs
+
+Learns start at most every other cycle, so one learn is in its decision cycle and one in the posted buffer at a time.
+Aging visits one set every ``AGE_INTERVAL`` cycles, in cycles when the read port is otherwise idle. When a visit
+removes both ways, ``AGED_OUT`` counts in two consecutive cycles. A static command is reported done one cycle after
+its write, and the regs then acknowledge the ring access.
 
 Ordering rules
 ^^^^^^^^^^^^^^
 
-The cache keeps these rules, which are also the properties of the Murphi models:
+The cache keeps these rules, which are also the properties that the Murphi models check:
 
-* A restore read of a bank comes first. A posted learn write that meets a restore read of a bank it needs in the same
-  cycle is dropped whole and counted, and its tag is not written.
+* A restore read of a bank comes first. A learn write that meets a restore read of a bank it needs in the same
+  cycle is dropped whole and counted, and its tag is not written. The conflict is known a cycle ahead from the
+  sequencer's issue, so the write enable is an AND of flops.
 * The tag of a learned entry is written in the cycle its beats are written, so a valid tag never points at a partial
   header.
 * A set scoreboard holds the whole set from the cycle a restore key is registered until its tag read resolves, and
-  after that only the way that hit, until the last bank read of that restore. A miss releases the set at once. A
-  learn whose chosen way is held is dropped, and ``BEGIN`` and ``ROW`` wait until their way is not held.
-* The tag RAM returns the old word when one edge reads and writes the same set. The tag pipeline bypasses a word
-  written at that edge or the next to a read of that set.
-* A tag write to a set cancels the victim choice of every learn and the write-back of every aging visit that has read
-  that set but not yet written it. A cancelled learn is dropped and counted, and a cancelled aging write-back is
-  skipped.
+  after that only the way that hit, until the last bank read of that restore is issued. A miss releases the set at
+  once. A learn whose chosen way is held in its write cycle is dropped.
+* The tag RAM returns the old word when one edge reads and writes the same set. The written words are registered
+  with a same-set flag and replace the RAM output in the reader's data cycle.
+* ``END`` and aging read and write on consecutive edges through that bypass, so nothing can write between. Only
+  ``BEGIN`` and ``REMOVE`` can write at the edge after a learn's read, and they cancel that learn, which is dropped
+  and counted.
 * Pinned and reserved ways are never victims and never age. A learn into a set with no way that may be replaced is
   dropped and counted.
-* Static commands are never dropped. A ``ROW`` waits for a cycle in which its bank is neither read by a restore nor
-  written by a learn, and each command is acknowledged on the ring only when it has been carried out.
+* ``BEGIN``, ``END`` and ``REMOVE`` write only the tag and wait only for a free write cycle. ``ROW`` waits while a
+  restore that hit its way still reads it, and for a cycle in which its bank is neither read by a restore nor
+  written by a learn. Static commands are never dropped.
 
-The Murphi models show that two of these rules need changing before the static path can promise to finish, and that
-the tag compare must include the pinned bit (rows M1 to M3 of the design review). With ``BEGIN`` carried out without
-waiting, static commands waiting only for restores that hit their way, and static and dynamic lookups kept apart by
-the pinned bit, both models pass. The interface note does not state these changes yet.
+The data banks are addressed, in order of priority, by a restore read, a static row write and a learn write. Each
+bank's read select is registered in one copy per 32-bit slice for the AND-OR read bus, and its write-data select
+(row register or posted buffer) likewise.
 
 Register ring
 -------------
