@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work began. Each fault below was shown on a concrete case worked through the
-plan, and the plan was fixed before the RTL was written. Rows R1 to R10 come from the first review of the plan, rows
-S1 to S6 from a second reading of the fixed plan, and row D1 is a design choice in the strip path that changes the
-plan's structure. Rows M1 to M5 are the findings of the Murphi models of the header cache. ``make model`` checks
-the rules as the interface note now states them, with M1 to M3 adopted, and ``make model-mutants`` checks that the
-first rules and each rule left out give their counterexamples.
+The plan was reviewed before design work began. Each fault below was shown on a concrete case worked through the plan,
+and the plan was fixed before the RTL was written. Rows R1 to R10 come from the first review of the plan, rows S1 to
+S6 from a second reading of the fixed plan, and row D1 is a design choice in the strip path that changes the plan's
+structure. Rows M1 to M5 are the findings of the Murphi models of the header cache. ``make model`` checks the rules as
+the interface note now states them, with M1 to M3 adopted, and ``make model-mutants`` checks that the first rules and
+each rule left out give their counterexamples.
 
 Severity is high when a packet, a header or a ring access can be lost, corrupted or never finished, or when the block
 cannot be built as planned. It is medium when the block works but a replacement choice, a lookup or a physical margin

@@ -1,11 +1,11 @@
 Recanati-SFP integration notes
 ==============================
 
-Recanati-SFP is a flat hard block in ASAP7 that proxies SRv6 service traffic for one 200G network port. Its west
-edge faces the network pipeline, its east edge faces the host queue manager across a channel, and its north edge
-carries the register ring, the clocks, the resets and scan. The DPU carries two instances, one per network port,
-built from the same GDS. The behaviour at the ports and in the registers is specified in the Recanati-SFP interface
-note, and the floorplan and clocking in the Recanati-SFP plan.
+Recanati-SFP is a flat hard block in ASAP7 that proxies SRv6 service traffic for one 200G network port. Its west edge
+faces the network pipeline, its east edge faces the host queue manager across a channel, and its north edge carries
+the register ring, the clocks, the resets and scan. The DPU carries two instances, one per network port, built from
+the same GDS. The behaviour at the ports and in the registers is specified in the Recanati-SFP interface note, and the
+floorplan and clocking in the Recanati-SFP plan.
 
 Two revisions are delivered in one outline with identical pin locations. The base revision strips the SRH, and the
 masq revision keeps it on the packet (masquerading proxy). ``INFO[15:8]`` reads 0 in base and 1 in masq, so software
@@ -74,9 +74,9 @@ registers on these paths to that arrival. The block's insertion delay is pending
      - 
 
 Scan chain 15 runs on ``ring_clk`` and chains 0 to 14 on ``core_clk``, so ``scan_in[15]`` and ``scan_out[15]`` are
-timed on ``ring_clk``, and ``scan_en`` with chains 0 to 14 on ``core_clk``. Both clocks run at 100 MHz in scan
-shift, which makes 40% of the period 4 ns. ``scan_en`` is 0 in functional mode and 1 in scan shift. ``ring_node_id``
-is a strap and is timed with the ring inputs.
+timed on ``ring_clk``, and ``scan_en`` with chains 0 to 14 on ``core_clk``. Both clocks run at 100 MHz in scan shift,
+which makes 40% of the period 4 ns. ``scan_en`` is 0 in functional mode and 1 in scan shift. ``ring_node_id`` is a
+strap and is timed with the ring inputs.
 
 Pin locations
 ^^^^^^^^^^^^^
@@ -104,16 +104,16 @@ Pin locations
      - whole edge
      - ``ring_*``, ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``scan_*``
 
-The stream pins are on M4 and M6, and the block's supply pins are on M9. The exact pin order and coordinates are
-part of the hand-off views and are the same in both revisions.
+The stream pins are on M4 and M6, and the block's supply pins are on M9. The exact pin order and coordinates are part
+of the hand-off views and are the same in both revisions.
 
 Two instances
 -------------
 
 Both instances use one GDS, LEF and timing model. They are told apart only by the ``ring_node_id[3:0]`` strap, which
-the top ties to a different constant for each instance and to no other node on the same ring. The strap must be
-stable whenever ``ring_rst_n`` is deasserted. Each instance then answers only the ring requests whose node field
-equals its strap and forwards every other frame.
+the top ties to a different constant for each instance and to no other node on the same ring. The strap must be stable
+whenever ``ring_rst_n`` is deasserted. Each instance then answers only the ring requests whose node field equals its
+strap and forwards every other frame.
 
 The ring master keeps at most one request outstanding on the ring. A request sent to an instance before its previous
 request has been answered is discarded without a response, so the master must wait for each response or time out.
@@ -168,18 +168,18 @@ Planned reset
 ^^^^^^^^^^^^^
 
 A planned core reset loses no packet when it follows the sequence in the interface note (Resets). Software closes the
-strip input first and waits for ``STATUS`` bit 0. It then leaves the restore input open until the service has
-returned every packet it holds, because those packets need the headers that the reset clears. Only then does it close
-the restore input, wait for ``STATUS`` bit 1 and assert ``core_rst_n``. How long the service holds packets is a
-property of the service and not of this block.
+strip input first and waits for ``STATUS`` bit 0. It then leaves the restore input open until the service has returned
+every packet it holds, because those packets need the headers that the reset clears. Only then does it close the
+restore input, wait for ``STATUS`` bit 1 and assert ``core_rst_n``. How long the service holds packets is a property
+of the service and not of this block.
 
 Power
 -----
 
 The block has one supply, VDD and VSS, with its pins on M9. The static IR-drop limit of 3% per rail is taken whole by
 this level, so the top's own grid drop adds to it. The data banks are counted at 5 mW each and the tag RAMs at 1.5 mW
-each, 33 mW for the eight macros, by the specification's figures. The block's total power and its drop are measured
-on the workload run at sign-off and are pending.
+each, 33 mW for the eight macros, by the specification's figures. The block's total power and its drop are measured on
+the workload run at sign-off and are pending.
 
 Hand-off views
 --------------

@@ -1,8 +1,8 @@
 Recanati-SFP plan
 =================
 
-Recanati-SFP is the SRv6 service-function proxy engine of one 200G network port. Packets from the network enter on
-the west edge, lose their outer IPv6 header and Segment Routing Header in the strip path, and leave on the east edge
+Recanati-SFP is the SRv6 service-function proxy engine of one 200G network port. Packets from the network enter on the
+west edge, lose their outer IPv6 header and Segment Routing Header in the strip path, and leave on the east edge
 toward a service. Packets that come back from the service enter on the east edge, get their cached outer header again
 in the restore path, and leave on the west edge. A header cache of eight SRAM macros lies in a row between the two
 paths, and a 32-bit register ring in its own clock reaches the configuration, the SID table, the static headers and
@@ -62,8 +62,8 @@ Every unit is a module of its own with the prefix ``rsfp_``.
        its test enable on ``scan_en``), ``rsfp_sync``, ``rsfp_reset_sync``, ``rsfp_axis_skid``
      - where used
 
-``NUM_SIDS`` sets the size of the SID table and is the one sizing parameter. It is 8 as planned and may be set
-within 4 to 12 after the first synthesis to come nearest 47,000 cells. ``INFO`` reports the value built.
+``NUM_SIDS`` sets the size of the SID table and is the one sizing parameter. It is 8 as planned and may be set within
+4 to 12 after the first synthesis to come nearest 47,000 cells. ``INFO`` reports the value built.
 
 Targets
 -------
@@ -123,20 +123,20 @@ Both revisions are built from one repository and signed off by one configuration
      - ``rtl/`` with the final drop applied by make as a patch from ``eco/masquerade/`` to a copy under ``build/``
      - die, core outline and every pin read from the base database, placement inside free to change
 
-The final drop adds the masquerading proxy. The SRH stays on the packet, the strip path writes the last segment
-into the destination, and the restore path writes back the segment that Segments Left points to, which can lie in
-any of header beats 0 to 5. It adds about 8% more logic, which raises the starting utilization from 50% to 54% in
-the same outline. The latency bounds are unchanged, so the masq restore path spends most of its spare cycles waiting
-for the beat that holds the segment.
+The final drop adds the masquerading proxy. The SRH stays on the packet, the strip path writes the last segment into
+the destination, and the restore path writes back the segment that Segments Left points to, which can lie in any of
+header beats 0 to 5. It adds about 8% more logic, which raises the starting utilization from 50% to 54% in the same
+outline. The latency bounds are unchanged, so the masq restore path spends most of its spare cycles waiting for the
+beat that holds the segment.
 
 Pipelines
 ---------
 
-Latency is counted from the cycle in which the first beat of a packet is accepted at the input (cycle 0) to the
-first cycle in which its first output beat is valid, without contention. The bound is 11 cycles on each path in both
+Latency is counted from the cycle in which the first beat of a packet is accepted at the input (cycle 0) to the first
+cycle in which its first output beat is valid, without contention. The bound is 11 cycles on each path in both
 revisions. Each 256-bit path is registered at its input pins, after its rotator or read bus, in the middle of the
-block or along its FIFO, and at its output pins. Every stream port uses ``rsfp_axis_skid``, a two-entry register
-slice whose raw ``tready`` input drives only its own hold enables.
+block or along its FIFO, and at its output pins. Every stream port uses ``rsfp_axis_skid``, a two-entry register slice
+whose raw ``tready`` input drives only its own hold enables.
 
 Strip path
 ^^^^^^^^^^
@@ -226,32 +226,32 @@ is always ready when the first inner beat reaches T.
      - 10
 
 These are the figures of the strip unit bench (``tb/unit/strip/run``) on an idle path. The longest header gives 10
-cycles, one under the bound. When the last input beat still holds inner bytes past the rotate offset, one flush
-cycle sends them alone. The next packet produces no output before its input beat 2, so the flush never meets another
-output and costs no input cycle. A packet that is not longer than ``HL`` never reaches an input beat that produces
-output, so the length rule needs no gate on the output and decides only the counter and the learn.
+cycles, one under the bound. When the last input beat still holds inner bytes past the rotate offset, one flush cycle
+sends them alone. The next packet produces no output before its input beat 2, so the flush never meets another output
+and costs no input cycle. A packet that is not longer than ``HL`` never reaches an input beat that produces output, so
+the length rule needs no gate on the output and decides only the counter and the learn.
 
 Header staging
 ^^^^^^^^^^^^^^
 
-Each packet's header is kept in one of two capture slots, used in turn, until its learn request has been taken. A
-slot holds beat 0 bytes 0 to 23, beat 1 bytes 40 to 63 (with Segments Left already decremented), beats 2 to 5, and a
-128-bit register with Segment List[SL - 1], which supplies the new destination (bytes 24 to 39). Only header beats
-are written, once per packet, each group behind its own clock gate, so a waiting request never changes. A 2:1 select
-with one registered copy per 32-bit slice drives the learn request.
+Each packet's header is kept in one of two capture slots, used in turn, until its learn request has been taken. A slot
+holds beat 0 bytes 0 to 23, beat 1 bytes 40 to 63 (with Segments Left already decremented), beats 2 to 5, and a
+128-bit register with Segment List[SL - 1], which supplies the new destination (bytes 24 to 39). Only header beats are
+written, once per packet, each group behind its own clock gate, so a waiting request never changes. A 2:1 select with
+one registered copy per 32-bit slice drives the learn request.
 
 A slot is allocated when the packet's beat 0 is consumed from the input register. It is freed at the verdict when the
-packet is not learned (dropped, too short or of a static SID), and otherwise at the learn handshake. The learn
-request rises from a flop ``q + 4`` cycles after beat 0 is accepted, once the slot has both its verdict and the hash
-of inner beats 0 and 1. Requests go in packet order. A slot takes a hash only while it is marked for learning, so the
-late hash of a dropped packet cannot land in a slot that the next packet already owns.
+packet is not learned (dropped, too short or of a static SID), and otherwise at the learn handshake. The learn request
+rises from a flop ``q + 4`` cycles after beat 0 is accepted, once the slot has both its verdict and the hash of inner
+beats 0 and 1. Requests go in packet order. A slot takes a hash only while it is marked for learning, so the late hash
+of a dropped packet cannot land in a slot that the next packet already owns.
 
 When both slots are busy, the next packet's beat 0 waits in the input register, and the input slice fills behind it.
 With learns answered one cycle after the request, back-to-back dynamic packets run at line rate. With every learn
-answered three cycles late, a short packet two places behind a 192-byte header waits for a slot, and the R1 profile
-of the strip unit bench takes 558 cycles for 512 beats, with no learn lost. The plan's delay line was not used,
-because its load position moves with ``HL`` and with input gaps, which needs a 1,536-bit select over about eight
-positions, while every one of its 3,072 flops toggles each cycle (design review D1).
+answered three cycles late, a short packet two places behind a 192-byte header waits for a slot, and the R1 profile of
+the strip unit bench takes 558 cycles for 512 beats, with no learn lost. The plan's delay line was not used, because
+its load position moves with ``HL`` and with input gaps, which needs a 1,536-bit select over about eight positions,
+while every one of its 3,072 flops toggles each cycle (design review D1).
 
 Restore path
 ^^^^^^^^^^^^
@@ -296,16 +296,16 @@ Restore path
      - 
      - first ``net_tx`` beat valid
 
-The restore latency is 9 cycles, two under the bound, and the cache unit bench measured 9 over header lengths from
-64 to 192 bytes. The key of a single-beat packet is registered one cycle later, so such a packet takes 10 cycles,
-still within the bound.
+The restore latency is 9 cycles, two under the bound, and the cache unit bench measured 9 over header lengths from 64
+to 192 bytes. The key of a single-beat packet is registered one cycle later, so such a packet takes 10 cycles, still
+within the bound.
 
-The inserter sends each output beat through four slot stages: issue, bank address at the bank, read bus and FIFO
-pop, and splice. A header of ``HL = 32q + r`` bytes takes ``q`` header slots, then one slot per payload beat (the
-first also reads bank ``q`` when ``r`` is not 0 and takes bytes 0 to ``r - 1`` from it), and one flush slot when the
-last beat's bytes and ``r`` exceed 32. Packets that miss or are malformed use discard slots, which pop the FIFO
-without output. The sequencer schedules the next packet's header reads to follow the previous packet's last beat, so
-hits leave back to back at one beat per cycle.
+The inserter sends each output beat through four slot stages: issue, bank address at the bank, read bus and FIFO pop,
+and splice. A header of ``HL = 32q + r`` bytes takes ``q`` header slots, then one slot per payload beat (the first
+also reads bank ``q`` when ``r`` is not 0 and takes bytes 0 to ``r - 1`` from it), and one flush slot when the last
+beat's bytes and ``r`` exceed 32. Packets that miss or are malformed use discard slots, which pop the FIFO without
+output. The sequencer schedules the next packet's header reads to follow the previous packet's last beat, so hits
+leave back to back at one beat per cycle.
 
 Every output slot takes one of four credits when it is issued and returns it when its beat enters the output slice.
 While ``net_tx`` is held, up to four spliced beats wait in a four-entry west buffer, and the sequencer stops issuing.
@@ -313,16 +313,16 @@ Bank reads therefore follow the output, and a restore keeps its way held in the 
 has been issued. Four credits cover the four-cycle loop from issue to the output slice, so they keep one beat per
 cycle.
 
-The packet FIFO holds 8 beats and is also the east-to-west transit of the south band. The descriptor queue and the
-set scoreboard hold 8 entries each. Every descriptor has a beat in the FIFO, so neither can overflow, and a lookup is
+The packet FIFO holds 8 beats and is also the east-to-west transit of the south band. The descriptor queue and the set
+scoreboard hold 8 entries each. Every descriptor has a beat in the FIFO, so neither can overflow, and a lookup is
 granted only while the scoreboard has room.
 
 Header cache
 ------------
 
-The cache holds 256 headers of up to 192 bytes in 128 sets of two ways. Way ``w`` of every set lives in tag RAM
-``w`` at the address of the set. The header of entry ``{set, way}`` is stored at that 8-bit address in the six data
-banks, with beat ``b`` in bank ``b``, so a header is written in one cycle and read one beat a cycle.
+The cache holds 256 headers of up to 192 bytes in 128 sets of two ways. Way ``w`` of every set lives in tag RAM ``w``
+at the address of the set. The header of entry ``{set, way}`` is stored at that 8-bit address in the six data banks,
+with beat ``b`` in bank ``b``, so a header is written in one cycle and read one beat a cycle.
 
 Tag entry
 ^^^^^^^^^
@@ -362,19 +362,19 @@ entry valid 1 and pinned 0, and a static entry valid 1 and pinned 1 with a zero 
 A dynamic key is ``{interface, H[31:7]}`` in set ``H[6:0]``, where ``H`` is the flow hash of the inner packet. The
 hash covers the addresses, the protocol or next header and the ports, so a packet gives the same key when it is
 stripped and when it comes back from the service. A static key of interface ``i`` is ``{i, 0}`` in set ``i``, so
-static entries can occupy only sets 0 to 63 and at most two of them share a set. The compare includes the pinned
-bit, so a static lookup matches only static entries and a dynamic lookup or a learn only dynamic ones, even for a
-flow whose hash equals its interface number.
+static entries can occupy only sets 0 to 63 and at most two of them share a set. The compare includes the pinned bit,
+so a static lookup matches only static entries and a dynamic lookup or a learn only dynamic ones, even for a flow
+whose hash equals its interface number.
 
 Tag ports
 ^^^^^^^^^
 
-The tag RAMs have one read and one write port each. Both RAMs are read together at the address of one set, and each
-is written on its own. The read port goes, in order of priority, to a learn that has waited one cycle, an ``END``
-that has waited one cycle, a restore key, a learn, an ``END``, and an aging visit. ``END`` and aging are never read
-in a learn's decision cycle, because the learn writes in the next one. The write port takes one operation a cycle:
-the clear walk, a learn write, an ``END`` or aging write-back, or, in a cycle that no other writer owns, ``BEGIN``
-and ``REMOVE``.
+The tag RAMs have one read and one write port each. Both RAMs are read together at the address of one set, and each is
+written on its own. The read port goes, in order of priority, to a learn that has waited one cycle, an ``END`` that
+has waited one cycle, a restore key, a learn, an ``END``, and an aging visit. ``END`` and aging are never read in a
+learn's decision cycle, because the learn writes in the next one. The write port takes one operation a cycle: the
+clear walk, a learn write, an ``END`` or aging write-back, or, in a cycle that no other writer owns, ``BEGIN`` and
+``REMOVE``.
 
 .. list-table::
    :header-rows: 1
@@ -440,24 +440,24 @@ The cache keeps these rules, which are also the properties that the Murphi model
   written by a learn. Static commands are never dropped.
 
 The data banks are addressed, in order of priority, by a restore read, a static row write and a learn write. Each
-bank's read select is registered in one copy per 32-bit slice for the AND-OR read bus, and its write-data select
-(row register or posted buffer) likewise.
+bank's read select is registered in one copy per 32-bit slice for the AND-OR read bus, and its write-data select (row
+register or posted buffer) likewise.
 
 Register ring
 -------------
 
 The ring carries two-word frames (a header and a data word) at 100 MHz from node to node. The header holds the
 response and write flags, a status, a 4-bit node number and a 12-bit register word address, and the register map is
-given in the interface note. The two instances on the DPU share one GDS and are told apart by their
-``ring_node_id`` straps only.
+given in the interface note. The two instances on the DPU share one GDS and are told apart by their ``ring_node_id``
+straps only.
 
 Ring node
 ^^^^^^^^^
 
 The node samples ``ring_in_valid`` every cycle, and a run of valid words starts when it rises. The first word
 classifies the run. A request whose node field equals the strap is taken when the node is idle and discarded when it
-is busy, and every other run is forwarded through the output register one cycle later. A taken run is a frame only
-if it ends after exactly two words, and any other length is dropped without a response.
+is busy, and every other run is forwarded through the output register one cycle later. A taken run is a frame only if
+it ends after exactly two words, and any other length is dropped without a response.
 
 .. list-table::
    :header-rows: 1
@@ -500,12 +500,12 @@ The ring node runs in ``ring_clk`` and the registers in ``core_clk``. An access 
 #. The core sees the request low and drops the acknowledge, and the node raises no new request before it has seen
    the acknowledge low.
 
-When the synchronized request falls during an access, which only a ring reset can cause, the core finishes the
-access without acknowledging it (a write takes effect and a static command runs to done) and takes a new request only
-after that.
+When the synchronized request falls during an access, which only a ring reset can cause, the core finishes the access
+without acknowledging it (a write takes effect and a static command runs to done) and takes a new request only after
+that.
 
-The held buses need no synchronizer, because each is stable for at least two cycles of the receiving clock before
-the synchronized control is used. Each path of the crossings has a ``set_max_delay`` of 1.0 ns, well inside those two
+The held buses need no synchronizer, because each is stable for at least two cycles of the receiving clock before the
+synchronized control is used. Each path of the crossings has a ``set_max_delay`` of 1.0 ns, well inside those two
 cycles. The second crossing carries ``cache_ready`` from ``core_clk`` into ``ring_clk``.
 
 From the state sequence, a register access answers about seven ring cycles after the last word of its request. The
@@ -515,10 +515,10 @@ synchronizer and states. A ``STATIC_CMD`` takes as long as the cache needs in ad
 Register block
 ^^^^^^^^^^^^^^
 
-The SID addresses are stored in ``tdata`` byte order, so the parser compares them without reordering. The SID
-address words, the static row register, ``STATIC_IFACE`` and each counter load through ``rsfp_clock_gate`` groups of
-32 flops, and the small registers use plain enables. A ``ROW`` with a row above 5 or an ``END`` with an invalid
-length is acknowledged at once with status 0 and never reaches the cache.
+The SID addresses are stored in ``tdata`` byte order, so the parser compares them without reordering. The SID address
+words, the static row register, ``STATIC_IFACE`` and each counter load through ``rsfp_clock_gate`` groups of 32 flops,
+and the small registers use plain enables. A ``ROW`` with a row above 5 or an ``END`` with an invalid length is
+acknowledged at once with status 0 and never reaches the cache.
 
 Counter events are registered once and then added. Counters 13 (``AGED_OUT``) and 15 (``INPUT_DISCARDS``) take a
 second event bit, because both ways of one aging visit or both inputs can count in one cycle. A clearing write wins
@@ -565,19 +565,18 @@ request frame that starts in the first cycle after the release is therefore carr
 that starts during reset is dropped whole, so no partial frame leaves. A response being sent when the reset comes is
 cut short.
 
-A planned core reset loses no packet when software closes the strip input first, waits until the service has
-returned every packet, and then closes the restore input, as the interface note gives step by step. The restore
-input stays open to the end because the packets still in the service need their cached headers, which the clear walk
-removes.
+A planned core reset loses no packet when software closes the strip input first, waits until the service has returned
+every packet, and then closes the restore input, as the interface note gives step by step. The restore input stays
+open to the end because the packets still in the service need their cached headers, which the clear walk removes.
 
 Floorplan
 ---------
 
-The data flow sets the floorplan. The strip path runs west to east in the north band, the restore path east to west
-in the south band, and the macro row lies between them. The data banks have their read data on the lower half of
-their pin edge (``rd_out`` from 0 to 36.8 um) and their write data, address and clock on the upper half (``wd_in``
-from 39.7 to 76.5 um, controls up to 83.7 um), so the row faces its writes to the strip band above and its reads to
-the restore band below.
+The data flow sets the floorplan. The strip path runs west to east in the north band, the restore path east to west in
+the south band, and the macro row lies between them. The data banks have their read data on the lower half of their
+pin edge (``rd_out`` from 0 to 36.8 um) and their write data, address and clock on the upper half (``wd_in`` from 39.7
+to 76.5 um, controls up to 83.7 um), so the row faces its writes to the strip band above and its reads to the restore
+band below.
 
 Outline
 ^^^^^^^
@@ -605,23 +604,22 @@ cell area, at a width of 1.6 times the height.
    * - standard-cell area, core and die size
      - pending the first synthesis and floorplan run
 
-With ``C`` the cell area, the core is ``sqrt(1.6 x (17,320 + 2C))`` wide and ``sqrt((17,320 + 2C) / 1.6)`` tall.
-The channel and strip widths are those of the floorplan script, which stops and reports both widths when the derived
-core is narrower than the row. At 7,547 um2 the 84 um row leaves 58.3 um of height for the two bands, about 29 um
-each, and the bands hold every cell, since the channels hold none. The core edges are rounded up to the 2.16 um row
-grid and the 0.432 um column grid, which keep the macro pins on track, and the die adds a 2.16 um margin on every
-side. If the first synthesis and the row width that global route needs disagree with 50% at 1.6:1, both figures are
-reported before anything is changed, and neither the logic nor the macros are resized to close the gap.
+With ``C`` the cell area, the core is ``sqrt(1.6 x (17,320 + 2C))`` wide and ``sqrt((17,320 + 2C) / 1.6)`` tall. The
+channel and strip widths are those of the floorplan script, which stops and reports both widths when the derived core
+is narrower than the row. At 7,547 um2 the 84 um row leaves 58.3 um of height for the two bands, about 29 um each, and
+the bands hold every cell, since the channels hold none. The core edges are rounded up to the 2.16 um row grid and the
+0.432 um column grid, which keep the macro pins on track, and the die adds a 2.16 um margin on every side. If the
+first synthesis and the row width that global route needs disagree with 50% at 1.6:1, both figures are reported before
+anything is changed, and neither the logic nor the macros are resized to close the gap.
 
 Macro row
 ^^^^^^^^^
 
-From west to east the row holds B0 (MY), a channel, B1 (R0) and B2 (MY), a channel, B3 (R0) and B4 (MY), a channel,
-B5 (R0), and the two tag RAMs stacked in MY with their pins facing a narrow east strip. In R0 a bank has its pins on
-its west edge, so each facing pair shares one channel and three channels serve six banks. The row is centred in the
-core height, and the tag RAMs are centred on the row. The banks hold the beats in
-order from west to east, so beat 0, which every restore reads first, has the shortest way to the west splice
-register.
+From west to east the row holds B0 (MY), a channel, B1 (R0) and B2 (MY), a channel, B3 (R0) and B4 (MY), a channel, B5
+(R0), and the two tag RAMs stacked in MY with their pins facing a narrow east strip. In R0 a bank has its pins on its
+west edge, so each facing pair shares one channel and three channels serve six banks. The row is centred in the core
+height, and the tag RAMs are centred on the row. The banks hold the beats in order from west to east, so beat 0, which
+every restore reads first, has the shortest way to the west splice register.
 
 The channels are for pin escape only. A hard placement blockage keeps standard cells and repair buffers out of them.
 Their width of 5.18 um is checked at the first global route, with M4 stubs out of the pins and the buses carried on M5
@@ -637,7 +635,7 @@ Bands
   each pin edge.
 * South band, east to west: ``svc_rx`` input and restore lookup at the east end beside the tag RAMs, the packet FIFO
   along the band, and the splice and ``net_tx`` registers at the west end.
-* North edge: ring node, registers, reset synchronizers.
+* North edge: ring node and reset synchronizers, with the registers below them in the north band.
 
 Pins
 ^^^^
@@ -708,8 +706,8 @@ Clocking
      - 10 ns
      - north edge, ring node, asynchronous to ``core_clk``
 
-In mode func ``scan_en`` is 0, and in mode shift it is 1 with both clocks at 100 MHz. Every clock gate is an ICG
-with its test enable on ``scan_en``, so shift reaches every flop.
+In mode func ``scan_en`` is 0, and in mode shift it is 1 with both clocks at 100 MHz. Every clock gate is an ICG with
+its test enable on ``scan_en``, so shift reaches every flop.
 
 Constraints
 ^^^^^^^^^^^
@@ -728,35 +726,33 @@ Clock tree
 The tree is built for the registers only. The ten clock pins of the macros (one on each data bank, two on each tag
 RAM) are disconnected before the tree is built. The tree's wires are planned on M5 and the tree is built with M5's
 resistance (19 ohm/um against the platform's default estimate of 51 ohm/um), which keeps its insertion delay short.
-After the tree is built, each macro clock pin is hung on a leaf
-branch of the registers that launch into it, with its arrival 30 to 50 ps ahead of theirs. The hold check at a macro
-input then gains that lead, so the macros' 50 ps hold is met with at most about two delay cells an input, placed at
-the launching end. The lead costs the same amount of setup on the paths into the macros and gives it back on the read
-paths out of them. The project's skew script measures the lead of every macro clock pin and the skew at the port
-registers.
+After the tree is built, each macro clock pin is hung on a leaf branch of the registers that launch into it, with its
+arrival 30 to 50 ps ahead of theirs. The hold check at a macro input then gains that lead, so the macros' 50 ps hold
+is met with at most about two delay cells an input (plan estimate), placed at the launching end. The lead costs the
+same amount of setup on the paths into the macros and gives it back on the read paths out of them. The project's skew
+script measures the lead of every macro clock pin and the skew at the port registers.
 
 Scan
 ^^^^
 
-There are 16 chains. Chains 0 to 14 hold the ``core_clk`` flops and chain 15 the ``ring_clk`` flops, so no chain
-mixes the two clocks. Every flop becomes the ASAP7 scan flop of the same drive and threshold voltage after the
-floorplan, except the stages of the synchronizers, which stay plain and are on no chain. A register that has no scan
-equivalent stops the flow there. The scan flop has only an inverted output, so the chains invert. It has no
-asynchronous reset either, and the RTL uses none.
+There are 16 chains. Chains 0 to 14 hold the ``core_clk`` flops and chain 15 the ``ring_clk`` flops, so no chain mixes
+the two clocks. Every flop becomes the ASAP7 scan flop of the same drive and threshold voltage after the floorplan,
+except the stages of the synchronizers, which stay plain and are on no chain. A register that has no scan equivalent
+stops the flow there. The scan flop has only an inverted output, so the chains invert. It has no asynchronous reset
+either, and the RTL uses none.
 
 The chains are stitched by location after global placement. The ``core_clk`` flops are sorted from west to east and
-cut into 15 equal slices, and each slice runs down its west half and up its east half, so that every chain starts
-and ends near its scan pins on the north edge. At 10 ns a shift cycle, the longest chain sets the shift time. Chain
+cut into 15 equal slices, and each slice runs down its west half and up its east half, so that every chain starts and
+ends near its scan pins on the north edge. At 10 ns a shift cycle, the longest chain sets the shift time. Chain
 lengths are pending the first placement run.
 
 Power grid
 ----------
 
-The grid is built from the layers below, with the block's supply pins on the M9 straps. The M1 and M2 rails follow
-the cell rows, and the M5 to M7 straps are the local mesh shared with signal routing. The macros have their supply
-pins on M4 bars across their whole height, and the M5 straps of the core grid cross them and connect to them. The
-via arrays from M6 to M7 and from M8 to M9 have an explicit cut pitch, because the default arrays break the cut
-spacing rules.
+The grid is built from the layers below, with the block's supply pins on the M9 straps. The M1 and M2 rails follow the
+cell rows, and the M5 to M7 straps are the local mesh shared with signal routing. The macros have their supply pins on
+M4 bars across their whole height, and the M5 straps of the core grid cross them and connect to them. The via arrays
+from M6 to M7 and from M8 to M9 have an explicit cut pitch, because the default arrays break the cut spacing rules.
 
 .. list-table::
    :header-rows: 1
