@@ -1,0 +1,2581 @@
+`timescale 1ns/1ps
+
+module recanati_sfp_tb;
+  import rsfp_model_pkg::*;
+
+  // RUN SETTINGS
+  string       test_name;
+  int unsigned seed;
+  real         period_ns;
+  real         drive_skew_ns;
+  real         ring_half_ns;
+  real         ring_phase_ns;
+  localparam real RING_SKEW_NS = 2.5;
+  localparam longint WATCHDOG_CYCLES = 600000;
+
+  // CLOCKS AND PORTS
+  logic         core_clk = 0;
+  logic         ring_clk = 0;
+  logic         core_rst_n = 0;
+  logic         ring_rst_n = 0;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = 0;
+  wire  [15:0]  scan_out;
+
+  logic         net_rx_tvalid = 0;
+  wire          net_rx_tready;
+  logic [255:0] net_rx_tdata = 0;
+  logic [31:0]  net_rx_tkeep = 0;
+  logic         net_rx_tlast = 0;
+
+  wire          net_tx_tvalid;
+  logic         net_tx_tready = 0;
+  wire  [255:0] net_tx_tdata;
+  wire  [31:0]  net_tx_tkeep;
+  wire          net_tx_tlast;
+
+  wire          svc_tx_tvalid;
+  logic         svc_tx_tready = 0;
+  wire  [255:0] svc_tx_tdata;
+  wire  [31:0]  svc_tx_tkeep;
+  wire          svc_tx_tlast;
+  wire  [5:0]   svc_tx_tuser;
+
+  logic         svc_rx_tvalid = 0;
+  wire          svc_rx_tready;
+  logic [255:0] svc_rx_tdata = 0;
+  logic [31:0]  svc_rx_tkeep = 0;
+  logic         svc_rx_tlast = 0;
+  logic [5:0]   svc_rx_tuser = 0;
+
+  logic         ring_in_valid = 0;
+  logic [31:0]  ring_in_data = 0;
+  wire          ring_out_valid;
+  wire  [31:0]  ring_out_data;
+  logic [3:0]   ring_node_id = 0;
+
+  recanati_sfp dut (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .net_rx_tvalid  (net_rx_tvalid),
+    .net_rx_tready  (net_rx_tready),
+    .net_rx_tdata   (net_rx_tdata),
+    .net_rx_tkeep   (net_rx_tkeep),
+    .net_rx_tlast   (net_rx_tlast),
+    .net_tx_tvalid  (net_tx_tvalid),
+    .net_tx_tready  (net_tx_tready),
+    .net_tx_tdata   (net_tx_tdata),
+    .net_tx_tkeep   (net_tx_tkeep),
+    .net_tx_tlast   (net_tx_tlast),
+    .svc_tx_tvalid  (svc_tx_tvalid),
+    .svc_tx_tready  (svc_tx_tready),
+    .svc_tx_tdata   (svc_tx_tdata),
+    .svc_tx_tkeep   (svc_tx_tkeep),
+    .svc_tx_tlast   (svc_tx_tlast),
+    .svc_tx_tuser   (svc_tx_tuser),
+    .svc_rx_tvalid  (svc_rx_tvalid),
+    .svc_rx_tready  (svc_rx_tready),
+    .svc_rx_tdata   (svc_rx_tdata),
+    .svc_rx_tkeep   (svc_rx_tkeep),
+    .svc_rx_tlast   (svc_rx_tlast),
+    .svc_rx_tuser   (svc_rx_tuser),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_node_id   (ring_node_id)
+  );
+
+  // RANDOM NUMBERS
+  // A private generator keeps every run repeatable from +seed alone
+  int unsigned random_state = 32'h2545f491;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  function automatic logic [127:0] random_address(logic [15:0] prefix);
+    return {prefix, random32()[15:0], random32(), random32(), random32()};
+  endfunction
+
+  // CYCLE COUNTS AND FAILURE
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  bit     checks_on = 0;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s (test %s, seed %0d, core cycle %0d, time %0t)", message, test_name, seed, cycle,
+             $realtime);
+    $fatal(1, "bench failure");
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // REGISTER MAP
+  localparam int ADDR_INFO         = 12'h000;
+  localparam int ADDR_CONTROL      = 12'h001;
+  localparam int ADDR_STATUS       = 12'h002;
+  localparam int ADDR_AGE_INTERVAL = 12'h003;
+  localparam int ADDR_STATIC_IFACE = 12'h008;
+  localparam int ADDR_SID          = 12'h010;
+  localparam int ADDR_STATIC_ROW   = 12'h0a0;
+  localparam int ADDR_STATIC_CMD   = 12'h0a8;
+  localparam int ADDR_COUNTER      = 12'h0c0;
+
+  localparam int CMD_BEGIN  = 0;
+  localparam int CMD_ROW    = 1;
+  localparam int CMD_END    = 2;
+  localparam int CMD_REMOVE = 3;
+
+  // PACKETS ON THE INPUTS
+  class packet_item;
+    bytes_t      data;
+    bit [5:0]    user;
+    bit          probe;
+    bit          tail;          // rest of a packet cut by a core reset, discarded by the block
+    longint      first_accept = -1;
+    longint      last_accept = -1;
+    strip_result result;        // strip input only
+    bit          restore_malformed;
+  endclass
+
+  class stream_source;
+    packet_item queue[$];
+    packet_item current;
+    int         beat;
+    bit         presenting;
+    bit         open;           // the last accepted beat had tlast clear
+    int         gap_percent;
+    longint     beats_accepted;
+
+    function bit idle();
+      return current == null && queue.size() == 0 && !presenting;
+    endfunction
+  endclass
+
+  stream_source strip_source = new();
+  stream_source restore_source = new();
+
+  function automatic void beat_of(packet_item item, int beat, output logic [255:0] data, output logic [31:0] keep,
+                                  output logic last);
+    int bytes_left = item.data.size() - 32 * beat;
+    for (int b = 0; b < 32; b++) begin
+      if (b < bytes_left) begin
+        data[8 * b +: 8] = item.data[32 * beat + b];
+        keep[b] = 1;
+      end else begin
+        data[8 * b +: 8] = random32()[7:0];
+        keep[b] = 0;
+      end
+    end
+    last = bytes_left <= 32;
+  endfunction
+
+  // OUTPUT SINKS AND PROTOCOL CHECKS
+  localparam int READY_ALWAYS  = 0;
+  localparam int READY_RANDOM  = 1;
+  localparam int READY_PATTERN = 2;
+
+  class stream_sink;
+    string        name;
+    bytes_t       data;
+    bit [5:0]     user;
+    bit           waiting_first = 1;
+    longint       first_valid;
+    int           ready_mode;
+    int           ready_percent = 100;
+    int           pattern_on = 1;
+    int           pattern_off = 0;
+    int           pattern_position;
+    longint       beats_sent;
+    longint       last_beat_cycle;
+    bit           previous_valid;
+    bit           previous_ready;
+    logic [255:0] previous_data;
+    logic [31:0]  previous_keep;
+    logic         previous_last;
+    logic [5:0]   previous_user;
+    bit [5:0]     packet_user;
+
+    function new(string port);
+      name = port;
+    endfunction
+
+    function void drop_partial();
+      data = {};
+      waiting_first = 1;
+    endfunction
+
+    // Returns an empty string when the beat keeps the stream rules
+    function string check(logic valid, logic ready, logic [255:0] tdata, logic [31:0] keep, logic last,
+                          logic [5:0] tuser, bit hold_check, bit has_user);
+      string error = "";
+      if ($isunknown(valid))
+        error = $sformatf("%s_tvalid is unknown", name);
+      else if (valid && ($isunknown(tdata) || $isunknown(keep) || $isunknown(last) || $isunknown(tuser)))
+        error = $sformatf("%s has an unknown tdata, tkeep, tlast or tuser bit while tvalid is 1", name);
+      else if (hold_check && previous_valid && !previous_ready) begin
+        if (!valid)
+          error = $sformatf("%s_tvalid fell before the handshake", name);
+        else if (tdata !== previous_data || keep !== previous_keep || last !== previous_last ||
+                 (has_user && tuser !== previous_user))
+          error = $sformatf("%s changed tdata, tkeep, tlast or tuser while held", name);
+      end
+      if (error == "" && valid) begin
+        if (!last && keep !== 32'hffffffff)
+          error = $sformatf("%s_tkeep is %h on a beat without tlast", name, keep);
+        else if (last && (keep == 0 || ((keep & (keep + 1)) != 0)))
+          error = $sformatf("%s_tkeep is %h on a last beat", name, keep);
+        else if (has_user && !waiting_first && data.size() > 0 && tuser !== packet_user)
+          error = $sformatf("%s_tuser changed inside a packet", name);
+      end
+      previous_valid = valid;
+      previous_ready = ready;
+      previous_data = tdata;
+      previous_keep = keep;
+      previous_last = last;
+      previous_user = tuser;
+      return error;
+    endfunction
+
+    function bit next_ready();
+      case (ready_mode)
+        READY_ALWAYS: return 1;
+        READY_RANDOM: return random_percent(ready_percent);
+        default: begin
+          pattern_position = (pattern_position + 1) % (pattern_on + pattern_off);
+          return pattern_position < pattern_on;
+        end
+      endcase
+    endfunction
+  endclass
+
+  stream_sink strip_sink = new("svc_tx");
+  stream_sink restore_sink = new("net_tx");
+
+  // CONFIGURATION AS WRITTEN
+  int         num_sids;
+  int         revision;
+  sid_entry   sids[$];
+  bit [63:0]  static_iface;
+  int         age_interval;
+  bit         strip_open_sent;
+  bit         restore_open_sent;
+  bit         strip_closed_done;
+  bit         restore_closed_done;
+
+  header_cache cache = new();
+
+  // EXPECTED COUNTERS
+  longint expected_count[NUM_COUNTERS];
+  bit     learn_exact = 1;
+  longint learn_attempts;
+  longint strip_rx_events;      // never cleared, for counters read while counting
+
+  // SCOREBOARD
+  class strip_expect;
+    bytes_t     out;
+    bit [5:0]   iface;
+    packet_item source;
+  endclass
+
+  class restore_expect;
+    bytes_t     alternatives[$];
+    bit         alternative_static[$];
+    bit         may_drop;
+    packet_item source;
+    int         matched = -2;     // -1 dropped, else the alternative that came out
+    int         label;
+  endclass
+
+  strip_expect   strip_expected[$];
+  restore_expect restore_expected[$];
+  restore_expect restore_history[$];
+  bit            keep_history;
+  longint        strip_latency_max = -1;
+  longint        restore_latency_max = -1;
+  int            strip_probes;
+  int            restore_probes;
+
+  function automatic void strip_output(input bytes_t data, input bit [5:0] user, input longint first_valid);
+    strip_expect e;
+    int difference;
+    if (strip_expected.size() == 0)
+      fail($sformatf("svc_tx sent a packet of %0d bytes that was not expected: %s", data.size(),
+                     hex_bytes(data, 0, 48)));
+    e = strip_expected.pop_front();
+    difference = first_difference(e.out, data);
+    if (difference >= 0)
+      fail($sformatf("svc_tx packet differs at byte %0d (got %0d bytes, expected %0d): got %s expected %s",
+                     difference, data.size(), e.out.size(), hex_bytes(data, difference & ~15, 32),
+                     hex_bytes(e.out, difference & ~15, 32)));
+    if (user != e.iface)
+      fail($sformatf("svc_tx tuser %0d, expected %0d", user, e.iface));
+    expected_count[STRIP_TX_PACKETS]++;
+    if (e.source.probe) begin
+      longint latency = first_valid - e.source.first_accept;
+      strip_probes++;
+      if (latency > strip_latency_max)
+        strip_latency_max = latency;
+      if (latency > 11)
+        fail($sformatf("strip latency %0d cycles, above 11", latency));
+    end
+  endfunction
+
+  function automatic void resolve_drop(restore_expect e);
+    e.matched = -1;
+    if (e.source.restore_malformed)
+      expected_count[RESTORE_MALFORMED]++;
+    else
+      expected_count[RESTORE_MISS]++;
+    if (keep_history)
+      restore_history.push_back(e);
+  endfunction
+
+  function automatic void restore_output(input bytes_t data, input longint first_valid);
+    forever begin
+      restore_expect e;
+      if (restore_expected.size() == 0)
+        fail($sformatf("net_tx sent a packet of %0d bytes that was not expected: %s", data.size(),
+                       hex_bytes(data, 0, 48)));
+      e = restore_expected[0];
+      foreach (e.alternatives[i]) begin
+        if (first_difference(e.alternatives[i], data) < 0) begin
+          e.matched = i;
+          void'(restore_expected.pop_front());
+          expected_count[RESTORE_TX_PACKETS]++;
+          if (e.alternative_static[i])
+            expected_count[RESTORE_STATIC]++;
+          if (keep_history)
+            restore_history.push_back(e);
+          if (e.source.probe) begin
+            longint latency = first_valid - e.source.first_accept;
+            restore_probes++;
+            if (latency > restore_latency_max)
+              restore_latency_max = latency;
+            if (latency > 11)
+              fail($sformatf("restore latency %0d cycles, above 11", latency));
+          end
+          return;
+        end
+      end
+      if (!e.may_drop) begin
+        int difference = (e.alternatives.size() > 0) ? first_difference(e.alternatives[0], data) : 0;
+        if (e.alternatives.size() == 0)
+          fail("net_tx sent a packet where a drop was expected");
+        fail($sformatf("net_tx packet differs at byte %0d (got %0d bytes, expected %0d): got %s expected %s",
+                       difference, data.size(), e.alternatives[0].size(), hex_bytes(data, difference & ~15, 32),
+                       hex_bytes(e.alternatives[0], difference & ~15, 32)));
+      end
+      void'(restore_expected.pop_front());
+      resolve_drop(e);
+    end
+  endfunction
+
+  // CORE RESET STATE SEEN BY THE CHECKS
+  int core_low_cycles;
+  int ring_low_cycles;
+
+  // STRIP INPUT DRIVER
+  function automatic void strip_accepted(packet_item item, int beat, bit last);
+    if (beat == 0)
+      item.first_accept = cycle;
+    if (!last)
+      return;
+    item.last_accept = cycle;
+    if (item.tail) begin
+      expected_count[INPUT_DISCARDS]++;
+      return;
+    end
+    expected_count[STRIP_RX_PACKETS]++;
+    strip_rx_events++;
+    case (item.result.verdict)
+      STRIP_DROP_NO_MATCH:  expected_count[STRIP_NO_MATCH]++;
+      STRIP_DROP_MALFORMED: expected_count[STRIP_MALFORMED]++;
+      default: begin
+        if (!item.result.is_static) begin
+          learn_attempts++;
+          if (learn_exact) begin
+            learn_outcome_e outcome = cache.learn(item.result.iface, item.result.hash, item.result.learned);
+            case (outcome)
+              LEARNED_NEW:    expected_count[LEARN_NEW]++;
+              LEARNED_UPDATE: expected_count[LEARN_UPDATE]++;
+              default:        expected_count[LEARN_DROP_PINNED]++;
+            endcase
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  initial forever begin
+    bit accepted;
+    @(posedge core_clk);
+    accepted = net_rx_tvalid && net_rx_tready === 1'b1;
+    if (checks_on && $isunknown(net_rx_tready))
+      fail("net_rx_tready is unknown");
+    if (checks_on && core_low_cycles >= 4 && net_rx_tready)
+      fail("net_rx_tready is 1 while core_rst_n is asserted");
+    if (checks_on && core_rst_n && !strip_open_sent && net_rx_tready)
+      fail("net_rx_tready is 1 while the strip input is closed in CONTROL");
+    if (checks_on && strip_closed_done && !strip_source.open && net_rx_tready)
+      fail("net_rx_tready is 1 after the strip input was closed at a packet boundary");
+    if (accepted) begin
+      strip_source.beats_accepted++;
+      strip_source.open = !net_rx_tlast;
+      strip_accepted(strip_source.current, strip_source.beat, net_rx_tlast);
+      strip_source.beat++;
+      if (net_rx_tlast)
+        strip_source.current = null;
+    end
+    #(drive_skew_ns);
+    if (!strip_source.presenting || accepted) begin
+      if (strip_source.current == null && strip_source.queue.size() > 0) begin
+        strip_source.current = strip_source.queue.pop_front();
+        strip_source.beat = 0;
+      end
+      if (strip_source.current != null && !random_percent(strip_source.gap_percent)) begin
+        beat_of(strip_source.current, strip_source.beat, net_rx_tdata, net_rx_tkeep, net_rx_tlast);
+        net_rx_tvalid = 1;
+        strip_source.presenting = 1;
+      end else begin
+        net_rx_tvalid = 0;
+        net_rx_tdata = {8{random32()}};
+        strip_source.presenting = 0;
+      end
+    end
+  end
+
+  // RESTORE INPUT DRIVER
+  function automatic void restore_accepted(packet_item item, int beat, bit last);
+    if (beat == 0)
+      item.first_accept = cycle;
+    if (!last)
+      return;
+    item.last_accept = cycle;
+    if (item.tail)
+      expected_count[INPUT_DISCARDS]++;
+    else
+      expected_count[RESTORE_RX_PACKETS]++;
+  endfunction
+
+  initial forever begin
+    bit accepted;
+    @(posedge core_clk);
+    accepted = svc_rx_tvalid && svc_rx_tready === 1'b1;
+    if (checks_on && $isunknown(svc_rx_tready))
+      fail("svc_rx_tready is unknown");
+    if (checks_on && core_low_cycles >= 4 && svc_rx_tready)
+      fail("svc_rx_tready is 1 while core_rst_n is asserted");
+    if (checks_on && core_rst_n && !restore_open_sent && svc_rx_tready)
+      fail("svc_rx_tready is 1 while the restore input is closed in CONTROL");
+    if (checks_on && restore_closed_done && !restore_source.open && svc_rx_tready)
+      fail("svc_rx_tready is 1 after the restore input was closed at a packet boundary");
+    if (accepted) begin
+      restore_source.beats_accepted++;
+      restore_source.open = !svc_rx_tlast;
+      restore_accepted(restore_source.current, restore_source.beat, svc_rx_tlast);
+      restore_source.beat++;
+      if (svc_rx_tlast)
+        restore_source.current = null;
+    end
+    #(drive_skew_ns);
+    if (!restore_source.presenting || accepted) begin
+      if (restore_source.current == null && restore_source.queue.size() > 0) begin
+        restore_source.current = restore_source.queue.pop_front();
+        restore_source.beat = 0;
+      end
+      if (restore_source.current != null && !random_percent(restore_source.gap_percent)) begin
+        beat_of(restore_source.current, restore_source.beat, svc_rx_tdata, svc_rx_tkeep, svc_rx_tlast);
+        svc_rx_tuser = restore_source.current.user;
+        svc_rx_tvalid = 1;
+        restore_source.presenting = 1;
+      end else begin
+        svc_rx_tvalid = 0;
+        svc_rx_tdata = {8{random32()}};
+        svc_rx_tuser = random32()[5:0];
+        restore_source.presenting = 0;
+      end
+    end
+  end
+
+  // STRIP OUTPUT SINK
+  initial forever begin
+    string error;
+    bit hold_check;
+    @(posedge core_clk);
+    hold_check = core_low_cycles == 0 && core_rst_n;
+    if (checks_on) begin
+      error = strip_sink.check(svc_tx_tvalid, svc_tx_tready, svc_tx_tdata, svc_tx_tkeep, svc_tx_tlast,
+                               svc_tx_tuser, hold_check, 1);
+      if (error != "")
+        fail(error);
+      if (core_low_cycles >= 4 && svc_tx_tvalid)
+        fail("svc_tx_tvalid is 1 while core_rst_n is asserted");
+    end
+    if (checks_on && svc_tx_tvalid && strip_sink.waiting_first) begin
+      strip_sink.first_valid = cycle;
+      strip_sink.waiting_first = 0;
+    end
+    if (checks_on && svc_tx_tvalid && svc_tx_tready) begin
+      strip_sink.beats_sent++;
+      strip_sink.last_beat_cycle = cycle;
+      if (strip_sink.data.size() == 0)
+        strip_sink.packet_user = svc_tx_tuser;
+      for (int b = 0; b < 32; b++)
+        if (svc_tx_tkeep[b])
+          strip_sink.data.push_back(svc_tx_tdata[8 * b +: 8]);
+      if (svc_tx_tlast) begin
+        strip_output(strip_sink.data, strip_sink.packet_user, strip_sink.first_valid);
+        strip_sink.drop_partial();
+      end
+    end
+    #(drive_skew_ns);
+    svc_tx_tready = strip_sink.next_ready();
+  end
+
+  // RESTORE OUTPUT SINK
+  initial forever begin
+    string error;
+    bit hold_check;
+    @(posedge core_clk);
+    hold_check = core_low_cycles == 0 && core_rst_n;
+    if (checks_on) begin
+      error = restore_sink.check(net_tx_tvalid, net_tx_tready, net_tx_tdata, net_tx_tkeep, net_tx_tlast, 6'd0,
+                                 hold_check, 0);
+      if (error != "")
+        fail(error);
+      if (core_low_cycles >= 4 && net_tx_tvalid)
+        fail("net_tx_tvalid is 1 while core_rst_n is asserted");
+    end
+    if (checks_on && net_tx_tvalid && restore_sink.waiting_first) begin
+      restore_sink.first_valid = cycle;
+      restore_sink.waiting_first = 0;
+    end
+    if (checks_on && net_tx_tvalid && net_tx_tready) begin
+      restore_sink.beats_sent++;
+      restore_sink.last_beat_cycle = cycle;
+      for (int b = 0; b < 32; b++)
+        if (net_tx_tkeep[b])
+          restore_sink.data.push_back(net_tx_tdata[8 * b +: 8]);
+      if (net_tx_tlast) begin
+        restore_output(restore_sink.data, restore_sink.first_valid);
+        restore_sink.drop_partial();
+      end
+    end
+    #(drive_skew_ns);
+    net_tx_tready = restore_sink.next_ready();
+  end
+
+  // RESET WATCH
+  always @(posedge core_clk)
+    core_low_cycles <= core_rst_n ? 0 : core_low_cycles + 1;
+
+  always @(posedge ring_clk)
+    ring_low_cycles <= ring_rst_n ? 0 : ring_low_cycles + 1;
+
+  // REGISTER RING MASTER
+  class ring_run;
+    int unsigned words[$];
+  endclass
+
+  ring_run     forward_expected[$];
+  ring_run     receiving = new();
+  bit          ring_tx_busy;
+  bit          ring_master_busy;
+  bit          ring_outstanding;
+  int unsigned outstanding_header;
+  bit          response_ready;
+  int unsigned response_words[2];
+  bit          ring_aborted;
+  int          ring_accesses;
+
+  function automatic bit runs_equal(ring_run a, ring_run b);
+    if (a.words.size() != b.words.size())
+      return 0;
+    foreach (a.words[i])
+      if (a.words[i] != b.words[i])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void ring_run_seen(ring_run run);
+    if (forward_expected.size() > 0 && runs_equal(run, forward_expected[0])) begin
+      void'(forward_expected.pop_front());
+      return;
+    end
+    if (ring_outstanding && !response_ready && run.words.size() == 2 &&
+        (run.words[0] & 32'hcfffffff) == (outstanding_header | 32'h80000000)) begin
+      response_words[0] = run.words[0];
+      response_words[1] = run.words[1];
+      response_ready = 1;
+      return;
+    end
+    fail($sformatf("ring_out sent a frame that was not expected: %0d words, first %h", run.words.size(),
+                   run.words.size() > 0 ? run.words[0] : 0));
+  endfunction
+
+  initial forever begin
+    @(posedge ring_clk);
+    if (!checks_on)
+      continue;
+    if (ring_low_cycles > 0 || !ring_rst_n) begin
+      receiving = new();
+      if (ring_low_cycles >= 3 && ring_out_valid !== 1'b0)
+        fail("ring_out_valid is not 0 while ring_rst_n is asserted");
+      continue;
+    end
+    if ($isunknown(ring_out_valid))
+      fail("ring_out_valid is unknown");
+    if (ring_out_valid) begin
+      if ($isunknown(ring_out_data))
+        fail("ring_out_data is unknown while ring_out_valid is 1");
+      receiving.words.push_back(ring_out_data);
+    end else if (receiving.words.size() > 0) begin
+      ring_run_seen(receiving);
+      receiving = new();
+    end
+  end
+
+  class flow_info;
+    int           sid;
+    bit [5:0]     iface;
+    int           version;
+    logic [127:0] source6;
+    logic [127:0] destination6;
+    logic [31:0]  source4;
+    logic [31:0]  destination4;
+    int           protocol;
+    int           source_port;
+    int           destination_port;
+    logic [127:0] outer_source;
+    logic [127:0] segments[$];
+    int           segments_left;
+    int           tlv_bytes;
+    int           flow_label;
+    logic [31:0]  hash;
+    bytes_t       learned;
+    int           header_length;
+  endclass
+
+  // PROCEDURES
+  // Kept in a class, so that Verilator does not inline them at every call
+  class bench;
+
+    task automatic ring_send(int unsigned words[$]);
+      while (ring_tx_busy)
+        @(posedge ring_clk);
+      ring_tx_busy = 1;
+      foreach (words[i]) begin
+        @(posedge ring_clk);
+        #(RING_SKEW_NS);
+        ring_in_valid = 1;
+        ring_in_data = words[i];
+      end
+      @(posedge ring_clk);
+      #(RING_SKEW_NS);
+      ring_in_valid = 0;
+      ring_in_data = random32();
+      ring_tx_busy = 0;
+    endtask
+
+    function automatic int unsigned ring_header(bit write, int address, int node);
+      return {1'b0, write, 2'b00, node[3:0], 12'h000, address[11:0]};
+    endfunction
+
+    // One access; status is -1 when a ring reset cut it off
+    task automatic ring_access(bit write, int address, int unsigned data, output int status,
+                               output int unsigned read_data);
+      int waited = 0;
+      int unsigned words[$];
+      while (ring_master_busy)
+        @(posedge ring_clk);
+      ring_master_busy = 1;
+      outstanding_header = ring_header(write, address, ring_node_id);
+      response_ready = 0;
+      ring_aborted = 0;
+      ring_outstanding = 1;
+      ring_accesses++;
+      words = {outstanding_header, write ? data : random32()};
+      ring_send(words);
+      while (!response_ready && !ring_aborted) begin
+        @(posedge ring_clk);
+        waited++;
+        if (waited > 3000)
+          fail($sformatf("ring access to %03h timed out", address));
+      end
+      ring_outstanding = 0;
+      ring_master_busy = 0;
+      if (!response_ready) begin
+        status = -1;
+        read_data = 0;
+        return;
+      end
+      status = (response_words[0] >> 28) & 3;
+      read_data = response_words[1];
+      if (status == 3)
+        fail($sformatf("ring response to %03h has status 3", address));
+      if (write && read_data != data)
+        fail($sformatf("ring write response to %03h carries %h, written %h", address, read_data, data));
+      if (!write && status == 2 && read_data != 0)
+        fail($sformatf("ring read of unmapped %03h returned %h", address, read_data));
+    endtask
+
+    task automatic ring_write(int address, int unsigned data);
+      int status;
+      int unsigned echo;
+      ring_access(1, address, data, status, echo);
+      if (status != 0)
+        fail($sformatf("ring write to %03h answered with status %0d", address, status));
+    endtask
+
+    task automatic ring_read(int address, output int unsigned data);
+      int status;
+      ring_access(0, address, 0, status, data);
+      if (status != 0)
+        fail($sformatf("ring read of %03h answered with status %0d", address, status));
+    endtask
+
+    task automatic ring_expect(int address, int unsigned expected, string what);
+      int unsigned data;
+      ring_read(address, data);
+      if (data != expected)
+        fail($sformatf("%s: register %03h reads %h, expected %h", what, address, data, expected));
+    endtask
+
+    // CONFIGURATION
+    localparam int USED_SIDS = 4;
+
+    function automatic bit [5:0] sid_iface(int s);
+      bit [5:0] table_iface[12] = '{3, 9, 17, 40, 22, 33, 50, 63, 5, 12, 27, 61};
+      return table_iface[s % 12];
+    endfunction
+
+    function automatic logic [127:0] sid_address(int s);
+      return 128'hfc00_0000_0000_0000_0000_0000_0000_0100 | (128'(s) << 16);
+    endfunction
+
+    task automatic wait_core_ready();
+      int status;
+      int unsigned data;
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        ring_access(0, ADDR_INFO, 0, status, data);
+        if (status == 0) begin
+          num_sids = data[7:0];
+          revision = data[15:8];
+          if (data[31:16] != 0)
+            fail($sformatf("INFO reads %h, bits 31:16 are not 0", data));
+          if (num_sids < 1 || num_sids > 16)
+            fail($sformatf("INFO gives NUM_SIDS %0d", num_sids));
+          if (revision != 0)
+            fail($sformatf("INFO gives revision %0d, which this bench does not model", revision));
+          return;
+        end
+        if (status != 1)
+          fail($sformatf("INFO read answered with status %0d while the core starts", status));
+      end
+      fail("the core never left reset and its cache clear");
+    endtask
+
+    task automatic write_sid(int s);
+      for (int w = 0; w < 4; w++)
+        ring_write(ADDR_SID + 8 * s + w, sids[s].address[127 - 32 * w -: 32]);
+      ring_write(ADDR_SID + 8 * s + 4, {18'd0, sids[s].iface, 6'd0, sids[s].is_static, sids[s].valid});
+    endtask
+
+    task automatic write_static_iface();
+      ring_write(ADDR_STATIC_IFACE, static_iface[31:0]);
+      ring_write(ADDR_STATIC_IFACE + 1, static_iface[63:32]);
+    endtask
+
+    // SIDs beyond USED_SIDS stay at their reset value (invalid)
+    task automatic configure_registers(int age);
+      sids = {};
+      for (int s = 0; s < num_sids; s++) begin
+        sid_entry entry = new();
+        entry.valid = s < USED_SIDS;
+        entry.is_static = s == 1;
+        entry.iface = (s < USED_SIDS) ? sid_iface(s) : 0;
+        entry.address = (s < USED_SIDS) ? sid_address(s) : 0;
+        sids.push_back(entry);
+      end
+      for (int s = 0; s < num_sids && s < USED_SIDS; s++)
+        write_sid(s);
+      if (static_iface != 0)
+        write_static_iface();
+      age_interval = age;
+      if (age != 0)
+        ring_write(ADDR_AGE_INTERVAL, age);
+    endtask
+
+    task automatic set_control(bit strip_open, bit restore_open);
+      if (strip_open) begin
+        strip_open_sent = 1;
+        strip_closed_done = 0;
+      end
+      if (restore_open) begin
+        restore_open_sent = 1;
+        restore_closed_done = 0;
+      end
+      ring_write(ADDR_CONTROL, {30'd0, restore_open, strip_open});
+      if (!strip_open)
+        strip_closed_done = 1;
+      if (!restore_open)
+        restore_closed_done = 1;
+    endtask
+
+    // RESETS
+    // Registers and the cache go back to their reset values, so the bench copy does too
+    function automatic void forget_core_state();
+      foreach (sids[s]) begin
+        sids[s].valid = 0;
+        sids[s].is_static = 0;
+        sids[s].iface = 0;
+        sids[s].address = 0;
+      end
+      static_iface = 0;
+      age_interval = 0;
+      cache.clear();
+      foreach (expected_count[n])
+        expected_count[n] = 0;
+      learn_attempts = 0;
+    endfunction
+
+    function automatic void cut_source(stream_source source, bit both);
+      source.queue = {};
+      if (source.current != null && source.open && !both)
+        source.current.tail = 1;
+      else begin
+        source.current = null;
+        source.presenting = 0;
+        source.beat = 0;
+      end
+      if (both)
+        source.open = 0;
+    endfunction
+
+    function automatic void core_reset_start(bit both);
+      core_rst_n = 0;
+      strip_open_sent = 0;
+      restore_open_sent = 0;
+      strip_closed_done = 0;
+      restore_closed_done = 0;
+      cut_source(strip_source, both);
+      cut_source(restore_source, both);
+      if (strip_source.current == null)
+        net_rx_tvalid = 0;
+      if (restore_source.current == null)
+        svc_rx_tvalid = 0;
+    endfunction
+
+    function automatic void core_reset_end();
+      core_rst_n = 1;
+      strip_expected = {};
+      restore_expected = {};
+      strip_sink.drop_partial();
+      restore_sink.drop_partial();
+      forget_core_state();
+    endfunction
+
+    function automatic void ring_reset_start();
+      ring_rst_n = 0;
+      if (ring_outstanding)
+        ring_aborted = 1;
+      forward_expected = {};
+    endfunction
+
+    task automatic core_reset_pulse(int length_cycles);
+      #(period_ns * random_range(0, 99) / 100.0);
+      core_reset_start(0);
+      #(period_ns * length_cycles);
+      core_reset_end();
+    endtask
+
+    // The node leaves reset two ring_clk edges after the pin, through its synchronizer, so the first access
+    // after a ring reset is driven after the second edge
+    task automatic ring_reset_pulse(int length_cycles);
+      #(2.0 * ring_half_ns * random_range(0, 99) / 100.0);
+      ring_reset_start();
+      #(2.0 * ring_half_ns * length_cycles);
+      ring_rst_n = 1;
+      ring_cycles(2);
+    endtask
+
+    task automatic both_reset_pulse();
+      real length_ns = 2.0 * ring_half_ns * 4;
+      if (period_ns * 8 > length_ns)
+        length_ns = period_ns * 8;
+      #(period_ns * random_range(0, 99) / 100.0);
+      ring_reset_start();
+      core_reset_start(1);
+      #(length_ns + period_ns * random_range(0, 20) / 10.0);
+      ring_rst_n = 1;
+      core_reset_end();
+      ring_cycles(2);
+    endtask
+
+    task automatic start_up(int age = 0, bit configure = 1);
+      core_rst_n = 0;
+      ring_rst_n = 0;
+      ring_cycles(6);
+      core_cycles(random_range(1, 20));
+      ring_rst_n = 1;
+      ring_cycles(2);
+      #(period_ns * random_range(1, 99) / 100.0);
+      core_reset_end();
+      checks_on = 1;
+      wait_core_ready();
+      if (num_sids < USED_SIDS)
+        fail($sformatf("NUM_SIDS %0d is below the %0d SIDs this bench uses", num_sids, USED_SIDS));
+      if (!configure)
+        return;
+      configure_registers(age);
+      set_control(1, 1);
+    endtask
+
+    // FLOWS
+
+    // Other versions hash bytes 0 to 11 only, so their packets keep those bytes fixed
+    function automatic bytes_t flow_inner(flow_info f, int payload, int unsigned packet_seed, int ttl = 64,
+                                          int tos = 0);
+      bytes_t p;
+      if (payload < 4)
+        payload = 4;
+      if (f.version == 4)
+        p = inner_ipv4(f.source4, f.destination4, f.protocol, f.source_port, f.destination_port, payload, tos, ttl,
+                       packet_seed);
+      else
+        p = inner_ipv6(f.source6, f.destination6, f.protocol, f.source_port, f.destination_port, payload, tos, ttl,
+                       packet_seed);
+      if (f.version != 4 && f.version != 6) begin
+        p[0] = f.version << 4;
+        p[1] = 8'h00;
+        p[2] = 8'h5a;
+        p[3] = 8'ha5;
+      end
+      return p;
+    endfunction
+
+    function automatic bytes_t flow_packet(flow_info f, input bytes_t inner);
+      return outer_srv6(f.outer_source, sids[f.sid].address, f.segments, f.segments_left, f.tlv_bytes,
+                        (f.version == 4) ? 4 : 41, f.flow_label, inner);
+    endfunction
+
+    function automatic flow_info make_flow(int sid, int version, int segment_count, int tlv_bytes, int set_low,
+                                           int set_high);
+      flow_info f = new();
+      bytes_t inner;
+      bytes_t packet;
+      strip_result r;
+      int tries = 0;
+      f.sid = sid;
+      f.iface = sids[sid].iface;
+      f.version = version;
+      f.source6 = random_address(16'h2001);
+      f.destination6 = random_address(16'h2001);
+      f.source4 = random32();
+      f.destination4 = random32();
+      f.protocol = random_percent(50) ? 6 : 17;
+      f.destination_port = random_range(1, 65535);
+      f.outer_source = random_address(16'h2a02);
+      for (int s = 0; s < segment_count; s++)
+        f.segments.push_back(random_address(16'hfd00));
+      f.segments_left = random_range(1, segment_count);
+      f.tlv_bytes = tlv_bytes;
+      f.flow_label = random32() & 32'hfffff;
+      forever begin
+        f.source_port = random_range(1024, 65535);
+        f.destination_port = random_range(1, 65535);
+        f.source6 = random_address(16'h2001);
+        f.source4 = random32();
+        inner = flow_inner(f, 64, 1);
+        f.hash = flow_hash(inner);
+        if (f.hash[6:0] >= set_low && f.hash[6:0] <= set_high && f.hash[31:7] != 0)
+          break;
+        tries++;
+        if (tries > 20000)
+          fail("no flow found for the set range");
+      end
+      packet = flow_packet(f, inner);
+      r = strip(packet, sids);
+      if (r.verdict != STRIP_PASS)
+        fail("a generated flow does not pass the strip rules");
+      f.learned = r.learned;
+      f.header_length = r.header_length;
+      return f;
+    endfunction
+
+    // A header length of 64 to 192 bytes from segments and TLVs
+    function automatic flow_info make_flow_hl(int sid, int version, int header_length, int set_low, int set_high);
+      int body = header_length - 48;
+      int most = body / 16;
+      int segment_count;
+      if (most > 8)
+        most = 8;
+      segment_count = random_range(1, most);
+      return make_flow(sid, version, segment_count, body - 16 * segment_count, set_low, set_high);
+    endfunction
+
+    function automatic int random_dynamic_sid();
+      int choices[3] = '{0, 2, 3};
+      return choices[random_range(0, 2)];
+    endfunction
+
+    // SUBMISSION
+    function automatic packet_item send_strip(input bytes_t packet, input bit probe = 0);
+      packet_item item = new();
+      item.data = packet;
+      item.probe = probe;
+      item.result = strip(packet, sids);
+      if (item.result.verdict == STRIP_PASS) begin
+        strip_expect e = new();
+        e.out = item.result.out;
+        e.iface = item.result.iface;
+        e.source = item;
+        strip_expected.push_back(e);
+      end
+      strip_source.queue.push_back(item);
+      return item;
+    endfunction
+
+    function automatic packet_item send_flow_strip(flow_info f, int payload, input bit probe = 0);
+      bytes_t inner = flow_inner(f, payload, random32());
+      bytes_t packet = flow_packet(f, inner);
+      return send_strip(packet, probe);
+    endfunction
+
+    function automatic restore_expect send_restore(input bytes_t inner, input bit [5:0] iface,
+                                                   input bytes_t alternatives[$], input bit statics[$],
+                                                   input bit may_drop, input bit probe = 0, input int label = 0);
+      packet_item item = new();
+      restore_expect e = new();
+      item.data = inner;
+      item.user = iface;
+      item.probe = probe;
+      item.restore_malformed = !inner_is_ip(inner);
+      e.alternatives = alternatives;
+      e.alternative_static = statics;
+      e.may_drop = may_drop || item.restore_malformed;
+      if (item.restore_malformed) begin
+        e.alternatives = {};
+        e.alternative_static = {};
+      end
+      e.source = item;
+      e.label = label;
+      restore_expected.push_back(e);
+      restore_source.queue.push_back(item);
+      return e;
+    endfunction
+
+    // Expectation from the cache model, exact while no learn is in doubt
+    function automatic restore_expect send_restore_model(input bytes_t inner, input bit [5:0] iface,
+                                                         input bit probe = 0);
+      bytes_t out;
+      bit from_static;
+      bytes_t alternatives[$];
+      bit statics[$];
+      restore_outcome_e outcome = cache.restore(iface, static_iface[iface], inner, out, from_static);
+      if (outcome == RESTORE_HIT) begin
+        alternatives.push_back(out);
+        statics.push_back(from_static);
+      end
+      return send_restore(inner, iface, alternatives, statics, outcome != RESTORE_HIT, probe);
+    endfunction
+
+    function automatic restore_expect send_restore_flow(flow_info f, int payload, bit must_hit,
+                                                        input bit probe = 0);
+      bytes_t inner = flow_inner(f, payload, random32(), random_range(1, 255), random_range(0, 255));
+      bytes_t alternatives[$];
+      bit statics[$];
+      alternatives.push_back(restored_packet(f.learned, inner));
+      statics.push_back(0);
+      return send_restore(inner, f.iface, alternatives, statics, !must_hit, probe);
+    endfunction
+
+    // WAITING AND COUNTERS
+    task automatic wait_idle(int limit = 60000);
+      int quiet = 0;
+      int waited = 0;
+      while (quiet < 100) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > limit)
+          fail($sformatf("traffic did not drain: %0d strip and %0d restore packets queued, %0d and %0d expected",
+                         strip_source.queue.size(), restore_source.queue.size(), strip_expected.size(),
+                         restore_expected.size()));
+        if (strip_source.idle() && restore_source.idle() && !svc_tx_tvalid && !net_tx_tvalid &&
+            strip_sink.data.size() == 0 && restore_sink.data.size() == 0)
+          quiet++;
+        else
+          quiet = 0;
+      end
+      if (strip_expected.size() > 0)
+        fail($sformatf("%0d stripped packets never came out on svc_tx, the first of %0d bytes",
+                       strip_expected.size(), strip_expected[0].out.size()));
+      while (restore_expected.size() > 0) begin
+        restore_expect e = restore_expected.pop_front();
+        if (!e.may_drop)
+          fail($sformatf("a restored packet of %0d bytes never came out on net_tx (%0d missing)",
+                         e.alternatives[0].size(), restore_expected.size() + 1));
+        resolve_drop(e);
+      end
+    endtask
+
+    task automatic read_counters(output longint values[NUM_COUNTERS]);
+      for (int n = 0; n < NUM_COUNTERS; n++) begin
+        int unsigned data;
+        ring_read(ADDR_COUNTER + n, data);
+        values[n] = data;
+      end
+    endtask
+
+    task automatic read_learn_counters(output longint values[NUM_COUNTERS]);
+      for (int n = LEARN_NEW; n <= LEARN_DROP_PINNED; n++) begin
+        int unsigned data;
+        ring_read(ADDR_COUNTER + n, data);
+        values[n] = data;
+      end
+    endtask
+
+    task automatic check_counters(string where);
+      longint values[NUM_COUNTERS];
+      longint learn_sum = 0;
+      read_counters(values);
+      for (int n = 0; n < NUM_COUNTERS; n++) begin
+        bit learn_counter = n >= LEARN_NEW && n <= LEARN_DROP_PINNED;
+        if (learn_counter)
+          learn_sum += values[n];
+        if ((!learn_counter || learn_exact) && values[n] != (expected_count[n] & 64'hffffffff))
+          fail($sformatf("%s: counter %s reads %0d, expected %0d", where, counter_name(n), values[n],
+                         expected_count[n]));
+      end
+      if (learn_sum != learn_attempts)
+        fail($sformatf("%s: learn counters add up to %0d for %0d learns", where, learn_sum, learn_attempts));
+      if (!learn_exact)
+        for (int n = LEARN_NEW; n <= LEARN_DROP_PINNED; n++)
+          expected_count[n] = values[n];
+      $display("counters %s: strip rx %0d tx %0d, learn new %0d update %0d drop bank %0d held %0d pinned %0d, restore rx %0d tx %0d miss %0d",
+               where, values[0], values[1], values[4], values[5], values[6], values[7], values[8], values[9],
+               values[10], values[11]);
+    endtask
+
+    // STATIC HEADERS
+    function automatic int unsigned static_command(int command, int iface, int way, int row, int header_length);
+      return {command[1:0], iface[5:0], 3'd0, way[0], 1'b0, row[2:0], 8'd0, header_length[7:0]};
+    endfunction
+
+    task automatic static_write(int iface, int way, input bytes_t header, output longint end_sent,
+                                output longint end_done);
+      int rows = (header.size() + 31) / 32;
+      ring_write(ADDR_STATIC_CMD, static_command(CMD_BEGIN, iface, way, 0, 0));
+      cache.static_begin(iface, way);
+      for (int r = 0; r < rows; r++) begin
+        logic [255:0] bits;
+        for (int b = 0; b < 32; b++)
+          bits[8 * b +: 8] = get8(header, 32 * r + b);
+        for (int w = 0; w < 8; w++)
+          ring_write(ADDR_STATIC_ROW + w, bits[32 * w +: 32]);
+        ring_write(ADDR_STATIC_CMD, static_command(CMD_ROW, iface, way, r, 0));
+        cache.static_row(iface, way, r, bits);
+      end
+      end_sent = cycle;
+      ring_write(ADDR_STATIC_CMD, static_command(CMD_END, iface, way, 0, header.size()));
+      end_done = cycle;
+      cache.static_end(iface, way, header.size());
+    endtask
+
+    task automatic static_remove(int iface, int way);
+      ring_write(ADDR_STATIC_CMD, static_command(CMD_REMOVE, iface, way, 0, 0));
+      cache.static_remove(iface, way);
+    endtask
+
+    // LATENCY PROBES
+    // Each probe runs alone on an idle path with tready held at 1 and no input gaps
+    task automatic probe_strip(flow_info f, int payload);
+      int ready_mode = strip_sink.ready_mode;
+      int gap = strip_source.gap_percent;
+      packet_item item;
+      wait_idle();
+      strip_sink.ready_mode = READY_ALWAYS;
+      strip_source.gap_percent = 0;
+      core_cycles(4);
+      item = send_flow_strip(f, payload, 1);
+      wait_idle();
+      strip_sink.ready_mode = ready_mode;
+      strip_source.gap_percent = gap;
+    endtask
+
+    task automatic probe_restore(flow_info f, int payload);
+      int ready_mode = restore_sink.ready_mode;
+      int gap = restore_source.gap_percent;
+      restore_expect e;
+      wait_idle();
+      restore_sink.ready_mode = READY_ALWAYS;
+      restore_source.gap_percent = 0;
+      core_cycles(4);
+      e = send_restore_flow(f, payload, 1, 1);
+      wait_idle();
+      restore_sink.ready_mode = ready_mode;
+      restore_source.gap_percent = gap;
+    endtask
+
+    // A strip probe learns the flow on a quiet path, so the restore probe that follows must hit
+    task automatic latency_probes(flow_info flows[$]);
+      foreach (flows[i]) begin
+        probe_strip(flows[i], 8 + 37 * i);
+        probe_restore(flows[i], 100 + 53 * i);
+      end
+    endtask
+
+    // Probe flows have sets 124 to 127 to themselves, so a probe never evicts a flow of the test
+    localparam int PROBE_SETS = 124;
+
+    task automatic standard_probes();
+      flow_info flows[$];
+      flows.push_back(make_flow_hl(0, 4, 64, PROBE_SETS, PROBE_SETS));
+      flows.push_back(make_flow_hl(2, 6, 112, PROBE_SETS + 1, PROBE_SETS + 1));
+      flows.push_back(make_flow_hl(3, 6, 176, PROBE_SETS + 2, PROBE_SETS + 2));
+      flows.push_back(make_flow_hl(0, 4, 192, PROBE_SETS + 3, PROBE_SETS + 3));
+      latency_probes(flows);
+    endtask
+
+    // TEST HELPERS
+    function automatic int random_header_length();
+      return 64 + 8 * random_range(0, 16);
+    endfunction
+
+    function automatic flow_info random_flow(int set_low, int set_high);
+      return make_flow_hl(random_dynamic_sid(), random_percent(50) ? 4 : 6, random_header_length(), set_low,
+                          set_high);
+    endfunction
+
+    typedef flow_info flow_list_t[$];
+
+    // One flow in each set from set_low, with a stride that keeps neighbours in different sets
+    function automatic flow_list_t make_flow_list(int count, int set_low, int set_count);
+      flow_info flows[$];
+      for (int i = 0; i < count; i++) begin
+        int set = set_low + (i * 37) % set_count;
+        flows.push_back(random_flow(set, set));
+      end
+      return flows;
+    endfunction
+
+    // Learns one flow with aging running, and repeats a learn that an aging write-back dropped
+    task automatic learn_one(flow_info f, output longint learned_at);
+      bit saved_exact = learn_exact;
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        longint previous_count[NUM_COUNTERS];
+        longint next_count[NUM_COUNTERS];
+        int way = cache.learn_way(f.iface, f.hash);
+        bit update = cache.find(f.hash[6:0], f.iface, f.hash[31:7]) >= 0;
+        packet_item item;
+        wait_idle();
+        read_learn_counters(previous_count);
+        learn_exact = 0;
+        item = send_flow_strip(f, random_range(20, 100));
+        wait_idle();
+        learn_exact = saved_exact;
+        read_learn_counters(next_count);
+        learned_at = item.last_accept;
+        for (int n = LEARN_NEW; n <= LEARN_DROP_PINNED; n++)
+          expected_count[n] = next_count[n];
+        if (next_count[LEARN_DROP_HELD] == previous_count[LEARN_DROP_HELD] + 1)
+          continue;
+        if (way < 0) begin
+          if (next_count[LEARN_DROP_PINNED] != previous_count[LEARN_DROP_PINNED] + 1)
+            fail("a learn into a set without a replaceable way was not counted as LEARN_DROP_PINNED");
+          return;
+        end
+        if (update && next_count[LEARN_UPDATE] != previous_count[LEARN_UPDATE] + 1)
+          fail("a learn of a cached key was not counted as LEARN_UPDATE");
+        if (!update && next_count[LEARN_NEW] != previous_count[LEARN_NEW] + 1)
+          fail("a learn of a new key was not counted as LEARN_NEW");
+        void'(cache.learn(f.iface, f.hash, f.learned));
+        return;
+      end
+      fail("four learns in a row were dropped as LEARN_DROP_HELD with aging running");
+    endtask
+
+    task automatic restore_all_model(flow_info flows[$]);
+      foreach (flows[i]) begin
+        bytes_t inner = flow_inner(flows[i], random_range(10, 300), random32(), random_range(1, 255),
+                                   random_range(0, 255));
+        void'(send_restore_model(inner, flows[i].iface));
+      end
+    endtask
+
+    task automatic measure_rates(output real strip_gbps, output real restore_gbps);
+      longint rx_start;
+      longint tx_start;
+      longint window;
+      @(posedge core_clk);
+      #(drive_skew_ns / 2);
+      rx_start = strip_source.beats_accepted;
+      tx_start = restore_sink.beats_sent;
+      window = 0;
+      while (window < 3000 && strip_source.queue.size() > 4 && restore_source.queue.size() > 4) begin
+        @(posedge core_clk);
+        #(drive_skew_ns / 2);
+        window++;
+      end
+      if (window < 1000)
+        fail($sformatf("the steady window lasted only %0d cycles", window));
+      strip_gbps = 256.0 * (strip_source.beats_accepted - rx_start) / window;
+      restore_gbps = 256.0 * (restore_sink.beats_sent - tx_start) / window;
+      $display("steady window of %0d cycles: %0d beats accepted on net_rx, %0d beats sent on net_tx", window,
+               strip_source.beats_accepted - rx_start, restore_sink.beats_sent - tx_start);
+    endtask
+
+    // WORKLOAD
+    real strip_gbps = -1;
+    real restore_gbps = -1;
+
+    task automatic test_workload();
+      flow_info old_flows[$];
+      flow_info new_flows[$];
+      start_up();
+      old_flows = make_flow_list(48, 0, 64);
+      new_flows = make_flow_list(60, 64, 60);
+      foreach (old_flows[i])
+        void'(send_flow_strip(old_flows[i], random_range(20, 200)));
+      wait_idle();
+      check_counters("after learning");
+      standard_probes();
+
+      // Old flows come back at line rate while new flows are stripped and learned
+      learn_exact = 0;
+      for (int i = 0; i < 500; i++) begin
+        void'(send_flow_strip(new_flows[random_range(0, new_flows.size() - 1)], random_range(30, 300)));
+        void'(send_restore_flow(old_flows[random_range(0, old_flows.size() - 1)], random_range(40, 400), 1));
+      end
+      wait (strip_source.beats_accepted > 0 && restore_sink.beats_sent > 0);
+      core_cycles(300);
+      measure_rates(strip_gbps, restore_gbps);
+      wait_idle();
+      check_counters("after the workload");
+      if (strip_gbps < 256.0)
+        fail($sformatf("strip input rate %.1f Gb/s, below 256", strip_gbps));
+      if (restore_gbps < 256.0)
+        fail($sformatf("restore output rate %.1f Gb/s, below 256", restore_gbps));
+
+      foreach (new_flows[i])
+        void'(send_restore_flow(new_flows[i], random_range(40, 200), 0));
+      wait_idle();
+      check_counters("after restoring the new flows");
+    endtask
+
+    // R1: BACK-TO-BACK LEARNS
+    task automatic test_learn_back_to_back();
+      flow_info flows[$];
+      int header_lengths[3] = '{64, 96, 192};
+      start_up();
+      for (int i = 0; i < 96; i++) begin
+        int set = (i * 37) % 120;
+        flows.push_back(make_flow_hl(random_dynamic_sid(), (i % 2) ? 6 : 4, header_lengths[i % 3], set, set));
+      end
+
+      // Shortest inner packets first, then whole packets of 96, 128 and 192 bytes
+      foreach (flows[i])
+        void'(send_flow_strip(flows[i], 8));
+      wait_idle();
+      check_counters("after back-to-back learns of short packets");
+      foreach (flows[i]) begin
+        int totals[3] = '{96, 128, 192};
+        int inner_header = (flows[i].version == 4) ? 20 : 40;
+        int payload = totals[(i / 3) % 3] - flows[i].header_length - inner_header;
+        if (payload < 4)
+          payload = 4 + i % 29;
+        void'(send_flow_strip(flows[i], payload));
+      end
+      wait_idle();
+      check_counters("after back-to-back learns of the same flows");
+      if (expected_count[LEARN_NEW] != 96 || expected_count[LEARN_UPDATE] != 96)
+        fail("the model did not see 96 new and 96 updated learns");
+      restore_all_model(flows);
+      wait_idle();
+      if (expected_count[RESTORE_TX_PACKETS] != 96)
+        fail($sformatf("%0d of 96 flows were restored", expected_count[RESTORE_TX_PACKETS]));
+      check_counters("after restoring every flow");
+      standard_probes();
+    endtask
+
+    // R2: LEARNS AND RESTORES OF ONE SET
+    task automatic test_same_set();
+      flow_info flows[$];
+      int set = random_range(0, 119);
+      start_up();
+      for (int i = 0; i < 4; i++)
+        flows.push_back(make_flow_hl((i == 1) ? 2 : ((i == 3) ? 3 : 0), (i % 2) ? 6 : 4, 64 + 32 * i, set, set));
+      void'(send_flow_strip(flows[0], 40));
+      wait_idle();
+      void'(send_flow_strip(flows[1], 40));
+      wait_idle();
+      check_counters("after learning two flows of one set");
+
+      // Both ways stay cached, since updates cannot evict, so every restore must hit
+      learn_exact = 0;
+      restore_sink.ready_mode = READY_PATTERN;
+      restore_sink.pattern_on = 1;
+      restore_sink.pattern_off = 3;
+      for (int i = 0; i < 80; i++) begin
+        void'(send_flow_strip(flows[i % 2], random_range(20, 120)));
+        void'(send_restore_flow(flows[(i / 2) % 2], random_range(20, 200), 1));
+      end
+      wait_idle();
+      check_counters("after updates under net_tx backpressure");
+
+      // Four flows in two ways: restores hit their own header or miss
+      restore_sink.ready_mode = READY_RANDOM;
+      restore_sink.ready_percent = 40;
+      for (int i = 0; i < 100; i++) begin
+        void'(send_flow_strip(flows[random_range(0, 3)], random_range(20, 120)));
+        void'(send_restore_flow(flows[random_range(0, 3)], random_range(20, 200), 0));
+      end
+      wait_idle();
+      check_counters("after replacements under net_tx backpressure");
+      $display("same set %0d: %0d restored, %0d missed", set, expected_count[RESTORE_TX_PACKETS],
+               expected_count[RESTORE_MISS]);
+      restore_sink.ready_mode = READY_ALWAYS;
+      standard_probes();
+    endtask
+
+    // R3: LRU AND AGING
+    task automatic test_lru_aging();
+      flow_info first[$];
+      flow_info second[$];
+      flow_info last_flow;
+      flow_info static_flow;
+      bytes_t inner;
+      restore_expect e;
+      longint learned_at;
+      longint end_sent;
+      longint end_done;
+      int set = random_range(0, 59);
+      int set_aging = random_range(60, 119);
+      int static_iface_id;
+      flow_info last_list[$];
+      start_up();
+      static_iface_id = sids[1].iface;
+      for (int i = 0; i < 3; i++) begin
+        first.push_back(make_flow_hl(random_dynamic_sid(), 6, 64 + 8 * i, set, set));
+        second.push_back(make_flow_hl(random_dynamic_sid(), 4, 96 + 8 * i, set_aging, set_aging));
+      end
+
+      // Aging off: F1 and F2 fill the set, a hit on F1 makes F2 the victim of F3
+      void'(send_flow_strip(first[0], 30));
+      wait_idle();
+      void'(send_flow_strip(first[1], 30));
+      wait_idle();
+      restore_all_model(first[0:0]);
+      wait_idle();
+      void'(send_flow_strip(first[2], 30));
+      wait_idle();
+      if (cache.find(set, first[1].iface, first[1].hash[31:7]) >= 0)
+        fail("the model kept F2");
+      restore_all_model(first);
+      wait_idle();
+      if (expected_count[RESTORE_MISS] != 1)
+        fail("the model expects other than one miss");
+      check_counters("after the LRU case without aging");
+
+      // Nothing ages while AGE_INTERVAL is 0
+      core_cycles(2500);
+      restore_all_model(first);
+      wait_idle();
+      check_counters("after idle time with aging off");
+
+      // The same case with aging running
+      ring_write(ADDR_AGE_INTERVAL, 64);
+      learn_one(second[0], learned_at);
+      learn_one(second[1], learned_at);
+      restore_all_model(second[0:0]);
+      wait_idle();
+      learn_one(second[2], learned_at);
+      if (cache.find(set_aging, second[1].iface, second[1].hash[31:7]) >= 0)
+        fail("the model kept F2 of the second set");
+      restore_all_model(second);
+      wait_idle();
+      check_counters("after the LRU case with aging running");
+
+      // A static entry never ages
+      static_flow = make_flow_hl(1, 6, 112, 0, 119);
+      static_iface[static_iface_id] = 1;
+      write_static_iface();
+      static_write(static_iface_id, 0, static_flow.learned, end_sent, end_done);
+
+      // Aging at every cycle: an entry goes between 15 and 16 passes of 128 visits after its learn
+      ring_write(ADDR_AGE_INTERVAL, 1);
+      last_flow = make_flow_hl(0, 6, 80, 0, 119);
+      learn_one(last_flow, learned_at);
+      while (cycle < learned_at + 14 * 128 - 150)
+        @(posedge core_clk);
+      inner = flow_inner(last_flow, 50, random32());
+      e = send_restore_model(inner, last_flow.iface);
+      if (e.may_drop)
+        fail("the model expects the last flow to be gone");
+      inner = flow_inner(static_flow, 50, random32());
+      void'(send_restore_model(inner, static_iface_id));
+      wait_idle();
+      while (cycle < learned_at + 17 * 128 + 200)
+        @(posedge core_clk);
+      expected_count[AGED_OUT] = cache.valid_dynamic_entries();
+      for (int s = 0; s < SETS; s++)
+        for (int w = 0; w < WAYS; w++)
+          if (!cache.entry[s][w].pinned)
+            cache.entry[s][w].valid = 0;
+      restore_all_model(first);
+      restore_all_model(second);
+      last_list.push_back(last_flow);
+      restore_all_model(last_list);
+      inner = flow_inner(static_flow, 70, random32());
+      void'(send_restore_model(inner, static_iface_id));
+      wait_idle();
+      ring_write(ADDR_AGE_INTERVAL, 0);
+      check_counters("after aging out");
+      if (expected_count[AGED_OUT] < 5)
+        fail($sformatf("only %0d entries were expected to age out", expected_count[AGED_OUT]));
+      standard_probes();
+    endtask
+
+    // R4 AND S1, S2: STATIC REWRITE UNDER RESTORE TRAFFIC
+    bit feeder_running;
+
+    task automatic test_static_rewrite();
+      flow_info dynamic_flows[$];
+      flow_info header_flows[$];
+      bytes_t headers[$];
+      longint end_sent[3];
+      longint end_done[3];
+      longint remove_sent;
+      longint remove_done;
+      int iface;
+      int header_lengths[3] = '{112, 72, 192};
+      int last_index = 0;
+      int seen[5];
+      start_up();
+      iface = sids[1].iface;
+      for (int i = 0; i < 3; i++) begin
+        header_flows.push_back(make_flow_hl(1, 6, header_lengths[i], 0, 119));
+        headers.push_back(header_flows[i].learned);
+      end
+      dynamic_flows = make_flow_list(8, 64, 56);
+      foreach (dynamic_flows[i])
+        void'(send_flow_strip(dynamic_flows[i], 40));
+      wait_idle();
+      static_iface[iface] = 1;
+      write_static_iface();
+      static_write(iface, 0, headers[0], end_sent[0], end_done[0]);
+      for (int i = 0; i < 6; i++) begin
+        bytes_t inner = flow_inner(random_flow(0, 119), random_range(20, 200), random32());
+        void'(send_restore_model(inner, iface));
+      end
+      wait_idle();
+      check_counters("after the first static header");
+
+      // Full restore traffic while the header is rewritten twice and then removed
+      keep_history = 1;
+      feeder_running = 1;
+      fork
+        while (feeder_running) begin
+          if (restore_source.queue.size() < 6) begin
+            if (random_percent(67)) begin
+              flow_info inner_flow = random_flow(0, 119);
+              bytes_t inner = flow_inner(inner_flow, random_range(20, 200), random32());
+              bytes_t alternatives[$];
+              bit statics[$];
+              foreach (headers[h]) begin
+                alternatives.push_back(restored_packet(headers[h], inner));
+                statics.push_back(1);
+              end
+              void'(send_restore(inner, iface, alternatives, statics, 1, 0, 1));
+            end else
+              void'(send_restore_flow(dynamic_flows[random_range(0, dynamic_flows.size() - 1)],
+                                      random_range(20, 200), 1));
+          end
+          @(posedge core_clk);
+        end
+      join_none
+      core_cycles(300);
+      static_write(iface, 1, headers[1], end_sent[1], end_done[1]);
+      core_cycles(200);
+      static_write(iface, 0, headers[2], end_sent[2], end_done[2]);
+      core_cycles(200);
+      remove_sent = cycle;
+      static_remove(iface, 0);
+      remove_done = cycle;
+      core_cycles(300);
+      feeder_running = 0;
+      wait_idle();
+      keep_history = 0;
+
+      // Old header until the END is sent, new one from its acknowledge on, never back
+      foreach (restore_history[i]) begin
+        restore_expect r = restore_history[i];
+        longint accepted = r.source.first_accept;
+        int index = (r.matched < 0) ? 3 : r.matched;
+        int low;
+        int high;
+        if (r.label != 1)
+          continue;
+        if (accepted < end_sent[1]) begin
+          low = 0;
+          high = 0;
+        end else if (accepted <= end_done[1]) begin
+          low = 0;
+          high = 1;
+        end else if (accepted < end_sent[2]) begin
+          low = 1;
+          high = 1;
+        end else if (accepted <= end_done[2]) begin
+          low = 1;
+          high = 2;
+        end else if (accepted < remove_sent) begin
+          low = 2;
+          high = 2;
+        end else if (accepted <= remove_done) begin
+          low = 2;
+          high = 3;
+        end else begin
+          low = 3;
+          high = 3;
+        end
+        if (index < low || index > high || index < last_index)
+          fail($sformatf("a static packet accepted at cycle %0d got %s, allowed %0d to %0d after %0d",
+                         accepted, (index == 3) ? "a miss" : $sformatf("header %0d", index), low, high,
+                         last_index));
+        last_index = index;
+        seen[index]++;
+      end
+      $display("static packets: %0d with the first header, %0d with the second, %0d with the third, %0d missed",
+               seen[0], seen[1], seen[2], seen[3]);
+      if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0 || seen[3] == 0)
+        fail("a static header phase saw no packet");
+      check_counters("after the static rewrites");
+      static_iface[iface] = 0;
+      write_static_iface();
+      standard_probes();
+    endtask
+
+    function automatic void refresh_flow(flow_info f);
+      bytes_t inner = flow_inner(f, 64, 1);
+      bytes_t packet;
+      strip_result r;
+      f.hash = flow_hash(inner);
+      packet = flow_packet(f, inner);
+      r = strip(packet, sids);
+      f.learned = r.learned;
+      f.header_length = r.header_length;
+    endfunction
+
+    // R5: FLOWS THAT DIFFER BEYOND THE FIRST BEAT
+    task automatic test_flows();
+      flow_info pair[$];
+      flow_info ipv4_pair[$];
+      flow_info other;
+      logic [127:0] source = random_address(16'h2001);
+      logic [31:0] source4 = random32();
+      start_up();
+      for (int i = 0; i < 2; i++) begin
+        flow_info f = make_flow((i == 0) ? 0 : 2, 6, 2 + 3 * i, 8 * i, 0, 119);
+        f.source6 = source;
+        f.destination6 = 128'h20 + i;
+        f.source_port = 40000;
+        f.destination_port = 443;
+        f.protocol = 6;
+        refresh_flow(f);
+        pair.push_back(f);
+        f = make_flow((i == 0) ? 3 : 0, 4, 1 + i, 16, 0, 119);
+        f.source4 = source4;
+        f.destination4 = 32'h0a000020 + i;
+        f.source_port = 40000;
+        f.destination_port = 443;
+        f.protocol = 17;
+        refresh_flow(f);
+        ipv4_pair.push_back(f);
+      end
+      // Each pair shares a set by design, and the two pairs must not share one
+      while (ipv4_pair[0].hash[6:0] == pair[0].hash[6:0] || ipv4_pair[1].hash[6:0] == pair[0].hash[6:0]) begin
+        source4 = random32();
+        foreach (ipv4_pair[i]) begin
+          ipv4_pair[i].source4 = source4;
+          refresh_flow(ipv4_pair[i]);
+        end
+      end
+      if (pair[0].hash == pair[1].hash || ipv4_pair[0].hash == ipv4_pair[1].hash)
+        fail("the two flows of a pair have one hash in the model");
+      $display("IPv6 pair in sets %0d and %0d, IPv4 pair in sets %0d and %0d", pair[0].hash[6:0],
+               pair[1].hash[6:0], ipv4_pair[0].hash[6:0], ipv4_pair[1].hash[6:0]);
+      foreach (pair[i]) begin
+        void'(send_flow_strip(pair[i], 60));
+        void'(send_flow_strip(ipv4_pair[i], 60));
+      end
+      wait_idle();
+
+      // Hop limit, TTL, ECN, identification and checksums change on the way back
+      for (int round = 0; round < 4; round++) begin
+        restore_all_model(pair);
+        restore_all_model(ipv4_pair);
+      end
+      wait_idle();
+      if (expected_count[RESTORE_TX_PACKETS] != 16)
+        fail("the model did not restore all 16 packets of the pairs");
+      check_counters("after the flow pairs");
+
+      // Another IP version hashes bytes 0 to 11 only and is malformed on restore
+      other = make_flow(0, 5, 2, 0, 0, 119);
+      void'(send_flow_strip(other, 64));
+      wait_idle();
+      other.destination6 = random_address(16'h2001);
+      other.destination_port = random_range(1, 65535);
+      void'(send_flow_strip(other, 64));
+      wait_idle();
+      if (expected_count[LEARN_UPDATE] != 1)
+        fail("the model did not take the second packet of the other version as an update");
+      begin
+        bytes_t inner = flow_inner(other, 64, random32());
+        void'(send_restore_model(inner, other.iface));
+      end
+      wait_idle();
+      check_counters("after a flow of another IP version");
+
+      latency_probes(pair);
+      latency_probes(ipv4_pair);
+      standard_probes();
+    endtask
+
+    // R6: BACKPRESSURE AND INPUT GAPS
+    bit mode_changer_running;
+
+    task automatic change_modes();
+      stream_sink sinks[2];
+      sinks[0] = strip_sink;
+      sinks[1] = restore_sink;
+      foreach (sinks[i]) begin
+        case (random_range(0, 2))
+          0: sinks[i].ready_mode = READY_ALWAYS;
+          1: begin
+            sinks[i].ready_mode = READY_RANDOM;
+            sinks[i].ready_percent = random_range(15, 90);
+          end
+          default: begin
+            sinks[i].ready_mode = READY_PATTERN;
+            sinks[i].pattern_on = random_range(1, 4);
+            sinks[i].pattern_off = random_range(1, 5);
+          end
+        endcase
+      end
+      strip_source.gap_percent = random_range(0, 50);
+      restore_source.gap_percent = random_range(0, 50);
+    endtask
+
+    task automatic test_backpressure();
+      flow_info old_flows[$];
+      flow_info new_flows[$];
+      flow_info unknown_flows[$];
+      flow_info static_flow;
+      start_up();
+      old_flows = make_flow_list(32, 0, 64);
+      new_flows = make_flow_list(40, 64, 56);
+      unknown_flows = make_flow_list(16, 0, 120);
+      static_flow = make_flow_hl(1, 4, 88, 0, 119);
+      foreach (old_flows[i])
+        void'(send_flow_strip(old_flows[i], random_range(20, 100)));
+      wait_idle();
+      check_counters("after learning");
+
+      learn_exact = 0;
+      mode_changer_running = 1;
+      fork
+        while (mode_changer_running) begin
+          change_modes();
+          core_cycles(random_range(100, 600));
+        end
+      join_none
+      for (int i = 0; i < 260; i++) begin
+        int pick = random_range(0, 99);
+        if (pick < 45)
+          void'(send_flow_strip(new_flows[random_range(0, new_flows.size() - 1)], random_range(1, 300)));
+        else if (pick < 65)
+          void'(send_flow_strip(old_flows[random_range(0, old_flows.size() - 1)], random_range(1, 300)));
+        else if (pick < 75)
+          void'(send_flow_strip(static_flow, random_range(1, 300)));
+        else begin
+          bytes_t inner = flow_inner(new_flows[0], random_range(1, 200), random32());
+          bytes_t packet = flow_packet(new_flows[0], inner);
+          if (pick < 87)
+            put_addr(packet, 24, random_address(16'hfc01));
+          else
+            packet[43] = 0;
+          void'(send_strip(packet));
+        end
+        pick = random_range(0, 99);
+        if (pick < 70)
+          void'(send_restore_flow(old_flows[random_range(0, old_flows.size() - 1)], random_range(1, 400), 1));
+        else if (pick < 90) begin
+          flow_info f = unknown_flows[random_range(0, unknown_flows.size() - 1)];
+          bytes_t inner = flow_inner(f, random_range(1, 300), random32());
+          bytes_t none[$];
+          bit no_statics[$];
+          void'(send_restore(inner, f.iface, none, no_statics, 1));
+        end else begin
+          bytes_t inner = flow_inner(old_flows[0], random_range(1, 300), random32());
+          bytes_t none[$];
+          bit no_statics[$];
+          inner[0] = random_percent(50) ? 8'h00 : 8'h75;
+          void'(send_restore(inner, old_flows[0].iface, none, no_statics, 1));
+        end
+      end
+      wait_idle(400000);
+      mode_changer_running = 0;
+      core_cycles(700);
+      strip_sink.ready_mode = READY_ALWAYS;
+      restore_sink.ready_mode = READY_ALWAYS;
+      strip_source.gap_percent = 0;
+      restore_source.gap_percent = 0;
+      wait_idle();
+      check_counters("after backpressure");
+      standard_probes();
+    endtask
+
+    // BANK CONFLICTS AND COUNTERS WHILE COUNTING
+    task automatic test_bank_conflict();
+      flow_info old_flows[$];
+      flow_info new_flows[$];
+      longint previous[2];
+      longint clear_before;
+      longint clear_after;
+      longint values[NUM_COUNTERS];
+      int counters_read[2] = '{STRIP_RX_PACKETS, RESTORE_RX_PACKETS};
+      start_up();
+      old_flows = make_flow_list(24, 0, 64);
+      new_flows = make_flow_list(40, 64, 56);
+      foreach (old_flows[i])
+        void'(send_flow_strip(old_flows[i], random_range(20, 100)));
+      wait_idle();
+      check_counters("after learning");
+
+      // Learns of other sets meet restore bank reads in most cycles
+      learn_exact = 0;
+      for (int i = 0; i < 300; i++) begin
+        void'(send_flow_strip(new_flows[random_range(0, new_flows.size() - 1)], random_range(10, 120)));
+        void'(send_restore_flow(old_flows[random_range(0, old_flows.size() - 1)], random_range(10, 200), 1));
+      end
+
+      // Counters read while they count lie between the events before the request and after the response
+      previous = '{0, 0};
+      for (int k = 0; k < 6; k++) begin
+        foreach (counters_read[j]) begin
+          int n = counters_read[j];
+          longint low = expected_count[n];
+          longint high;
+          int unsigned data;
+          ring_read(ADDR_COUNTER + n, data);
+          high = expected_count[n];
+          if (data < low || data > high || data < previous[j])
+            fail($sformatf("%s read %0d while counting, between %0d and %0d expected", counter_name(n), data, low,
+                           high));
+          previous[j] = data;
+        end
+      end
+
+      // A clearing write loses at most the event of its own cycle
+      clear_before = expected_count[STRIP_RX_PACKETS];
+      ring_write(ADDR_COUNTER + STRIP_RX_PACKETS, 32'hffffffff);
+      clear_after = expected_count[STRIP_RX_PACKETS];
+      wait_idle();
+      read_counters(values);
+      if (values[STRIP_RX_PACKETS] > expected_count[STRIP_RX_PACKETS] - clear_before ||
+          values[STRIP_RX_PACKETS] < expected_count[STRIP_RX_PACKETS] - clear_after - 1)
+        fail($sformatf("STRIP_RX_PACKETS reads %0d after a clear during traffic, expected %0d to %0d",
+                       values[STRIP_RX_PACKETS], expected_count[STRIP_RX_PACKETS] - clear_after - 1,
+                       expected_count[STRIP_RX_PACKETS] - clear_before));
+      expected_count[STRIP_RX_PACKETS] = values[STRIP_RX_PACKETS];
+      check_counters("after learns against restores");
+      if (expected_count[LEARN_DROP_BANK] == 0)
+        $display("note: no learn met a restore bank read in this run");
+
+      foreach (new_flows[i])
+        void'(send_restore_flow(new_flows[i], random_range(10, 100), 0));
+      wait_idle();
+      check_counters("after restoring the new flows");
+
+      // Clearing every counter
+      for (int n = 0; n < NUM_COUNTERS; n++) begin
+        ring_write(ADDR_COUNTER + n, random32());
+        expected_count[n] = 0;
+      end
+      learn_attempts = 0;
+      check_counters("after clearing every counter");
+      standard_probes();
+    endtask
+
+    // HEADERS, RULES AND REGISTERS
+    task automatic ring_expect_status(bit write, int address, int unsigned data, int expected_status);
+      int status;
+      int unsigned read_data;
+      ring_access(write, address, data, status, read_data);
+      if (status != expected_status)
+        fail($sformatf("%s of %03h answered with status %0d, expected %0d", write ? "write" : "read", address,
+                       status, expected_status));
+    endtask
+
+    task automatic send_forwarded(int unsigned words[$]);
+      ring_run run = new();
+      run.words = words;
+      forward_expected.push_back(run);
+      ring_send(words);
+    endtask
+
+    task automatic check_registers_after_reset();
+      ring_expect(ADDR_CONTROL, 0, "reset value");
+      ring_expect(ADDR_STATUS, 3, "reset value");
+      ring_expect(ADDR_AGE_INTERVAL, 0, "reset value");
+      ring_expect(ADDR_STATIC_IFACE, 0, "reset value");
+      ring_expect(ADDR_STATIC_IFACE + 1, 0, "reset value");
+      for (int s = 0; s < num_sids; s++)
+        for (int w = 0; w < 5; w++)
+          ring_expect(ADDR_SID + 8 * s + w, 0, "reset value");
+      for (int w = 0; w < 8; w++)
+        ring_expect(ADDR_STATIC_ROW + w, 0, "reset value");
+      ring_expect(ADDR_STATIC_CMD, 0, "STATIC_CMD read");
+      for (int n = 0; n < NUM_COUNTERS; n++)
+        ring_expect(ADDR_COUNTER + n, 0, "reset value");
+    endtask
+
+    task automatic check_register_map();
+      int unmapped[$] = '{12'h004, 12'h007, 12'h00a, 12'h00f, 12'h015, 12'h016, 12'h017, 12'h09f, 12'h0a9, 12'h0bf,
+                          12'h0d0, 12'h100, 12'h7ff, 12'hfff};
+      int unsigned info = {16'd0, revision[7:0], num_sids[7:0]};
+      int last = num_sids - 1;
+      unmapped.push_back(ADDR_SID + 8 * num_sids);
+      unmapped.push_back(ADDR_SID + 8 * last + 5);
+      foreach (unmapped[i]) begin
+        ring_expect_status(0, unmapped[i], 0, 2);
+        ring_expect_status(1, unmapped[i], random32(), 2);
+      end
+
+      // Unused bits read 0
+      ring_write(ADDR_AGE_INTERVAL, 32'hffffffff);
+      ring_expect(ADDR_AGE_INTERVAL, 32'h00ffffff, "AGE_INTERVAL width");
+      ring_write(ADDR_AGE_INTERVAL, 0);
+      ring_write(ADDR_SID + 8 * last + 4, 32'hffffffff);
+      ring_expect(ADDR_SID + 8 * last + 4, 32'h00003f03, "SID_CTRL fields");
+      ring_write(ADDR_SID + 8 * last + 4, 0);
+      for (int w = 0; w < 4; w++) begin
+        int unsigned pattern = random32();
+        ring_write(ADDR_SID + 8 * last + w, pattern);
+        ring_expect(ADDR_SID + 8 * last + w, pattern, "SID_ADDR word");
+        ring_write(ADDR_SID + 8 * last + w, 0);
+      end
+      for (int w = 0; w < 2; w++) begin
+        ring_write(ADDR_STATIC_IFACE + w, 32'hffffffff);
+        ring_expect(ADDR_STATIC_IFACE + w, 32'hffffffff, "STATIC_IFACE word");
+        ring_write(ADDR_STATIC_IFACE + w, 0);
+      end
+      for (int w = 0; w < 8; w++) begin
+        int unsigned pattern = random32();
+        ring_write(ADDR_STATIC_ROW + w, pattern);
+        ring_expect(ADDR_STATIC_ROW + w, pattern, "STATIC_ROW word");
+      end
+      strip_open_sent = 1;
+      restore_open_sent = 1;
+      ring_write(ADDR_CONTROL, 32'hffffffff);
+      ring_expect(ADDR_CONTROL, 3, "CONTROL fields");
+      set_control(0, 0);
+      ring_expect(ADDR_STATUS, 3, "STATUS with both inputs closed and idle");
+
+      // Read-only registers ignore writes and answer with status 0
+      ring_write(ADDR_INFO, ~info);
+      ring_expect(ADDR_INFO, info, "INFO after a write");
+      ring_write(ADDR_STATUS, 0);
+      ring_expect(ADDR_STATUS, 3, "STATUS after a write");
+    endtask
+
+    task automatic check_ring_frames();
+      int own = ring_node_id;
+      int other = (own + random_range(1, 15)) % 16;
+      int status;
+      int unsigned data;
+      int unsigned words[$];
+
+      // Frames for other nodes and responses pass unchanged
+      send_forwarded('{ring_header(0, ADDR_INFO, other), random32()});
+      send_forwarded('{ring_header(1, ADDR_AGE_INTERVAL, other), random32()});
+      send_forwarded('{ring_header(0, ADDR_COUNTER, own) | 32'h80000000, random32()});
+      send_forwarded('{ring_header(1, ADDR_CONTROL, other) | 32'h90000000, random32()});
+      send_forwarded('{ring_header(1, ADDR_AGE_INTERVAL, other)});
+      send_forwarded('{ring_header(1, ADDR_AGE_INTERVAL, other), random32(), random32()});
+
+      // Runs of other lengths for this node are discarded
+      words = '{ring_header(1, ADDR_AGE_INTERVAL, own)};
+      ring_send(words);
+      words = '{ring_header(1, ADDR_AGE_INTERVAL, own), 5, 6};
+      ring_send(words);
+      ring_cycles(40);
+      if (forward_expected.size() != 0)
+        fail($sformatf("%0d ring frames for other nodes were not forwarded", forward_expected.size()));
+      ring_expect(ADDR_AGE_INTERVAL, 0, "AGE_INTERVAL after discarded runs");
+
+      // A second request before the first is answered gets no response and has no effect
+      fork
+        ring_access(0, ADDR_INFO, 0, status, data);
+        begin
+          ring_cycles(1);
+          while (ring_tx_busy)
+            @(posedge ring_clk);
+          words = '{ring_header(1, ADDR_AGE_INTERVAL, own), 7};
+          ring_send(words);
+        end
+      join
+      if (status != 0)
+        fail($sformatf("INFO read with a second request behind it answered with status %0d", status));
+      ring_cycles(40);
+      ring_expect(ADDR_AGE_INTERVAL, 0, "AGE_INTERVAL after a discarded second request");
+    endtask
+
+    task automatic test_headers();
+      flow_info flows[$];
+      flow_info base;
+      flow_info other;
+      flow_info static_flow;
+      flow_info blocked;
+      bytes_t inner;
+      bytes_t packet;
+      int set_index = 0;
+      int iface;
+      longint end_sent;
+      longint end_done;
+      start_up(0, 0);
+      check_registers_after_reset();
+      check_register_map();
+      check_ring_frames();
+      configure_registers(0);
+      set_control(1, 1);
+      iface = sids[1].iface;
+
+      // Every segment count, with and without TLVs, every Segments Left from 1 to Last Entry + 1
+      for (int segments = 1; segments <= 8; segments++) begin
+        for (int variant = 0; variant < 4; variant++) begin
+          int most = 144 - 16 * segments;
+          int tlv = (variant == 0) ? 0 : ((variant == 1) ? 8 : ((variant == 2) ? most : 8 * random_range(0, most / 8)));
+          int set = (37 * set_index++) % 120;
+          flow_info f = make_flow(random_dynamic_sid(), (variant % 2) ? 4 : 6, segments, tlv, set, set);
+          f.segments_left = (variant < 2) ? variant + 1 : ((variant == 2) ? segments : random_range(1, segments));
+          if (f.segments_left > segments)
+            f.segments_left = segments;
+          refresh_flow(f);
+          flows.push_back(f);
+          void'(send_flow_strip(f, random_range(1, 160)));
+        end
+      end
+
+      // Each rule in its order
+      wait_idle();
+      base = make_flow(0, 6, 3, 0, (37 * set_index) % 120, (37 * set_index) % 120);
+      set_index++;
+      for (int rule = 0; rule < 16; rule++) begin
+        flow_info f = base;
+        inner = flow_inner(f, random_range(8, 100), random32());
+        if (rule == 6 || rule == 7) begin
+          f = make_flow(0, 6, 8, 16, 0, 119);
+          inner = flow_inner(f, random_range(8, 100), random32());
+        end
+        packet = flow_packet(f, inner);
+        case (rule)
+          0: packet[0] = 8'h45;
+          1: begin
+            packet[0] = 8'h45;
+            put_addr(packet, 24, random_address(16'hfc02));
+          end
+          2: put_addr(packet, 24, random_address(16'hfc02));
+          3: begin
+            put_addr(packet, 24, random_address(16'hfc02));
+            packet[6] = 17;
+          end
+          4: packet[6] = 0;
+          5: packet[42] = 3;
+          6: packet[44] = 8;
+          7: packet[41] = 19;
+          8: packet[41] = 5;
+          9: packet[43] = 0;
+          10: packet[43] = 4;
+          11: packet[40] = 6;
+          12: packet = packet[0:f.header_length - 1];
+          13: packet = packet[0:f.header_length - 17];
+          14: packet[44] = 7;
+          default: packet = packet[0:f.header_length];
+        endcase
+        void'(send_strip(packet));
+      end
+
+      // Short packets that match nothing
+      for (int length = 48; length < 64; length += 5) begin
+        packet = {};
+        for (int i = 0; i < length; i++)
+          packet.push_back(random32()[7:0]);
+        packet[0] = 8'h60;
+        void'(send_strip(packet));
+      end
+
+      // A packet of the static SID is stripped and never learned
+      static_flow = make_flow_hl(1, 6, 120, 0, 119);
+      void'(send_flow_strip(static_flow, 77));
+      wait_idle();
+      check_counters("after the strip rules");
+
+      // The lowest matching SID wins, and an invalid SID matches nothing
+      sids[3].address = sids[2].address;
+      write_sid(3);
+      begin
+        int set = (37 * set_index++) % 120;
+        flows.push_back(make_flow(2, 6, 2, 0, set, set));
+        void'(send_flow_strip(flows[flows.size() - 1], 33));
+      end
+      sids[3].address = random_address(16'hfc03);
+      sids[3].valid = 0;
+      write_sid(3);
+      begin
+        flow_info f = make_flow(2, 4, 1, 0, 0, 119);
+        inner = flow_inner(f, 40, random32());
+        packet = flow_packet(f, inner);
+        put_addr(packet, 24, sids[3].address);
+        void'(send_strip(packet));
+      end
+      wait_idle();
+      sids[3].address = sid_address(3);
+      sids[3].valid = 1;
+      write_sid(3);
+      check_counters("after SID priority and validity");
+
+      // Restore of every flow, misses, malformed packets and inner lengths that differ from the bytes sent
+      restore_all_model(flows);
+      for (int i = 0; i < 6; i++) begin
+        inner = flow_inner(random_flow(0, 119), random_range(1, 100), random32());
+        void'(send_restore_model(inner, flows[i].iface));
+      end
+      inner = flow_inner(flows[0], 20, random32());
+      put16(inner, (flows[0].version == 4) ? 2 : 4, 1000);
+      void'(send_restore_model(inner, flows[0].iface));
+      inner = flow_inner(flows[1], 20, random32());
+      put16(inner, (flows[1].version == 4) ? 2 : 4, 65500);
+      void'(send_restore_model(inner, flows[1].iface));
+      inner = flow_inner(flows[2], 30, random32());
+      inner[0] = 8'h05;
+      void'(send_restore_model(inner, flows[2].iface));
+      other = make_flow(0, 7, 1, 0, 0, 119);
+      void'(send_flow_strip(other, 30));
+      wait_idle();
+      inner = flow_inner(other, 30, random32());
+      void'(send_restore_model(inner, other.iface));
+      for (int length = 1; length <= 32; length++) begin
+        flow_info f = flows[length % flows.size()];
+        inner = flow_inner(f, length + ((f.version == 4) ? 12 : 0), random32());
+        void'(send_restore_model(inner, f.iface));
+      end
+      wait_idle();
+      check_counters("after the restore rules");
+
+      // A reserved way and a pinned way leave nothing to replace
+      blocked = make_flow_hl(0, 6, 64, iface, iface);
+      static_iface[iface] = 1;
+      write_static_iface();
+      static_write(iface, 0, static_flow.learned, end_sent, end_done);
+      ring_write(ADDR_STATIC_CMD, static_command(CMD_BEGIN, iface, 1, 0, 0));
+      cache.static_begin(iface, 1);
+      void'(send_flow_strip(blocked, 40));
+      wait_idle();
+      if (expected_count[LEARN_DROP_PINNED] != 1)
+        fail("the model did not drop the learn into a pinned and reserved set");
+      inner = flow_inner(blocked, 40, random32());
+      void'(send_restore_model(inner, blocked.iface));
+      inner = flow_inner(static_flow, 40, random32());
+      void'(send_restore_model(inner, iface));
+      wait_idle();
+      static_write(iface, 1, flows[5].learned, end_sent, end_done);
+      void'(send_flow_strip(blocked, 40));
+      wait_idle();
+      inner = flow_inner(blocked, 50, random32());
+      void'(send_restore_model(inner, blocked.iface));
+      inner = flow_inner(static_flow, 50, random32());
+      void'(send_restore_model(inner, iface));
+      wait_idle();
+      static_remove(iface, 1);
+      inner = flow_inner(static_flow, 50, random32());
+      void'(send_restore_model(inner, iface));
+      wait_idle();
+      check_counters("after static entries");
+      standard_probes();
+    endtask
+
+    // RESETS
+    task automatic learn_flows(flow_info flows[$]);
+      foreach (flows[i])
+        void'(send_flow_strip(flows[i], random_range(10, 120)));
+      wait_idle();
+    endtask
+
+    task automatic wait_status_bit(int bit_index);
+      int unsigned data;
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        ring_read(ADDR_STATUS, data);
+        if (data[bit_index])
+          return;
+      end
+      fail($sformatf("STATUS bit %0d never rose after the input was closed", bit_index));
+    endtask
+
+    task automatic wait_mid_packet(int limit);
+      for (int i = 0; i < limit; i++) begin
+        if (strip_source.open && restore_source.open)
+          return;
+        @(posedge core_clk);
+      end
+    endtask
+
+    task automatic test_reset_core();
+      flow_info flows[$];
+      int unsigned info;
+      start_up();
+      flows = make_flow_list(16, 0, 120);
+      learn_flows(flows);
+      check_counters("after learning");
+
+      // Mid-traffic, with both inputs inside a packet where possible
+      learn_exact = 0;
+      strip_source.gap_percent = 20;
+      restore_source.gap_percent = 20;
+      restore_sink.ready_mode = READY_RANDOM;
+      restore_sink.ready_percent = 70;
+      for (int i = 0; i < 60; i++) begin
+        void'(send_flow_strip(flows[random_range(0, flows.size() - 1)], random_range(100, 400)));
+        void'(send_restore_flow(flows[random_range(0, flows.size() - 1)], random_range(100, 400), 1));
+      end
+      core_cycles(random_range(100, 300));
+      wait_mid_packet(300);
+      core_reset_pulse(8);
+      learn_exact = 1;
+      strip_source.gap_percent = 0;
+      restore_source.gap_percent = 0;
+      restore_sink.ready_mode = READY_ALWAYS;
+
+      // An access in the first ring cycle after the reset is answered with status 1 and opens nothing
+      strip_open_sent = 1;
+      restore_open_sent = 1;
+      ring_expect_status(1, ADDR_CONTROL, 3, 1);
+      strip_open_sent = 0;
+      restore_open_sent = 0;
+      wait_core_ready();
+      ring_expect(ADDR_CONTROL, 0, "CONTROL after a core reset");
+      ring_expect(ADDR_SID + 4, 0, "SID_CTRL after a core reset");
+      ring_expect(ADDR_COUNTER + STRIP_RX_PACKETS, 0, "STRIP_RX_PACKETS after a core reset");
+      configure_registers(0);
+
+      // Tails are discarded, and packets waiting at the inputs go in the first cycle they open
+      foreach (flows[i])
+        void'(send_flow_strip(flows[i], random_range(10, 120)));
+      set_control(1, 1);
+      wait_idle();
+      restore_all_model(flows);
+      wait_idle();
+      check_counters("after a core reset in mid-traffic");
+      $display("core reset in mid-traffic: %0d packet tails discarded", expected_count[INPUT_DISCARDS]);
+      if (expected_count[INPUT_DISCARDS] == 0)
+        fail("the core reset cut no packet, so the discard rule was not exercised");
+
+      // The reset swept over the cycles of one ring access
+      info = {16'd0, revision[7:0], num_sids[7:0]};
+      for (int k = 0; k < 12; k++) begin
+        int status;
+        int unsigned data;
+        fork
+          ring_access(0, ADDR_INFO, 0, status, data);
+          begin
+            core_cycles(7 * k);
+            core_reset_pulse(8);
+          end
+        join
+        if (status != 0 && status != 1)
+          fail($sformatf("an access met by a core reset answered with status %0d", status));
+        if (status == 0 && data != info)
+          fail($sformatf("INFO read met by a core reset returned %h", data));
+        // The write lands in the cache clear or just after it, and must act only when answered with status 0
+        ring_access(1, ADDR_AGE_INTERVAL, 5, status, data);
+        if (status != 0 && status != 1)
+          fail($sformatf("a write after a core reset answered with status %0d", status));
+        wait_core_ready();
+        ring_expect(ADDR_AGE_INTERVAL, (status == 0) ? 5 : 0, "AGE_INTERVAL after a write near the cache clear");
+        ring_write(ADDR_AGE_INTERVAL, 0);
+      end
+
+      // Planned lossless reset: close the strip input, drain, close the restore input, drain, reset
+      configure_registers(0);
+      set_control(1, 1);
+      learn_flows(flows);
+      learn_exact = 0;
+      for (int i = 0; i < 40; i++) begin
+        void'(send_flow_strip(flows[random_range(0, flows.size() - 1)], random_range(20, 300)));
+        void'(send_restore_flow(flows[random_range(0, flows.size() - 1)], random_range(20, 300), 1));
+      end
+      core_cycles(150);
+      while (strip_source.queue.size() > 0)
+        @(posedge core_clk);
+      set_control(0, 1);
+      for (int i = 0; i < 4; i++) begin
+        packet_item held = new();
+        held.data = flow_packet(flows[i], flows[i].learned);
+        held.result = strip(held.data, sids);
+        strip_source.queue.push_back(held);
+      end
+      wait_status_bit(0);
+      if (strip_expected.size() != 0)
+        fail($sformatf("STATUS shows the strip path idle with %0d packets still to come out", strip_expected.size()));
+      while (!restore_source.idle())
+        @(posedge core_clk);
+      set_control(0, 0);
+      wait_status_bit(1);
+      if (restore_expected.size() != 0)
+        fail($sformatf("STATUS shows the restore path idle with %0d packets still to come out",
+                       restore_expected.size()));
+      core_reset_pulse(8);
+      learn_exact = 1;
+      wait_core_ready();
+      configure_registers(0);
+      set_control(1, 1);
+      learn_flows(flows);
+      restore_all_model(flows);
+      wait_idle();
+      check_counters("after a planned reset");
+      if (expected_count[INPUT_DISCARDS] != 0)
+        fail("the planned reset discarded a packet");
+      standard_probes();
+    endtask
+
+    bit ring_feeder_running;
+
+    task automatic test_reset_ring();
+      flow_info flows[$];
+      int unsigned row_value[8];
+      int unsigned words[$];
+      int unsigned info;
+      start_up();
+      flows = make_flow_list(16, 0, 120);
+      learn_flows(flows);
+      check_counters("after learning");
+      info = {16'd0, revision[7:0], num_sids[7:0]};
+
+      // Traffic runs through every ring reset and must not notice
+      learn_exact = 0;
+      ring_feeder_running = 1;
+      fork
+        while (ring_feeder_running) begin
+          if (strip_source.queue.size() < 3)
+            void'(send_flow_strip(flows[random_range(0, flows.size() - 1)], random_range(10, 300)));
+          if (restore_source.queue.size() < 3)
+            void'(send_restore_flow(flows[random_range(0, flows.size() - 1)], random_range(10, 300), 1));
+          @(posedge core_clk);
+        end
+      join_none
+
+      // The reset swept over the cycles of one access, then an access in the first cycle after it
+      for (int k = 0; k < 14; k++) begin
+        int w = k % 8;
+        int unsigned value = random32();
+        int status;
+        int unsigned echo;
+        int unsigned data;
+        bit is_read = (k % 4) == 3;
+        fork
+          if (is_read)
+            ring_access(0, ADDR_INFO, 0, status, echo);
+          else
+            ring_access(1, ADDR_STATIC_ROW + w, value, status, echo);
+          begin
+            ring_cycles(k);
+            ring_reset_pulse(4);
+          end
+        join
+        if (status != 0 && status != -1)
+          fail($sformatf("an access met by a ring reset answered with status %0d", status));
+        if (is_read) begin
+          if (status == 0 && echo != info)
+            fail($sformatf("INFO read met by a ring reset returned %h", echo));
+          ring_expect(ADDR_INFO, info, "INFO in the first access after a ring reset");
+          continue;
+        end
+        ring_read(ADDR_STATIC_ROW + w, data);
+        if (data != value && (status == 0 || data != row_value[w]))
+          fail($sformatf("STATIC_ROW word %0d reads %h after a ring reset, written %h over %h (status %0d)", w,
+                         data, value, row_value[w], status));
+        row_value[w] = data;
+      end
+
+      // Frames that arrive during a ring reset are lost
+      ring_reset_start();
+      words = '{ring_header(0, ADDR_INFO, (ring_node_id + 1) % 16), random32()};
+      ring_send(words);
+      ring_cycles(4);
+      ring_rst_n = 1;
+      ring_cycles(20);
+
+      ring_feeder_running = 0;
+      wait_idle();
+      ring_expect(ADDR_CONTROL, 3, "CONTROL after ring resets");
+      for (int s = 0; s < USED_SIDS; s++)
+        ring_expect(ADDR_SID + 8 * s + 4, {18'd0, sids[s].iface, 6'd0, sids[s].is_static, sids[s].valid},
+                    "SID_CTRL after ring resets");
+      check_counters("after ring resets under traffic");
+      standard_probes();
+    endtask
+
+    task automatic test_reset_both();
+      flow_info flows[$];
+      start_up();
+      flows = make_flow_list(12, 0, 120);
+      learn_flows(flows);
+      for (int iteration = 0; iteration < 4; iteration++) begin
+        int status;
+        int unsigned data;
+        learn_exact = 0;
+        strip_source.gap_percent = random_range(0, 40);
+        restore_source.gap_percent = random_range(0, 40);
+        restore_sink.ready_mode = READY_RANDOM;
+        restore_sink.ready_percent = random_range(30, 100);
+        for (int i = 0; i < 20; i++) begin
+          void'(send_flow_strip(flows[random_range(0, flows.size() - 1)], random_range(10, 400)));
+          void'(send_restore_flow(flows[random_range(0, flows.size() - 1)], random_range(10, 400), 0));
+        end
+        core_cycles(random_range(50, 400));
+        fork
+          ring_access(0, ADDR_INFO, 0, status, data);
+          begin
+            ring_cycles(2 * iteration);
+            both_reset_pulse();
+          end
+        join
+        if (status != -1 && status != 0 && status != 1)
+          fail($sformatf("an access met by both resets answered with status %0d", status));
+        strip_source.gap_percent = 0;
+        restore_source.gap_percent = 0;
+        restore_sink.ready_mode = READY_ALWAYS;
+        ring_expect_status(0, ADDR_INFO, 0, 1);
+        wait_core_ready();
+        learn_exact = 1;
+        configure_registers(0);
+
+        // Both resets clear the packet state, so the first beat after them starts a packet
+        foreach (flows[i])
+          void'(send_flow_strip(flows[i], random_range(10, 120)));
+        set_control(1, 1);
+        wait_idle();
+        restore_all_model(flows);
+        wait_idle();
+        if (iteration == 3)
+          check_counters("after resets of both domains");
+        else if (expected_count[INPUT_DISCARDS] != 0)
+          fail("a packet was discarded after a reset of both domains");
+      end
+      standard_probes();
+    endtask
+
+  endclass
+
+  bench tests = new();
+
+  // WATCHDOG
+  always @(posedge core_clk)
+    if (cycle > WATCHDOG_CYCLES)
+      fail($sformatf("watchdog: the run passed %0d core cycles", WATCHDOG_CYCLES));
+
+  // RUN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    random_state = random_state ^ (seed * 32'h9e3779b9);
+    if (random_state == 0)
+      random_state = 1;
+    repeat (8)
+      void'(random32());
+    drive_skew_ns = period_ns / 4.0;
+    ring_half_ns = 5.0 + (random32() % 20) / 1000.0;
+    ring_phase_ns = (random32() % 1000) / 100.0;
+    ring_node_id = random32() % 16;
+    $display("test %s, seed %0d, core_clk period %.3f ns, ring_clk period %.3f ns, node %0d", test_name, seed,
+             period_ns, 2.0 * ring_half_ns, ring_node_id);
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(ring_phase_ns);
+        forever begin
+          #(ring_half_ns);
+          ring_clk = ~ring_clk;
+        end
+      end
+    join_none
+
+    case (test_name)
+      "workload":           tests.test_workload();
+      "learn_back_to_back": tests.test_learn_back_to_back();
+      "same_set":           tests.test_same_set();
+      "lru_aging":          tests.test_lru_aging();
+      "static_rewrite":     tests.test_static_rewrite();
+      "flows":              tests.test_flows();
+      "backpressure":       tests.test_backpressure();
+      "headers":            tests.test_headers();
+      "bank_conflict":      tests.test_bank_conflict();
+      "reset_core":         tests.test_reset_core();
+      "reset_ring":         tests.test_reset_ring();
+      "reset_both":         tests.test_reset_both();
+      default:              fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (strip_probes == 0 || restore_probes == 0)
+      fail("the run measured no latency");
+    $display("FIGURE strip_latency_cycles %0d", strip_latency_max);
+    $display("FIGURE restore_latency_cycles %0d", restore_latency_max);
+    if (tests.strip_gbps >= 0) begin
+      $display("FIGURE strip_gbps %.1f", tests.strip_gbps);
+      $display("FIGURE restore_gbps %.1f", tests.restore_gbps);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    $display("%0d ring accesses", ring_accesses);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
