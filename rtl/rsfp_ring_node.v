@@ -42,6 +42,17 @@ module rsfp_ring_node (
     .q   ({acknowledge_sync, cache_ready_sync})
   );
 
+  // INPUT CAPTURE
+  // Every ring input is taken into a flop beside its pin before any logic, so a forwarded word leaves two cycles
+  // after it is on ring_in.
+  reg         input_valid;
+  reg  [31:0] input_data;
+
+  always @(posedge ring_clk) begin
+    input_valid <= ring_in_valid;
+    input_data <= ring_in_data;
+  end
+
   // INPUT RUN TRACKING
   // Runs are tracked in reset too, because the synchronized reset ends two cycles after the pin. A request to this
   // node that starts in that tail is kept and carried out when it completes after the release. A run to be
@@ -52,22 +63,22 @@ module rsfp_ring_node (
   reg  [1:0]  run_length;
   reg  [2:0]  state;
 
-  wire        run_start = ring_in_valid & ~previous_in_valid;
-  wire        for_this_node = ~ring_in_data[31] & (ring_in_data[27:24] == node_id);
+  wire        run_start = input_valid & ~previous_in_valid;
+  wire        for_this_node = ~input_data[31] & (input_data[27:24] == node_id);
   wire        start_class_take = for_this_node & (state == STATE_IDLE);
   wire [1:0]  start_class = for_this_node ? (start_class_take ? RUN_TAKE : RUN_DISCARD) : (rst ? RUN_DISCARD : RUN_FORWARD);
   wire [1:0]  word_class = run_start ? start_class : run_class;
-  wire        forward_valid = ring_in_valid & (word_class == RUN_FORWARD);
-  wire        take_word = ring_in_valid & (word_class == RUN_TAKE);
-  wire        frame_complete = ~ring_in_valid & previous_in_valid & (run_class == RUN_TAKE) & (run_length == 2'd2);
+  wire        forward_valid = input_valid & (word_class == RUN_FORWARD);
+  wire        take_word = input_valid & (word_class == RUN_TAKE);
+  wire        frame_complete = ~input_valid & previous_in_valid & (run_class == RUN_TAKE) & (run_length == 2'd2);
 
   always @(posedge ring_clk) begin
     node_id <= ring_node_id;
-    previous_in_valid <= ring_in_valid;
+    previous_in_valid <= input_valid;
   end
 
   always @(posedge ring_clk) begin
-    if (rst && !ring_in_valid) begin
+    if (rst && !input_valid) begin
       run_class <= RUN_DISCARD;
     end
     else if (run_start) begin
@@ -76,13 +87,13 @@ module rsfp_ring_node (
   end
 
   always @(posedge ring_clk) begin
-    if (rst && !ring_in_valid) begin
+    if (rst && !input_valid) begin
       run_length <= 2'd0;
     end
     else if (run_start) begin
       run_length <= 2'd1;
     end
-    else if (ring_in_valid && run_length != 2'd3) begin
+    else if (input_valid && run_length != 2'd3) begin
       run_length <= run_length + 2'd1;
     end
   end
@@ -103,14 +114,14 @@ module rsfp_ring_node (
 
   always @(posedge ring_clk) begin
     if (header_load) begin
-      request_write <= ring_in_data[30];
-      request_fields <= ring_in_data[27:0];
+      request_write <= input_data[30];
+      request_fields <= input_data[27:0];
     end
   end
 
   always @(posedge ring_clk) begin
     if (data_load) begin
-      request_data <= ring_in_data;
+      request_data <= input_data;
     end
     else if ((answer_reset || answer_core) && !request_write) begin
       request_data <= answer_core ? core_read_data : 32'd0;
@@ -237,7 +248,7 @@ module rsfp_ring_node (
   always @(posedge ring_clk) begin
     if (push && push_slot == 2'd0) begin
       buffer_valid[0] <= forward_valid;
-      buffer_data_0 <= ring_in_data;
+      buffer_data_0 <= input_data;
     end
     else if (pop) begin
       buffer_valid[0] <= buffer_valid[1];
@@ -248,7 +259,7 @@ module rsfp_ring_node (
   always @(posedge ring_clk) begin
     if (push && push_slot == 2'd1) begin
       buffer_valid[1] <= forward_valid;
-      buffer_data_1 <= ring_in_data;
+      buffer_data_1 <= input_data;
     end
     else if (pop) begin
       buffer_valid[1] <= buffer_valid[2];
@@ -259,7 +270,7 @@ module rsfp_ring_node (
   always @(posedge ring_clk) begin
     if (push && push_slot == 2'd2) begin
       buffer_valid[2] <= forward_valid;
-      buffer_data_2 <= ring_in_data;
+      buffer_data_2 <= input_data;
     end
   end
 
@@ -293,7 +304,7 @@ module rsfp_ring_node (
       out_data <= buffer_data_0;
     end
     else begin
-      out_data <= ring_in_data;
+      out_data <= input_data;
     end
   end
 

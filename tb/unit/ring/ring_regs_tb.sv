@@ -249,7 +249,7 @@ module ring_regs_tb;
           $display("ERROR %0t: forwarded word %h does not match", $time, ring_out_data);
           errors = errors + 1;
         end
-        else if (strict_latency && ring_edge != expected_edge[expected_pointer] + 1) begin
+        else if (strict_latency && ring_edge != expected_edge[expected_pointer] + 2) begin
           $display("ERROR %0t: forwarded after %0d cycles", $time, ring_edge - expected_edge[expected_pointer]);
           errors = errors + 1;
         end
