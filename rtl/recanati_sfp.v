@@ -1,6 +1,6 @@
 // Recanati-SFP SRv6 service-function proxy, top level.
 module recanati_sfp #(
-  parameter NUM_SIDS = 8
+  parameter NUM_SIDS = 4   // nearest 47,000 cells: 59,735 placed at 8
 ) (
   // CLOCKS, RESETS AND SCAN
   input  wire         core_clk,
