@@ -124,7 +124,7 @@ module recanati_sfp #(
   wire [7:0]              static_cmd_length;
   wire [255:0]            static_row_data;
   wire                    static_cmd_done;
-  wire [17:0]             counter_event;
+  wire [16:0]             counter_event;
 
   rsfp_regs #(
     .NUM_SIDS (NUM_SIDS)
@@ -471,11 +471,9 @@ module recanati_sfp #(
   );
 
   // COUNTER EVENTS
-  // The aging walker counts its two ways over two cycles, so the second AGED_OUT bit stays 0. The two inputs can
-  // discard in one cycle, so INPUT_DISCARDS takes one bit from each.
+  // The two inputs can discard in one cycle, so INPUT_DISCARDS takes one bit from each.
   assign counter_event = {
     restore_discard_event,
-    1'b0,
     strip_discard_event,
     restore_static_event,
     aged_out_event,

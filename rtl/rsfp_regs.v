@@ -41,8 +41,8 @@ module rsfp_regs #(
   input  wire                    static_cmd_done,
 
   // COUNTER EVENTS
-  // Bits 0 to 15 count one each for counters 0 to 15, bit 16 one more for counter 13, bit 17 one more for 15.
-  input  wire [17:0]             counter_event
+  // Bits 0 to 15 count one each for counters 0 to 15, and bit 16 one more for counter 15.
+  input  wire [16:0]             counter_event
 );
 
   localparam STATE_IDLE        = 3'd0;
@@ -396,13 +396,13 @@ module rsfp_regs #(
 
   // EVENT COUNTERS
   // Events are registered once before counting. A clearing write wins over an event in the same cycle.
-  reg  [17:0]  event_registered;
+  reg  [16:0]  event_registered;
   wire [511:0] counter_read;
   genvar       counter;
 
   always @(posedge clk) begin
     if (rst) begin
-      event_registered <= 18'd0;
+      event_registered <= 17'd0;
     end
     else begin
       event_registered <= counter_event;
@@ -416,11 +416,8 @@ module rsfp_regs #(
       wire       gated_clk;
       reg [31:0] value;
 
-      if (counter == 13) begin : two_events
+      if (counter == 15) begin : two_events
         assign increment = {1'b0, event_registered[counter]} + {1'b0, event_registered[16]};
-      end
-      else if (counter == 15) begin : two_events
-        assign increment = {1'b0, event_registered[counter]} + {1'b0, event_registered[17]};
       end
       else begin : one_event
         assign increment = {1'b0, event_registered[counter]};

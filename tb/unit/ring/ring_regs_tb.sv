@@ -57,7 +57,7 @@ module ring_regs_tb;
   wire [7:0]              static_cmd_length;
   wire [255:0]            static_row_data;
   reg                     static_cmd_done = 1'b0;
-  reg  [17:0]             counter_event = 18'd0;
+  reg  [16:0]             counter_event = 17'd0;
 
   rsfp_ring_node u_ring_node (
     .ring_clk         (ring_clk),
@@ -382,7 +382,7 @@ module ring_regs_tb;
   endtask
 
   // EVENT DRIVER
-  task automatic pulse_events(input [17:0] bits, input integer count);
+  task automatic pulse_events(input [16:0] bits, input integer count);
     integer i;
     begin
       for (i = 0; i < count; i = i + 1) begin
@@ -391,7 +391,7 @@ module ring_regs_tb;
         counter_event = bits;
         @(posedge core_clk);
         #0.1;
-        counter_event = 18'd0;
+        counter_event = 17'd0;
       end
     end
   endtask
@@ -525,14 +525,13 @@ module ring_regs_tb;
     for (i = 0; i < 16; i = i + 1)
       check_register(12'h0C0 + i, 32'd0, 2'd0);
     for (i = 0; i < 16; i = i + 1)
-      pulse_events(18'd1 << i, i + 1);
-    pulse_events(18'h1_0000, 3);
-    pulse_events(18'h2_0000, 4);
-    pulse_events(18'h3_A000, 2);
+      pulse_events(17'd1 << i, i + 1);
+    pulse_events(17'h1_0000, 4);
+    pulse_events(17'h1_A000, 2);
     core_cycles(4);
     for (i = 0; i < 16; i = i + 1) begin
       if (i == 13)
-        check_register(12'h0C0 + i, i + 1 + 3 + 4, 2'd0);
+        check_register(12'h0C0 + i, i + 1 + 2, 2'd0);
       else if (i == 15)
         check_register(12'h0C0 + i, i + 1 + 4 + 4, 2'd0);
       else
@@ -544,7 +543,7 @@ module ring_regs_tb;
 
     // counting while a counter is read and cleared
     fork
-      pulse_events(18'h0_0100, 2000);
+      pulse_events(17'h0_0100, 2000);
       begin
         ring_idle(20);
         write_register(12'h0C8, 32'd0, 2'd0);
