@@ -284,7 +284,7 @@ cycle with ``ring_in_valid`` clear. The first word is the header and the second 
    * - 11:0
      - register word address
 
-Every frame that is a response, or is a request for another node, is sent on ``ring_out`` unchanged, one cycle after
+Every frame that is a response, or is a request for another node, is sent on ``ring_out`` unchanged, two cycles after
 it arrived, or later when it waits behind a response that this node inserts. A request whose node matches ``ring_node_id`` is taken off the ring and carried out. Its response is then
 sent on ``ring_out`` as a two-word frame with the same header, bit 31 set and the status filled in, and with the read
 data (reads) or the written data (writes) as its second word. A response frame needs at least one free cycle before

@@ -454,9 +454,10 @@ straps only.
 Ring node
 ^^^^^^^^^
 
-The node samples ``ring_in_valid`` every cycle, and a run of valid words starts when it rises. The first word
+The ring inputs are registered at the pins like every other input, and the node looks at the registered
+``ring_in_valid`` every cycle. A run of valid words starts when it rises. The first word
 classifies the run. A request whose node field equals the strap is taken when the node is idle and discarded when it
-is busy, and every other run is forwarded through the output register one cycle later. A taken run is a frame only if
+is busy, and every other run is forwarded through the output register, two cycles after it reached the pins. A taken run is a frame only if
 it ends after exactly two words, and any other length is dropped without a response.
 
 .. list-table::
@@ -481,7 +482,7 @@ arrive while the response owns the output go into a forward buffer of three entr
 boundaries and shortens a run of idle cycles to one entry. The buffer is empty when a response starts, takes at most
 one entry in each of the three response cycles, and then drains one entry a cycle, so three entries are enough. With
 one request outstanding on the ring nothing else arrives while the node answers, and in normal use forwarding takes
-exactly one cycle.
+exactly two cycles.
 
 Handshake
 ^^^^^^^^^
