@@ -351,9 +351,10 @@ package rsfp_model_pkg;
       end
     endfunction
 
-    function int find(int set, bit [5:0] iface, bit [24:0] tag_hash);
+    // A static key matches only pinned entries and a dynamic key only dynamic ones
+    function int find(int set, bit [5:0] iface, bit [24:0] tag_hash, bit static_key = 0);
       for (int w = 0; w < WAYS; w++)
-        if (entry[set][w].valid && !entry[set][w].reserved &&
+        if (entry[set][w].valid && !entry[set][w].reserved && entry[set][w].pinned == static_key &&
             entry[set][w].iface == iface && entry[set][w].tag_hash == tag_hash)
           return w;
       return -1;
@@ -414,7 +415,7 @@ package rsfp_model_pkg;
       if (!inner_is_ip(inner))
         return RESTORE_BAD;
       lookup_key(iface, static_iface, flow_hash(inner), set, tag_hash);
-      way = find(set, iface, tag_hash);
+      way = find(set, iface, tag_hash, static_iface);
       if (way < 0)
         return RESTORE_MISSED;
       lru[set] = !way;

@@ -361,11 +361,12 @@ module recanati_sfp_tb;
   endfunction
 
   function automatic void restore_output(input bytes_t data, input longint first_valid);
+    int skipped = 0;
     forever begin
       restore_expect e;
       if (restore_expected.size() == 0)
-        fail($sformatf("net_tx sent a packet of %0d bytes that was not expected: %s", data.size(),
-                       hex_bytes(data, 0, 48)));
+        fail($sformatf("net_tx sent a packet of %0d bytes that was not expected, after %0d taken as dropped: %s",
+                       data.size(), skipped, hex_bytes(data, 0, 48)));
       e = restore_expected[0];
       foreach (e.alternatives[i]) begin
         if (first_difference(e.alternatives[i], data) < 0) begin
@@ -390,11 +391,13 @@ module recanati_sfp_tb;
       if (!e.may_drop) begin
         int difference = (e.alternatives.size() > 0) ? first_difference(e.alternatives[0], data) : 0;
         if (e.alternatives.size() == 0)
-          fail("net_tx sent a packet where a drop was expected");
-        fail($sformatf("net_tx packet differs at byte %0d (got %0d bytes, expected %0d): got %s expected %s",
-                       difference, data.size(), e.alternatives[0].size(), hex_bytes(data, difference & ~15, 32),
+          fail($sformatf("net_tx sent a packet of %0d bytes where a drop was expected, after %0d taken as dropped: %s",
+                         data.size(), skipped, hex_bytes(data, 0, 48)));
+        fail($sformatf("net_tx packet differs at byte %0d (got %0d bytes, expected %0d, after %0d taken as dropped): got %s expected %s",
+                       difference, data.size(), e.alternatives[0].size(), skipped, hex_bytes(data, difference & ~15, 32),
                        hex_bytes(e.alternatives[0], difference & ~15, 32)));
       end
+      skipped++;
       void'(restore_expected.pop_front());
       resolve_drop(e);
     end
@@ -402,6 +405,7 @@ module recanati_sfp_tb;
 
   // CORE RESET STATE SEEN BY THE CHECKS
   int core_low_cycles;
+  int core_high_cycles;
   int ring_low_cycles;
 
   // STRIP INPUT DRIVER
@@ -444,7 +448,9 @@ module recanati_sfp_tb;
       fail("net_rx_tready is unknown");
     if (checks_on && core_low_cycles >= 4 && net_rx_tready)
       fail("net_rx_tready is 1 while core_rst_n is asserted");
-    if (checks_on && core_rst_n && !strip_open_sent && net_rx_tready)
+    if (checks_on && core_rst_n && core_high_cycles < 128 && net_rx_tready)
+      fail("net_rx_tready is 1 before the cache clear after a core reset has ended");
+    if (checks_on && core_rst_n && !strip_open_sent && !strip_source.open && net_rx_tready)
       fail("net_rx_tready is 1 while the strip input is closed in CONTROL");
     if (checks_on && strip_closed_done && !strip_source.open && net_rx_tready)
       fail("net_rx_tready is 1 after the strip input was closed at a packet boundary");
@@ -495,7 +501,9 @@ module recanati_sfp_tb;
       fail("svc_rx_tready is unknown");
     if (checks_on && core_low_cycles >= 4 && svc_rx_tready)
       fail("svc_rx_tready is 1 while core_rst_n is asserted");
-    if (checks_on && core_rst_n && !restore_open_sent && svc_rx_tready)
+    if (checks_on && core_rst_n && core_high_cycles < 128 && svc_rx_tready)
+      fail("svc_rx_tready is 1 before the cache clear after a core reset has ended");
+    if (checks_on && core_rst_n && !restore_open_sent && !restore_source.open && svc_rx_tready)
       fail("svc_rx_tready is 1 while the restore input is closed in CONTROL");
     if (checks_on && restore_closed_done && !restore_source.open && svc_rx_tready)
       fail("svc_rx_tready is 1 after the restore input was closed at a packet boundary");
@@ -598,6 +606,9 @@ module recanati_sfp_tb;
   // RESET WATCH
   always @(posedge core_clk)
     core_low_cycles <= core_rst_n ? 0 : core_low_cycles + 1;
+
+  always @(posedge core_clk)
+    core_high_cycles <= core_rst_n ? core_high_cycles + 1 : 0;
 
   always @(posedge ring_clk)
     ring_low_cycles <= ring_rst_n ? 0 : ring_low_cycles + 1;
@@ -1532,11 +1543,11 @@ module recanati_sfp_tb;
       write_static_iface();
       static_write(static_iface_id, 0, static_flow.learned, end_sent, end_done);
 
-      // Aging at every cycle: an entry goes between 15 and 16 passes of 128 visits after its learn
-      ring_write(ADDR_AGE_INTERVAL, 1);
+      // Aging every 4 cycles: an entry goes between 15 and 16 passes of 128 visits after its learn
+      ring_write(ADDR_AGE_INTERVAL, 4);
       last_flow = make_flow_hl(0, 6, 80, 0, 119);
       learn_one(last_flow, learned_at);
-      while (cycle < learned_at + 14 * 128 - 150)
+      while (cycle < learned_at + 14 * 512 - 150)
         @(posedge core_clk);
       inner = flow_inner(last_flow, 50, random32());
       e = send_restore_model(inner, last_flow.iface);
@@ -1545,7 +1556,7 @@ module recanati_sfp_tb;
       inner = flow_inner(static_flow, 50, random32());
       void'(send_restore_model(inner, static_iface_id));
       wait_idle();
-      while (cycle < learned_at + 17 * 128 + 200)
+      while (cycle < learned_at + 17 * 512 + 200)
         @(posedge core_clk);
       expected_count[AGED_OUT] = cache.valid_dynamic_entries();
       for (int s = 0; s < SETS; s++)
@@ -2275,12 +2286,12 @@ module recanati_sfp_tb;
       restore_source.gap_percent = 20;
       restore_sink.ready_mode = READY_RANDOM;
       restore_sink.ready_percent = 70;
-      for (int i = 0; i < 60; i++) begin
+      for (int i = 0; i < 150; i++) begin
         void'(send_flow_strip(flows[random_range(0, flows.size() - 1)], random_range(100, 400)));
         void'(send_restore_flow(flows[random_range(0, flows.size() - 1)], random_range(100, 400), 1));
       end
       core_cycles(random_range(100, 300));
-      wait_mid_packet(300);
+      wait_mid_packet(2000);
       core_reset_pulse(8);
       learn_exact = 1;
       strip_source.gap_percent = 0;
