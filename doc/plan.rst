@@ -455,10 +455,10 @@ Ring node
 ^^^^^^^^^
 
 The ring inputs are registered at the pins like every other input, and the node looks at the registered
-``ring_in_valid`` every cycle. A run of valid words starts when it rises. The first word
-classifies the run. A request whose node field equals the strap is taken when the node is idle and discarded when it
-is busy, and every other run is forwarded through the output register, two cycles after it reached the pins. A taken run is a frame only if
-it ends after exactly two words, and any other length is dropped without a response.
+``ring_in_valid`` every cycle. A run of valid words starts when it rises. The first word classifies the run. A request
+whose node field equals the strap is taken when the node is idle and discarded when it is busy, and every other run is
+forwarded through the output register, two cycles after it reached the pins. A taken run is a frame only if it ends
+after exactly two words, and any other length is dropped without a response.
 
 .. list-table::
    :header-rows: 1
@@ -509,9 +509,10 @@ The held buses need no synchronizer, because each is stable for at least two cyc
 synchronized control is used. Each path of the crossings has a ``set_max_delay`` of 1.0 ns, well inside those two
 cycles. The second crossing carries ``cache_ready`` from ``core_clk`` into ``ring_clk``.
 
-From the state sequence, a register access answers about seven ring cycles after the last word of its request. The
-core's part (two synchronizer stages and three cycles of access) takes under 10 ns, and the rest is the node's own
-synchronizer and states. A ``STATIC_CMD`` takes as long as the cache needs in addition.
+From the state sequence and the input register, a register access answers about eight ring cycles after the last word
+of its request reaches the pins. The core's part (two synchronizer stages and three cycles of access) takes under 10
+ns, and the rest is the node's own synchronizer and states. A ``STATIC_CMD`` takes as long as the cache needs in
+addition.
 
 Register block
 ^^^^^^^^^^^^^^
