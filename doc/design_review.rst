@@ -103,8 +103,11 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
      - After every core reset a clear walk writes valid 0 and pinned 0 into all 128 sets of both tag RAMs, which
        takes 128 cycles. Both inputs and all ring writes are held off until it ends, and the interface note states
        it.
-     - Four-state Icarus run of the top from X-filled SRAM models (``scripts/xcheck``). Testbench runs on the
-       netlists from random starts. Scan shift simulation followed by reset and traffic. Planned.
+     - Four-state Icarus run of the top from X-filled SRAM models (``scripts/xcheck``), done: no control output is
+       unknown after both resets at their minimum lengths, the clear walk, each reset alone and a packet into each
+       input, and the run fails on a register block whose ``CONTROL`` has no reset. RTL simulation is X-optimistic
+       at branches, so testbench runs on the netlists from random starts and a scan shift simulation followed by
+       reset and traffic remain planned.
    * - R8
      - high
      - A core reset during beat 4 of a 10-beat packet stops both outputs without ``tlast``. The sender resumes with
