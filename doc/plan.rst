@@ -64,7 +64,7 @@ Every unit is a module of its own with the prefix ``rsfp_``.
 
 ``NUM_SIDS`` sets the size of the SID table and is the one sizing parameter, at about 390 cells a SID. The plan
 took 8, to be set within 4 to 12 after the first synthesis so as to come nearest 47,000 cells. The first synthesis at
-8 came out about a fifth over that count, so the block is built with 4, the smallest accepted size, and still misses
+8 came out about a quarter over that count, so the block is built with 4, the smallest accepted size, and still misses
 47,000 by about a fifth. The run record gives the figures. ``INFO`` reports the value built.
 
 Targets
