@@ -173,6 +173,15 @@ every packet it holds, because those packets need the headers that the reset cle
 restore input, wait for ``STATUS`` bit 1 and assert ``core_rst_n``. How long the service holds packets is a property
 of the service and not of this block.
 
+Scan
+----
+
+The block has 16 scan chains with every flop on a chain except the synchronizer stages. Chains 0 to 14 shift on
+``core_clk`` and chain 15 on ``ring_clk``, both at 100 MHz with ``scan_en`` at 1, and the test equipment must run both
+clocks. The kit's scan flop has only an inverted output, so each flop inverts the bit it passes on, and the pattern
+files must follow each chain's inversions. The chain lengths come with the netlist and are pending the first placement
+run.
+
 Power
 -----
 
