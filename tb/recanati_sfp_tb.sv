@@ -1581,22 +1581,21 @@ module recanati_sfp_tb;
     bit feeder_running;
 
     task automatic test_static_rewrite();
+      localparam int REWRITES = 10;
       flow_info dynamic_flows[$];
-      flow_info header_flows[$];
       bytes_t headers[$];
-      longint end_sent[3];
-      longint end_done[3];
+      longint end_sent[REWRITES + 1];
+      longint end_done[REWRITES + 1];
       longint remove_sent;
       longint remove_done;
       int iface;
-      int header_lengths[3] = '{112, 72, 192};
       int last_index = 0;
-      int seen[5];
+      int seen[REWRITES + 2];
       start_up();
       iface = sids[1].iface;
-      for (int i = 0; i < 3; i++) begin
-        header_flows.push_back(make_flow_hl(1, 6, header_lengths[i], 0, 119));
-        headers.push_back(header_flows[i].learned);
+      for (int i = 0; i <= REWRITES; i++) begin
+        flow_info f = make_flow_hl(1, 6, (i == 0) ? 112 : ((i == REWRITES) ? 192 : 64 + 8 * (i % 5)), 0, 119);
+        headers.push_back(f.learned);
       end
       dynamic_flows = make_flow_list(8, 64, 56);
       foreach (dynamic_flows[i])
@@ -1612,15 +1611,17 @@ module recanati_sfp_tb;
       wait_idle();
       check_counters("after the first static header");
 
-      // Full restore traffic while the header is rewritten twice and then removed
+      // Full restore traffic with random net_tx_tready while the header is rewritten and then removed
       keep_history = 1;
       feeder_running = 1;
+      restore_sink.ready_mode = READY_RANDOM;
+      restore_sink.ready_percent = 80;
       fork
         while (feeder_running) begin
           if (restore_source.queue.size() < 6) begin
             if (random_percent(67)) begin
               flow_info inner_flow = random_flow(0, 119);
-              bytes_t inner = flow_inner(inner_flow, random_range(20, 200), random32());
+              bytes_t inner = flow_inner(inner_flow, random_range(4, 200), random32());
               bytes_t alternatives[$];
               bit statics[$];
               foreach (headers[h]) begin
@@ -1635,65 +1636,143 @@ module recanati_sfp_tb;
           @(posedge core_clk);
         end
       join_none
-      core_cycles(300);
-      static_write(iface, 1, headers[1], end_sent[1], end_done[1]);
-      core_cycles(200);
-      static_write(iface, 0, headers[2], end_sent[2], end_done[2]);
+      for (int k = 1; k <= REWRITES; k++) begin
+        core_cycles(random_range(50, 250));
+        static_write(iface, k % 2, headers[k], end_sent[k], end_done[k]);
+      end
       core_cycles(200);
       remove_sent = cycle;
-      static_remove(iface, 0);
+      static_remove(iface, REWRITES % 2);
       remove_done = cycle;
       core_cycles(300);
       feeder_running = 0;
+      restore_sink.ready_mode = READY_ALWAYS;
       wait_idle();
       keep_history = 0;
 
-      // Old header until the END is sent, new one from its acknowledge on, never back
+      // Header k from the acknowledge of its END, never an older one, and no miss before the REMOVE
       foreach (restore_history[i]) begin
         restore_expect r = restore_history[i];
         longint accepted = r.source.first_accept;
-        int index = (r.matched < 0) ? 3 : r.matched;
-        int low;
-        int high;
+        int index = (r.matched < 0) ? REWRITES + 1 : r.matched;
+        int low = 0;
+        int high = 0;
         if (r.label != 1)
           continue;
-        if (accepted < end_sent[1]) begin
-          low = 0;
-          high = 0;
-        end else if (accepted <= end_done[1]) begin
-          low = 0;
-          high = 1;
-        end else if (accepted < end_sent[2]) begin
-          low = 1;
-          high = 1;
-        end else if (accepted <= end_done[2]) begin
-          low = 1;
-          high = 2;
-        end else if (accepted < remove_sent) begin
-          low = 2;
-          high = 2;
-        end else if (accepted <= remove_done) begin
-          low = 2;
-          high = 3;
-        end else begin
-          low = 3;
-          high = 3;
+        for (int k = 1; k <= REWRITES; k++) begin
+          if (accepted > end_done[k])
+            low = k;
+          if (accepted >= end_sent[k])
+            high = k;
         end
+        if (accepted > remove_done)
+          low = REWRITES + 1;
+        if (accepted >= remove_sent)
+          high = REWRITES + 1;
         if (index < low || index > high || index < last_index)
           fail($sformatf("a static packet accepted at cycle %0d got %s, allowed %0d to %0d after %0d",
-                         accepted, (index == 3) ? "a miss" : $sformatf("header %0d", index), low, high,
+                         accepted, (index > REWRITES) ? "a miss" : $sformatf("header %0d", index), low, high,
                          last_index));
         last_index = index;
         seen[index]++;
       end
-      $display("static packets: %0d with the first header, %0d with the second, %0d with the third, %0d missed",
-               seen[0], seen[1], seen[2], seen[3]);
-      if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0 || seen[3] == 0)
-        fail("a static header phase saw no packet");
+      for (int k = 0; k <= REWRITES + 1; k++)
+        if (seen[k] == 0)
+          fail($sformatf("no static packet saw %s", (k > REWRITES) ? "the removal" : $sformatf("header %0d", k)));
+      $display("static packets: %0d with the first header, %0d with the last, %0d missed after the removal",
+               seen[0], seen[REWRITES], seen[REWRITES + 1]);
       check_counters("after the static rewrites");
       static_iface[iface] = 0;
       write_static_iface();
+      static_under_streams();
+      check_counters("after static commands under restore streams");
       standard_probes();
+    endtask
+
+    // Scenarios C1 and C2: static commands to the set of a restore stream always finish
+    task automatic static_under_streams();
+      int set = sids[2].iface;
+      flow_info cached = make_flow_hl(0, 4, 64, set, set);
+      flow_info strangers[$];
+      bytes_t header = make_flow_hl(1, 6, 64, 0, 119).learned;
+      longint begin_sent;
+      longint begin_done;
+      longint end_sent;
+      longint end_done;
+      int hits_after = 0;
+      for (int i = 0; i < 4; i++)
+        strangers.push_back(make_flow_hl(3, 4, 64, set, set));
+      void'(send_flow_strip(cached, 20));
+      wait_idle();
+
+      // C1: BEGIN on the way of a flow whose one-beat restores keep coming, with net_tx held in stretches
+      keep_history = 1;
+      restore_history = {};
+      feeder_running = 1;
+      restore_sink.ready_mode = READY_PATTERN;
+      restore_sink.pattern_on = 2;
+      restore_sink.pattern_off = 12;
+      fork
+        while (feeder_running) begin
+          if (restore_source.queue.size() < 2)
+            void'(send_restore_flow(cached, 4, 0));
+          @(posedge core_clk);
+        end
+      join_none
+      core_cycles(200);
+      begin_sent = cycle;
+      ring_write(ADDR_STATIC_CMD, static_command(CMD_BEGIN, set, 0, 0, 0));
+      begin_done = cycle;
+      cache.static_begin(set, 0);
+      for (int r = 0; r < 2; r++) begin
+        logic [255:0] bits;
+        for (int b = 0; b < 32; b++)
+          bits[8 * b +: 8] = header[32 * r + b];
+        for (int w = 0; w < 8; w++)
+          ring_write(ADDR_STATIC_ROW + w, bits[32 * w +: 32]);
+        ring_write(ADDR_STATIC_CMD, static_command(CMD_ROW, set, 0, r, 0));
+        cache.static_row(set, 0, r, bits);
+      end
+      end_sent = cycle;
+      ring_write(ADDR_STATIC_CMD, static_command(CMD_END, set, 0, 0, 64));
+      end_done = cycle;
+      cache.static_end(set, 0, 64);
+      while (cycle < begin_done + 2000)
+        @(posedge core_clk);
+      feeder_running = 0;
+      restore_sink.ready_mode = READY_ALWAYS;
+      wait_idle();
+      keep_history = 0;
+      foreach (restore_history[i]) begin
+        longint accepted = restore_history[i].source.first_accept;
+        if (accepted < begin_sent && restore_history[i].matched < 0)
+          fail($sformatf("a restore accepted at cycle %0d before the BEGIN missed", accepted));
+        if (accepted > begin_done && restore_history[i].matched >= 0)
+          fail($sformatf("a restore accepted at cycle %0d after the BEGIN hit the reserved way", accepted));
+      end
+
+      // C2: ROW and END while every cycle brings a lookup of the set that misses
+      feeder_running = 1;
+      fork
+        while (feeder_running) begin
+          if (restore_source.queue.size() < 2) begin
+            flow_info f = strangers[random_range(0, strangers.size() - 1)];
+            bytes_t inner = flow_inner(f, 4, random32());
+            bytes_t none[$];
+            bit no_statics[$];
+            void'(send_restore(inner, f.iface, none, no_statics, 1));
+          end
+          @(posedge core_clk);
+        end
+      join_none
+      core_cycles(100);
+      static_write(set, 1, header, end_sent, end_done);
+      core_cycles(100);
+      feeder_running = 0;
+      wait_idle();
+      static_remove(set, 0);
+      static_remove(set, 1);
+      $display("static commands under restore streams: BEGIN took %0d cycles", begin_done - begin_sent);
     endtask
 
     function automatic void refresh_flow(flow_info f);
@@ -2244,7 +2323,80 @@ module recanati_sfp_tb;
       void'(send_restore_model(inner, iface));
       wait_idle();
       check_counters("after static entries");
+      static_key_scenarios();
       standard_probes();
+    endtask
+
+    // An IPv4 flow whose hash is exactly the given value, by solving for the destination address
+    function automatic flow_info flow_with_hash(int sid, logic [31:0] target);
+      flow_info f = make_flow(sid, 4, 1, 0, 0, 127);
+      logic [31:0] rest;
+      logic [31:0] word;
+      logic [63:0] doubled;
+      f.destination4 = 0;
+      refresh_flow(f);
+      rest = f.hash ^ target;
+      doubled = {rest, rest} << 4;
+      word = doubled[63:32];
+      f.destination4 = {word[7:0], word[15:8], word[23:16], word[31:24]};
+      refresh_flow(f);
+      if (f.hash != target)
+        fail($sformatf("no flow found with hash %h", target));
+      return f;
+    endfunction
+
+    // Scenarios C3 and C4 of the header cache
+    task automatic static_key_scenarios();
+      int iface = sids[0].iface;
+      flow_info key_flow = flow_with_hash(0, iface);
+      flow_info second;
+      flow_info third;
+      bytes_t header = make_flow_hl(1, 6, 96, 0, 119).learned;
+      bytes_t inner;
+      longint end_sent;
+      longint end_done;
+
+      // C3: a learned flow with the static key of its interface and that interface's static entry in one set
+      void'(send_flow_strip(key_flow, 30));
+      wait_idle();
+      static_write(iface, 1, header, end_sent, end_done);
+      inner = flow_inner(key_flow, 30, random32());
+      void'(send_restore_model(inner, iface));
+      wait_idle();
+      static_iface[iface] = 1;
+      write_static_iface();
+      inner = flow_inner(key_flow, 40, random32());
+      void'(send_restore_model(inner, iface));
+      wait_idle();
+      static_iface[iface] = 0;
+      write_static_iface();
+
+      // C4: with the LRU bit naming the static way, a learn replaces the dynamic way
+      second = make_flow_hl(0, 6, 72, iface, iface);
+      third = make_flow_hl(2, 4, 80, iface, iface);
+      void'(send_flow_strip(second, 30));
+      wait_idle();
+      if (cache.find(iface, second.iface, second.hash[31:7]) != 0)
+        fail("the model did not put the second flow in way 0");
+      inner = flow_inner(second, 30, random32());
+      void'(send_restore_model(inner, second.iface));
+      inner = flow_inner(key_flow, 30, random32());
+      void'(send_restore_model(inner, key_flow.iface));
+      wait_idle();
+
+      // The same with the other way reserved by a BEGIN
+      static_remove(iface, 1);
+      ring_write(ADDR_STATIC_CMD, static_command(CMD_BEGIN, iface, 1, 0, 0));
+      cache.static_begin(iface, 1);
+      void'(send_flow_strip(third, 30));
+      wait_idle();
+      inner = flow_inner(third, 30, random32());
+      void'(send_restore_model(inner, third.iface));
+      inner = flow_inner(second, 30, random32());
+      void'(send_restore_model(inner, second.iface));
+      wait_idle();
+      static_remove(iface, 1);
+      check_counters("after the static key scenarios");
     endtask
 
     // RESETS
