@@ -1,0 +1,169 @@
+Verification
+============
+
+The top-level testbench (``tb/recanati_sfp_tb.sv``) checks Recanati-SFP at its ports against the interface note and
+a reference model (``model/rsfp_model.sv``). Both were written from the specification and the interface note, not
+from the RTL. The bench runs under Verilator (``--binary --timing``) with the SRAM models in ``tb/models/`` and the
+ASAP7 clock gate cell, and each run is selected by ``+test=NAME``, with ``+seed=N`` and ``+period_ns=P``.
+
+Reference model
+---------------
+
+The model is a SystemVerilog package of pure functions and classes with no timing:
+
+* packet builders for an outer IPv6 header and an SRH of 1 to 8 segments, TLVs, and inner IPv4 and IPv6 flows with
+  ports;
+* the strip rules in their order, the header length, the output bytes, and the learned header with Segments Left
+  decremented and the destination set to Segment List[SL - 1];
+* the flow hash, byte for byte as the interface note gives it;
+* the header cache of 128 sets and 2 ways with keys, the LRU bit, pinned and reserved ways, aging visits and static
+  entries written by ``BEGIN``, ``ROW``, ``END`` and ``REMOVE``;
+* the restore rules: key, miss, malformed packet and the payload length rewrite.
+
+Bench
+-----
+
+``core_clk`` takes its period from ``+period_ns``. ``ring_clk`` runs at 10.00 to 10.04 ns with a phase drawn from the
+seed, so its edges drift against ``core_clk`` during a run. Inputs are driven a quarter period after the clock edge
+and outputs are sampled at the edge.
+
+* Two AXI4-Stream drivers send packets with random or fixed gaps between beats, and fill the bytes beyond
+  ``tkeep`` with random data. Each remembers whether its packet is open, as the block must.
+* Two sinks drive ``tready`` always high, at random with a set probability, or in a fixed on/off pattern. The run
+  changes modes while traffic flows.
+* Protocol checks on ``svc_tx`` and ``net_tx`` in every run: ``tvalid`` held and ``tdata``, ``tkeep``, ``tlast``
+  and ``tuser`` stable until the handshake, the ``tkeep`` rules, ``tuser`` constant within a packet, and no unknown
+  value once the first reset has ended. ``tready`` on both inputs is checked against reset, the cache clear and
+  ``CONTROL``.
+* A ring master sends frames as the interface note defines them, keeps one request outstanding and times out after
+  3,000 ring cycles. It checks every response header and echo, and every forwarded frame.
+* The scoreboard expects stripped packets in order, byte for byte and with their ``tuser``. A restored packet is
+  expected with one of a list of headers, or may or must be dropped. When learns race restores the bench cannot
+  tell which learns were dropped, so it keeps the flows of those learns apart from the flows it restores, and checks
+  the learn counters by their sum.
+* Expected counters are kept for all 16 events and compared with the ring reads when traffic is idle. Counters are
+  also read while they count, and cleared while they count.
+* Latency is measured on probe packets, each sent alone on an idle path with ``tready`` at 1 and no input gaps,
+  from the cycle of the first beat's handshake to the first cycle the first output beat is valid. Every run sends
+  probes with header lengths of 64, 112, 176 and 192 bytes. A latency above 11 fails the run.
+* A watchdog ends a run that passes 600,000 core cycles.
+
+A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the reason, the seed and the cycle.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``workload``
+     - 48 flows learned, then returned at line rate while 60 new flows are stripped and learned in other sets.
+       Both rates are measured over a 3,000-cycle window and must be 256 Gb/s. The new flows are restored last.
+     - rates, power activity
+   * - ``learn_back_to_back``
+     - 96 flows with 64, 96 and 192-byte headers, back to back with the shortest inner packets and then as whole
+       packets of 96, 128 and 192 bytes. No learn drop, 96 new and 96 updated learns, and every flow restored
+       byte-exact.
+     - R1, D1
+   * - ``same_set``
+     - Learns and restores of four flows in one set under ``net_tx`` backpressure. With two flows every restore must
+       hit; with four each restore gets its own header or misses, and the drops match the counters.
+     - R2, C7, C8
+   * - ``lru_aging``
+     - F1 and F2 fill a set, a hit on F1 makes F3 evict F2, with aging off and again with aging running. Nothing
+       ages while ``AGE_INTERVAL`` is 0. At ``AGE_INTERVAL`` 4 an entry still hits after 14 passes and is gone
+       after 17, a restore hit does not renew it, a static entry never ages, and ``AGED_OUT`` counts each entry.
+     - R3
+   * - ``static_rewrite``
+     - Ten rewrites of a static header and a ``REMOVE`` under full restore traffic with random ``net_tx_tready``.
+       Each packet has exactly one header, whole, from the acknowledge of its ``END`` on, never an older one, and
+       none misses before the ``REMOVE``. Then ``BEGIN`` on the way of a flow under a restore stream, and ``ROW``
+       and ``END`` under a stream of misses to their set, all acknowledged while the streams go on.
+     - R4, S1, S2, C1, C2, C9
+   * - ``flows``
+     - The two IPv6 flows from one source to ``::20`` and ``::21`` on port 443 with different outer headers, and an
+       IPv4 pair, each restored with its own header while hop limit, TTL, ECN, identification and checksums change.
+       A flow of another IP version hashes bytes 0 to 11 only and is malformed on restore.
+     - R5
+   * - ``backpressure``
+     - 260 packets each way with random ``tready`` and input gaps that change mode every 100 to 600 cycles: learned
+       and new flows, the static SID, no-match and malformed packets, misses and malformed restores.
+     - R6
+   * - ``headers``
+     - Register reset values, field widths, unmapped addresses, read-only registers, frames for other nodes and
+       responses forwarded, odd runs discarded, a second request before the answer discarded. Every segment count
+       with and without TLVs and every Segments Left, each strip rule in its order, short packets, SID priority and
+       validity, restore misses, malformed packets and inner lengths that differ from the bytes sent, a set with a
+       pinned and a reserved way, the static key of a flow's own interface, and a learn whose LRU way is pinned.
+     - R7 (ports), C3, C4
+   * - ``bank_conflict``
+     - Learns of new flows against a full restore stream, so learns meet bank reads. Counters read and cleared while
+       they count, then every counter cleared.
+     - R2, C8
+   * - ``reset_core``
+     - A core reset of 8 cycles with both inputs inside a packet: outputs idle, tails discarded and counted, an
+       access in the first ring cycle after the reset answered with status 1, reset values. The reset swept over 12
+       points of one ring access. The planned lossless reset with both inputs closed and drained.
+     - R8, S3, S4, S5
+   * - ``reset_ring``
+     - A ring reset of 4 cycles swept over 14 points of a write or read while traffic runs on both paths, each
+       followed by an access in the first cycle after the node leaves reset. Frames that arrive during a ring reset
+       are lost. Traffic, registers and counters are unaffected.
+     - R8, S4, S6
+   * - ``reset_both``
+     - Both resets together from random traffic at random times, swept over a ring access. The first beat after
+       them starts a packet, and nothing is discarded.
+     - R8, S3
+
+Figures
+-------
+
+The bench prints ``FIGURE strip_latency_cycles``, ``FIGURE restore_latency_cycles`` and ``FIGURE cycles`` in every
+run, and ``FIGURE strip_gbps`` and ``FIGURE restore_gbps`` in ``workload``. The rates count beats accepted on
+``net_rx`` and beats sent on ``net_tx`` over the window, times 256, over the window's cycles at 1 ns a cycle.
+
+The figures below come from the twelve runs of ``designs/recanati_sfp_base.json`` on the RTL at commit 82dd91a, on
+Verilator 5.046 with ``+period_ns=1.0``. All twelve passed, in about 5 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Value
+     - Limit
+   * - strip latency, worst probe
+     - every run
+     - 10 cycles
+     - at most 11
+   * - restore latency, worst probe
+     - every run
+     - 9 cycles
+     - at most 11
+   * - strip input rate
+     - ``workload``
+     - 256.0 Gb/s
+     - 256
+   * - restore output rate
+     - ``workload``
+     - 256.0 Gb/s
+     - 256
+
+What is not covered
+-------------------
+
+* The masquerading revision. The bench reads the revision from ``INFO`` and fails a run on any revision other than
+  0, because the interface note does not yet give the masquerading rules.
+* Power-up contents of the tag RAMs (scenario C10 in part). Verilator starts the RTL at zero, so the clear walk is
+  tested only by the resets in the runs, and random starts are left to the gate-level runs.
+* The cache scenarios that need a tag operation placed at one exact cycle (C5, C6, C11) are not aimed at. The runs
+  ``same_set`` and ``bank_conflict`` meet such edges at random, and the byte-exact checks would show a failure.
+* Aging at ``AGE_INTERVAL`` 1, where we measured one visit every 2 cycles on the RTL. The aging check uses 4.
+* ``ROW`` commands with a row above 5, ``END`` with an illegal length, and a ``BEGIN`` on the way of the current
+  static entry.
+* Scan shift, which has its own simulation.
+* Exact cycle timing of forwarded ring frames. The bench checks their content and order only.
