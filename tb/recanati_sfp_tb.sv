@@ -282,23 +282,23 @@ module recanati_sfp_tb;
   stream_sink restore_sink = new("net_tx");
 
   // CONFIGURATION AS WRITTEN
-  int         num_sids;
-  int         revision;
-  sid_entry   sids[$];
-  bit [63:0]  static_iface;
-  int         age_interval;
-  bit         strip_open_sent;
-  bit         restore_open_sent;
-  bit         strip_closed_done;
-  bit         restore_closed_done;
+  int        num_sids = 0;
+  int        revision = 0;
+  sid_entry  sids[$];
+  bit [63:0] static_iface = 0;
+  int        age_interval = 0;
+  bit        strip_open_sent = 0;
+  bit        restore_open_sent = 0;
+  bit        strip_closed_done = 0;
+  bit        restore_closed_done = 0;
 
   header_cache cache = new();
 
   // EXPECTED COUNTERS
   longint expected_count[NUM_COUNTERS];
   bit     learn_exact = 1;
-  longint learn_attempts;
-  longint strip_rx_events;      // never cleared, for counters read while counting
+  longint learn_attempts = 0;
+  longint strip_rx_events = 0;      // never cleared, for counters read while counting
 
   // SCOREBOARD
   class strip_expect;
@@ -319,11 +319,11 @@ module recanati_sfp_tb;
   strip_expect   strip_expected[$];
   restore_expect restore_expected[$];
   restore_expect restore_history[$];
-  bit            keep_history;
-  longint        strip_latency_max = -1;
-  longint        restore_latency_max = -1;
-  int            strip_probes;
-  int            restore_probes;
+  bit     keep_history = 0;
+  longint strip_latency_max = -1;
+  longint restore_latency_max = -1;
+  int     strip_probes = 0;
+  int     restore_probes = 0;
 
   function automatic void strip_output(input bytes_t data, input bit [5:0] user, input longint first_valid);
     strip_expect e;
@@ -404,9 +404,9 @@ module recanati_sfp_tb;
   endfunction
 
   // CORE RESET STATE SEEN BY THE CHECKS
-  int core_low_cycles;
-  int core_high_cycles;
-  int ring_low_cycles;
+  int core_low_cycles = 0;
+  int core_high_cycles = 0;
+  int ring_low_cycles = 0;
 
   // STRIP INPUT DRIVER
   function automatic void strip_accepted(packet_item item, int beat, bit last);
@@ -620,14 +620,14 @@ module recanati_sfp_tb;
 
   ring_run     forward_expected[$];
   ring_run     receiving = new();
-  bit          ring_tx_busy;
-  bit          ring_master_busy;
-  bit          ring_outstanding;
-  int unsigned outstanding_header;
-  bit          response_ready;
+  bit          ring_tx_busy = 0;
+  bit          ring_master_busy = 0;
+  bit          ring_outstanding = 0;
+  int unsigned outstanding_header = 0;
+  bit          response_ready = 0;
   int unsigned response_words[2];
-  bit          ring_aborted;
-  int          ring_accesses;
+  bit          ring_aborted = 0;
+  int          ring_accesses = 0;
 
   function automatic bit runs_equal(ring_run a, ring_run b);
     if (a.words.size() != b.words.size())
