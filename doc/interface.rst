@@ -225,8 +225,9 @@ recently used. A learn that misses takes an invalid way that is not reserved (wa
 pinned or reserved way. When the LRU bit names a pinned or reserved way, the learn takes the other way if that way
 holds a dynamic entry.
 
-Aging visits the sets in turn, one set every ``AGE_INTERVAL`` cycles when the tag memories are otherwise idle, and
-is off while ``AGE_INTERVAL`` is 0. A visit adds one to the age of each valid dynamic entry of the set, and
+Aging visits the sets in turn, one set every ``AGE_INTERVAL`` cycles (every 2 cycles at ``AGE_INTERVAL`` 1, since a
+visit writes back in the cycle after its read) when the tag memories are otherwise idle, and is off while
+``AGE_INTERVAL`` is 0. A visit adds one to the age of each valid dynamic entry of the set, and
 invalidates an entry whose age was already 15 (``AGED_OUT``). A learn writes age 0. A restore hit does not change the
 age. An entry that is not learned again is therefore removed between 15 and 16 full passes after its last learn.
 
@@ -239,7 +240,7 @@ A static header of interface ``i`` is written into set ``i``, way ``w``, by this
 #. ``ROW`` for each row ``r`` from 0 to ``ceil(HL / 32) - 1``: the 256 bits of ``STATIC_ROW`` are written as beat
    ``r`` of the entry. Software loads ``STATIC_ROW`` before each ``ROW``.
 #. ``END`` with ``HL``: the way becomes a valid pinned entry with the static key of ``i``. In the same cycle, the
-   other way of the set is invalidated if it holds a valid pinned entry of interface ``i``.
+   other way of the set is freed (valid 0, pinned 0) if it holds a valid pinned entry of interface ``i``.
 
 To replace a static header under traffic, software writes the new header into the way that does not hold the current
 one. Until ``END`` every packet of the interface gets the old header, and from ``END`` on the new one, never a mix.
@@ -449,14 +450,15 @@ and release alike. Both clocks must run while a reset is asserted.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
      - The ring node is cleared, ``ring_out_valid`` is 0, and frames that arrive are lost. An access in progress in
-       the datapath is finished without a response. Traffic and registers are unaffected.
+       the datapath is finished without a response. Traffic and registers are unaffected. The first frame taken
+       is one whose first word is on the pins at the third ``ring_clk`` edge after ``ring_rst_n`` rises, or later.
    * - both
      - both of the above
      - As both, and the input packet state below is cleared too.
 
 Each input remembers whether a packet is open, that is, whether its last beat accepted had ``tlast`` clear. A core
 reset alone keeps this state. After the reset, an input whose packet was open discards beats up to and including the
-next ``tlast`` (``INPUT_DISCARDS``), and an input whose packet was closed takes its next beat as the start of a
+next ``tlast`` (``INPUT_DISCARDS``, and not in the input's packet counter), and an input whose packet was closed takes its next beat as the start of a
 packet. The discard starts as soon as the cache has been cleared, whether or not the input has been opened again in
 ``CONTROL``. Only a reset of both domains at once, with both resets low together for at least 8 ``core_clk`` cycles,
 clears the state, so the first beat after such a reset starts a packet.
