@@ -71,7 +71,9 @@ Runs
      - R1, D1
    * - ``same_set``
      - Learns and restores of four flows in one set under ``net_tx`` backpressure. With two flows every restore must
-       hit; with four each restore gets its own header or misses, and the drops match the counters.
+       hit; with four each restore gets its own header or misses, and the drops match the counters. Then a learn
+       whose only victim is the way of a restore held by ``net_tx``, swept over 9 points after the lookup: it is
+       dropped as held or, once the header has been read, replaces the way, and the packet is whole either way.
      - R2, C7, C8
    * - ``lru_aging``
      - F1 and F2 fill a set, a hit on F1 makes F3 evict F2, with aging off and again with aging running. Nothing
@@ -152,6 +154,11 @@ Verilator 5.046 with ``+period_ns=1.0``. All twelve passed, in about 5 s togethe
      - ``workload``
      - 256.0 Gb/s
      - 256
+
+The checks were seen to fail on the RTL with faults injected at the ports by a wrapper in the build folder, which
+is not kept: one flipped bit in one ``net_tx`` beat, ``svc_tx_tvalid`` dropped for two held cycles, ``svc_tx_tuser``
+changed inside a packet, and one flipped bit in a ring response. Each failed the ``backpressure`` run at seed 3 with
+the matching message. All twelve runs also passed with Verilator's random and all-ones initial values.
 
 What is not covered
 -------------------

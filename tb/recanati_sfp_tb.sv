@@ -1476,7 +1476,64 @@ module recanati_sfp_tb;
       $display("same set %0d: %0d restored, %0d missed", set, expected_count[RESTORE_TX_PACKETS],
                expected_count[RESTORE_MISS]);
       restore_sink.ready_mode = READY_ALWAYS;
+      learn_exact = 1;
+      held_way_scenario((set == sids[2].iface) ? sids[3].iface : sids[2].iface);
       standard_probes();
+    endtask
+
+    // Scenario C7: a learn whose only victim is the way of a restore held by net_tx. The learn is swept over the
+    // cycles after the restore's lookup. It must be dropped while the restore still reads the way, and may replace
+    // the way once every header beat has been read, so the restored packet must be whole in both cases.
+    task automatic held_way_scenario(int iface);
+      flow_info first = make_flow_hl(0, 6, 192, iface, iface);
+      flow_info other = make_flow_hl(0, 4, 64, iface, iface);
+      bytes_t header = make_flow_hl(1, 6, 64, 0, 119).learned;
+      longint end_sent;
+      longint end_done;
+      int held = 0;
+      bytes_t inner;
+      wait_idle();
+      static_write(iface, 1, header, end_sent, end_done);
+      for (int delay = 0; delay <= 24; delay += 3) begin
+        longint previous_count[NUM_COUNTERS];
+        longint next_count[NUM_COUNTERS];
+        restore_expect e;
+        void'(send_flow_strip(first, 40));
+        wait_idle();
+        read_learn_counters(previous_count);
+        restore_sink.ready_mode = READY_PATTERN;
+        restore_sink.pattern_on = 0;
+        restore_sink.pattern_off = 1;
+        e = send_restore_flow(first, 100, 1);
+        while (e.source.first_accept < 0)
+          @(posedge core_clk);
+        core_cycles(delay);
+        learn_exact = 0;
+        void'(send_flow_strip(other, 30));
+        while (strip_expected.size() > 0)
+          @(posedge core_clk);
+        core_cycles(60);
+        restore_sink.ready_mode = READY_ALWAYS;
+        wait_idle();
+        learn_exact = 1;
+        read_learn_counters(next_count);
+        for (int n = LEARN_NEW; n <= LEARN_DROP_PINNED; n++)
+          expected_count[n] = next_count[n];
+        if (next_count[LEARN_DROP_HELD] == previous_count[LEARN_DROP_HELD] + 1)
+          held++;
+        else if (next_count[LEARN_NEW] == previous_count[LEARN_NEW] + 1)
+          void'(cache.learn(other.iface, other.hash, other.learned));
+        else
+          fail("a learn into the way of a held restore was neither dropped as held nor written as new");
+        inner = flow_inner(first, 60, random32());
+        void'(send_restore_model(inner, first.iface));
+        inner = flow_inner(other, 60, random32());
+        void'(send_restore_model(inner, other.iface));
+        wait_idle();
+      end
+      static_remove(iface, 1);
+      check_counters("after the held-way case");
+      $display("held-way case: %0d of 9 learns dropped as held", held);
     endtask
 
     // R3: LRU AND AGING
