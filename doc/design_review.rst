@@ -12,7 +12,9 @@ Severity is high when a packet, a header or a ring access can be lost, corrupted
 cannot be built as planned. It is medium when the block works but a replacement choice, a lookup or a physical margin
 is worse than the specification asks.
 
-A coverage entry marked planned has not run yet. It is marked done, with the run that showed it, once it has passed.
+A coverage entry marked planned has not run yet, and one marked done has passed. The testbench runs marked done
+passed on the RTL at commit 82dd91a, as the verification note records, the unit benches at the commits of their
+units, and the Murphi models in their latest ``make model`` and ``make model-mutants`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +32,8 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        single posted buffer loaded from the input loses every second learn with no bank conflict at all.
      - Every header stays staged in the strip path until its learn is decided (see D1). The posted buffer is loaded
        from the staging in the decision cycle and written to the banks in the next cycle.
-     - Strip unit bench, done (see D1). Testbench run ``learn_back_to_back``: back-to-back 64, 96 and 192-byte
-       dynamic packets without restore traffic, no learn drop in the counters, and every flow restored byte-exact
-       afterwards. Planned.
+     - Strip unit bench, done (see D1). Testbench run ``learn_back_to_back``, done: 96 flows with 64, 96 and 192-byte
+       headers back to back, no learn drop, and every flow restored byte-exact.
    * - R2
      - high
      - A restore hits way 1 in cycle 4 and reads bank 0 in cycle 6, or much later while ``net_tx`` is held. A learn
@@ -44,11 +45,11 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        writes a set, and the tag pipeline bypasses the written word to a read of that set at that edge or the next.
        A tag write to a set cancels the victim choice and the aging write-back of every operation on that set that
        has read but not yet written.
-     - Cache unit bench (``tb/unit/cache/run``), done: a learn of a held key under ``net_tx`` backpressure is dropped
-       and the packet leaves with the old header. Murphi tag pipeline model, done: ``make model`` finds no error in
-       1,794,656 states, and ``make model-mutants`` gives a counterexample without the bypass, the learn cancel or the
-       scoreboard. Testbench run ``same_set``: learns and restores of one set under ``net_tx`` backpressure, checked
-       byte-exact. Planned.
+     - Murphi tag pipeline model, done: ``make model`` finds no error in 1,794,656 states, and ``make model-mutants``
+       gives a counterexample without the bypass, the learn cancel or the scoreboard. Cache unit bench
+       (``tb/unit/cache/run``), done. Testbench runs ``same_set`` and ``bank_conflict``, done: learns and restores of
+       one set under ``net_tx`` backpressure, a learn against a held way swept over 9 points after the lookup, and
+       learns against a full restore stream, all checked byte-exact.
    * - R3
      - medium
      - Aging reads set 21, way 1 at age 14, at the edge a learn writes way 1 with age 0, and then writes back age
@@ -56,10 +57,8 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        pass, so a victim chosen by age is not the least recently used.
      - Any tag write to the set inside its window cancels the aging write-back. One LRU bit per set, held in flops,
        names the victim.
-     - Cache unit bench, done: LRU victim with three flows in one set, and aging with ``AGE_INTERVAL`` 1. Murphi
-       models, done (``make model`` passes, and the mutant without the aging cancel fails). Testbench run
-       ``lru_aging``: learn F1 and F2 in one set, hit F1, learn F3 and check that F2 is evicted, with aging running.
-       Planned.
+     - Murphi models, done (the mutant without the aging cancel fails). Cache unit bench, done. Testbench run
+       ``lru_aging``, done: F3 evicts F2 after a hit on F1, with aging off and running, and aged entries are counted.
    * - R4
      - high
      - A 112-byte static header over the 32-bit ring takes 28 writes, about a microsecond. The banks have no write
@@ -71,10 +70,9 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        the rows are written into it, and ``END`` makes it a valid pinned entry and invalidates the old way in the
        same cycle. Each command is acknowledged only when it has been carried out. The static key is the interface
        with a zero hash, in set ``i``.
-     - Cache unit bench, done: a static rewrite into the other way under restore traffic gives every packet the old or
-       the new header whole. Testbench run ``static_rewrite``: a static header rewritten under full restore traffic,
-       every returning packet of the interface carries the old or the new header whole, and every inner flow hits.
-       Planned.
+     - Cache unit bench, done. Testbench run ``static_rewrite``, done: ten rewrites and a ``REMOVE`` under full
+       restore traffic with random ``net_tx_tready``, every packet with exactly one header, whole, and no miss before
+       the ``REMOVE``.
    * - R5
      - medium
      - Two IPv6 flows from one source to ``::20`` and ``::21`` on port 443 hash alike from the first inner beat
@@ -82,8 +80,8 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
      - The hash covers the flow fields of the first two inner beats (addresses, protocol or next header, ports) and
        leaves out TTL, hop limit, checksums, lengths and ECN. The restore key waits one cycle more for beat 1, and
        the first output beat comes in cycle 9 of the budget, within the bound of 11.
-     - Testbench run ``flows``: the two flows with different outer headers, each restored with its own header, and
-       the restore latency figure. Planned.
+     - Testbench run ``flows``, done: the two flows and an IPv4 pair, each restored with its own header, within the
+       latency bound.
    * - R6
      - high
      - ``svc_tx_tready`` falls in cycle t while beat B is on the pins. Logic that sees only a registered copy of
@@ -91,10 +89,8 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        has the same fault.
      - Each raw ``tready`` input drives only the hold enable of its output register and skid entry beside the pins.
        The rest of the pipeline sees the registered copy inside ``rsfp_axis_skid``.
-     - Strip unit bench, done: ``svc_tx`` held stable under random ``tready``. Cache unit bench, done: every packet
-       byte-exact under random ``net_tx_tready``. Testbench run ``backpressure`` with random ``tready`` on both
-       outputs and random input gaps, and AXI4-Stream protocol assertions on every output port in every run.
-       Planned.
+     - Strip and cache unit benches, done. Testbench run ``backpressure``, done: 260 packets each way with random
+       ``tready`` and input gaps, and the AXI4-Stream protocol checks on both outputs in every run.
    * - R7
      - high
      - The tag RAMs keep their power-up and scan contents. About 8 of the 128 sets come up with two valid pinned
@@ -105,9 +101,9 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        it.
      - Four-state Icarus run of the top from X-filled SRAM models (``scripts/xcheck``), done: no control output is
        unknown after both resets at their minimum lengths, the clear walk, each reset alone and a packet into each
-       input, and the run fails on a register block whose ``CONTROL`` has no reset. RTL simulation is X-optimistic
-       at branches, so testbench runs on the netlists from random starts and a scan shift simulation followed by
-       reset and traffic remain planned.
+       input, and the run fails on a register block whose ``CONTROL`` has no reset. RTL simulation is X-optimistic at
+       branches, and Verilator starts the tag RAMs at zero, so testbench runs on the netlists from random starts and a
+       scan shift simulation followed by reset and traffic remain planned.
    * - R8
      - high
      - A core reset during beat 4 of a 10-beat packet stops both outputs without ``tlast``. The sender resumes with
@@ -117,9 +113,9 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        enable closes the inputs at a packet boundary before a planned reset (refined in S5). The core reset state is
        synchronized into ``ring_clk`` as the second listed crossing, and the node answers with status 1 while the
        core is not ready. The core takes a request only after it has seen the request low since its reset ended.
-     - Testbench runs ``reset_core``, ``reset_ring`` and ``reset_both``: each reset alone in mid-traffic and in
-       mid-handshake at its minimum length, both together, and an access in the first cycle after each reset.
-       Planned.
+     - Testbench runs ``reset_core``, ``reset_ring`` and ``reset_both``, done: each reset alone in mid-traffic and
+       swept over a ring access at its minimum length, both together, and an access in the first ring cycle after each
+       reset.
    * - R9
      - high
      - At 7,000 um2 of cells, 50% utilization at 1.6:1 gives a core 223.9 um wide, but the macros alone take
@@ -143,8 +139,8 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        a free way or as its victim and overwrites rows already written, so ``END`` validates a mixed header.
      - ``BEGIN`` writes the way reserved (valid 0, pinned 1). Until ``END`` a reserved way never hits, is never a
        victim and is never aged.
-     - Murphi models, done (a learn or aging write to a reserved way is an error in both, and
-       ``make model`` passes). Testbench run ``static_rewrite``. Planned.
+     - Murphi models, done (a learn or aging write to a reserved way is an error in both, and ``make model`` passes).
+       Testbench run ``static_rewrite``, done.
    * - S2
      - high
      - Steady restore traffic to one set keeps the whole set held by the scoreboard in every cycle, so a static
@@ -152,9 +148,9 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
      - A restore holds the whole set only until its tag read resolves, and after that only the way that hit, until
        its last bank read. A miss releases the set at once. A static write to the other way then waits only for the
        lookups already under way (narrowed again in M1 and M2).
-     - Murphi models, done: the rule as written here fails the bounded-wait assertion (kept as a mutant), which led
-       to M1 and M2.
-       Testbench run ``static_rewrite`` under full restore traffic, and cache scenarios C1 and C2. Planned.
+     - Murphi models, done: the rule as written here fails the bounded-wait assertion (kept as a mutant), which led to
+       M1 and M2. Testbench run ``static_rewrite``, done, with ``ROW`` and ``END`` acknowledged under a stream of
+       misses to their set.
    * - S3
      - high
      - After a core reset, a one-cycle gap in ``tvalid`` in the middle of a packet ends the discard, and the tail of
@@ -163,8 +159,8 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
      - Each input keeps a packet-open bit, set by a beat without ``tlast`` and cleared by a beat with ``tlast``. A
        core reset alone keeps the bit, and only a reset of both domains at once clears it. After a core reset an
        input discards beats through the next ``tlast`` only when the bit is set.
-     - Strip and cache unit benches, done: a core reset in mid-packet discards the tail and counts it once, and both
-       resets together discard nothing. Testbench runs ``reset_core`` and ``reset_both``. Planned.
+     - Strip and cache unit benches, done. Testbench runs ``reset_core`` and ``reset_both``, done: tails discarded and
+       counted after a core reset, nothing discarded after both.
    * - S4
      - high
      - A reset that is asserted asynchronously but used by synchronous-reset logic reaches its flops on different
@@ -172,15 +168,15 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        state that is half cleared.
      - ``rsfp_reset_sync`` synchronizes assertion as well as release, with flops that have no asynchronous clear.
        The minimum reset lengths include its two-cycle delay.
-     - Testbench runs ``reset_core``, ``reset_ring`` and ``reset_both`` at the minimum lengths. Sign-off crossing
-       check of the reset synchronizers. Planned.
+     - Testbench runs ``reset_core``, ``reset_ring`` and ``reset_both`` at the minimum lengths, done. The sign-off
+       crossing check of the reset synchronizers is planned.
    * - S5
      - high
      - The planned core reset closes both inputs together. Dynamic packets still in the service come back after
        their headers have been removed by the clear walk, and are lost.
      - Each input has its own enable in ``CONTROL``. Software closes ``net_rx`` first, keeps ``svc_rx`` open until
        the service has returned every packet, and then closes it. Both enables reset to closed.
-     - Testbench run ``reset_core``, planned lossless reset sequence. Planned.
+     - Testbench run ``reset_core``, done: the planned reset with both inputs closed and drained loses no packet.
    * - S6
      - high
      - After a ring-only reset the node raises a new request while the core is still carrying out the access from
@@ -188,9 +184,8 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        a write that was never done.
      - When the synchronized request falls during an access, the core finishes that access without acknowledging
        it and takes a new request only after that.
-     - Ring unit bench (``tb/unit/ring/run``), done: a ring reset at 24 offsets of a write and during a static
-       command, each followed by an access. Testbench run ``reset_ring``, with the reset swept over the cycles of one
-       ring access and an access in the first cycle after the reset. Planned.
+     - Ring unit bench (``tb/unit/ring/run``), done. Testbench run ``reset_ring``, done: the reset swept over 14
+       points of a write or read, each followed by an access in the first cycle after the reset.
    * - D1
      - medium
      - The planned strip delay line of about 12 beats loads the posted buffer at the learn decision, but the
@@ -204,8 +199,9 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        and the R1 profile runs at 92% of line rate without losing a learn. The cache normally answers in one cycle,
        and a third slot is the fix if the workload run shows the loss.
      - Strip unit bench (``tb/unit/strip/run``), done: the R1 profile of 96 back-to-back dynamic packets takes 512
-       cycles for 512 beats with learns answered after one cycle, and 558 cycles with every learn three cycles
-       late, no learn lost. Testbench runs ``learn_back_to_back`` and ``workload``. Planned.
+       cycles for 512 beats with learns answered after one cycle, and 558 cycles with every learn three cycles late,
+       no learn lost. Testbench runs ``learn_back_to_back`` and ``workload``, done, the latter at 256 Gb/s on both
+       paths.
    * - M1
      - high
      - A flow in way w keeps sending short restore packets under ``net_tx`` backpressure, and each new restore hits
@@ -215,7 +211,7 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
        waits only for the restores that hit the way, which all looked up before the ``BEGIN``. Adopted in the
        interface note and the RTL.
      - Murphi models, done: ``make model`` passes and the first rule, kept as a mutant, gives the counterexample.
-       Cache scenario C1 in the testbench. Planned.
+       Testbench run ``static_rewrite`` (scenario C1), done.
    * - M2
      - medium
      - One-beat restore packets that miss register a key of set i in every cycle. The whole-set hold from key to
@@ -223,7 +219,7 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
      - Static commands wait only for restores that hit their way. The same-edge bypass already gives a lookup the
        reserved word. Learns still treat the whole set as held and are dropped and counted. Adopted in the
        interface note and the RTL.
-     - Murphi tag pipeline model, done, as for M1. Cache scenario C2 in the testbench. Planned.
+     - Murphi tag pipeline model, done, as for M1. Testbench run ``static_rewrite`` (scenario C2), done.
    * - M3
      - medium
      - The static key ``{i, 0}`` in set i is also the key of a dynamic flow of interface i whose 32-bit hash is i.
@@ -233,20 +229,19 @@ A coverage entry marked planned has not run yet. It is marked done, with the run
      - The tag compare includes the pinned bit. A static lookup matches only pinned entries, and a dynamic lookup
        and a learn match only unpinned ones. Adopted in the interface note and the RTL, where the restore lookup
        passes the static-key flag to the tag compare.
-     - Cache unit bench, done: a learn whose hash equals the static key. Murphi messages model, done, as for M1. Cache
-       scenario C3 in the testbench. Planned.
+     - Murphi messages model, done, as for M1. Cache unit bench, done. Testbench run ``headers`` (scenario C3), done.
    * - M4
      - low
      - A victim rule of "the LRU way unless pinned or reserved, else drop" drops a learn when the LRU bit names the
        static or reserved way and the other way holds a dynamic entry.
      - The learn takes the other way when the LRU way is pinned or reserved and the other way is neither, as the
        interface note states. The RTL follows the interface.
-     - Murphi tag pipeline model, done (the variant with the drop rule fails). Cache scenario C4 in the testbench.
-       Planned.
+     - Murphi tag pipeline model, done (the variant with the drop rule fails). Testbench run ``headers`` (scenario
+       C4), done.
    * - M5
      - info
      - With the same-edge bypass, the learn cancel and the scoreboard in place, the bypass of a word written at
        the following edge changes no result, and with both bypass edges the learn cancel changes none.
      - None needed. Either rule, but not both, can be left out if the tag compare path needs the time.
-     - Murphi tag pipeline model variants, done (1,831,088 states without the second bypass edge). Cache scenarios
-       C5 and C11. Planned.
+     - Murphi tag pipeline model variants, done (1,831,088 states without the second bypass edge). Scenarios C5 and
+       C11 need a tag operation at one exact cycle and are not aimed at by the testbench.
