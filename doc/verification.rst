@@ -104,8 +104,9 @@ Runs
      - R7 (ports), C3, C4
    * - ``bank_conflict``
      - Learns of new flows against a full restore stream, so learns meet bank reads. Counters read and cleared while
-       they count, then every counter cleared.
-     - R2, C8
+       they count. A restore of a new flow swept over the 31 cycles around its learn, which misses or is whole, and
+       a later restore that must hit once ``LEARN_NEW`` shows the learn written. Then every counter cleared.
+     - R2, C8, C11
    * - ``reset_core``
      - A core reset of 8 cycles with both inputs inside a packet: outputs idle, tails discarded and counted, an
        access in the first ring cycle after the reset answered with status 1, reset values. The reset swept over 12
@@ -167,8 +168,8 @@ What is not covered
   0, because the interface note does not yet give the masquerading rules.
 * Power-up contents of the tag RAMs (scenario C10 in part). Verilator starts the RTL at zero, so the clear walk is
   tested only by the resets in the runs, and random starts are left to the gate-level runs.
-* The cache scenarios that need a tag operation placed at one exact cycle (C5, C6, C11) are not aimed at. The runs
-  ``same_set`` and ``bank_conflict`` meet such edges at random, and the byte-exact checks would show a failure.
+* Cache scenarios C5 and C6, which place a learn at the edge of a ``BEGIN`` tag write or an aging write-back, are
+  not aimed at. The runs ``same_set``, ``lru_aging`` and ``headers`` meet such edges only by chance.
 * Aging at ``AGE_INTERVAL`` 1, where we measured one visit every 2 cycles on the RTL. The aging check uses 4.
 * ``ROW`` commands with a row above 5, ``END`` with an illegal length, and a ``BEGIN`` on the way of the current
   static entry.

@@ -1490,10 +1490,11 @@ module recanati_sfp_tb;
       bytes_t header = make_flow_hl(1, 6, 64, 0, 119).learned;
       longint end_sent;
       longint end_done;
-      int held = 0;
       bytes_t inner;
+      int held_before;
       wait_idle();
       static_write(iface, 1, header, end_sent, end_done);
+      held_before = held;
       for (int delay = 0; delay <= 24; delay += 3) begin
         longint previous_count[NUM_COUNTERS];
         longint next_count[NUM_COUNTERS];
@@ -1533,7 +1534,7 @@ module recanati_sfp_tb;
       end
       static_remove(iface, 1);
       check_counters("after the held-way case");
-      $display("held-way case: %0d of 9 learns dropped as held", held);
+      $display("held-way case: %0d of 9 learns dropped as held", held - held_before);
     endtask
 
     // R3: LRU AND AGING
@@ -1636,6 +1637,13 @@ module recanati_sfp_tb;
 
     // R4 AND S1, S2: STATIC REWRITE UNDER RESTORE TRAFFIC
     bit feeder_running;
+
+    // Counts kept across a loop that declares variables and waits are members, read as a difference after the
+    // loop, because Verilator 5.046 was seen to read such a count as the constant set before the loop
+    int          held;
+    int          written;
+    longint      previous[2];
+    int unsigned row_value[8];
 
     task automatic test_static_rewrite();
       localparam int REWRITES = 10;
@@ -2017,7 +2025,6 @@ module recanati_sfp_tb;
     task automatic test_bank_conflict();
       flow_info old_flows[$];
       flow_info new_flows[$];
-      longint previous[2];
       longint clear_before;
       longint clear_after;
       longint values[NUM_COUNTERS];
@@ -2075,6 +2082,8 @@ module recanati_sfp_tb;
       wait_idle();
       check_counters("after restoring the new flows");
 
+      learn_edge_scenario();
+
       // Clearing every counter
       for (int n = 0; n < NUM_COUNTERS; n++) begin
         ring_write(ADDR_COUNTER + n, random32());
@@ -2083,6 +2092,36 @@ module recanati_sfp_tb;
       learn_attempts = 0;
       check_counters("after clearing every counter");
       standard_probes();
+    endtask
+
+    // Scenario C11: a restore of a flow swept over the cycles around the flow's first learn. Each restore misses or
+    // has the whole header, and once LEARN_NEW shows the learn written, a later restore must hit.
+    task automatic learn_edge_scenario();
+      int written_before = written;
+      learn_exact = 0;
+      for (int delay = 0; delay <= 30; delay++) begin
+        int set = 64 + delay;
+        flow_info f = make_flow_hl(random_dynamic_sid(), (delay % 2) ? 4 : 6, 64 + 8 * (delay % 17), set, set);
+        packet_item item;
+        restore_expect e;
+        int unsigned learned_before;
+        int unsigned learned_after;
+        wait_idle();
+        ring_read(ADDR_COUNTER + LEARN_NEW, learned_before);
+        item = send_flow_strip(f, 20);
+        while (item.first_accept < 0)
+          @(posedge core_clk);
+        core_cycles(delay);
+        e = send_restore_flow(f, 4, 0);
+        wait_idle();
+        ring_read(ADDR_COUNTER + LEARN_NEW, learned_after);
+        if (learned_after == learned_before + 1) begin
+          written++;
+          e = send_restore_flow(f, 4, 1);
+          wait_idle();
+        end
+      end
+      $display("learn edge case: %0d of 31 learns written with a restore swept over them", written - written_before);
     endtask
 
     // HEADERS, RULES AND REGISTERS
@@ -2603,7 +2642,6 @@ module recanati_sfp_tb;
 
     task automatic test_reset_ring();
       flow_info flows[$];
-      int unsigned row_value[8];
       int unsigned words[$];
       int unsigned info;
       start_up();
