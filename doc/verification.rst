@@ -100,7 +100,9 @@ Runs
        responses forwarded, odd runs discarded, a second request before the answer discarded. Every segment count
        with and without TLVs and every Segments Left, each strip rule in its order, short packets, SID priority and
        validity, restore misses, malformed packets and inner lengths that differ from the bytes sent, a set with a
-       pinned and a reserved way, the static key of a flow's own interface, and a learn whose LRU way is pinned.
+       pinned and a reserved way, the static key of a flow's own interface, a learn whose LRU way is pinned, ``ROW``
+       and ``END`` commands outside their ranges (ignored), and a ``BEGIN`` on the current entry's way (a miss until
+       ``END``).
      - R7 (ports), C3, C4
    * - ``bank_conflict``
      - Learns of new flows against a full restore stream, so learns meet bank reads. Counters read and cleared while
@@ -171,7 +173,5 @@ What is not covered
 * Cache scenarios C5 and C6, which place a learn at the edge of a ``BEGIN`` tag write or an aging write-back, are
   not aimed at. The runs ``same_set``, ``lru_aging`` and ``headers`` meet such edges only by chance.
 * Aging at ``AGE_INTERVAL`` 1, where we measured one visit every 2 cycles on the RTL. The aging check uses 4.
-* ``ROW`` commands with a row above 5, ``END`` with an illegal length, and a ``BEGIN`` on the way of the current
-  static entry.
 * Scan shift, which has its own simulation.
 * Exact cycle timing of forwarded ring frames. The bench checks their content and order only.

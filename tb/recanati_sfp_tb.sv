@@ -2420,7 +2420,43 @@ module recanati_sfp_tb;
       wait_idle();
       check_counters("after static entries");
       static_key_scenarios();
+      static_command_limits();
       standard_probes();
+    endtask
+
+    // Commands outside the rules are ignored, and a BEGIN on the current entry's way makes the interface miss
+    task automatic static_command_limits();
+      int iface = sids[1].iface;
+      bytes_t header = make_flow_hl(1, 4, 136, 0, 119).learned;
+      flow_info inner_flow = random_flow(0, 119);
+      int bad_lengths[4] = '{32, 44, 196, 200};
+      longint end_sent;
+      longint end_done;
+      bytes_t inner;
+      static_iface[iface] = 1;
+      write_static_iface();
+      static_write(iface, 0, header, end_sent, end_done);
+      for (int row = 6; row < 8; row++)
+        ring_write(ADDR_STATIC_CMD, static_command(CMD_ROW, iface, 0, row, 0));
+      foreach (bad_lengths[i])
+        ring_write(ADDR_STATIC_CMD, static_command(CMD_END, iface, 0, 0, bad_lengths[i]));
+      inner = flow_inner(inner_flow, 60, random32());
+      void'(send_restore_model(inner, iface));
+      wait_idle();
+      ring_write(ADDR_STATIC_CMD, static_command(CMD_BEGIN, iface, 0, 0, 0));
+      cache.static_begin(iface, 0);
+      inner = flow_inner(inner_flow, 61, random32());
+      void'(send_restore_model(inner, iface));
+      wait_idle();
+      ring_write(ADDR_STATIC_CMD, static_command(CMD_END, iface, 0, 0, header.size()));
+      cache.static_end(iface, 0, header.size());
+      inner = flow_inner(inner_flow, 62, random32());
+      void'(send_restore_model(inner, iface));
+      wait_idle();
+      static_remove(iface, 0);
+      static_iface[iface] = 0;
+      write_static_iface();
+      check_counters("after static commands outside the rules");
     endtask
 
     // An IPv4 flow whose hash is exactly the given value, by solving for the destination address
