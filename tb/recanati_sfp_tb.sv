@@ -2548,9 +2548,14 @@ module recanati_sfp_tb;
       fail($sformatf("STATUS bit %0d never rose after the input was closed", bit_index));
     endtask
 
+    // An open packet with more than four beats still to send, so the reset lands before its tlast
+    function automatic bit long_tail(stream_source source);
+      return source.open && source.current != null && source.current.data.size() - 32 * source.beat > 128;
+    endfunction
+
     task automatic wait_mid_packet(int limit);
       for (int i = 0; i < limit; i++) begin
-        if (strip_source.open && restore_source.open)
+        if (long_tail(strip_source) && long_tail(restore_source))
           return;
         @(posedge core_clk);
       end
