@@ -172,6 +172,6 @@ What is not covered
   tested only by the resets in the runs, and random starts are left to the gate-level runs.
 * Cache scenarios C5 and C6, which place a learn at the edge of a ``BEGIN`` tag write or an aging write-back, are
   not aimed at. The runs ``same_set``, ``lru_aging`` and ``headers`` meet such edges only by chance.
-* Aging at ``AGE_INTERVAL`` 1, where we measured one visit every 2 cycles on the RTL. The aging check uses 4.
+* The pace of aging at ``AGE_INTERVAL`` 1 (one visit every 2 cycles) is not timed. The aging check uses 4.
 * Scan shift, which has its own simulation.
 * Exact cycle timing of forwarded ring frames. The bench checks their content and order only.
