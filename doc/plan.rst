@@ -62,9 +62,9 @@ Every unit is a module of its own with the prefix ``rsfp_``.
        its test enable on ``scan_en``), ``rsfp_sync``, ``rsfp_reset_sync``, ``rsfp_axis_skid``
      - where used
 
-``NUM_SIDS`` sets the size of the SID table and is the one sizing parameter, at about 390 cells a SID. The plan
-took 8, to be set within 4 to 12 after the first synthesis so as to come nearest 47,000 cells. The first synthesis at
-8 came out about a quarter over that count, so the block is built with 4, the smallest accepted size, and still misses
+``NUM_SIDS`` sets the size of the SID table and is the one sizing parameter, at about 390 cells a SID. The plan took
+8, to be set within 4 to 12 after the first synthesis so as to come nearest 47,000 cells. The first synthesis at 8
+came out about a quarter over that count, so the block is built with 4, the smallest accepted size, and still misses
 47,000 by about a fifth. The run record gives the figures. ``INFO`` reports the value built.
 
 Targets
@@ -397,7 +397,8 @@ clear walk, a learn write, an ``END`` or aging write-back, or, in a cycle that n
      - D + 1, with every beat of the header, unless cancelled, held or in conflict
    * - ``END``
      - cycle Y
-     - static word, and the other way invalid when it holds a valid static entry of the same interface
+     - static word, and the other way freed (valid 0, pinned 0) when it holds a valid static entry of the same
+       interface
      - Y + 1
    * - aging visit
      - cycle A
@@ -413,9 +414,10 @@ clear walk, a learn write, an ``END`` or aging write-back, or, in a cycle that n
      - 128 cycles after every core reset, both RAMs
 
 Learns start at most every other cycle, so one learn is in its decision cycle and one in the posted buffer at a time.
-Aging visits one set every ``AGE_INTERVAL`` cycles, in cycles when the read port is otherwise idle. When a visit
-removes both ways, ``AGED_OUT`` counts in two consecutive cycles. A static command is reported done one cycle after
-its write, and the regs then acknowledge the ring access.
+Aging visits one set every ``AGE_INTERVAL`` cycles, in cycles when the read port is otherwise idle, and at most every
+other cycle, because a visit writes back in the cycle after its read. When a visit removes both ways, ``AGED_OUT``
+counts in two consecutive cycles. A static command is reported done one cycle after its write, and the regs then
+acknowledge the ring access.
 
 Ordering rules
 ^^^^^^^^^^^^^^
