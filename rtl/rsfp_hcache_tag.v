@@ -59,6 +59,7 @@ module rsfp_hcache_tag (
   localparam SB_DEPTH  = 8;
 
   integer i;
+  integer beat;
 
   // CLEAR WALK
   reg       clear_active;
@@ -323,8 +324,8 @@ module rsfp_hcache_tag (
   reg  [5:0] learn_beat_mask;
 
   always @* begin
-    for (i = 0; i < 6; i = i + 1)
-      learn_beat_mask[i] = (i < learn_beat_count);
+    for (beat = 0; beat < 6; beat = beat + 1)
+      learn_beat_mask[beat] = (beat < learn_beat_count);
   end
 
   always @(posedge clk) begin

@@ -47,6 +47,7 @@ module rsfp_restore_inserter (
   genvar entry;
   genvar slice;
   integer i;
+  integer byte_index;
 
   // PACKET FIFO
   wire [2047:0] fifo_entry_data;
@@ -391,8 +392,8 @@ module rsfp_restore_inserter (
   reg [31:0] spliced_keep;
 
   always @* begin
-    for (i = 0; i < 32; i = i + 1)
-      spliced_keep[i] = ~stage3_last | (i <= stage3_bytes);
+    for (byte_index = 0; byte_index < 32; byte_index = byte_index + 1)
+      spliced_keep[byte_index] = ~stage3_last | (byte_index <= stage3_bytes);
   end
 
   // OUTPUT BUFFER
