@@ -16,20 +16,31 @@ report_checks -path_delay max -group_path_count 20 -format end >> $report
 report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1 > $paths
 
 # LONG PATHS
-# Worst 40 endpoints with their start point and logic depth (cells between the two registers), for the RTL owners.
-set depth_report [open $build/reports/8_long_paths.txt w]
-puts $depth_report [format "%8s %5s  %-60s %s" slack depth startpoint endpoint]
-foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
-  set cells {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} continue
-    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+# Worst 40 endpoints from the ports and worst 40 between registers, with start point and logic depth (cells between
+# launch and capture), for the RTL owners.
+proc list_paths {channel title paths} {
+  puts $channel "$title"
+  puts $channel [format "%8s %5s  %-60s %s" slack depth startpoint endpoint]
+  foreach path $paths {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    set depth [expr {max(0, [dict size $cells] - 2)}]
+    puts $channel [format "%8.1f %5d  %-60s %s" [get_property $path slack] $depth \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
-  set depth [expr {max(0, [dict size $cells] - 2)}]
-  puts $depth_report [format "%8.1f %5d  %-60s %s" [get_property $path slack] $depth \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts $channel ""
 }
+set depth_report [open $build/reports/8_long_paths.txt w]
+list_paths $depth_report "from ports" [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 40 \
+  -endpoint_path_count 1 -sort_by_slack]
+list_paths $depth_report "between registers" [find_timing_paths -path_delay max -from [all_registers] \
+  -to [all_registers] -group_path_count 40 -endpoint_path_count 1 -sort_by_slack]
+list_paths $depth_report "to ports" [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 20 \
+  -endpoint_path_count 1 -sort_by_slack]
 close $depth_report
 
 # CELL MIX

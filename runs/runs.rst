@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is one run of the flow on the full RTL, at the slow corner with placement parasitics and ideal clocks
+unless the stage says otherwise. Records of the runs that decided something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+   * - base_place_01
+     - 82dd91a
+     - detailed placement
+     - +12.6
+     - 0
+     - +7.4 (ideal clocks)
+     - not routed
+     - not routed
+     - 9,508
+     - 49.9%
