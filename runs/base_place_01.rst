@@ -41,6 +41,13 @@ The channel width of 5.18 um was chosen for pin escape and not yet confirmed by 
 Placement
 ---------
 
+.. image:: base_place_01_layout.png
+   :width: 600
+
+The picture was saved from ``8_detail_place.odb`` with ``make image`` (routing and supply layers hidden). The six
+banks run west to east in the middle of the core, with the two tag RAMs stacked at the east end and the strip and
+restore bands above and below.
+
 .. list-table::
    :header-rows: 1
 
