@@ -124,7 +124,9 @@ units, and the Murphi models in their latest ``make model`` and ``make model-mut
        register, and hold delay is placed at the launching end in the band. The row then needs about 225 um, or
        227.7 um with the channel widths of the floorplan script. The first synthesis reports the cell area against
        the row width that global route needs before anything is changed.
-     - Trial floorplan and global route on the first synthesis, with the outline derivation in the plan. Planned.
+     - First synthesis and placement (run base_place_01), done: 9,421 um2 of cells with scan flops give a core
+       240.6 um wide at 50% and 1.6:1, 12.9 um more than the 227.7 um row, and placement reached 49.9%. Global route,
+       which confirms the channel width, is planned.
    * - R10
      - medium
      - Three hold buffers an input meet the macros' 50 ps hold only if each macro clock arrives within about 12 ps

@@ -105,7 +105,8 @@ Pin locations
      - ``ring_*``, ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``scan_*``
 
 The stream pins are on M4 and M6, and the block's supply pins are on M9. The exact pin order and coordinates are part
-of the hand-off views and are the same in both revisions.
+of the hand-off views and are the same in both revisions. The first placement (run base_place_01) has a die of 244.94
+x 155.52 um, and the hand-off LEF gives the final size.
 
 Two instances
 -------------
@@ -179,8 +180,8 @@ Scan
 The block has 16 scan chains with every flop on a chain except the synchronizer stages. Chains 0 to 14 shift on
 ``core_clk`` and chain 15 on ``ring_clk``, both at 100 MHz with ``scan_en`` at 1, and the test equipment must run both
 clocks. The kit's scan flop has only an inverted output, so each flop inverts the bit it passes on, and the pattern
-files must follow each chain's inversions. The chain lengths come with the netlist and are pending the first placement
-run.
+files must follow each chain's inversions. In the first placement (run base_place_01) chains 0 to 14 held 1,002 to
+1,005 flops each and chain 15 held 247. The final lengths come with the netlist.
 
 Power
 -----

@@ -64,8 +64,8 @@ Every unit is a module of its own with the prefix ``rsfp_``.
 
 ``NUM_SIDS`` sets the size of the SID table and is the one sizing parameter, at about 390 cells a SID. The plan took
 8, to be set within 4 to 12 after the first synthesis so as to come nearest 47,000 cells. The first synthesis at 8
-came out about a quarter over that count, so the block is built with 4, the smallest accepted size, and still misses
-47,000 by about a fifth. The run record gives the figures. ``INFO`` reports the value built.
+came out about a quarter over that count, so the block is built with 4, the smallest accepted size. It still has
+57,391 cells after synthesis (run base_place_01), about a fifth over the plan. ``INFO`` reports the value built.
 
 Targets
 -------
@@ -100,10 +100,10 @@ Targets
      - sign-off IR analysis
    * - threshold voltage mix
      - SLVT on at most 35% of cells, LVT unrestricted
-     - not yet checked by a script
+     - not yet checked by a script (3.6% SLVT after placement in run base_place_01)
    * - size
      - about 47,000 cells (51,000 in masq) and eight SRAM macros
-     - first synthesis
+     - first synthesis (57,391 cells in run base_place_01)
 
 Revisions
 ---------
@@ -607,16 +607,25 @@ cell area, at a width of 1.6 times the height.
      - 7,547 um2
    * - core at that cell area
      - 227.7 x 142.3 um
-   * - standard-cell area, core and die size
-     - pending the first synthesis and floorplan run
+   * - standard-cell area with scan flops, first placement
+     - 9,421 um2
+   * - core, derived and then snapped to rows and tracks
+     - 240.62 x 151.20 um
+   * - die, with a 2.16 um margin
+     - 244.94 x 155.52 um
+   * - utilization after detailed placement
+     - 49.9%
 
 With ``C`` the cell area, the core is ``sqrt(1.6 x (17,320 + 2C))`` wide and ``sqrt((17,320 + 2C) / 1.6)`` tall. The
 channel and strip widths are those of the floorplan script, which stops and reports both widths when the derived core
 is narrower than the row. At 7,547 um2 the 84 um row leaves 58.3 um of height for the two bands, about 29 um each, and
 the bands hold every cell, since the channels hold none. The core edges are rounded up to the 2.16 um row grid and the
-0.432 um column grid, which keep the macro pins on track, and the die adds a 2.16 um margin on every side. If the
-first synthesis and the row width that global route needs disagree with 50% at 1.6:1, both figures are reported before
-anything is changed, and neither the logic nor the macros are resized to close the gap.
+0.432 um column grid, which keep the macro pins on track, and the die adds a 2.16 um margin on every side. The first
+placement (run base_place_01) measured 9,421 um2 of cells, counting every flop as its scan flop, which gives a core
+240.6 um wide. That holds the 227.7 um row at 50% and 1.6:1 with 12.9 um to spare, which goes to the strip east of the
+tag RAMs. The channel width has not yet been confirmed by a global route. If the first synthesis and the row width
+that global route needs disagree with 50% at 1.6:1, both figures are reported before anything is changed, and neither
+the logic nor the macros are resized to close the gap.
 
 Macro row
 ^^^^^^^^^
@@ -680,11 +689,12 @@ Pins
      - whole edge
 
 The west and east pins are spread over the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch), and the north pins
-over the vertical layers M5 and M7. Each band's pin range keeps 1 um clear of the row and of the core edge. In a range
-about 27 um tall there are 562 M4 tracks and 421 M6 tracks, so an interface of 291 or 297 pins split between the two
-layers takes about every third track, and pins stand at least two tracks apart. Every port is registered beside its
-pin, so the pin ranges also fix where the port registers are placed. The masq revision reads every pin location from
-the base database.
+over the vertical layers M5 and M7. Each band's pin range keeps 1 um clear of the row and of the core edge. With the
+151.2 um core of the first placement and the row placed on the row grid, the south band is 32.4 um tall and the north
+band 34.8 um, so the narrower pin range of 30.4 um still has 633 M4 tracks and 475 M6 tracks. An interface of 291 or
+297 pins split between the two layers then takes about every fourth track, and pins stand at least two tracks apart.
+Every port is registered beside its pin, so the pin ranges also fix where the port registers are placed. The masq
+revision reads every pin location from the base database.
 
 Layers
 ^^^^^^
@@ -749,8 +759,9 @@ either, and the RTL uses none.
 
 The chains are stitched by location after global placement. The ``core_clk`` flops are sorted from west to east and
 cut into 15 equal slices, and each slice runs down its west half and up its east half, so that every chain starts and
-ends near its scan pins on the north edge. At 10 ns a shift cycle, the longest chain sets the shift time. Chain
-lengths are pending the first placement run.
+ends near its scan pins on the north edge. In the first placement (run base_place_01) chains 0 to 14 hold 1,002 to
+1,005 flops each and chain 15 holds 247, of 15,319 scan flops in all, and 12 synchronizer stages stay plain. At 10 ns
+a shift cycle, one load of the longest chain takes about 10 us.
 
 Power grid
 ----------
