@@ -114,7 +114,8 @@ Two instances
 Both instances use one GDS, LEF and timing model. They are told apart only by the ``ring_node_id[3:0]`` strap, which
 the top ties to a different constant for each instance and to no other node on the same ring. The strap must be stable
 whenever ``ring_rst_n`` is deasserted. Each instance then answers only the ring requests whose node field equals its
-strap and forwards every other frame.
+strap and forwards every other frame two ``ring_clk`` cycles after it arrives, or later when it waits behind a
+response that the instance inserts.
 
 The ring master keeps at most one request outstanding on the ring. A request sent to an instance before its previous
 request has been answered is discarded without a response, so the master must wait for each response or time out.
@@ -140,7 +141,9 @@ while either reset is asserted, because each reset is synchronized in its own cl
        status 1 until the cache has been cleared, 128 cycles after the release.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - ``ring_out_valid`` is 0 and arriving frames are lost. Traffic and registers are not affected.
+     - ``ring_out_valid`` is 0 and arriving frames are lost. Traffic and registers are not affected. The first
+       frame taken after the reset is one whose first word is on the pins at the third ``ring_clk`` edge after
+       ``ring_rst_n`` rises, or later.
    * - both
      - both of the above, low together for at least 8 ``core_clk`` cycles
      - As both alone, and each input forgets whether a packet was open.
@@ -186,10 +189,11 @@ files must follow each chain's inversions. In the first placement (run base_plac
 Power
 -----
 
-The block has one supply, VDD and VSS, with its pins on M9. The static IR-drop limit of 3% per rail is taken whole by
-this level, so the top's own grid drop adds to it. The data banks are counted at 5 mW each and the tag RAMs at 1.5 mW
-each, 33 mW for the eight macros, by the specification's figures. The block's total power and its drop are measured on
-the workload run at sign-off and are pending.
+The block has one supply, VDD and VSS, with its pins on M9. The block's static drop is held within the whole 3% per
+rail, measured from its M9 pins, so the drop of the chip grid up to those pins comes on top and must be budgeted at
+the chip level. The data banks are counted at 5 mW each and the tag RAMs at 1.5 mW each, 33 mW for the eight macros,
+by the specification's figures. The block's total power and its drop are measured on the workload run at sign-off and
+are pending.
 
 Hand-off views
 --------------
