@@ -745,8 +745,9 @@ resistance (19 ohm/um against the platform's default estimate of 51 ohm/um), whi
 After the tree is built, each macro clock pin is hung on a leaf branch of the registers that launch into it, with its
 arrival 30 to 50 ps ahead of theirs. The hold check at a macro input then gains that lead, so the macros' 50 ps hold
 is met with at most about two delay cells an input (plan estimate), placed at the launching end. The lead costs the
-same amount of setup on the paths into the macros and gives it back on the read paths out of them. The project's skew
-script measures the lead of every macro clock pin and the skew at the port registers.
+same amount of setup on the paths into the macros and gives it back on the read paths out of them. A script of the
+project's own is to measure the lead of every macro clock pin and the skew at the port registers on the built tree.
+Neither the clock tree nor that script has run yet.
 
 Scan
 ^^^^
