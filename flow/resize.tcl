@@ -5,9 +5,12 @@ set_parasitics
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-# Scan enable and the rotator selects fan out to thousands of pins; repair_design buffers them and fixes slew and
-# capacitance before timing repair.
+# Scan enable and the rotator selects fan out to thousands of pins. The functional case analysis would hide the
+# scan enable from repair, so it is lifted here, and a fanout limit makes repair build a tree rather than a chain.
+unset_case_analysis [get_ports scan_en]
+set_max_fanout 24 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max
 
 # SETUP REPAIR

@@ -27,3 +27,13 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - not routed
      - 9,508
      - 49.9%
+   * - base_place_02
+     - 82dd91a
+     - detailed placement
+     - -49.5
+     - -144.5
+     - +7.4 (ideal clocks)
+     - not routed
+     - not routed
+     - 9,806
+     - 51.4%

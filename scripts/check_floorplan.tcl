@@ -10,7 +10,9 @@ set failures {}
 proc fail {message} {
   global failures
   lappend failures $message
-  puts "FAIL $message"
+  if {[llength $failures] <= 50} {
+    puts "FAIL $message"
+  }
 }
 proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
 
@@ -218,30 +220,11 @@ foreach net {VDD VSS} {
   }
 }
 
-# SCAN
-# Every register but the synchronizer stages is a scan flop, each chain runs from scan_in to scan_out on one clock,
-# and chain 15 is the ring_clk chain.
-set scan_flops 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
-    incr scan_flops
-    if {[[$inst findITerm SE] getNet] ne [[$block findBTerm scan_en] getNet]} {
-      fail "scan flop [$inst getName] has SE off scan_en"
-    }
-  } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master] && ![regexp {\.(sync_meta|sync_out|reset_meta|reset_out)} [$inst getName]]} {
-    fail "register [$inst getName] ($master) is not a scan flop"
-  }
-}
-puts "scan flops: $scan_flops"
-if {$scan_flops == 0} {
-  fail "no scan flops"
-}
-
-proc clock_port {inst} {
-  set iterm [$inst findITerm CLK]
+# Port behind an input pin, through buffers and clock gates (CLK or A side).
+proc source_port {iterm} {
   for {set depth 0} {$depth < 40} {incr depth} {
     set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
     foreach bterm [$net getBTerms] { return [$bterm getName] }
     set driver ""
     foreach candidate [$net getITerms] {
@@ -254,6 +237,27 @@ proc clock_port {inst} {
   }
   return ""
 }
+
+# SCAN
+# Every register but the synchronizer stages is a scan flop, each chain runs from scan_in to scan_out on one clock,
+# and chain 15 is the ring_clk chain.
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr scan_flops
+    if {[source_port [$inst findITerm SE]] ne "scan_en"} {
+      fail "scan flop [$inst getName] has SE off scan_en"
+    }
+  } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master] && ![regexp {\.(sync_meta|sync_out|reset_meta|reset_out)} [$inst getName]]} {
+    fail "register [$inst getName] ($master) is not a scan flop"
+  }
+}
+puts "scan flops: $scan_flops"
+if {$scan_flops == 0} {
+  fail "no scan flops"
+}
+
 # Follows a chain from scan_in through SI and QN, across any buffers that repair put on the way.
 proc next_flops {net} {
   set found {}
@@ -287,7 +291,7 @@ for {set index 0} {$index < 16} {incr index} {
         lappend frontier $object
       } else {
         incr length
-        dict set clocks [clock_port $object] 1
+        dict set clocks [source_port [$object findITerm CLK]] 1
         lappend frontier [[$object findITerm QN] getNet]
       }
     }
