@@ -133,7 +133,8 @@ units, and the Murphi models in their latest ``make model`` and ``make model-mut
        of its launching flops. A tree built by the stock flow can place a macro clock 150 ps away from them, which
        would need about 14 buffers a pin.
      - The macro clock pins are disconnected before the tree is built and hung on the leaf branches of the
-       registers that launch into them, with their arrival 30 to 50 ps ahead. A script of the project's own is to measure the lead.
+       registers that launch into them, with their arrival 30 to 50 ps ahead. A script of the project's own is to
+       measure the lead.
      - Clock tree run with the skew script, and the hold buffer count recorded in ``runs/``. Planned.
    * - S1
      - high
