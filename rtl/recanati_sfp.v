@@ -51,7 +51,9 @@ module recanati_sfp #(
 
   // RESETS
   // input_state_rst is 1 only while the core reset and the ring reset, seen in core_clk, are asserted together.
+  // The core logic takes the delayed copy, so both tready flops are already 0 in its first reset cycle.
   wire core_rst;
+  wire core_rst_early;
   wire ring_rst;
   wire ring_rst_core;
   wire input_state_rst = core_rst & ring_rst_core;
@@ -59,19 +61,22 @@ module recanati_sfp #(
   rsfp_reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .rst_n_async (core_rst_n),
-    .rst         (core_rst)
+    .rst         (core_rst_early),
+    .rst_delayed (core_rst)
   );
 
   rsfp_reset_sync u_ring_reset_sync (
     .clk         (ring_clk),
     .rst_n_async (ring_rst_n),
-    .rst         (ring_rst)
+    .rst         (ring_rst),
+    .rst_delayed ()
   );
 
   rsfp_reset_sync u_ring_reset_core_sync (
     .clk         (core_clk),
     .rst_n_async (ring_rst_n),
-    .rst         (ring_rst_core)
+    .rst         (ring_rst_core),
+    .rst_delayed ()
   );
 
   // Chains are stitched by the flow.
@@ -232,6 +237,7 @@ module recanati_sfp #(
   rsfp_strip_aligner u_strip_aligner (
     .clk                (core_clk),
     .rst                (core_rst),
+    .rst_early          (core_rst_early),
     .scan_en            (scan_en),
     .input_state_rst    (input_state_rst),
     .cache_ready        (cache_ready),
@@ -401,6 +407,7 @@ module recanati_sfp #(
   rsfp_restore_lookup u_restore_lookup (
     .clk                     (core_clk),
     .rst                     (core_rst),
+    .rst_early               (core_rst_early),
     .scan_en                 (scan_en),
     .input_state_rst         (input_state_rst),
     .cache_ready             (cache_ready),

@@ -2,6 +2,7 @@
 module rsfp_restore_lookup (
   input  wire         clk,
   input  wire         rst,
+  input  wire         rst_early,         // one cycle ahead of rst
   input  wire         scan_en,
   input  wire         input_state_rst,
   input  wire         cache_ready,
@@ -60,10 +61,24 @@ module rsfp_restore_lookup (
   reg  discard;
   wire skid_in_ready;
 
-  assign svc_rx_tready = skid_in_ready & input_enable;
+  // svc_rx_tready is one flop that predicts the skid's room, as on the strip input.
+  reg  input_ready;
+  wire beat_valid;
+  reg  beat_ready;
 
-  wire accept = svc_rx_tvalid & svc_rx_tready;
+  wire accept = svc_rx_tvalid & input_ready;
   wire packet_open_next = accept ? ~svc_rx_tlast : packet_open;
+  wire skid_room_next = beat_ready | ~beat_valid | (skid_in_ready & ~accept);
+  wire input_ready_next = cache_ready & (restore_open | packet_open_next) & skid_room_next;
+
+  always @(posedge clk) begin
+    if (rst)
+      input_ready <= 1'b0;
+    else
+      input_ready <= input_ready_next & ~rst_early;
+  end
+
+  assign svc_rx_tready = input_ready;
 
   always @(posedge clk) begin
     if (input_state_rst)
@@ -80,16 +95,14 @@ module rsfp_restore_lookup (
   end
 
   // INPUT REGISTER
-  wire         beat_valid;
   wire [294:0] beat_bundle;
-  reg          beat_ready;
 
   rsfp_axis_skid #(
     .WIDTH (295)
   ) u_input_skid (
     .clk       (clk),
     .rst       (rst),
-    .in_valid  (svc_rx_tvalid & input_enable),
+    .in_valid  (accept),
     .in_ready  (skid_in_ready),
     .in_data   ({svc_rx_tuser, svc_rx_tlast, svc_rx_tkeep, svc_rx_tdata}),
     .out_valid (beat_valid),

@@ -2,6 +2,7 @@
 module rsfp_strip_aligner (
   input  wire          clk,
   input  wire          rst,
+  input  wire          rst_early,         // one cycle ahead of rst
   input  wire          scan_en,
   input  wire          input_state_rst,
   input  wire          cache_ready,
@@ -98,7 +99,7 @@ module rsfp_strip_aligner (
       input_ready <= 1'b0;
       discard <= packet_open_next & ~input_state_rst;
     end else begin
-      input_ready <= input_ready_next;
+      input_ready <= input_ready_next & ~rst_early;
       discard <= discard_next;
     end
   end

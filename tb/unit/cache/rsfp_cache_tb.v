@@ -92,7 +92,7 @@ module rsfp_cache_tb;
   );
 
   rsfp_restore_lookup u_lookup (
-    .clk (clk), .rst (rst), .scan_en (1'b0), .input_state_rst (input_state_rst), .cache_ready (cache_ready),
+    .clk (clk), .rst (rst), .rst_early (1'b0), .scan_en (1'b0), .input_state_rst (input_state_rst), .cache_ready (cache_ready),
     .restore_open (restore_open), .static_iface (static_iface), .inserter_idle (inserter_idle),
     .restore_idle (restore_idle),
     .svc_rx_tvalid (svc_rx_tvalid), .svc_rx_tready (svc_rx_tready), .svc_rx_tdata (svc_rx_tdata),

@@ -128,6 +128,7 @@ module strip_unit_tb;
   rsfp_strip_aligner u_aligner (
     .clk                (clk),
     .rst                (rst),
+    .rst_early          (1'b0),
     .scan_en            (scan_en),
     .input_state_rst    (input_state_rst),
     .cache_ready        (cache_ready),
