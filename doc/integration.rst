@@ -136,8 +136,8 @@ while either reset is asserted, because each reset is synchronized in its own cl
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
      - Both ``tready`` outputs go to 0 within three ``core_clk`` cycles of the pin falling, because the reset passes
-       a two-flop synchronizer, and both outputs go idle. A beat accepted before that counts in the input's packet
-       state as usual. Counters, registers and the header cache are cleared. The ring answers every access with
+       a two-flop synchronizer, one cycle before the logic behind them enters reset, and both outputs go idle. A beat
+       accepted before that counts in the input's packet state as usual. Counters, registers and the header cache are cleared. The ring answers every access with
        status 1 until the cache has been cleared, 128 cycles after the release.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles

@@ -536,7 +536,9 @@ Resets
 Each reset is asynchronous at its pin and enters its own clock through ``rsfp_reset_sync``, which synchronizes
 assertion and release with two flops that have no asynchronous clear. Every flop that needs a reset uses the
 synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset, and synchronizing the
-assertion as well keeps every flop of a pipeline entering reset on the same edge.
+assertion as well keeps every flop of a pipeline entering reset on the same edge. In ``core_clk`` the logic takes a
+copy of the reset one cycle after the synchronizer's output, while the two ``tready`` flops fall on the output itself,
+so no input accepts a beat in a cycle in which the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -547,8 +549,8 @@ assertion as well keeps every flop of a pipeline entering reset on the same edge
      - Why it suffices
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - The synchronizer passes the reset two cycles late at both ends, so every flop sees at least seven cycles of
-       synchronized reset, and one edge is enough to clear it. The core is then not ready until the 128-cycle clear
+     - The synchronizer and the delayed copy pass the reset three cycles late at both ends, so every flop sees at
+       least seven cycles of synchronized reset, and one edge is enough to clear it. The core is then not ready until the 128-cycle clear
        walk after release has ended, over 12 ``ring_clk`` cycles, so the ring node sees it through its two-flop
        synchronizer on every reset.
    * - ``ring_rst_n``
