@@ -1199,7 +1199,14 @@ module recanati_sfp_tb;
     endtask
 
     // STATIC HEADERS
+    // Row and length values that ROW and END would reject, put where a command does not use them
+    bit fill_unused_fields = 0;
+
     function automatic int unsigned static_command(int command, int iface, int way, int row, int header_length);
+      if (fill_unused_fields && command != CMD_ROW)
+        row = random_range(6, 7);
+      if (fill_unused_fields && command != CMD_END)
+        header_length = 2 * random_range(0, 127) + 1;
       return {command[1:0], iface[5:0], 3'd0, way[0], 1'b0, row[2:0], 8'd0, header_length[7:0]};
     endfunction
 
@@ -1407,6 +1414,8 @@ module recanati_sfp_tb;
     // R1: BACK-TO-BACK LEARNS
     task automatic test_learn_back_to_back();
       flow_info flows[$];
+      flow_info second[$];
+      flow_info strangers[$];
       int header_lengths[3] = '{64, 96, 192};
       start_up();
       for (int i = 0; i < 96; i++) begin
@@ -1436,6 +1445,35 @@ module recanati_sfp_tb;
       if (expected_count[RESTORE_TX_PACKETS] != 96)
         fail($sformatf("%0d of 96 flows were restored", expected_count[RESTORE_TX_PACKETS]));
       check_counters("after restoring every flow");
+
+      // Back-to-back learns of new flows into the free ways while restore misses of sets 120 to 123 take tag
+      // reads. A miss reads no header bank and holds no set of a learn, so still no learn may be dropped.
+      strangers = make_flow_list(8, 120, 4);
+      second = {};
+      for (int i = 0; i < 64; i++) begin
+        int set = (i * 37) % 120;
+        second.push_back(make_flow_hl(random_dynamic_sid(), (i % 2) ? 6 : 4, (i % 4) ? 64 : 96, set, set));
+      end
+      restore_source.gap_percent = 30;
+      foreach (second[i]) begin
+        void'(send_flow_strip(second[i], random_range(1, 12)));
+        for (int k = 0; k < 2; k++) begin
+          flow_info f = strangers[random_range(0, strangers.size() - 1)];
+          bytes_t inner = flow_inner(f, random_range(1, 60), random32());
+          bytes_t none[$];
+          bit no_statics[$];
+          void'(send_restore(inner, f.iface, none, no_statics, 1));
+        end
+      end
+      wait_idle();
+      restore_source.gap_percent = 0;
+      check_counters("after back-to-back learns beside restore misses");
+      if (expected_count[LEARN_NEW] != 96 + 64)
+        fail("the model did not see 64 more new learns");
+      restore_all_model(second);
+      restore_all_model(flows);
+      wait_idle();
+      check_counters("after restoring both ways of every set");
       standard_probes();
     endtask
 
@@ -1701,10 +1739,14 @@ module recanati_sfp_tb;
           @(posedge core_clk);
         end
       join_none
+
+      // Every second rewrite carries row and length values in the fields its commands do not use
       for (int k = 1; k <= REWRITES; k++) begin
         core_cycles(random_range(50, 250));
+        fill_unused_fields = k % 2;
         static_write(iface, k % 2, headers[k], end_sent[k], end_done[k]);
       end
+      fill_unused_fields = 0;
       core_cycles(200);
       remove_sent = cycle;
       static_remove(iface, REWRITES % 2);
@@ -1760,6 +1802,7 @@ module recanati_sfp_tb;
       flow_info cached = make_flow_hl(0, 4, 64, set, set);
       flow_info strangers[$];
       bytes_t header = make_flow_hl(1, 6, 64, 0, 119).learned;
+      bytes_t second_header = make_flow_hl(1, 4, 96, 0, 119).learned;
       longint begin_sent;
       longint begin_done;
       longint end_sent;
@@ -1831,10 +1874,20 @@ module recanati_sfp_tb;
         end
       join_none
       core_cycles(100);
-      static_write(set, 1, header, end_sent, end_done);
+      fill_unused_fields = 1;
+      static_write(set, 1, second_header, end_sent, end_done);
+      fill_unused_fields = 0;
       core_cycles(100);
       feeder_running = 0;
       wait_idle();
+
+      // The interface now gets the second header
+      static_iface[set] = 1;
+      write_static_iface();
+      void'(send_restore_model(flow_inner(strangers[0], 30, random32()), set));
+      wait_idle();
+      static_iface[set] = 0;
+      write_static_iface();
       static_remove(set, 0);
       static_remove(set, 1);
       $display("static commands under restore streams: BEGIN took %0d cycles", begin_done - begin_sent);
@@ -1921,6 +1974,30 @@ module recanati_sfp_tb;
       end
       wait_idle();
       check_counters("after a flow of another IP version");
+
+      // Such a flow is learned into the set its first twelve bytes name, where it replaces the LRU way. Sets 120 to
+      // 123 hold no other flow of this run.
+      for (int k = 0; k < 3; k++) begin
+        int versions[3] = '{5, 8, 15};
+        int set = 120 + k;
+        flow_info older = make_flow_hl(2, 4, 64 + 8 * k, set, set);
+        flow_info newer = make_flow_hl(3, 6, 96 + 8 * k, set, set);
+        flow_info version_flow = make_flow(0, versions[k], 1 + k, 0, set, set);
+        flow_info both[$];
+        void'(send_flow_strip(older, 40));
+        wait_idle();
+        void'(send_flow_strip(newer, 40));
+        wait_idle();
+        void'(send_flow_strip(version_flow, 64));
+        wait_idle();
+        if (cache.find(set, older.iface, older.hash[31:7]) >= 0 ||
+            cache.find(set, newer.iface, newer.hash[31:7]) < 0)
+          fail("the model did not replace the older flow with the flow of another IP version");
+        both = '{older, newer};
+        restore_all_model(both);
+        wait_idle();
+      end
+      check_counters("after flows of other IP versions in full sets");
 
       latency_probes(pair);
       latency_probes(ipv4_pair);
@@ -2246,6 +2323,25 @@ module recanati_sfp_tb;
         fail($sformatf("INFO read with a second request behind it answered with status %0d", status));
       ring_cycles(40);
       ring_expect(ADDR_AGE_INTERVAL, 0, "AGE_INTERVAL after a discarded second request");
+
+      // Frames for other nodes that keep arriving while this node inserts its response wait behind it, swept over
+      // the ring cycles of one access
+      for (int k = 0; k < 8; k++) begin
+        fork
+          ring_access(k % 2, (k % 2) ? ADDR_STATIC_ROW + k : ADDR_INFO, random32(), status, data);
+          begin
+            ring_cycles(1 + k);
+            for (int f = 0; f < 6; f++)
+              send_forwarded('{ring_header(f % 2, random_range(0, 4095), (own + 1 + f % 15) % 16), random32()});
+          end
+        join
+        if (status != 0)
+          fail($sformatf("an access among forwarded frames answered with status %0d", status));
+        ring_cycles(40);
+        if (forward_expected.size() != 0)
+          fail($sformatf("%0d ring frames for other nodes were not forwarded around a response",
+                         forward_expected.size()));
+      end
     endtask
 
     task automatic test_headers();
@@ -2332,6 +2428,23 @@ module recanati_sfp_tb;
         void'(send_strip(packet));
       end
 
+      // Packets that end in their first two beats with a matching SID and valid SRH fields are not longer than
+      // their header, and the good packet right behind each one is stripped and learned as usual
+      begin
+        int short_lengths[7] = '{64, 63, 57, 48, 45, 41, 33};
+        flow_info short_flow = make_flow(2, 6, 1, 0, 0, 119);
+        foreach (short_lengths[i]) begin
+          int set = (37 * set_index++) % 120;
+          flow_info f = make_flow_hl(random_dynamic_sid(), (i % 2) ? 4 : 6, 64 + 16 * (i % 4), set, set);
+          inner = flow_inner(short_flow, 40, random32());
+          packet = flow_packet(short_flow, inner);
+          packet = packet[0:short_lengths[i] - 1];
+          void'(send_strip(packet));
+          flows.push_back(f);
+          void'(send_flow_strip(f, random_range(1, 80)));
+        end
+      end
+
       // A packet of the static SID is stripped and never learned
       static_flow = make_flow_hl(1, 6, 120, 0, 119);
       void'(send_flow_strip(static_flow, 77));
@@ -2361,6 +2474,26 @@ module recanati_sfp_tb;
       sids[3].valid = 1;
       write_sid(3);
       check_counters("after SID priority and validity");
+
+      // Hdr Ext Len values out of range, each in the last packet before the strip input is closed, after which
+      // STATUS must show the strip path idle
+      begin
+        int bad_lengths[$] = '{0, 1, 5, 64, 127, 255};
+        for (int value = 19; value < 32; value++)
+          bad_lengths.push_back(value);
+        foreach (bad_lengths[i]) begin
+          int bytes = 32 * random_range(2, 6);
+          inner = flow_inner(base, 140, random32());
+          packet = flow_packet(base, inner);
+          packet[41] = bad_lengths[i];
+          packet = packet[0:bytes - 1];
+          void'(send_strip(packet));
+          wait_idle();
+          set_control(0, 1);
+          wait_status_bit(0);
+          set_control(1, 1);
+        end
+      end
 
       // Restore of every flow, misses, malformed packets and inner lengths that differ from the bytes sent
       restore_all_model(flows);
@@ -2454,6 +2587,18 @@ module recanati_sfp_tb;
       void'(send_restore_model(inner, iface));
       wait_idle();
       static_remove(iface, 0);
+
+      // Fields that a command does not use are ignored
+      fill_unused_fields = 1;
+      static_write(iface, 1, header, end_sent, end_done);
+      inner = flow_inner(inner_flow, 63, random32());
+      void'(send_restore_model(inner, iface));
+      wait_idle();
+      static_remove(iface, 1);
+      fill_unused_fields = 0;
+      inner = flow_inner(inner_flow, 64, random32());
+      void'(send_restore_model(inner, iface));
+      wait_idle();
       static_iface[iface] = 0;
       write_static_iface();
       check_counters("after static commands outside the rules");
