@@ -67,7 +67,8 @@ Runs
    * - ``learn_back_to_back``
      - 96 flows with 64, 96 and 192-byte headers, back to back with the shortest inner packets and then as whole
        packets of 96, 128 and 192 bytes. No learn drop, 96 new and 96 updated learns, and every flow restored
-       byte-exact.
+       byte-exact. Then 64 new flows learned back to back into the free ways while restore misses of other sets
+       take tag reads, again with no learn drop, and both ways of every set restored.
      - R1, D1
    * - ``same_set``
      - Learns and restores of four flows in one set under ``net_tx`` backpressure. With two flows every restore must
@@ -83,13 +84,16 @@ Runs
    * - ``static_rewrite``
      - Ten rewrites of a static header and a ``REMOVE`` under full restore traffic with random ``net_tx_tready``.
        Each packet has exactly one header, whole, from the acknowledge of its ``END`` on, never an older one, and
-       none misses before the ``REMOVE``. Then ``BEGIN`` on the way of a flow under a restore stream, and ``ROW``
-       and ``END`` under a stream of misses to their set, all acknowledged while the streams go on.
+       none misses before the ``REMOVE``. Every second rewrite, and the ``ROW`` and ``END`` commands below, carry a
+       row number above 5 and an odd length in the fields that their commands do not use. Then ``BEGIN`` on the way
+       of a flow under a restore stream, and ``ROW`` and ``END`` under a stream of misses to their set, all
+       acknowledged while the streams go on, after which the interface gets the new header.
      - R4, S1, S2, C1, C2, C9
    * - ``flows``
      - The two IPv6 flows from one source to ``::20`` and ``::21`` on port 443 with different outer headers, and an
        IPv4 pair, each restored with its own header while hop limit, TTL, ECN, identification and checksums change.
-       A flow of another IP version hashes bytes 0 to 11 only and is malformed on restore.
+       A flow of another IP version hashes bytes 0 to 11 only and is malformed on restore. In three full sets, such
+       a flow replaces the LRU way of the set that its hash names.
      - R5
    * - ``backpressure``
      - 260 packets each way with random ``tready`` and input gaps that change mode every 100 to 600 cycles: learned
@@ -97,12 +101,15 @@ Runs
      - R6
    * - ``headers``
      - Register reset values, field widths, unmapped addresses, read-only registers, frames for other nodes and
-       responses forwarded, odd runs discarded, a second request before the answer discarded. Every segment count
-       with and without TLVs and every Segments Left, each strip rule in its order, short packets, SID priority and
-       validity, restore misses, malformed packets and inner lengths that differ from the bytes sent, a set with a
+       responses forwarded, odd runs discarded, a second request before the answer discarded, frames for other
+       nodes arriving back to back while a response is inserted, swept over 8 start cycles. Every segment count
+       with and without TLVs and every Segments Left, each strip rule in its order, short packets, packets of two
+       beats with a matching SID followed back to back by a good packet, SID priority and validity, every
+       out-of-range Hdr Ext Len as the last packet before the strip input closes (``STATUS`` bit 0 must rise),
+       restore misses, malformed packets and inner lengths that differ from the bytes sent, a set with a
        pinned and a reserved way, the static key of a flow's own interface, a learn whose LRU way is pinned, ``ROW``
-       and ``END`` commands outside their ranges (ignored), and a ``BEGIN`` on the current entry's way (a miss until
-       ``END``).
+       and ``END`` commands outside their ranges (ignored), a ``BEGIN`` on the current entry's way (a miss until
+       ``END``), and a static write and ``REMOVE`` with values in the fields that each command does not use.
      - R7 (ports), C3, C4
    * - ``bank_conflict``
      - Learns of new flows against a full restore stream, so learns meet bank reads. Counters read and cleared while
@@ -162,6 +169,28 @@ The checks were seen to fail on the RTL with faults injected at the ports by a w
 is not kept: one flipped bit in one ``net_tx`` beat, ``svc_tx_tvalid`` dropped for two held cycles, ``svc_tx_tuser``
 changed inside a packet, and one flipped bit in a ring response. Each failed the ``backpressure`` run at seed 3 with
 the matching message. All twelve runs also passed with Verilator's random and all-ones initial values.
+
+Mutation check
+--------------
+
+The sign-off mutation check draws 30 mutants over all modules and 20 in control logic, and runs the twelve runs on
+each. On the RTL at commit c808a77 the default draw had 28 of 30 and 20 of 20 caught, and the draw of ``--seed 2``
+had 28 of 30 and 19 of 20, against bars of 26 and 14. These mutants survive:
+
+* A clock inverted at the ``CLK`` pin of a header capture clock gate in the strip aligner, and at the write clock
+  of a tag RAM (default draw). Each moves a write half a cycle early, onto the falling edge, with the same enable
+  and data, because both come from registers. We did not find a port behaviour fixed by the interface note that
+  this changes in zero-delay simulation. The header beat is read only after its packet's learn has been taken, and
+  a tag read in the half cycle before a write to its set decides at most whether a restore at the edge of a learn
+  or an aging visit hits, which the note leaves open (scenario C11).
+* The restore path's flow hash treating other IP versions as IPv4 (``--seed 2``). A restore of another version is
+  dropped as malformed whether or not it hits, so its key is never seen at a port.
+* Register read data loaded in every cycle except the execute cycle (``--seed 2``). The data is right from the
+  next cycle on, long before the ring clock domain takes it through its synchronizer, and a counter then reads a value
+  from within the window between request and response that the note allows.
+* A learn granted the tag read port one cycle later than it could be (``--seed 2``, control). No rule of the note
+  times a learn. The grant differs otherwise only when a new learn request meets an ``END`` that has lost its first
+  cycle to a lookup, which no run aims at.
 
 What is not covered
 -------------------
