@@ -81,3 +81,22 @@ image: $(BUILD_DIR)/8_detail_place.odb
 
 congestion: $(BUILD_DIR)/8_detail_place.odb
 	$(call STAGE,congestion)
+
+# FUNCTION AND MODELS
+include mk/model.mk
+
+SIGNOFF_CONFIG = signoff/recanati_sfp.toml -D revision=$(REVISION)
+
+.PHONY: bench mutants xcheck ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench-$(REVISION)
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function-$(REVISION)
+
+xcheck:
+	scripts/xcheck
+
+# CONTINUOUS INTEGRATION
+ci: mutants xcheck report check early
