@@ -53,3 +53,9 @@ the ``svc_tx_tready`` hold enable are the next paths that the RTL could shorten.
 The floorplan check first failed on this database for all 15,319 scan flops, because it compared each SE pin
 with the port net and the enable now reaches them through buffers. It now traces SE back through buffers to
 ``scan_en``, as it already did for the clocks, and passes.
+
+The next run (base_place_03, RTL at commit 685db84, the same flow with the repair after legalization) found 59
+endpoints failing after legalization, repaired them with 7 buffers removed, 3 inserted and 3 cells swapped to a
+faster Vt, and ended at +1.3 ps worst setup slack with no TNS, 51.4% utilization, the floorplan check passed and
+the early sign-off run at SIGNOFF PARTIAL (lock, placement, constrained, exceptions and sdc passed). Its timing
+report stage was not run.

@@ -37,3 +37,13 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - not routed
      - 9,806
      - 51.4%
+   * - base_place_03
+     - 685db84
+     - detailed placement with a setup repair after legalization
+     - +1.3
+     - 0
+     - not reported
+     - not routed
+     - not routed
+     - 9,805
+     - 51.4%
