@@ -7,6 +7,14 @@ that run's ``build/base`` reports and logs. Timing is at the slow corner (SS, 0.
 parasitics and ideal clocks, with scan flops, clock gates, 5% derates and 30 ps setup uncertainty in. Macro timing
 rests on the typical-only fakeram and fakeregfile views and is an estimate.
 
+Size
+----
+
+The first synthesis, at NUM_SIDS 8 and RTL commit a0494e5 with later unit fixes, gave 59,301 cells, and 59,735
+were placed. A SID costs about 390 cells, so NUM_SIDS went to 4, the smallest accepted value and the one nearest
+47,000 cells. This run's synthesis at NUM_SIDS 4 gave 57,391 cells. The block stays about a fifth over the planned
+size, and no function was cut or added to close the gap.
+
 Outline
 -------
 
