@@ -67,8 +67,9 @@ module rsfp_axis_skid #(
     end
   end
 
+  // The skid entry loads on every accept, so out_ready drives only the output register's hold.
   always @(posedge clk) begin
-    if (accept && !output_load) begin
+    if (accept) begin
       skid_data <= in_data;
     end
   end

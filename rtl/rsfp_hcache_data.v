@@ -44,22 +44,32 @@ module rsfp_hcache_data (
   always @(posedge clk) begin
     if (rst) begin
       read_enable_0 <= 1'b0;
-      read_select_0 <= 8'd0;
       row_write_0 <= 1'b0;
     end
     else begin
       read_enable_0 <= read_valid & (read_bank == 3'd0);
-      read_select_0 <= {8{read_enable_0}};
       row_write_0 <= row_go & (row_bank == 3'd0);
     end
   end
 
   always @(posedge clk) begin
     read_address_0 <= read_address;
-    row_select_0 <= {8{row_go & (row_bank == 3'd0)}};
   end
 
   for (slice = 0; slice < 8; slice = slice + 1) begin : g_slice_0
+    (* keep *)
+    always @(posedge clk) begin
+      if (rst)
+        read_select_0[slice] <= 1'b0;
+      else
+        read_select_0[slice] <= read_enable_0;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+      row_select_0[slice] <= row_go & (row_bank == 3'd0);
+    end
+
     assign write_data_0[32*slice+31:32*slice] = row_select_0[slice] ? static_row_data[32*slice+31:32*slice] :
                                                 post_data[32*slice+31:32*slice];
     assign bus_0[32*slice+31:32*slice] = read_data_0[32*slice+31:32*slice] & {32{read_select_0[slice]}};
@@ -87,22 +97,32 @@ module rsfp_hcache_data (
   always @(posedge clk) begin
     if (rst) begin
       read_enable_1 <= 1'b0;
-      read_select_1 <= 8'd0;
       row_write_1 <= 1'b0;
     end
     else begin
       read_enable_1 <= read_valid & (read_bank == 3'd1);
-      read_select_1 <= {8{read_enable_1}};
       row_write_1 <= row_go & (row_bank == 3'd1);
     end
   end
 
   always @(posedge clk) begin
     read_address_1 <= read_address;
-    row_select_1 <= {8{row_go & (row_bank == 3'd1)}};
   end
 
   for (slice = 0; slice < 8; slice = slice + 1) begin : g_slice_1
+    (* keep *)
+    always @(posedge clk) begin
+      if (rst)
+        read_select_1[slice] <= 1'b0;
+      else
+        read_select_1[slice] <= read_enable_1;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+      row_select_1[slice] <= row_go & (row_bank == 3'd1);
+    end
+
     assign write_data_1[32*slice+31:32*slice] = row_select_1[slice] ? static_row_data[32*slice+31:32*slice] :
                                                 post_data[256+32*slice+31:256+32*slice];
     assign bus_1[32*slice+31:32*slice] = read_data_1[32*slice+31:32*slice] & {32{read_select_1[slice]}};
@@ -130,22 +150,32 @@ module rsfp_hcache_data (
   always @(posedge clk) begin
     if (rst) begin
       read_enable_2 <= 1'b0;
-      read_select_2 <= 8'd0;
       row_write_2 <= 1'b0;
     end
     else begin
       read_enable_2 <= read_valid & (read_bank == 3'd2);
-      read_select_2 <= {8{read_enable_2}};
       row_write_2 <= row_go & (row_bank == 3'd2);
     end
   end
 
   always @(posedge clk) begin
     read_address_2 <= read_address;
-    row_select_2 <= {8{row_go & (row_bank == 3'd2)}};
   end
 
   for (slice = 0; slice < 8; slice = slice + 1) begin : g_slice_2
+    (* keep *)
+    always @(posedge clk) begin
+      if (rst)
+        read_select_2[slice] <= 1'b0;
+      else
+        read_select_2[slice] <= read_enable_2;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+      row_select_2[slice] <= row_go & (row_bank == 3'd2);
+    end
+
     assign write_data_2[32*slice+31:32*slice] = row_select_2[slice] ? static_row_data[32*slice+31:32*slice] :
                                                 post_data[512+32*slice+31:512+32*slice];
     assign bus_2[32*slice+31:32*slice] = read_data_2[32*slice+31:32*slice] & {32{read_select_2[slice]}};
@@ -173,22 +203,32 @@ module rsfp_hcache_data (
   always @(posedge clk) begin
     if (rst) begin
       read_enable_3 <= 1'b0;
-      read_select_3 <= 8'd0;
       row_write_3 <= 1'b0;
     end
     else begin
       read_enable_3 <= read_valid & (read_bank == 3'd3);
-      read_select_3 <= {8{read_enable_3}};
       row_write_3 <= row_go & (row_bank == 3'd3);
     end
   end
 
   always @(posedge clk) begin
     read_address_3 <= read_address;
-    row_select_3 <= {8{row_go & (row_bank == 3'd3)}};
   end
 
   for (slice = 0; slice < 8; slice = slice + 1) begin : g_slice_3
+    (* keep *)
+    always @(posedge clk) begin
+      if (rst)
+        read_select_3[slice] <= 1'b0;
+      else
+        read_select_3[slice] <= read_enable_3;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+      row_select_3[slice] <= row_go & (row_bank == 3'd3);
+    end
+
     assign write_data_3[32*slice+31:32*slice] = row_select_3[slice] ? static_row_data[32*slice+31:32*slice] :
                                                 post_data[768+32*slice+31:768+32*slice];
     assign bus_3[32*slice+31:32*slice] = read_data_3[32*slice+31:32*slice] & {32{read_select_3[slice]}};
@@ -216,22 +256,32 @@ module rsfp_hcache_data (
   always @(posedge clk) begin
     if (rst) begin
       read_enable_4 <= 1'b0;
-      read_select_4 <= 8'd0;
       row_write_4 <= 1'b0;
     end
     else begin
       read_enable_4 <= read_valid & (read_bank == 3'd4);
-      read_select_4 <= {8{read_enable_4}};
       row_write_4 <= row_go & (row_bank == 3'd4);
     end
   end
 
   always @(posedge clk) begin
     read_address_4 <= read_address;
-    row_select_4 <= {8{row_go & (row_bank == 3'd4)}};
   end
 
   for (slice = 0; slice < 8; slice = slice + 1) begin : g_slice_4
+    (* keep *)
+    always @(posedge clk) begin
+      if (rst)
+        read_select_4[slice] <= 1'b0;
+      else
+        read_select_4[slice] <= read_enable_4;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+      row_select_4[slice] <= row_go & (row_bank == 3'd4);
+    end
+
     assign write_data_4[32*slice+31:32*slice] = row_select_4[slice] ? static_row_data[32*slice+31:32*slice] :
                                                 post_data[1024+32*slice+31:1024+32*slice];
     assign bus_4[32*slice+31:32*slice] = read_data_4[32*slice+31:32*slice] & {32{read_select_4[slice]}};
@@ -259,22 +309,32 @@ module rsfp_hcache_data (
   always @(posedge clk) begin
     if (rst) begin
       read_enable_5 <= 1'b0;
-      read_select_5 <= 8'd0;
       row_write_5 <= 1'b0;
     end
     else begin
       read_enable_5 <= read_valid & (read_bank == 3'd5);
-      read_select_5 <= {8{read_enable_5}};
       row_write_5 <= row_go & (row_bank == 3'd5);
     end
   end
 
   always @(posedge clk) begin
     read_address_5 <= read_address;
-    row_select_5 <= {8{row_go & (row_bank == 3'd5)}};
   end
 
   for (slice = 0; slice < 8; slice = slice + 1) begin : g_slice_5
+    (* keep *)
+    always @(posedge clk) begin
+      if (rst)
+        read_select_5[slice] <= 1'b0;
+      else
+        read_select_5[slice] <= read_enable_5;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+      row_select_5[slice] <= row_go & (row_bank == 3'd5);
+    end
+
     assign write_data_5[32*slice+31:32*slice] = row_select_5[slice] ? static_row_data[32*slice+31:32*slice] :
                                                 post_data[1280+32*slice+31:1280+32*slice];
     assign bus_5[32*slice+31:32*slice] = read_data_5[32*slice+31:32*slice] & {32{read_select_5[slice]}};
