@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work began. Each fault below was shown on a concrete case worked through the plan,
 and the plan was fixed before the RTL was written. Rows R1 to R10 come from the first review of the plan, rows S1 to
-S6 from a second reading of the fixed plan, and row D1 is a design choice in the strip path that changes the plan's
-structure. Rows M1 to M5 are the findings of the Murphi models of the header cache. ``make model`` checks the rules as
+S6 from a second reading of the fixed plan, and rows D1 to D3 are a design choice in the strip path and two faults
+found in the RTL at its ports. Rows M1 to M5 are the findings of the Murphi models of the header cache. ``make model`` checks the rules as
 the interface note now states them, with M1 to M3 adopted, and ``make model-mutants`` checks that the first rules and
 each rule left out give their counterexamples.
 
@@ -248,3 +248,19 @@ units, and the Murphi models in their latest ``make model`` and ``make model-mut
      - None needed. Either rule, but not both, can be left out if the tag compare path needs the time.
      - Murphi tag pipeline model variants, done (1,831,088 states without the second bypass edge). Scenarios C5 and
        C11 need a tag operation at one exact cycle and are not aimed at by the testbench.
+   * - D2
+     - medium
+     - ``svc_rx_tready`` was the AND of the input skid's ready flop and the input enable flop, so the port did not
+       come from a flop as the plan requires, and the gate added delay to the sender's path.
+     - ``svc_rx_tready`` is one flop that predicts the skid's room, with the enable folded into its next value, as
+       on ``net_rx``.
+     - Testbench, all twelve runs, done. Cache unit bench and ``scripts/xcheck``, done.
+   * - D3
+     - high
+     - ``net_rx_tready`` fell one edge after the synchronized core reset rose, so a beat could be accepted in the
+       first cycle in which the strip logic was in reset, against the rule that no port accepts a transfer while
+       the logic behind it is in reset.
+     - ``rsfp_reset_sync`` gives a copy of the reset one cycle later. The core logic takes that copy, and both
+       ``tready`` flops fall on the earlier one.
+     - Testbench runs ``reset_core`` and ``reset_both``, done (they check ``tready`` against reset). No run aims at
+       the exact first cycle.
