@@ -47,3 +47,23 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - not routed
      - 9,805
      - 51.4%
+   * - base_place_04
+     - e693184
+     - detailed placement, from a clean checkout
+     - -24.7
+     - -181.1
+     - +7.2 (ideal clocks)
+     - not routed
+     - not routed
+     - 9,819
+     - 51.5%
+   * - base_place_05
+     - f83e94f
+     - detailed placement, from a clean checkout
+     - +1.3
+     - 0
+     - +6.9 (ideal clocks)
+     - not routed
+     - not routed
+     - 9,868
+     - 51.6%

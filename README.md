@@ -7,37 +7,41 @@ header cache of two tag SRAMs and six data SRAMs and leave for the network (`net
 register ring in its own 100 MHz clock. The block is delivered in two revisions in one outline: base, and masq with
 the final RTL drop (the masquerading proxy).
 
-![Placed base revision](runs/base_place_01_layout.png)
+![Placed base revision](runs/base_place_05_layout.png)
 
-The picture is the base revision after detailed placement (run `base_place_01`): six data banks in a row across the
+The picture is the base revision after detailed placement (run `base_place_05`): six data banks in a row across the
 middle, the two tag RAMs stacked at the east end, the strip path in the north band and the restore path in the south
 band.
 
 ## Targets and results
 
 Figures of the testbench and the mutant and coverage checks come from `signoff run signoff/recanati_sfp.toml --only
-lock,design,bench,coverage,mutants` on commit `dc86ddc`. Placement figures come from run `base_place_01` on RTL commit
-`82dd91a` (see `runs/`). The RTL has changed since in three small ways (loop variables, a delayed core reset copy
-and the `svc_rx_tready` flop), which CI places again on every landing.
+lock,design,bench,coverage,mutants` on commit `e693184` (run as part of CI). Placement figures come from run
+`base_place_05` on commit `f83e94f`, from a clean checkout (see `runs/`). The testbench figures are unchanged on
+`f83e94f`, where the bench was run again.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Clock | core_clk 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | +12.6 ps worst setup slack, TNS 0, after detailed placement with ideal clocks | base_place_01 |
-| Hold | 8 ps uncertainty, at SS and FF | +7.4 ps at SS with ideal clocks; FF not run | base_place_01 |
+| Clock | core_clk 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | +1.3 ps worst setup slack, TNS 0, after detailed placement with ideal clocks | base_place_05 |
+| Hold | 8 ps uncertainty, at SS and FF | +6.9 ps at SS with ideal clocks; FF not run | base_place_05 |
 | Strip latency | at most 11 cycles | 10 cycles | bench, all runs |
 | Restore latency | at most 11 cycles | 9 cycles | bench, all runs |
 | Strip rate | 256 Gb/s | 256.0 Gb/s | bench, workload |
 | Restore rate | 256 Gb/s | 256.0 Gb/s | bench, workload |
-| Size | about 47,000 cells | 57,391 cells after synthesis at NUM_SIDS 4 | base_place_01 |
-| Starting utilization | 50% at 1.6:1 | 49.9%, core 240.62 x 151.20 um | base_place_01 |
-| SLVT share | at most 35% of cells | 3.6% | base_place_01 |
+| Size | about 47,000 cells | 57,718 cells after synthesis, 60,999 placed, at NUM_SIDS 4 | base_place_05 |
+| Starting utilization | 50% at 1.6:1 | 50.0% at the floorplan, 51.6% placed, core 240.95 x 150.59 um | base_place_05 |
+| SLVT share | at most 35% of cells | 4.6% | base_place_05 |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 (seed 2: 28 of 30, 19 of 20) | signoff mutants |
 | Coverage | 90% of lines and branches | passed | signoff coverage |
 | Static IR drop | 3% per rail | not run | |
 | Routing | M1 to M7 signals, M8 and M9 power | not routed | |
 
 The design misses the planned size. NUM_SIDS is at its smallest accepted value, 4, and the block is still about a
-fifth over 47,000 cells. Nothing was cut or padded to close the gap (see `doc/plan.rst`).
+fifth over 47,000 cells. Nothing was cut or padded to close the gap (see `doc/plan.rst`). The locked planned size
+(94,000 cells) is twice the specification's figure, which `signoff/pending` lists.
+
+The setup slack is at placement with ideal clocks, so it leaves no margin for the clock tree. The worst paths start
+at the `net_rx_tvalid` and `svc_rx_tvalid` ports.
 
 ## Status
 
@@ -56,6 +60,8 @@ Open:
 - The scan shift simulation through every chain is not written.
 - The block is about a fifth over its planned cell count.
 - Flow stages depend on file dates, so a fresh checkout rebuilds every stage.
+- The trial global route that sizes the pin channels has not finished, so the row width that global route needs is
+  not confirmed.
 - Mutants 12 and 14 of the default draw (a clock inverted at one clock gate or one tag RAM write clock) survive, as
   `doc/verification.rst` explains.
 
