@@ -67,3 +67,13 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - not routed
      - 9,868
      - 51.6%
+   * - base_groute_01
+     - 685db84
+     - trial global route, stopped at 50 minutes in overflow iterations
+     - 
+     - 
+     - 
+     - not reported
+     - not routed
+     - 9,805
+     - 51.4%
