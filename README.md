@@ -61,7 +61,7 @@ Open:
 - The block is about a fifth over its planned cell count.
 - Flow stages depend on file dates, so a fresh checkout rebuilds every stage.
 - The trial global route that sizes the pin channels has not finished, so the row width that global route needs is
-  not confirmed.
+  not confirmed (runs/base_groute_01.rst).
 - Mutants 12 and 14 of the default draw (a clock inverted at one clock gate or one tag RAM write clock) survive, as
   `doc/verification.rst` explains.
 
