@@ -16,9 +16,8 @@ band.
 ## Targets and results
 
 Figures of the testbench and the mutant and coverage checks come from `signoff run signoff/recanati_sfp.toml --only
-lock,design,bench,coverage,mutants` on commit `e693184` (run as part of CI). Placement figures come from run
-`base_place_05` on commit `f83e94f`, from a clean checkout (see `runs/`). The testbench figures are unchanged on
-`f83e94f`, where the bench was run again.
+lock,design,bench,coverage,mutants` on commit `d7b250e`, whose RTL is that of `f83e94f`. Placement figures come from
+run `base_place_05` on commit `f83e94f`, from a clean checkout (see `runs/`).
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
