@@ -1307,6 +1307,13 @@ tag RAMs. The first full pass (run base_route_01) confirmed the channel width fo
 bands over their horizontal routing capacity. Neither the logic nor the macros are resized to close that gap before
 the figures are reported, as the run record does.
 
+The outline is frozen at RTL freeze. The floorplan script still derives a core from each netlist and reports it in
+``build/<revision>/reports/outline.txt``, but it builds the frozen core of 240.95 x 150.59 um before snapping (241.056
+x 151.2 um, die 245.376 x 155.52 um, 38,160.9 um2, within the 38,200 um2 goal). The RTL changes for the bands'
+routing took cells out, so a later netlist derives a smaller core (239.54 x 149.71 um at ``5922ca4``), which would
+take band height and tracks away from the same buses; with the frozen core its starting utilization is below 50%
+(48.5% at ``5922ca4``: 9,271 um2 of cells with scan flops over 19,128 um2), inside the floorplan check's 45% to 62%.
+
 Macro row
 ^^^^^^^^^
 

@@ -81,11 +81,12 @@ set row_width [expr {6 * $bank_width + $tag_width + 3 * $channel_width + $east_s
 
 set derived_width $core_width
 set derived_height $core_height
-# A trial outline can be given in CORE_WIDTH and CORE_HEIGHT; the derived figures are still reported.
-if {[info exists ::env(CORE_WIDTH)]} {
-  set core_width $::env(CORE_WIDTH)
-  set core_height $::env(CORE_HEIGHT)
-}
+# The outline is frozen at RTL freeze: the first synthesis (run base_place_01, 9,482 um2 of cells with scan flops)
+# derived a core of 240.95 x 150.59 um, snapped below to 241.056 x 151.2 um and a die of 245.376 x 155.52 um
+# (38,160.9 um2). Later netlists keep that core, so the figures derived from them are reported beside it and the
+# starting utilization falls below 50% as the cell area falls. CORE_WIDTH and CORE_HEIGHT set a trial outline.
+set core_width [expr {[info exists ::env(CORE_WIDTH)] ? $::env(CORE_WIDTH) : 240.95}]
+set core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : 150.59}]
 set outline_report [open $build/reports/outline.txt w]
 foreach {label value} [list cell_area_um2 $cell_area scan_cell_area_um2 $scan_cell_area macro_area_um2 $macro_area core_area_um2 $core_area \
     derived_width_um $derived_width derived_height_um $derived_height row_width_um $row_width \
