@@ -7,9 +7,9 @@ read_stage $stage
 # A stage's database routed globally with the flow's layers and adjustment, without repair and without writing a
 # database. TRIAL_ROUTER=cugr routes with the CUGR engine in place of FastRoute, and TRIAL_ADJUSTMENT sets the share
 # of tracks held back (0.3 in the flow).
-set_routing_layers -signal M2-M7 -clock M4-M7
 set adjustment [expr {[info exists ::env(TRIAL_ADJUSTMENT)] ? $::env(TRIAL_ADJUSTMENT) : 0.3}]
-set_global_routing_layer_adjustment M2-M7 $adjustment
+source $project/flow/route_layers.tcl
+set_global_route_layers $adjustment
 set options [list -congestion_report_file $build/reports/trial_${router}_${adjustment}_congestion.rpt -verbose \
   -allow_congestion]
 switch $router {
@@ -18,7 +18,7 @@ switch $router {
   default { error "TRIAL_ROUTER is fastroute or cugr, not $router" }
 }
 global_route {*}$options
-foreach layer {M4 M5 M6} {
+foreach layer {M2 M4 M5 M6} {
   gui::set_heatmap Routing Layer $layer
   gui::set_heatmap Routing rebuild
   save_image -width 1000 -display_option {{Heat Maps/Routing Congestion} true} -display_option {Nets/Power false} \
@@ -37,7 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set row_top [expr {max($row_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
 }
 set figures [open $build/reports/trial_${router}_${adjustment}_bands.txt w]
-foreach layer {M4 M5 M6} {
+foreach layer {M2 M4 M5 M6} {
   set usage [dict create north {} row {} south {}]
   set table [open $build/reports/trial_${router}_${adjustment}_congestion_$layer.csv]
   gets $table

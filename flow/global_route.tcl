@@ -6,10 +6,8 @@ set_parasitics
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# Signals use M2 to M7 and the tree M4 to M7; M8 and M9 carry the supply straps only. A third of each layer's tracks
-# is held back for the detailed router's pin access and vias.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.3
+source $project/flow/route_layers.tcl
+set_global_route_layers
 # CUGR routes the whole block in under a minute where FastRoute took a minute an overflow iteration
 # (runs/base_route_01.rst). GRT_ROUTER=fastroute restores the stock router.
 set router [expr {[info exists ::env(GRT_ROUTER)] ? $::env(GRT_ROUTER) : "cugr"}]
@@ -56,7 +54,7 @@ write_stage 11_global_route
 # CONGESTION MAP
 # The router's usage over capacity per global-route cell on the layers that carry the channel and bank-crossing
 # traffic, as pictures and as tables.
-foreach layer {M4 M5 M6} {
+foreach layer {M2 M4 M5 M6} {
   gui::set_heatmap Routing Layer $layer
   gui::set_heatmap Routing rebuild
   save_image -width 1000 -display_option {{Heat Maps/Routing Congestion} true} -display_option {Nets/Power false} \

@@ -45,8 +45,8 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   }
   set parasitics "extracted ($::env(CLOCK_SPEF))"
 } elseif {$route eq "cugr"} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.3
+  source $::env(PROJECT_ROOT)/flow/route_layers.tcl
+  set_global_route_layers
   global_route -use_cugr -allow_congestion
   estimate_parasitics -global_routing
   set parasitics "CUGR global route"
