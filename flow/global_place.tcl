@@ -224,6 +224,50 @@ if {[info exists ::env(STAGE_COLUMNS)] && $::env(STAGE_COLUMNS)} {
   }
 }
 
+# STRIP STAGES EAST OF THE TAG RAMS
+# STRIP_ANCHOR=1 moves the strip path's rotator output, previous-beat, hash and transit registers into the cells east
+# of the tag RAMs, the only cell area at the macro row's height, holds them there while the rest is placed again
+# around them, and then releases them. The nets from the input stage in the north band's west end then have boxes
+# that take in the row, so that the router can carry them east on M6 over the banks (runs/base_groute_02.rst).
+if {[info exists ::env(STRIP_ANCHOR)] && $::env(STRIP_ANCHOR)} {
+  set anchored {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[regexp {^u_strip_aligner\.(rotated_|previous_|transit_|hash_first_)} [$inst getName]]} {
+      lappend anchored $inst
+    }
+  }
+  if {![llength $anchored]} {
+    error "STRIP_ANCHOR: no strip stage register found"
+  }
+  # The box spans the east strip between the tag RAMs' rows and the core's east edge, kept off the RAMs' pin edge.
+  set tag_east [lindex [lsort -integer [lmap macro $macros {[$macro getBBox] xMax}]] end]
+  set x0 [expr {double($tag_east) / $dbu + 2.5}]
+  set x1 [expr {double([$core xMax]) / $dbu - 1.0}]
+  set y0 [expr {double($row_bottom) / $dbu + 8.0}]
+  set y1 [expr {double($row_top) / $dbu - 10.0}]
+  # Sorted by the y the placer gave them, and laid out row by row, so that the bits keep their order up the box.
+  set anchored [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} \
+    $anchored]
+  set count [llength $anchored]
+  set columns [expr {max(1, int(sqrt($count * ($x1 - $x0) / ($y1 - $y0))))}]
+  set rows [expr {int(ceil(double($count) / $columns))}]
+  set index 0
+  foreach inst $anchored {
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns}]
+    $inst setLocation [expr {int(($x0 + ($column + 0.5) * ($x1 - $x0) / $columns) * $dbu)}] \
+      [expr {int(($y0 + ($row + 0.5) * ($y1 - $y0) / $rows) * $dbu)}]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "STRIP_ANCHOR: %d registers held in x %.2f to %.2f, y %.2f to %.2f um" $count $x0 $x1 $y0 $y1]
+  global_placement -skip_initial_place -density 0.65 -timing_driven -routability_driven
+  foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # SCAN CHAINS
 source $project/flow/scan_stitch.tcl
 check_constraints
