@@ -103,6 +103,9 @@ proc reconnect_chain {index flops} {
       }
     }
   }
+  # A buffer between the last flop and the port is found twice, from the flop's output and from the port's old net,
+  # and would be destroyed twice.
+  set ::chain_buffers [lsort -unique $::chain_buffers]
   set removed 1
   while {$removed} {
     set removed 0
