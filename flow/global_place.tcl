@@ -42,7 +42,8 @@ foreach macro $macros {
 # Scan chains are not stitched yet, so the placer sees only functional nets. The timing-driven mode keeps the
 # placer's own repair, so the barred cells are set aside for it too.
 set_dont_use_cells
-global_placement -density 0.65 -timing_driven -routability_driven
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.65}]
+global_placement -density $density -timing_driven -routability_driven
 
 # STAGE COLUMNS
 # STAGE_COLUMNS=1 gathers each 256-bit stage of both paths into a column at the median x that the placer gave it,
@@ -218,35 +219,27 @@ if {[info exists ::env(STAGE_COLUMNS)] && $::env(STAGE_COLUMNS)} {
   # SECOND PLACEMENT
   # The logic is placed again from where it stands, with the columns held, and the columns are then released. The
   # incremental mode would skip this, because every instance is already placed (GPL-0156).
-  global_placement -skip_initial_place -density 0.65 -routability_driven
+  global_placement -skip_initial_place -density $density -routability_driven
   foreach bit $columns {
     [lindex $bit 1] setPlacementStatus PLACED
   }
 }
 
-# STRIP STAGES EAST OF THE TAG RAMS
-# STRIP_ANCHOR=1 moves the strip path's rotator output, previous-beat, hash and transit registers into the cells east
-# of the tag RAMs, the only cell area at the macro row's height, holds them there while the rest is placed again
-# around them, and then releases them. The nets from the input stage in the north band's west end then have boxes
-# that take in the row, so that the router can carry them east on M6 over the banks (runs/base_groute_02.rst).
-if {[info exists ::env(STRIP_ANCHOR)] && $::env(STRIP_ANCHOR)} {
+# ANCHORED REGISTER GROUPS
+# Holds the scan flops whose names match a pattern in a box (um), row by row in the order of the y the placer gave
+# them, places the rest again around them, and then releases them.
+proc anchor_registers {label pattern x0 y0 x1 y1} {
+  global block dbu density
   set anchored {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[regexp {^u_strip_aligner\.(rotated_|previous_|transit_|hash_first_)} [$inst getName]]} {
+    if {[regexp $pattern [$inst getName]]} {
       lappend anchored $inst
     }
   }
   if {![llength $anchored]} {
-    error "STRIP_ANCHOR: no strip stage register found"
+    error "$label: no register matches $pattern"
   }
-  # The box spans the east strip between the tag RAMs' rows and the core's east edge, kept off the RAMs' pin edge.
-  set tag_east [lindex [lsort -integer [lmap macro $macros {[$macro getBBox] xMax}]] end]
-  set x0 [expr {double($tag_east) / $dbu + 2.5}]
-  set x1 [expr {double([$core xMax]) / $dbu - 1.0}]
-  set y0 [expr {double($row_bottom) / $dbu + 8.0}]
-  set y1 [expr {double($row_top) / $dbu - 10.0}]
-  # Sorted by the y the placer gave them, and laid out row by row, so that the bits keep their order up the box.
   set anchored [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} \
     $anchored]
   set count [llength $anchored]
@@ -261,11 +254,31 @@ if {[info exists ::env(STRIP_ANCHOR)] && $::env(STRIP_ANCHOR)} {
     $inst setPlacementStatus FIRM
     incr index
   }
-  puts [format "STRIP_ANCHOR: %d registers held in x %.2f to %.2f, y %.2f to %.2f um" $count $x0 $x1 $y0 $y1]
-  global_placement -skip_initial_place -density 0.65 -timing_driven -routability_driven
+  puts [format "%s: %d registers held in x %.2f to %.2f, y %.2f to %.2f um" $label $count $x0 $x1 $y0 $y1]
+  global_placement -skip_initial_place -density $density -timing_driven -routability_driven
   foreach inst $anchored {
     $inst setPlacementStatus PLACED
   }
+}
+
+# STRIP STAGES EAST OF THE TAG RAMS
+# STRIP_ANCHOR=1 holds the strip path's rotator output, previous-beat, hash and transit registers in the cells east
+# of the tag RAMs, the only cell area at the macro row's height, so that the nets from the input stage in the north
+# band's west end have boxes that take in the row and can run east on M6 over the banks (runs/base_groute_02.rst).
+if {[info exists ::env(STRIP_ANCHOR)] && $::env(STRIP_ANCHOR)} {
+  set tag_east [lindex [lsort -integer [lmap macro $macros {[$macro getBBox] xMax}]] end]
+  anchor_registers STRIP_ANCHOR {^u_strip_aligner\.(rotated_|previous_|transit_|hash_first_)} \
+    [expr {double($tag_east) / $dbu + 2.5}] [expr {double($row_bottom) / $dbu + 8.0}] \
+    [expr {double([$core xMax]) / $dbu - 1.0}] [expr {double($row_top) / $dbu - 10.0}]
+}
+
+# EVENT COUNTERS AT THE NORTH BAND'S EAST END
+# COUNTER_ANCHOR=1 holds the register ring's event counters (512 flops and their incrementers, read only through the
+# ring's 32-bit read multiplexer) in the north band east of bank 5, where the cells are sparser, instead of the band's
+# middle, where the strip path's crossing wires leave M2 and M4 over capacity.
+if {[info exists ::env(COUNTER_ANCHOR)] && $::env(COUNTER_ANCHOR)} {
+  anchor_registers COUNTER_ANCHOR {^u_regs\.event_counter} 186.0 [expr {double($row_top) / $dbu + 3.0}] \
+    [expr {double([$core xMax]) / $dbu - 2.0}] [expr {double([$core yMax]) / $dbu - 2.0}]
 }
 
 # SCAN CHAINS
