@@ -227,7 +227,7 @@ if {[info exists ::env(STAGE_COLUMNS)] && $::env(STAGE_COLUMNS)} {
 
 # ANCHORED REGISTER GROUPS
 # Holds the scan flops whose names match a pattern in a box (um), row by row in the order of the y the placer gave
-# them, places the rest again around them, and then releases them.
+# them. Once every group is held, the rest is placed again around them and the groups are released.
 proc anchor_registers {label pattern x0 y0 x1 y1} {
   global block dbu density
   set anchored {}
@@ -255,11 +255,9 @@ proc anchor_registers {label pattern x0 y0 x1 y1} {
     incr index
   }
   puts [format "%s: %d registers held in x %.2f to %.2f, y %.2f to %.2f um" $label $count $x0 $x1 $y0 $y1]
-  global_placement -skip_initial_place -density $density -timing_driven -routability_driven
-  foreach inst $anchored {
-    $inst setPlacementStatus PLACED
-  }
+  lappend ::held {*}$anchored
 }
+set held {}
 
 # STRIP STAGES EAST OF THE TAG RAMS
 # STRIP_ANCHOR=1 holds the strip path's rotator output, previous-beat, hash and transit registers in the cells east
@@ -279,6 +277,32 @@ if {[info exists ::env(STRIP_ANCHOR)] && $::env(STRIP_ANCHOR)} {
 if {[info exists ::env(COUNTER_ANCHOR)] && $::env(COUNTER_ANCHOR)} {
   anchor_registers COUNTER_ANCHOR {^u_regs\.event_counter} 186.0 [expr {double($row_top) / $dbu + 3.0}] \
     [expr {double([$core xMax]) / $dbu - 2.0}] [expr {double([$core yMax]) / $dbu - 2.0}]
+}
+
+# PORT REGISTERS BESIDE THEIR PINS
+# PORT_ANCHOR=1 holds the four skid buffers' output and skid registers in a 12 um strip at their edge of the band that
+# holds their pins (net_rx north and net_tx south on the west edge, svc_tx north and svc_rx south on the east edge), as
+# the plan places every port register beside its pin. Left free, the placer spread the net_rx registers over the
+# north band's west 160 um, and the routes of their enables from the pins then crossed the band's congested middle.
+if {[info exists ::env(PORT_ANCHOR)] && $::env(PORT_ANCHOR)} {
+  set west [expr {double([$core xMin]) / $dbu + 0.5}]
+  set east [expr {double([$core xMax]) / $dbu - 0.5}]
+  set north [list [expr {double($row_top) / $dbu + 0.5}] [expr {double([$core yMax]) / $dbu - 0.5}]]
+  set south [list [expr {double([$core yMin]) / $dbu + 0.5}] [expr {double($row_bottom) / $dbu - 0.5}]]
+  foreach {label pattern x0 band} [list \
+      net_rx {^u_strip_aligner\.u_input_skid\.} $west $north \
+      net_tx {^u_restore_inserter\.u_output_skid\.} $west $south \
+      svc_tx {^u_strip_aligner\.u_output_skid\.} [expr {$east - 12.0}] $north \
+      svc_rx {^u_restore_lookup\.u_input_skid\.} [expr {$east - 12.0}] $south] {
+    anchor_registers "PORT_ANCHOR $label" $pattern $x0 [lindex $band 0] [expr {$x0 + 12.0}] [lindex $band 1]
+  }
+}
+
+if {[llength $held]} {
+  global_placement -skip_initial_place -density $density -timing_driven -routability_driven
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # SCAN CHAINS
