@@ -49,7 +49,7 @@ $(eval $(call fingerprint,cts,flow/cts.tcl flow/clock_tree.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,cts_repair,flow/cts_repair.tcl flow/scan_restitch.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,global_route,flow/global_route.tcl flow/route_layers.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,detail_route,flow/detail_route.tcl $(COMMON_TCL)))
-$(eval $(call fingerprint,eco,flow/eco.tcl $(COMMON_TCL)))
+$(eval $(call fingerprint,eco,flow/eco.tcl flow/route_layers.tcl $(COMMON_TCL)))
 
 .PHONY: FORCE synth floorplan scan tapcell pdn place global_place resize detail_place report check early image \
         congestion cts cts_repair global_route detail_route route eco clock_report cell_mix clean

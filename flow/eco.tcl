@@ -1,5 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
-read_stage 12_detail_route
+read_stage 12_detail_route both
 
 # SCAN OUTPUT NETS
 # Restitching a chain moved its scan_out port to a new last flop, but the port's old net kept the port's name and
@@ -17,5 +17,91 @@ for {set index 0} {$index < 16} {incr index} {
   }
 }
 puts "renamed $renamed stale scan output nets"
+
+# TIMING ON THE ROUTED DATABASE
+# The routed wires are extracted with the platform's rules (ASAP7 has one set, so both corners read the same SPEF),
+# and timed at the slow and fast corners together.
+proc extract_and_time {label} {
+  global build platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/reports/13_eco_$label.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/reports/13_eco_$label.spef
+  }
+  puts "ECO $label:"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_tns -min
+}
+set ::clock_tree_built 1
+read_constraints func
+set_parasitics
+set_propagated_clock [all_clocks]
+extract_and_time before
+
+# REPAIR
+# ECO_REPAIR=0 writes the routed database through unchanged. Otherwise setup and then hold are repaired on the
+# extracted parasitics, under the barred-cell list, with the shift-mode hold paths freed as at the tree stage. Every
+# cell that exists before the repair is locked, so that legalization moves only new and resized cells.
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  set_dont_use_cells
+  source $::env(PROJECT_ROOT)/flow/route_layers.tcl
+  set_global_route_layers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -max_passes 5
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 2 -max_buffer_percent 5
+  set_case_analysis 0 [get_ports scan_en]
+  reset_dont_use
+
+  # Only new and resized cells may move.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+      if {![$inst isFixed]} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+  }
+  check_placement -verbose
+
+  # The wires of every net on a changed cell are taken out, so that the router lays them again.
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
+  global_route -end_incremental -use_cugr
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 -output_drc $build/reports/13_eco_drc.rpt
+  extract_and_time after
+}
 
 write_stage 13_eco

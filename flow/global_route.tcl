@@ -15,7 +15,12 @@ set options [list -congestion_report_file $build/reports/11_congestion.rpt -cong
   -verbose]
 switch $router {
   fastroute { }
-  cugr { lappend options -use_cugr }
+  cugr {
+    # Nets are routed in order of slack, the worst 30% first, so that CUGR's detours fall on nets with slack: on the
+    # 1dbb252 post-tree database the estimated total setup slack after the route went from -522 ns to -118 ns
+    # (runs/base_groute_03.rst).
+    lappend options -use_cugr -critical_nets_percentage 30
+  }
   default { error "GRT_ROUTER is fastroute or cugr, not $router" }
 }
 global_route {*}$options
