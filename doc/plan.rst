@@ -656,8 +656,9 @@ to five cycles late and hold its capture slot that much longer.
 The buffer's pointers are one-hot, and an empty buffer picks no entry, so the head and the bypass from R form one
 AND-OR of six terms into T. Its selects come from flops, and the fire reaches only the pointers and the clock gate
 and valid bit of T. That AND-OR lies on the path from R to T, which crosses half the north band, and the buffer's
-1,480 flops go into that band, whose horizontal layers already need about 1.3 times their track capacity (run
-base_route_01). Neither the path nor the band has an estimate yet. The masq placement is to report the R to T paths
+1,480 flops go into that band, whose horizontal layers seemed to need about 1.3 times their track capacity (run
+base_route_01; run base_groute_03 traced most of that figure to CUGR's layer range, and the band's middle is still
+over capacity on M2 and M4). Neither the path nor the band has an estimate yet. The masq placement is to report the R to T paths
 and the north band's congestion before the buffer is accepted. If either fails, the buffer moves east beside T, where
 only the bypass term is left on the long wire.
 
@@ -1397,6 +1398,13 @@ Layers
 
 Signals use M1 to M7, and the 256-bit buses cross over the macros on M5 to M7. M8 and M9 carry only power, and the
 block's supply pins are on M9.
+
+The detailed router lays signal wires on M2 to M7, and M1 holds only the cells' pins and rails. The global route gives
+CUGR the layer range M1 to M7 with all of M1's capacity held back, because CUGR takes the lowest layer of its range
+for pin access and lays no wire on it: given M2 to M7, it left M2 at 7% and charged the bands' horizontal wires to M4
+and M6 alone, which made the bands look 1.1 to 1.3 times over their horizontal capacity in every trial up to run
+base_groute_02. With M2 in use, the same post-tree database had 3,844 of wire overflow instead of 105,390, and the
+bands' M2 and M4 run at about 80% and 75% median, over capacity only in their middle 120 um (run base_groute_03).
 
 Clocking
 --------

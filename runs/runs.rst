@@ -167,3 +167,43 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - not routed
      - 10,119
      - 52.9%
+   * - base_groute_03 (layers)
+     - 5922ca4
+     - post-tree repair, CUGR with -signal M1-M7 and M1 held back (was 105,390 with M2-M7)
+     - -10.6 (placement parasitics)
+     - -118
+     - +10.0
+     - 3,844 (wire, trial)
+     - not routed
+     - not reported
+     - not reported
+   * - base_groute_03 (frozen outline)
+     - 1dbb252
+     - post-tree repair, CUGR trial
+     - +4.0 (placement parasitics)
+     - 0
+     - +10.0
+     - 1,466 placed; 2,947 after the tree (wire, trial)
+     - not routed
+     - not reported
+     - 48.5% at the floorplan
+   * - base_groute_03 (options)
+     - 1dbb252
+     - detailed placement: STRIP_ANCHOR, PLACE_DENSITY=0.58, COUNTER_ANCHOR, PORT_ANCHOR
+     - not reported
+     - not reported
+     - not reported
+     - 1,626; 1,508 (2,775 after the tree); 2,463; 1,840 (wire, trial)
+     - not routed
+     - not reported
+     - 48.5% at the floorplan
+   * - base_groute_03 (stage)
+     - 1dbb252
+     - global route stage with repair (scripts 48edb89)
+     - -11.0 (global-route parasitics)
+     - -53
+     - +4.3
+     - 2,585 (wire, before repair)
+     - not routed
+     - not reported
+     - 48.5% at the floorplan
