@@ -314,14 +314,19 @@ units, and the Murphi models in their latest ``make model`` and ``make model-mut
        channels (243.3 um, wider than the core).
      - One band is tried only if the demand trace shows nets that it shortens, with B1, B3, B5 in MX and B0, B2, B4
        in R180.
-     - Demand trace (``runs/base_trace_01.rst``), planned; a global-route trial in ``runs/`` if it is tried.
+     - Demand trace (``runs/base_trace_01.rst``), done: it showed no nets that one band would shorten, so one band
+       was not tried. Run base_groute_03 then found that the bands' apparent deficit came mostly from CUGR leaving
+       M2 unused; with M2 in use the bands are over capacity only in their middle 120 um.
    * - C4
      - medium
      - The closure plan counted 1,300 free M6 tracks over the macro row. The straps, the 0.3 adjustment and the
        first pass's use leave about 400, against 586 transport wires and the clock trunk.
      - Transport over the row is judged after the bank-side staging, with the free tracks counted from the
        congestion map, restore transport first. The M6 straps over the row stay.
-     - Congestion map of the row before and after, in the closure run record, planned.
+     - Row congestion before and after, done: the strip stages anchored east of the tag RAMs raised the row's M6
+       median from 18% to 32% (``runs/base_groute_02.rst``, map ``base_groute_02_congestion_M6.png``). With M2 in use
+       the same option raised the overflow (1,466 to 1,626) and left the row's M6 at 16% (``runs/base_groute_03.rst``),
+       so the flow leaves it off and the restore transport was not moved.
    * - C5
      - medium
      - The planned-size paragraph read the locked ``cells`` as a bare ceiling and dropped the project row, so the gap

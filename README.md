@@ -39,21 +39,28 @@ ends SIGNOFF FAIL, with every miss listed in `signoff/pending`.
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches, no exclusion | signoff coverage |
 
-The table above is the routed first pass. The RTL and the flow have changed since, and no new detailed route or full
-sign-off run has been made, because the bar for the next one, a CUGR global route with no overflow at the flow's 0.3
-adjustment, is not met yet. The figures of the work since then, each from the run named:
+The table above is the routed first pass. The RTL and the flow have changed since. The figures of the work since
+then, each from the run named:
 
 | Figure | First pass | Now | Source |
 | --- | --- | --- | --- |
-| Cells after synthesis (base) | 57,710 | 51,398 | `make synth` at `5922ca4` |
-| Cells after synthesis (masq) | | 65,184 before the base cut; not counted again since | masq synthesis at the masq branch's `956490d` |
-| CUGR wire overflow at 0.3, after the tree | 145,925 | 104,731 (`ec0453a`), 105,390 on a smaller derived core (`5922ca4`) | `runs/base_groute_02.rst` |
-| CUGR wire overflow at 0.3, placed | 122,214 | 86,952 | `runs/base_groute_02.rst` |
+| Cells after synthesis (base) | 57,710 | 51,398 | `make synth` at `5922ca4` (RTL unchanged since) |
+| Cells after synthesis (masq) | | 58,468 (26,319 um2 of cells against the base's 25,194) | `make synth REVISION=masq` at `48edb89` |
+| CUGR wire overflow at 0.3, placed | 122,214 | 1,466 | `runs/base_groute_03.rst`, build at `1dbb252` |
+| CUGR wire overflow at 0.3, after the tree | 145,925 | 2,947 (105,390 on the `5922ca4` trial before the layer fix) | `runs/base_groute_03.rst` |
+| CUGR wire overflow at 0.3, global route stage | 145,925 | 2,585, setup -11 ps and hold +4.3 ps after repair (global-route parasitics) | `runs/base_route_02.rst` |
+| Router markers | 18,522 after 2 passes | 25,654 after 3 passes; the capped route of 7 passes is the closing figure of `runs/base_route_02.rst` | `runs/base_route_02.rst` |
 | core_clk skew at SS, placement parasitics | 127 ps | 30.7 ps (38.0 ps on a CUGR route) | `runs/base_clock_01.rst` |
 | Clock pin slew at TT | 181 ps (routed) | 29.4 ps (placement parasitics) | `runs/base_clock_01.rst` |
-| Hold buffers | 10,867 | 1,785 | `runs/base_clock_01.rst` |
+| Hold buffers | 10,867 | 1,589 after the tree, 16 more at global route | `runs/base_groute_03.rst`, `runs/base_route_02.rst` |
 | Static IR drop, own analysis of the first pass's cells | 23.8% VSS | 1.1% VSS, 1.2% VDD | `runs/base_pdn_01.rst` |
 | Masq bench | | 10 and 10 cycles, 256 Gb/s both ways, bench, coverage and mutants pass | `make bench REVISION=masq`, `make mutants REVISION=masq` |
+
+Most of the bands' apparent shortage of horizontal tracks came from the global router: OpenROAD's CUGR takes the
+lowest layer of its range for pin access, so with `-signal M2-M7` it laid no wire on M2. The global route now starts
+its range at M1 with M1's capacity held back, and the overflow after the tree fell from 105,390 to 3,844 on the same
+database (`runs/base_groute_03.rst`). What remains lies in the middle 120 um of both bands on M2 and M4, and the bar of
+zero CUGR overflow before a detailed route is not met.
 
 The base synthesizes to 51,398 cells, about a tenth over the specification's estimate of about 47,000 cells as placed,
 before the tree, repair and hold buffers. The planned size was corrected to what the frozen RTL gave, about 57,700
@@ -83,6 +90,8 @@ Closed:
   rail, which lost its vias) fixed (`runs/base_pdn_01.rst`).
 - The demand trace by unit and bus class (`runs/base_trace_01.rst`) and the pins in byte order
   (`runs/base_lever2_01.rst`).
+- The outline frozen at RTL freeze (die 38,160.9 um2), and the global route's layer range that lets CUGR use M2
+  (`runs/base_groute_03.rst`).
 - The masq revision: its rules in the interface note, its cycle tables and their design review (rows C2 and Q1 to
   Q10), the reference model and its cycle check, the drop as `eco/masquerade/0001-masquerade.patch`, and its
   testbench runs; its bench, coverage and mutants pass. `make REVISION=masq` applies the patch to a copy, the masq
@@ -92,13 +101,14 @@ Closed:
   not been run in full.
 
 Open:
-- Routing: the bands still need about a fifth more horizontal tracks than they have at the flow's adjustment
-  (104,731 of CUGR wire overflow after the tree), so no detailed route has been made since the first pass, and the
-  sign-off misses of that pass stand (`signoff/pending`). The next run keeps the frozen core instead of deriving a
-  smaller one from the smaller netlist, with the pins in byte order. The strip stages anchored east of the tag RAMs
-  (4.8% less overflow) are a trial script, not in the flow.
+- Routing: 2,585 of CUGR wire overflow remain at the global route stage, in the middle of both bands on M2 and M4,
+  where CUGR also detours nets round the die. The detailed route of run `base_route_02` was capped at seven passes for
+  time and ends with router markers (`runs/base_route_02.rst`), so routing, DRC and LVS stay open. None of the
+  placement options tried (strip stages or event counters anchored east, port registers beside their pins, a lower
+  density target) lowered the overflow; they are in the flow, off by default.
 - The macro clock lead rises to 73 ps on a CUGR route; it has to be set again on the routed database (R10).
-- The masq revision has not been placed or routed, and its cell count on the new base is not measured.
+- The masq revision has not been placed or routed. It synthesizes to 58,468 cells on the current base; its starting
+  utilization in the base outline is not measured yet.
 - Mutant 14 of the default draw (a tag RAM write clock inverted) survives, as `doc/verification.rst` explains.
 
 ## Use
@@ -123,7 +133,7 @@ runs again only when the content of its scripts changes:
 | `make synth`, `floorplan`, `scan`, `tapcell`, `pdn` | synthesis to the power grid (`1_synth.v` to `5_pdn.odb`) |
 | `make place` | global placement, scan stitching, repair, detailed placement (`8_detail_place.odb`) |
 | `make cts`, `make cts_repair` | clock tree, macro clock pins, restitched chains, setup and hold repair |
-| `make global_route`, `make detail_route` | routing (`11_global_route.odb`, `12_detail_route.odb`) |
+| `make global_route`, `make detail_route`, `make eco` | routing and the ECO on the routed database (`11_global_route.odb`, `12_detail_route.odb`, `13_eco.odb`) |
 | `make final`, `make gds`, `make views` | fill and final database, GDS, hand-off views in `views/` |
 | `make report`, `check`, `early`, `image`, `congestion` | placed timing, floorplan check, early sign-off, layout picture, trial global route |
 | `make clock_report`, `make cell_mix` | clock tree figures at each corner, SLVT share |
@@ -135,7 +145,10 @@ runs again only when the content of its scripts changes:
 | `make signoff` | both revisions rebuilt to their views, signed off, the project's scripts, then the pin comparison |
 
 `GRT_REPAIR=0` leaves the repairs out of the global route stage and `DRT_END_ITERATION` caps the detailed router's
-passes; run `base_route_01` used both. Set `REVISION` to choose the revision. The full sign-off run is
+passes; run `base_route_01` used both, and run `base_route_02` capped the route at seven passes. `ECO_REPAIR=0` makes
+the ECO stage time the routed database with extracted parasitics and write it through without repair.
+`PLACE_DENSITY`, `STRIP_ANCHOR=1`, `COUNTER_ANCHOR=1` and `PORT_ANCHOR=1` are the global placement trials of run
+`base_groute_03`; the flow leaves them at their defaults. Set `REVISION` to choose the revision. The full sign-off run is
 `signoff run signoff/recanati_sfp.toml -D revision=base`.
 
 The project needs these tools, as installed on the build machine: `signoff` (the sign-off command, the only judge of
