@@ -5,8 +5,9 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-# The global route left overflow in the cell bands (runs/base_route_01.rst), so the router's search is capped at
-# DRT_END_ITERATION passes and the markers that remain are written out for the record.
+# DRT_END_ITERATION caps the router's passes (64 by default), and the markers that remain are written out for the
+# record. Runs base_route_01 and base_route_02 were capped at two and seven passes for time, with global-route
+# overflow left in the bands.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set iterations [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : 64}]
 detailed_route -droute_end_iter $iterations -verbose 1 \

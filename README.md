@@ -45,7 +45,7 @@ then, each from the run named:
 | Figure | First pass | Now | Source |
 | --- | --- | --- | --- |
 | Cells after synthesis (base) | 57,710 | 51,398 | `make synth` at `5922ca4` (RTL unchanged since) |
-| Cells after synthesis (masq) | | 58,468 (26,319 um2 of cells against the base's 25,194) | `make synth REVISION=masq` at `48edb89` |
+| Cells after synthesis (masq) | | 58,468; 10,536 um2 of cells with scan flops against the base's 9,271, so 55.1% starting utilization in the base outline | `make synth REVISION=masq` at `48edb89`, outline report of `flow/floorplan.tcl` on its netlist |
 | CUGR wire overflow at 0.3, placed | 122,214 | 1,466 | `runs/base_groute_03.rst`, build at `1dbb252` |
 | CUGR wire overflow at 0.3, after the tree | 145,925 | 2,947 (105,390 on the `5922ca4` trial before the layer fix) | `runs/base_groute_03.rst` |
 | CUGR wire overflow at 0.3, global route stage | 145,925 | 2,585, setup -11 ps and hold +4.3 ps after repair (global-route parasitics) | `runs/base_route_02.rst` |
@@ -107,8 +107,9 @@ Open:
   placement options tried (strip stages or event counters anchored east, port registers beside their pins, a lower
   density target) lowered the overflow; they are in the flow, off by default.
 - The macro clock lead rises to 73 ps on a CUGR route; it has to be set again on the routed database (R10).
-- The masq revision has not been placed or routed. It synthesizes to 58,468 cells on the current base; its starting
-  utilization in the base outline is not measured yet.
+- The masq revision has not been placed or routed. It synthesizes to 58,468 cells on the current base, 55.1% of the
+  base outline's free area at the floorplan (the plan's 54%); the masq floorplan stage itself waits for a base final
+  database of the current flow.
 - Mutant 14 of the default draw (a tag RAM write clock inverted) survives, as `doc/verification.rst` explains.
 
 ## Use
