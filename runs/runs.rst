@@ -207,3 +207,13 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - not routed
      - not reported
      - 48.5% at the floorplan
+   * - base_route_02
+     - 5922ca4 (build at 1dbb252)
+     - sign-off on the final database, detailed route capped at seven passes
+     - -171
+     - -15,752
+     - -5.9
+     - 2,585 (wire, global route)
+     - 10,898 router markers, 159 shorts
+     - 10,502
+     - 54.9% routed, 48.5% at the floorplan

@@ -7,40 +7,47 @@ header cache of two tag SRAMs and six data SRAMs and leave for the network (`net
 register ring in its own 100 MHz clock. The block is delivered in two revisions in one outline: base, and masq with
 the final RTL drop (the masquerading proxy).
 
-![Routed base revision](runs/base_route_01_layout.png)
+![Routed base revision](runs/base_route_02_layout.png)
 
-The picture is the base revision after detailed routing (run `base_route_01`, signal layers M2 to M7): six data banks
+The picture is the base revision after detailed routing (run `base_route_02`, signal layers M2 to M7): six data banks
 in a row across the middle, the two tag RAMs stacked at the east end, the strip path in the north band and the
 restore path in the south band.
 
 ## Targets and results
 
-Figures of the routed base revision come from the full `signoff run signoff/recanati_sfp.toml -D revision=base` of
-run `base_route_01` (RTL `f83e94f`, flow scripts of commit `1be0351`, recorded in `runs/signoff.csv`); the
-project's own figures come from the same database (see `runs/base_route_01.rst`). Nothing is signed off: the run
-ends SIGNOFF FAIL, with every miss listed in `signoff/pending`.
+Figures of the routed base revision come from the full `signoff run signoff/recanati_sfp.toml -D revision=base
+--record -j 8` of run `base_route_02` on the build of commit `1dbb252` (RTL `5922ca4`, placement and tree scripts of
+`82e056b`, global route of `48edb89`, detailed route capped at seven passes; recorded in `runs/signoff.csv`), and
+the project's own figures from the same database (`runs/base_route_02.rst`). Nothing is signed off: the run ends
+SIGNOFF FAIL, with routing, DRC, LVS, slack and electrical open and every miss listed in `signoff/pending`. The run
+also failed `ir` and `clocks` only because their pending rows had nothing left to cover; those rows are removed at
+this landing, so both now pass. The first pass (run `base_route_01`) is given for comparison.
 
-| Target | Specification | Measured | Source |
-| --- | --- | --- | --- |
-| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | -708 ps worst setup slack at SS, 2,610 endpoints (func) | signoff slack |
-| Hold | 8 ps uncertainty, at SS and FF | -105 ps at FF, 1,460 endpoints | signoff slack |
-| Strip latency | at most 11 cycles | 10 cycles | signoff bench |
-| Restore latency | at most 11 cycles | 9 cycles | signoff bench |
-| Strip rate | 256 Gb/s | 256.0 Gb/s | signoff bench |
-| Restore rate | 256 Gb/s | 256.0 Gb/s | signoff bench |
-| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 57,710 cells after synthesis, 74,292 placed with 2,421 tree cells and 10,867 hold buffers | signoff size, placement |
-| Starting utilization | 50% at 1.6:1 | 50.0% at the floorplan (9,482 um2 of cells with scan flops over 18,965 um2), core 241.06 x 151.2 um | `build/base/reports/outline.txt` |
-| SLVT share | at most 35% of cells | 6.9% | `make cell_mix` |
-| Clock tree | skew and insertion delay (own script) | core_clk 502 to 731 ps at SS, skew 229 ps; port registers -54 to +69 ps off the mean | `make clock_report CLOCK_STAGE=final` |
-| Port register skew | 5% of the period | 66 ps at SS (58 of 1,800 registers over 50 ps) | signoff clocks |
-| Static IR drop | 3% per rail | VDD within 3%, VSS 23.8% | signoff ir |
-| Routing | M2 to M7 signals, M8 and M9 power | 17,571 router markers, 1,658 deck markers, 823 traced shorts | signoff routing, drc, lvs |
-| Power | | 80.9 mW on the workload, 61.1 mW of it the macros' stated power (estimate) | signoff power |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches, no exclusion | signoff coverage |
+| Target | Specification | Measured (`base_route_02`) | First pass | Source |
+| --- | --- | --- | --- | --- |
+| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | -171 ps worst setup slack at SS, 494 endpoints (func) | -708 ps, 2,610 endpoints | signoff slack |
+| Hold | 8 ps uncertainty, at SS and FF | -5.9 ps at FF, 4 endpoints | -105 ps, 1,460 endpoints | signoff slack |
+| Strip latency | at most 11 cycles | 10 cycles | 10 | signoff bench |
+| Restore latency | at most 11 cycles | 9 cycles | 9 | signoff bench |
+| Strip rate | 256 Gb/s | 256.0 Gb/s | 256.0 | signoff bench |
+| Restore rate | 256 Gb/s | 256.0 Gb/s | 256.0 | signoff bench |
+| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 51,390 cells after synthesis (sign-off's count), 58,567 placed with 1,450 tree cells and 1,605 hold buffers | 57,710 and 74,292 | signoff size, `make clock_report`, `make cell_mix` |
+| Starting utilization | 50% at 1.6:1 | 48.5% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); 54.9% of cells on the routed database | 50.0% | `build/base/reports/outline.txt`, `make check` |
+| SLVT share | at most 35% of cells | 8.9% | 6.9% | `make cell_mix` |
+| Clock tree | core_clk skew at most 60 ps at SS, extracted | 36.1 ps at SS (347.9 to 384.0 ps), 38.7 ps at FF; port registers -16.5 to +4.7 ps off the mean | 229 ps | `make clock_report CLOCK_STAGE=final` |
+| Port register skew | 5% of the period | 14.0 ps at SS, 0 of 1,794 over | 66 ps | signoff clocks |
+| Clock pin slew | at most 60 ps at TT | 33.7 ps | 181 ps | signoff clocks |
+| Macro clock lead | 30 to 50 ps at FF (R10) | 32.5 to 45.2 ps at FF on the ten macro clock pins | | `make clock_report CLOCK_STAGE=final` |
+| Static IR drop | 3% per rail | VDD 0.92% (6.5 mV), VSS 0.74% (5.2 mV) | VSS 23.8% | signoff ir |
+| Routing | M2 to M7 signals, M8 and M9 power | 10,898 router markers after seven capped passes, 159 traced shorts, DRC in 22 of 24 items | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
+| Power | | 79.1 mW on the workload, 61.0 mW of it the macros' stated power (estimate) | 80.9 mW | signoff power |
+| Mutants | 26 of 30, and 14 of 20 in control | pass (29 of 30, 20 of 20 in CI) | 28 of 30, 20 of 20 | signoff mutants |
+| Coverage | 90% of lines and branches | pass (99.6% of lines, 99.3% of branches in CI), no exclusion | 99.4%, 99.2% | signoff coverage |
 
-The table above is the routed first pass. The RTL and the flow have changed since. The figures of the work since
-then, each from the run named:
+On the same final database the project's scripts pass: `scripts/scan_shift` (16 chains, 15,618 scan flops), the
+gate-level four-state reset check, the floorplan check on `13_eco`, `make cell_mix` and `make clock_report`.
+
+The figures of the closure work, each from the run named:
 
 | Figure | First pass | Now | Source |
 | --- | --- | --- | --- |
@@ -49,7 +56,7 @@ then, each from the run named:
 | CUGR wire overflow at 0.3, placed | 122,214 | 1,466 | `runs/base_groute_03.rst`, build at `1dbb252` |
 | CUGR wire overflow at 0.3, after the tree | 145,925 | 2,947 (105,390 on the `5922ca4` trial before the layer fix) | `runs/base_groute_03.rst` |
 | CUGR wire overflow at 0.3, global route stage | 145,925 | 2,585, setup -11 ps and hold +4.3 ps after repair (global-route parasitics) | `runs/base_route_02.rst` |
-| Router markers | 18,522 after 2 passes | 25,654 after 3 passes; the capped route of 7 passes is the closing figure of `runs/base_route_02.rst` | `runs/base_route_02.rst` |
+| Router markers | 18,522 after 2 passes | 10,898 after 7 passes (capped) | `runs/base_route_02.rst` |
 | core_clk skew at SS, placement parasitics | 127 ps | 30.7 ps (38.0 ps on a CUGR route) | `runs/base_clock_01.rst` |
 | Clock pin slew at TT | 181 ps (routed) | 29.4 ps (placement parasitics) | `runs/base_clock_01.rst` |
 | Hold buffers | 10,867 | 1,589 after the tree, 16 more at global route | `runs/base_groute_03.rst`, `runs/base_route_02.rst` |
@@ -85,7 +92,10 @@ Closed:
 - Murphi models of the header cache (`make model`), the four-state reset check and the scan shift check.
 - The clock tree designed from the floorplan (`runs/base_clock_01.rst`): band trunks, one branch per band at each
   macro column, a gate at the head of each group, macro clock pins on their own buffers. Every post-tree repair
-  holds to the barred-cell list.
+  holds to the barred-cell list. On the routed database of run `base_route_02` it meets every target: 36.1 ps of
+  skew at SS, 14.0 ps of port register skew, 33.7 ps of clock pin slew at TT, a macro clock lead of 32.5 to 45.2 ps at
+  FF, and 1,605 hold buffers; sign-off's `clocks` check passes.
+- Static IR drop within 3% on both rails in sign-off's `ir` check (VDD 0.92%, VSS 0.74%, run `base_route_02`).
 - The power grid derived from the 3% budget, and the cause of the first pass's VSS drop (the macro halo's edge on a
   rail, which lost its vias) fixed (`runs/base_pdn_01.rst`).
 - The demand trace by unit and bus class (`runs/base_trace_01.rst`) and the pins in byte order
@@ -103,10 +113,11 @@ Closed:
 Open:
 - Routing: 2,585 of CUGR wire overflow remain at the global route stage, in the middle of both bands on M2 and M4,
   where CUGR also detours nets round the die. The detailed route of run `base_route_02` was capped at seven passes for
-  time and ends with router markers (`runs/base_route_02.rst`), so routing, DRC and LVS stay open. None of the
+  time and ends with 10,898 router markers (`runs/base_route_02.rst`), so routing, DRC and LVS stay open, and setup
+  (-171 ps), hold (-5.9 ps) and slew (277 pins) miss on the routed database. The ECO stage's repair path is written
+  but has not been run. None of the
   placement options tried (strip stages or event counters anchored east, port registers beside their pins, a lower
   density target) lowered the overflow; they are in the flow, off by default.
-- The macro clock lead rises to 73 ps on a CUGR route; it has to be set again on the routed database (R10).
 - The masq revision has not been placed or routed. It synthesizes to 58,468 cells on the current base, 55.1% of the
   base outline's free area at the floorplan (the plan's 54%); the masq floorplan stage itself waits for a base final
   database of the current flow.
