@@ -12,7 +12,8 @@ Global route
 CUGR at 0.3 with the layer range of ``flow/route_layers.tcl`` left 2,585 of wire overflow, against 145,925 in the first
 pass (runs/base_groute_03.rst). The repairs on the routed estimates took setup from -541 ps to -11 ps (TNS -53 ps) and
 hold to +4.3 ps, with 1,500 buffers for slew and capacitance and 16 hold buffers. The bar of zero overflow before a
-detailed route was not met.
+detailed route was not met. The M2 congestion map of this route is ``base_route_02_congestion_M2.png``, and the routed
+layout ``base_route_02_layout.png``.
 
 Detailed route
 --------------
