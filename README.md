@@ -41,8 +41,8 @@ this landing, so both now pass. The first pass (run `base_route_01`) is given fo
 | Static IR drop | 3% per rail | VDD 0.92% (6.5 mV), VSS 0.74% (5.2 mV) | VSS 23.8% | signoff ir |
 | Routing | M2 to M7 signals, M8 and M9 power | 10,898 router markers after seven capped passes, 159 traced shorts, DRC in 22 of 24 items | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
 | Power | | 79.1 mW on the workload, 61.0 mW of it the macros' stated power (estimate) | 80.9 mW | signoff power |
-| Mutants | 26 of 30, and 14 of 20 in control | pass (29 of 30, 20 of 20 in CI) | 28 of 30, 20 of 20 | signoff mutants |
-| Coverage | 90% of lines and branches | pass (99.6% of lines, 99.3% of branches in CI), no exclusion | 99.4%, 99.2% | signoff coverage |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 in control | 28 of 30, 20 of 20 | signoff mutants |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches, no exclusion | 99.4%, 99.2% | signoff coverage |
 
 On the same final database the project's scripts pass: `scripts/scan_shift` (16 chains, 15,618 scan flops), the
 gate-level four-state reset check, the floorplan check on `13_eco`, `make cell_mix` and `make clock_report`.
