@@ -345,8 +345,10 @@ on a pin that only one of them has. When it passes, the two pin order files are 
 both revisions carry the same file, library and cell names (``recanati_sfp``), so a top reads the set of one
 revision.
 
-The masq floorplan reads whatever base database is in ``build/base/``, and runs again when its content changes. Both
-revisions of one delivery must therefore come from one base database. A base rebuilt with new pin positions needs
+The masq floorplan reads whatever base database is in ``build/base/``. ``flow/base_outline.tcl`` writes what it takes
+from it (die, core, rows, tracks, macros, channel blockages and signal pins) as text into the masq build folder, and
+the floorplan runs again when that text changes, so a base routed again in the same outline does not place masq
+again. Both revisions of one delivery must still come from one base outline. A base rebuilt with new pin positions needs
 the masq revision rebuilt after it, and ``make signoff`` builds them in that order.
 
 Corners and views

@@ -55,11 +55,16 @@ bench mutants early: $(MASQ_SRC)/patches.txt
 endif
 
 # MASQ FLOORPLAN
-# Die, core, tracks, pins and macros come from the base revision's final database, so the floorplan runs again
-# when that database's content changes.
-$(eval $(call fingerprint,base_final,$(BASE_FINAL)))
-$(FINGERPRINTS)/base_final.sha256: | $(BASE_FINAL)
-$(BUILD_DIR)/2_floorplan.odb: $(FINGERPRINTS)/base_final.sha256
+# Die, core, rows, tracks, pins, channels and macros come from the base revision's final database. They are written
+# out as text, and the floorplan runs again when that text changes, so that a new route of the base inside the same
+# outline does not place masq again. The text is read again whenever the base database is newer.
+BASE_OUTLINE = $(BUILD_DIR)/base_outline.txt
+$(BASE_OUTLINE): $(BASE_FINAL) flow/base_outline.tcl
+	mkdir -p $(BUILD_DIR)
+	BASE_OUTLINE=$@ $(OPENROAD) flow/base_outline.tcl
+$(eval $(call fingerprint,base_outline,$(BASE_OUTLINE) flow/base_outline.tcl))
+$(FINGERPRINTS)/base_outline.sha256: $(BASE_OUTLINE)
+$(BUILD_DIR)/2_floorplan.odb: $(FINGERPRINTS)/base_outline.sha256
 endif
 
 # PIN COMPARISON
