@@ -166,7 +166,7 @@ image: $(BUILD_DIR)/$(IMAGE_STAGE).odb
 # Trial global route of a stage without repair: make congestion TRIAL_STAGE=10_cts_repair TRIAL_ROUTER=cugr
 TRIAL_STAGE  ?= 10_cts_repair
 TRIAL_ROUTER ?= fastroute
-TRIAL_ADJUSTMENT ?= 0.3
+TRIAL_ADJUSTMENT ?=
 congestion: $(BUILD_DIR)/$(TRIAL_STAGE).odb
 	TRIAL_STAGE=$(TRIAL_STAGE) TRIAL_ROUTER=$(TRIAL_ROUTER) TRIAL_ADJUSTMENT=$(TRIAL_ADJUSTMENT) $(call STAGE,congestion)
 

@@ -5,11 +5,14 @@ read_stage $stage
 
 # TRIAL GLOBAL ROUTE
 # A stage's database routed globally with the flow's layers and adjustment, without repair and without writing a
-# database. TRIAL_ROUTER=cugr routes with the CUGR engine in place of FastRoute, and TRIAL_ADJUSTMENT sets the share
-# of tracks held back (0.3 in the flow).
-set adjustment [expr {[info exists ::env(TRIAL_ADJUSTMENT)] ? $::env(TRIAL_ADJUSTMENT) : 0.3}]
+# database. TRIAL_ROUTER=cugr routes with the CUGR engine in place of FastRoute, and TRIAL_ADJUSTMENT sets one share
+# of tracks held back on M2 to M7 in place of the flow's shares by layer.
+set adjustment [expr {[info exists ::env(TRIAL_ADJUSTMENT)] ? $::env(TRIAL_ADJUSTMENT) : ""}]
 source $project/flow/route_layers.tcl
 set_global_route_layers $adjustment
+if {$adjustment eq ""} {
+  set adjustment flow
+}
 set options [list -congestion_report_file $build/reports/trial_${router}_${adjustment}_congestion.rpt -verbose \
   -allow_congestion]
 switch $router {
