@@ -1406,6 +1406,12 @@ and M6 alone, which made the bands look 1.1 to 1.3 times over their horizontal c
 base_groute_02. With M2 in use, the same post-tree database had 3,844 of wire overflow instead of 105,390, and the
 bands' M2 and M4 run at about 80% and 75% median, over capacity only in their middle 120 um (run base_groute_03).
 
+The global route holds back a share of each layer's tracks for the detailed router: half of M2 and 40% of M3, where
+the cells' pins are reached, 30% of M4 and 15% of M5 to M7. The detailed router's markers of run base_route_02 lay
+on M2 to M4, and a flat 0.3 left M5 to M7 with room. With these shares the long wires go up: at the global route stage
+the wire overflow fell from 2,585 to 1,565, and the detailed router's markers to about half in every pass (run
+base_route_03).
+
 Clocking
 --------
 

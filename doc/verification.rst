@@ -693,3 +693,9 @@ in which ``net_rx_tdata[0]`` was moved 0.384 um along the west edge (its pin mad
 failed on a copy with ``svc_tx_tlast`` set to FIRM, and on a masq floorplan database, which has no supply pins yet
 (``FAIL VDD is only in build/base/final.odb``). It passed on a plain copy (1,285 pins) and on masq databases at the
 grid and global placement stages built from a stand-in patch. No masq final database exists yet.
+
+``flow/base_outline.tcl`` writes the base outline that the masq floorplan is keyed to. It stops with an error when
+the base database is missing (``no base database /tmp/none.odb``, exit status 1), when the file is not a database,
+and when the database has no macro or no signal pin shape; we saw the last on a copy of the base floorplan database
+with every signal pin's shapes removed (``/tmp/nomacro.odb has 8 macros and 0 pin shapes``, copy not kept). On the
+base grid database of run base_route_03 it wrote 8 macros and 1,283 pin shapes.

@@ -43,7 +43,42 @@ foreach macro $macros {
 # placer's own repair, so the barred cells are set aside for it too.
 set_dont_use_cells
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.65}]
+
+# CHANNEL MOUTHS
+# MOUTH_DENSITY=d caps the cell density at d in the band above each pin channel, MOUTH_WIDTH um (30) wide about the
+# channel's centre and MOUTH_HEIGHT um (12) tall, where the banks' write buses turn down into the channel across the
+# band's horizontal wires, during the global placement only. Off by default; run base_route_03 found the detailed
+# router's last markers there.
+if {[info exists ::env(MOUTH_DENSITY)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set mouth_width [expr {[info exists ::env(MOUTH_WIDTH)] ? $::env(MOUTH_WIDTH) : 30.0}]
+  set mouth_height [expr {[info exists ::env(MOUTH_HEIGHT)] ? $::env(MOUTH_HEIGHT) : 12.0}]
+  set mouths 0
+  set mouth_blockages {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    set half [expr {round($mouth_width * $dbu / 2)}]
+    set mouth [odb::dbBlockage_create $block [expr {$middle - $half}] [$box yMax] [expr {$middle + $half}] \
+      [expr {[$box yMax] + round($mouth_height * $dbu)}]]
+    $mouth setMaxDensity [expr {100.0 * $::env(MOUTH_DENSITY)}]
+    lappend mouth_blockages $mouth
+    incr mouths
+  }
+  if {!$mouths} {
+    error "MOUTH_DENSITY: no channel blockage found"
+  }
+  puts "MOUTH_DENSITY: $mouths channel mouths capped at $::env(MOUTH_DENSITY)"
+}
 global_placement -density $density -timing_driven -routability_driven
+# The caps only guide the global placement: the legalizer's check counts the tap cells under a partial blockage as
+# out of their rows (DPL-0004), so they are taken away again.
+if {[info exists mouth_blockages]} {
+  foreach mouth $mouth_blockages {
+    odb::dbBlockage_destroy $mouth
+  }
+}
 
 # STAGE COLUMNS
 # STAGE_COLUMNS=1 gathers each 256-bit stage of both paths into a column at the median x that the placer gave it,

@@ -217,3 +217,53 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - 10,898 router markers, 159 shorts
      - 10,502
      - 54.9% routed, 48.5% at the floorplan
+   * - base_route_03 (trials)
+     - 5922ca4 (build at 275c80d)
+     - detailed placement and after the tree: M2 rails removed; placer given the held-back tracks; shares by layer
+     - not reported
+     - not reported
+     - not reported
+     - 1,466 (unchanged); 1,583; 1,756 and 3,870 against 2,947 (wire, trial)
+     - not routed
+     - not reported
+     - 48.5% at the floorplan
+   * - base_route_03 (stage)
+     - 5922ca4 (build at 275c80d)
+     - global route stage with repair, shares by layer (scripts 834d211)
+     - -5.4 (global-route parasitics)
+     - -23
+     - +5.2
+     - 1,565 (wire, before repair)
+     - not routed
+     - not reported
+     - 48.5% at the floorplan
+   * - masq_route_01 (stage)
+     - masq patch on 5922ca4 (build at 834d211)
+     - global route stage with repair, shares by layer
+     - +4.5 (global-route parasitics)
+     - 0
+     - +5.1
+     - 3,747 (wire, before repair; 5,143 at a flat 0.3)
+     - not routed
+     - not reported
+     - 55.1% at the floorplan
+   * - base_route_03 (route)
+     - 5922ca4 (build at 834d211)
+     - detailed route stopped in its twelfth pass for time, no database written
+     - not reported
+     - not reported
+     - not reported
+     - 1,565 (wire, global route)
+     - 2,417 router markers after eleven passes (4,456 after seven)
+     - not reported
+     - 48.5% at the floorplan
+   * - base_route_03 (MOUTH_DENSITY=0.4)
+     - 5922ca4 (build at 834d211)
+     - detailed placement with the channel mouths capped at 40% during global placement
+     - +1.3
+     - 0
+     - not reported
+     - 924 against 752 (wire, trial, shares by layer)
+     - not routed
+     - not reported
+     - 48.5% at the floorplan

@@ -18,7 +18,7 @@ restore path in the south band.
 Figures of the routed base revision come from the full `signoff run signoff/recanati_sfp.toml -D revision=base
 --record -j 8` of run `base_route_02` on the build of commit `1dbb252` (RTL `5922ca4`, placement and tree scripts of
 `82e056b`, global route of `48edb89`, detailed route capped at seven passes; recorded in `runs/signoff.csv`), and
-the project's own figures from the same database (`runs/base_route_02.rst`). Nothing is signed off: the run ends
+the project's own figures from the same database (`runs/base_route_02.rst`); it is still the newest full run, since the detailed route of run `base_route_03` was stopped for time before it wrote a database. Nothing is signed off: the run ends
 SIGNOFF FAIL, with routing, DRC, LVS, slack and electrical open and every miss listed in `signoff/pending`. The run
 also failed `ir` and `clocks` only because their pending rows had nothing left to cover; those rows are removed at
 this landing, so both now pass. The first pass (run `base_route_01`) is given for comparison.
@@ -56,18 +56,25 @@ The figures of the closure work, each from the run named:
 | CUGR wire overflow at 0.3, placed | 122,214 | 1,466 | `runs/base_groute_03.rst`, build at `1dbb252` |
 | CUGR wire overflow at 0.3, after the tree | 145,925 | 2,947 (105,390 on the `5922ca4` trial before the layer fix) | `runs/base_groute_03.rst` |
 | CUGR wire overflow at 0.3, global route stage | 145,925 | 2,585, setup -11 ps and hold +4.3 ps after repair (global-route parasitics) | `runs/base_route_02.rst` |
-| Router markers | 18,522 after 2 passes | 10,898 after 7 passes (capped) | `runs/base_route_02.rst` |
+| CUGR wire overflow, global route stage, tracks held back by layer | | 1,565, setup -5.4 ps and hold +5.2 ps after repair (global-route parasitics) | `runs/base_route_03.rst`, build at `834d211` |
+| Router markers | 18,522 after 2 passes | 10,898 after 7 passes (capped, flat 0.3); 4,456 after 7 and 2,417 after 11 passes with the shares by layer, route stopped for time, 2,303 of them in the north band above banks 2 and 3 | `runs/base_route_02.rst`, `runs/base_route_03.rst` |
 | core_clk skew at SS, placement parasitics | 127 ps | 30.7 ps (38.0 ps on a CUGR route) | `runs/base_clock_01.rst` |
 | Clock pin slew at TT | 181 ps (routed) | 29.4 ps (placement parasitics) | `runs/base_clock_01.rst` |
 | Hold buffers | 10,867 | 1,589 after the tree, 16 more at global route | `runs/base_groute_03.rst`, `runs/base_route_02.rst` |
 | Static IR drop, own analysis of the first pass's cells | 23.8% VSS | 1.1% VSS, 1.2% VDD | `runs/base_pdn_01.rst` |
+| Masq placement and tree | | +0.9 ps placed; 17,294 registers, skew 32.7 ps at SS (placement parasitics); 1,917 hold buffers; +1.4 ps and +10.0 ps after the tree | `runs/masq_route_01.rst`, build at `834d211` |
+| Masq global route stage | | 3,747 of CUGR overflow (5,143 at a flat 0.3), setup +4.5 ps and hold +5.1 ps after repair | `runs/masq_route_01.rst` |
 | Masq bench | | 10 and 10 cycles, 256 Gb/s both ways, bench, coverage and mutants pass | `make bench REVISION=masq`, `make mutants REVISION=masq` |
 
 Most of the bands' apparent shortage of horizontal tracks came from the global router: OpenROAD's CUGR takes the
 lowest layer of its range for pin access, so with `-signal M2-M7` it laid no wire on M2. The global route now starts
 its range at M1 with M1's capacity held back, and the overflow after the tree fell from 105,390 to 3,844 on the same
-database (`runs/base_groute_03.rst`). What remains lies in the middle 120 um of both bands on M2 and M4, and the bar of
-zero CUGR overflow before a detailed route is not met.
+database (`runs/base_groute_03.rst`). The global route now also holds back more of M2 and M3, where the cells' pins are
+reached, and less of M5 to M7 (half, 40%, 30% on M4 and 15%), which sent the long wires up: the overflow at the global
+route stage fell from 2,585 to 1,565 and the detailed router's markers to about half in every pass
+(`runs/base_route_03.rst`). What remains of the overflow lies in the middle of both bands on M2 and M4, and the bar of
+zero CUGR overflow before a detailed route is not met. The router's last markers gather in one patch of the north band
+above banks 2 and 3 and the pin channel between them.
 
 The base synthesizes to 51,398 cells, about a tenth over the specification's estimate of about 47,000 cells as placed,
 before the tree, repair and hold buffers. The planned size was corrected to what the frozen RTL gave, about 57,700
@@ -111,16 +118,21 @@ Closed:
   not been run in full.
 
 Open:
-- Routing: 2,585 of CUGR wire overflow remain at the global route stage, in the middle of both bands on M2 and M4,
-  where CUGR also detours nets round the die. The detailed route of run `base_route_02` was capped at seven passes for
-  time and ends with 10,898 router markers (`runs/base_route_02.rst`), so routing, DRC and LVS stay open, and setup
-  (-171 ps), hold (-5.9 ps) and slew (277 pins) miss on the routed database. The ECO stage's repair path is written
-  but has not been run. None of the
-  placement options tried (strip stages or event counters anchored east, port registers beside their pins, a lower
-  density target) lowered the overflow; they are in the flow, off by default.
-- The masq revision has not been placed or routed. It synthesizes to 58,468 cells on the current base, 55.1% of the
-  base outline's free area at the floorplan (the plan's 54%); the masq floorplan stage itself waits for a base final
-  database of the current flow.
+- Routing: with the global route's tracks held back by layer, 1,565 of CUGR wire overflow remain at the global route
+  stage, in the middle of both bands on M2 and M4. The detailed route of run `base_route_03` had 2,417 markers after
+  eleven passes (10,898 after seven in run `base_route_02`) when it was stopped for time, so no routed database of
+  the current flow exists: routing, DRC and LVS stay open, and the newest routed figures are those of run
+  `base_route_02` (setup -171 ps, hold -5.9 ps, 277 slew pins). 2,303 of the markers lie in the north band's bottom
+  16 um above banks 2 and 3 and their pin channel, where the banks' write buses turn down into the channel; a cap on
+  the cell density there during global placement (`MOUTH_DENSITY=0.4`) made that patch worse in the trial route
+  (924 of overflow against 752 at placement) and is off by default (`runs/base_route_03.rst`). The ECO
+  stage's repair path is written but has not been run. None of the placement options of run `base_groute_03` (strip
+  stages or event counters anchored east, port registers beside their pins, a lower density target), nor the
+  placer's routability mode given the held-back tracks, lowered the overflow; they are in the flow, off by default.
+- The masq revision has been placed, clocked and routed globally with the base's closure scripts (run
+  `masq_route_01`): 58,468 cells, 55.1% starting utilization in the base outline, skew 32.7 ps, setup +4.5 ps and
+  hold +5.1 ps at the global route stage, 3,747 of CUGR overflow. It is not routed in detail or signed off, and its
+  views and the pin comparison of the two final databases wait for routed databases of both revisions.
 - Mutant 14 of the default draw (a tag RAM write clock inverted) survives, as `doc/verification.rst` explains.
 
 ## Use
@@ -160,7 +172,8 @@ runs again only when the content of its scripts changes:
 passes; run `base_route_01` used both, and run `base_route_02` capped the route at seven passes. `ECO_REPAIR=0` makes
 the ECO stage time the routed database with extracted parasitics and write it through without repair.
 `PLACE_DENSITY`, `STRIP_ANCHOR=1`, `COUNTER_ANCHOR=1` and `PORT_ANCHOR=1` are the global placement trials of run
-`base_groute_03`; the flow leaves them at their defaults. Set `REVISION` to choose the revision. The full sign-off run is
+`base_groute_03`, and `MOUTH_DENSITY` that of run `base_route_03`; the flow leaves them at their defaults.
+`TRIAL_ADJUSTMENT` routes a trial with one share held back on M2 to M7 in place of the flow's shares by layer. Set `REVISION` to choose the revision. The full sign-off run is
 `signoff run signoff/recanati_sfp.toml -D revision=base`.
 
 The project needs these tools, as installed on the build machine: `signoff` (the sign-off command, the only judge of
