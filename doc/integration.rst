@@ -196,15 +196,17 @@ The block has one supply, VDD and VSS, with its pins on M9. The block's static d
 rail, measured from its M9 pins, so the drop of the chip grid up to those pins comes on top and must be budgeted at
 the chip level. The data banks are counted at 5 mW each and the tag RAMs at 1.5 mW each, 33 mW for the eight macros,
 by the specification's figures. The block's total power and its drop are measured on the workload run at sign-off.
-The first full pass (run base_route_01) gave 80.9 mW and a VSS drop of 23.8%, which is over the limit and not yet
-diagnosed, so both figures are pending a signed-off database of each revision.
+The first full pass (run base_route_01) gave 80.9 mW and a VSS drop of 23.8%; the cause (the macro halo's edge on a
+rail, which lost its vias) was fixed (runs/base_pdn_01.rst), and the second pass (run base_route_02) gave 79.1 mW, a
+VDD drop of 0.92% and a VSS drop of 0.74%. Both figures stay estimates until a signed-off database of each revision.
 
 Hand-off views
 --------------
 
 The hand-off is built by make from the repository for each revision (``make views REVISION=base`` and
 ``REVISION=masq``). The base views have been built once, from the final database of run base_route_01, which is not
-signed off. The masq views have not been built, because the final drop is not yet in the repository.
+signed off. The masq views were built from the final database of run masq_route_01, whose route was capped at two
+passes (runs/masq_route_01.rst).
 
 .. list-table::
    :header-rows: 1
@@ -404,12 +406,13 @@ many cycles.
 Open items
 ^^^^^^^^^^
 
-* Neither revision is signed off. The misses of the base revision's first full pass are listed in
-  ``signoff/pending``, and every base figure above that comes from run base_route_01 stands until a passing run.
-* The final drop is not yet in ``eco/masquerade/``, so no masq netlist, database or view exists. Every masq figure is
-  pending a run: the cell count (planned at about 62,300 synthesized cells), the starting utilization (54% planned,
-  printed by ``scripts/check_floorplan.tcl``), timing at both corners, the clock tree, power, drop, the latency and
-  rate figures of the masq testbench, the chain lengths and the views.
+* Neither revision is signed off. The misses of the base revision's newest full run (run base_route_02) are listed in
+  ``signoff/pending``. Every base figure above that comes from run base_route_01 stands until a passing run.
+* The masq revision has been built through a detailed route capped at two passes (run masq_route_01): 58,468 cells
+  after synthesis, 55.1% starting utilization in the base outline, 32,224 router markers standing. Its figures are
+  those of an unfinished route, and its floorplan read the base's grid database of run base_route_03, which holds the
+  same outline as a base final database; the pin comparison of two final databases waits for a routed base of the
+  current flow.
 * The patch machinery and the masq floorplan were tried with a stand-in patch set that only sets ``INFO[15:8]`` to 1
   and lets the testbench accept it, through synthesis, floorplan, scan, taps, grid and global placement, in a build
   folder of its own. Its pins compared equal to those of the base's final database at the grid and global placement
