@@ -135,3 +135,35 @@ wires and timed both corners without repair:
    tns min -1.31
 
 With 32,224 markers standing, these figures and those of the sign-off run below are those of an unfinished route.
+
+Views and sign-off
+------------------
+
+``make final gds`` and ``make views REVISION=masq`` (three threads) wrote every hand-off view of the revision into
+``build/masq/views/``: ``recanati_sfp.gds``, ``.lef``, ``.v``, ``_pins.csv``, ``_slow.lib``, ``_fast.lib`` (each in a
+session of its own corner), ``_slow.spef``, ``_fast.spef``, ``_func.sdc`` and ``_shift.sdc``. Beside them ran
+``signoff run signoff/recanati_sfp.toml -D revision=masq --record -j 10``. The checks that had ended when this record
+was written:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 0 s
+           error run: frozen.start: there is no file build/base/final.odb
+   PASS  lock, placement, grid, design, size, structure, bench, macros, coverage, crossings, equiv, parasitics, corners
+   N/A   rebuilt, antenna
+   FAIL  electrical   6 of 13 items passed
+           fail slew/func/SS: 449 pins over; worst u_regs.event_counter[17].u_clock_gate.u_icg/SE 1.115 ns
+           fail port_buffers: 113 ports meet logic with no buffer or pad between
+   FAIL  slack        33 of 36 items passed
+           fail setup/func/SS: -0.044572 ns, u_restore_lookup.first_user[1] to u_restore_lookup.key_key[29];
+                489 of 37062 endpoints miss, by 5.431 ns in all
+           fail hold/func/FF: -0.001311 ns, 1 endpoint
+   FAIL  lvs          5 of 7 items passed
+           fail gds/wires: 24 wires, vias or pins of the database are missing from the GDS
+           fail shorts: 706 shorts
+
+``frozen`` could not run, because no base final database of the current flow exists (the base's third pass was
+stopped before it wrote one); the masq floorplan took the outline from the base's grid database, which holds the same
+pins, macros and outline. The misses in slew, slack and LVS follow from the 32,224 router markers of a route capped
+at two passes, as they did on base (runs/base_route_02.rst). The masq bench, coverage, crossings, equivalence and
+size checks pass on the masq netlist and layout.

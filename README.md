@@ -129,10 +129,12 @@ Open:
   stage's repair path is written but has not been run. None of the placement options of run `base_groute_03` (strip
   stages or event counters anchored east, port registers beside their pins, a lower density target), nor the
   placer's routability mode given the held-back tracks, lowered the overflow; they are in the flow, off by default.
-- The masq revision has been placed, clocked and routed globally with the base's closure scripts (run
-  `masq_route_01`): 58,468 cells, 55.1% starting utilization in the base outline, skew 32.7 ps, setup +4.5 ps and
-  hold +5.1 ps at the global route stage, 3,747 of CUGR overflow. It is not routed in detail or signed off, and its
-  views and the pin comparison of the two final databases wait for routed databases of both revisions.
+- The masq revision has been built with the base's closure scripts through a detailed route capped at two passes
+  (run `masq_route_01`): 58,468 cells, 55.1% starting utilization in the base outline, skew 32.7 ps, setup +4.5 ps
+  and hold +5.1 ps at the global route stage, 3,747 of CUGR overflow, 32,224 router markers standing. Its hand-off
+  views were built from that database. A sign-off run on it fails slack (-44.6 ps), electrical (449 slew pins) and
+  LVS (706 shorts), which follow from the unfinished route, and could not run `frozen`, since no base final database
+  of the current flow exists; the pin comparison of two final databases waits for the same.
 - Mutant 14 of the default draw (a tag RAM write clock inverted) survives, as `doc/verification.rst` explains.
 
 ## Use
