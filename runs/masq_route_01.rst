@@ -149,7 +149,8 @@ was written:
 
    ERROR frozen       0 of 1 items passed, 0 s
            error run: frozen.start: there is no file build/base/final.odb
-   PASS  lock, placement, grid, design, size, structure, bench, macros, coverage, crossings, equiv, parasitics, corners
+   PASS  lock, placement, grid, design, size, structure, bench, macros, coverage, crossings, equiv, parasitics, corners,
+         power, gatesim
    N/A   rebuilt, antenna
    FAIL  electrical   6 of 13 items passed
            fail slew/func/SS: 449 pins over; worst u_regs.event_counter[17].u_clock_gate.u_icg/SE 1.115 ns
@@ -166,4 +167,6 @@ was written:
 stopped before it wrote one); the masq floorplan took the outline from the base's grid database, which holds the same
 pins, macros and outline. The misses in slew, slack and LVS follow from the 32,224 router markers of a route capped
 at two passes, as they did on base (runs/base_route_02.rst). The masq bench, coverage, crossings, equivalence and
-size checks pass on the masq netlist and layout.
+size checks pass on the masq netlist and layout, and so do power and the gate-level simulation. The run had not
+ended when this record was written (drc, routing, ir, clocks and mutants were still running); ``signoff/pending``
+lists the misses seen.
