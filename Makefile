@@ -155,6 +155,13 @@ demand_trace: $(BUILD_DIR)/$(TRACE_STAGE).odb
 	mkdir -p $(BUILD_DIR)/reports
 	TRACE_DATABASE=$< TRACE_REPORT=$(BUILD_DIR)/reports/$(TRACE_STAGE)_demand.txt $(OPENROAD) scripts/demand_trace.tcl
 
+# Nets crossing the north band at given x, by the register that starts them: make band_cut CUT_X="60 115 175"
+.PHONY: band_cut
+CUT_STAGE ?= 8_detail_place
+CUT_X     ?= 60 115 175
+band_cut: $(BUILD_DIR)/$(CUT_STAGE).odb
+	CUT_DATABASE=$< CUT_X="$(CUT_X)" $(OPENROAD) scripts/band_cut.tcl
+
 clean:
 	rm -rf $(BUILD_DIR)
 

@@ -72,6 +72,41 @@ foreach layer {M2 M4 M5 M6} {
   puts $figures $line
   puts $line
 }
+
+# PATCH ABOVE BANKS 2 AND 3
+# The same figures for the north band's bottom 16.44 um (up to y = 135 um) at x 90 to 140 um, where run base_route_03's
+# detailed route left 2,303 of its 2,417 markers, and for the same strip of band at x 20 to 55 and 165 to 200 um, the
+# mouths of the other two channels.
+foreach layer {M2 M4 M5 M6} {
+  set usage [dict create patch {} mouths {}]
+  set table [open $build/reports/trial_${router}_${adjustment}_congestion_$layer.csv]
+  gets $table
+  while {[gets $table line] >= 0} {
+    lassign [split $line ,] x0 y0 x1 y1 value
+    if {$y0 < $row_top || $y1 > $row_top + 16.44} continue
+    if {$x0 >= 90.0 && $x1 <= 140.0} {
+      dict lappend usage patch $value
+    } elseif {($x0 >= 20.0 && $x1 <= 55.0) || ($x0 >= 165.0 && $x1 <= 200.0)} {
+      dict lappend usage mouths $value
+    }
+  }
+  close $table
+  set line [format "%-3s" $layer]
+  foreach part {patch mouths} {
+    set values [lsort -real [dict get $usage $part]]
+    if {![llength $values]} {
+      error "no $layer congestion cells in the $part strip"
+    }
+    set over 0
+    foreach value $values {
+      if {$value > 100.0} { incr over }
+    }
+    append line [format "  %s %4.0f%% median, %4.1f%% over 100%%" $part [lindex $values [expr {[llength $values] / 2}]] \
+      [expr {100.0 * $over / [llength $values]}]]
+  }
+  puts $figures $line
+  puts $line
+}
 close $figures
 
 # DEMAND BY CLASS

@@ -333,6 +333,25 @@ if {[info exists ::env(PORT_ANCHOR)] && $::env(PORT_ANCHOR)} {
   }
 }
 
+# CAPTURE SLOTS IN THE SOUTH BAND
+# CAPTURE_SOUTH=list of banks holds those banks' header capture slots and learn selects in the south band under
+# their bank, spread over the bank's width. Left free, the placer puts five sixths of the capture slots of every bank
+# in the north band beside the strip path, and those of banks 2 and 3 meet the band's crossing traffic above the
+# middle channel, where run base_route_03's detailed route left 2,303 of its 2,417 markers. The bank's write data
+# enters its channel from the south mouth instead, and the header beats cross the row on M5 and M7 over the bank.
+if {[info exists ::env(CAPTURE_SOUTH)] && [llength $::env(CAPTURE_SOUTH)]} {
+  foreach bank $::env(CAPTURE_SOUTH) {
+    set sram [$block findInst "u_hcache_data.bank_stage\\\[$bank\\\].u_data_bank.u_sram"]
+    if {$sram eq "NULL"} {
+      error "CAPTURE_SOUTH: no data bank $bank"
+    }
+    set box [$sram getBBox]
+    anchor_registers "CAPTURE_SOUTH bank $bank" "^u_hcache_post\\.bank_stage\\\\\\\[$bank\\\\\\\]\\.(capture|learn_select)" \
+      [expr {double([$box xMin]) / $dbu + 1.0}] [expr {double([$core yMin]) / $dbu + 1.0}] \
+      [expr {double([$box xMax]) / $dbu - 1.0}] [expr {double($row_bottom) / $dbu - 1.0}]
+  }
+}
+
 if {[llength $held]} {
   global_placement -skip_initial_place -density $density -timing_driven -routability_driven
   foreach inst $held {

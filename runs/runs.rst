@@ -267,3 +267,13 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - not routed
      - not reported
      - 48.5% at the floorplan
+   * - base_route_04 (CAPTURE_SOUTH=3)
+     - 5922ca4 (build at 834d211)
+     - detailed placement with bank 3's capture slots held in the south band during global placement
+     - +1.7
+     - 0
+     - not reported
+     - 985 against 752 (wire, trial, shares by layer)
+     - not routed
+     - not reported
+     - 48.5% at the floorplan

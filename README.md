@@ -166,6 +166,7 @@ runs again only when the content of its scripts changes:
 | `make scan-shift`, `make xcheck-netlist` | scan shift through every chain, four-state reset check on a netlist |
 | `make bench`, `mutants`, `model`, `model-mutants` | testbench, mutants, Murphi models |
 | `make demand_trace` | wire demand by unit and bus class, on a build with `SYNTH_HIERARCHICAL=1` |
+| `make band_cut` | nets crossing the north band at given x, by the register or port that starts them |
 | `make masq_source`, `make ... REVISION=masq` | masq copy of `rtl/`, `tb/` and `model/` with `eco/masquerade/*.patch` applied, then any stage |
 | `make compare_pins` | every pin of the base and masq final databases compared |
 | `make signoff` | both revisions rebuilt to their views, signed off, the project's scripts, then the pin comparison |
@@ -174,7 +175,8 @@ runs again only when the content of its scripts changes:
 passes; run `base_route_01` used both, and run `base_route_02` capped the route at seven passes. `ECO_REPAIR=0` makes
 the ECO stage time the routed database with extracted parasitics and write it through without repair.
 `PLACE_DENSITY`, `STRIP_ANCHOR=1`, `COUNTER_ANCHOR=1` and `PORT_ANCHOR=1` are the global placement trials of run
-`base_groute_03`, and `MOUTH_DENSITY` that of run `base_route_03`; the flow leaves them at their defaults.
+`base_groute_03`, `MOUTH_DENSITY` that of run `base_route_03` and `CAPTURE_SOUTH` that of run `base_route_04`; the
+flow leaves them at their defaults.
 `TRIAL_ADJUSTMENT` routes a trial with one share held back on M2 to M7 in place of the flow's shares by layer. Set `REVISION` to choose the revision. The full sign-off run is
 `signoff run signoff/recanati_sfp.toml -D revision=base`.
 
