@@ -14,7 +14,7 @@ stage, whose own detailed route starts from the routed wires and goes on clearin
 Placement trials
 ----------------
 
-Both trials were placed again from this build's grid database (``5_pdn``) and routed globally with CUGR at the flow's
+The trials were placed again from this build's grid database (``5_pdn``) and routed globally with CUGR at the flow's
 shares by layer (``make congestion TRIAL_STAGE=8_detail_place TRIAL_ROUTER=cugr``). ``flow/congestion.tcl`` now also
 prints the figures of the patch where run base_route_03's markers lay (the north band's bottom 16.44 um at x 90 to
 140 um) beside the same strip at the other two channels' mouths (x 20 to 55 and 165 to 200 um).
@@ -93,3 +93,25 @@ three lines. The excess at the middle comes from the register file: the static r
 of ``u_regs`` (1,312 registers) sit at x 60 to 140 um in the band, their loads mostly in its upper half (y 136 to 148 um), beside the register ring's pins on the
 north edge, and their values and selects fan out both ways. The same stretch of band also holds the capture slots of
 banks 2 and 3 and the middle channel's mouth. The register file's placement is the lead for the next pass.
+
+Event counters at the band's east end
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first step on that lead is an option that the flow already has: ``COUNTER_ANCHOR=1`` holds the 512 event-counter
+registers in the north band east of bank 5 (x 186 to 241 um) during global placement, as run base_groute_03 tried
+under the flat 0.3. Placed again on one thread (the other figures of this record are from placements on eight and
+three threads, so a part of the difference may come from the thread count):
+
+.. code-block:: text
+
+   COUNTER_ANCHOR=1      Total wire overflow:   1370
+   M2   patch   93% median, 31.7% over 100%  mouths   72% median, 13.2% over 100%
+   M4   patch   89% median, 14.4% over 100%  mouths   79% median,  6.5% over 100%
+   M2   north   75% median, 13.0% over 100%  ...  south   67% median,  6.5% over 100%
+
+Setup after detailed placement was +0.04 ps. The counters' 512 registers at the east end left the patch as it was
+and loaded the east channel's mouth (13.2% of M2 cells over against 3.7%), since their incrementers and the read
+multiplexer stay joined to the rest of the register file in the middle. Moving one group of registers by hand has now
+failed three times (the columns of run base_lever2_01, bank 3's capture slots, the counters); the register file's
+traffic has to be taken out of the band at its source, in the RTL or the pin plan, which is a change for a pass with
+its own design review.

@@ -277,3 +277,13 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - not routed
      - not reported
      - 48.5% at the floorplan
+   * - base_route_04 (COUNTER_ANCHOR=1)
+     - 5922ca4 (build at 834d211)
+     - detailed placement with the event counters held east of bank 5 during global placement, one thread
+     - +0.04
+     - 0
+     - not reported
+     - 1,370 against 752 (wire, trial, shares by layer)
+     - not routed
+     - not reported
+     - 48.5% at the floorplan
