@@ -98,7 +98,9 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
     }
   }
   puts "ECO: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
-  global_route -end_incremental -use_cugr
+  # The incremental route is FastRoute's, as started above: with -use_cugr the end of an incremental route on a
+  # database read from disk stopped with a segmentation fault in CUGR::updateDbCongestion (run base_route_04).
+  global_route -end_incremental
   set_routing_layers -signal M2-M7 -clock M4-M7
   detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 -output_drc $build/reports/13_eco_drc.rpt
   extract_and_time after
