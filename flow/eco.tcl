@@ -23,7 +23,6 @@ puts "renamed $renamed stale scan output nets"
 # and timed at the slow and fast corners together.
 proc extract_and_time {label} {
   global build platform
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/reports/13_eco_$label.spef
   foreach corner {slow fast} {
@@ -39,13 +38,82 @@ set ::clock_tree_built 1
 read_constraints func
 set_parasitics
 set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
 extract_and_time before
 
 # REPAIR
-# ECO_REPAIR=0 writes the routed database through unchanged. Otherwise setup and then hold are repaired on the
-# extracted parasitics, under the barred-cell list, with the shift-mode hold paths freed as at the tree stage. Every
-# cell that exists before the repair is locked, so that legalization moves only new and resized cells.
-if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+# ECO_REPAIR chooses the repair on the routed database, always under the barred-cell list:
+#   vt (the default) repairs setup by Vt swaps only. ASAP7's L, R and SL cells of one function share their layout and
+#     pins, so the routed wires stay valid and no cell moves; the script stops if a swap changed a cell's size or
+#     pins, or added or removed a cell. Hold is timed but not repaired.
+#   full repairs setup and then hold with every move, legalizes the new and resized cells, takes the wires off their
+#     nets and routes them again. Run base_route_04 found this path broken: the incremental global route, started on
+#     a database read from disk, rewrote the guides of nets it had not routed (16,753 pins outside their guides), and
+#     the detailed router then stopped with a segmentation fault in its first pass.
+#   0 writes the routed database through unchanged.
+set mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "vt"}]
+if {$mode ni {0 vt full}} {
+  error "ECO_REPAIR is 0, vt or full, not $mode"
+}
+
+# A pin's shapes as text: layer and box of each, in the master's own coordinates.
+proc pin_shapes {mterm} {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+if {$mode eq "vt"} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+  }
+  set_dont_use_cells
+  # A swap marks the cell's nets dirty for the global router, which stops with a segmentation fault in addDirtyNet
+  # unless an incremental route has been started. It is started, and never ended, so no net is routed again and
+  # the guides stay as the detailed route left them.
+  source $::env(PROJECT_ROOT)/flow/route_layers.tcl
+  set_global_route_layers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_size_down -skip_buffer_removal -skip_last_gasp -max_passes 5
+  reset_dont_use
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      error "ECO: the Vt repair added cell $name"
+    }
+    lassign [dict get $before $name] master location orient
+    dict unset before $name
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      error "ECO: the Vt repair moved $name"
+    }
+    set new [$inst getMaster]
+    if {$new eq $master} continue
+    if {[$new getWidth] != [$master getWidth] || [$new getHeight] != [$master getHeight]} {
+      error "ECO: $name went from [$master getName] to [$new getName], of another size"
+    }
+    foreach mterm [$master getMTerms] {
+      set other [$new findMTerm [$mterm getName]]
+      if {$other eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $other]} {
+        error "ECO: $name went from [$master getName] to [$new getName], whose pin [$mterm getName] differs"
+      }
+    }
+    incr swapped
+  }
+  if {[dict size $before]} {
+    error "ECO: the Vt repair removed [dict size $before] cells, first [lindex [dict keys $before] 0]"
+  }
+  puts "ECO: $swapped cells swapped to another Vt, each with the same size and pin shapes; no wire changed"
+  extract_and_time after
+}
+
+if {$mode eq "full"} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]

@@ -115,3 +115,75 @@ multiplexer stay joined to the rest of the register file in the middle. Moving o
 failed three times (the columns of run base_lever2_01, bank 3's capture slots, the counters); the register file's
 traffic has to be taken out of the band at its source, in the RTL or the pin plan, which is a change for a pass with
 its own design review.
+
+Detailed route
+--------------
+
+``make detail_route NUM_CORES=14 DRT_END_ITERATION=9`` from the global route stage of run base_route_03. The router
+ran ten passes (iterations 0 to 9: it stops after the pass whose number exceeds the cap) and wrote
+``12_detail_route``. Every pass ended with the same markers as run base_route_03 on twelve threads, so the router
+repeats exactly across these thread counts:
+
+.. list-table:: Router markers after each pass, fourteen threads
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+     - Minutes
+   * - 0
+     - 50,497
+     - 15
+   * - 1
+     - 17,785
+     - 17
+   * - 2
+     - 16,004
+     - 12
+   * - 3
+     - 7,177
+     - 12
+   * - 4
+     - 5,870
+     - 7
+   * - 5
+     - 4,815
+     - 6
+   * - 6
+     - 4,456
+     - 6
+   * - 7
+     - 4,147
+     - 7
+   * - 8
+     - 3,923
+     - 10
+   * - 9
+     - 3,494
+     - 16
+
+Pin access took 9 minutes and the passes 108, with a peak of 15.8 GB; the route has 996,663 um of wire and 966,357
+vias. Of the 3,494 markers (``reports/12_route_drc.rpt``), 3,174 lie in the patch above banks 2 and 3 (x 90 to 140
+um, y 118.56 to 135 um), 152 elsewhere in the north band, 156 in the south band and 12 over the row; by type
+Lef58EolKeepOut 1,390, Short 992, Lef58SpacingEndOfLine 313, Metal Spacing 290, Lef58CutSpacingTable 232; by layer M2
+1,143, M4 1,143, M3 634, M5 219.
+
+ECO stage
+---------
+
+Timed with the routed wires extracted (``flow/eco.tcl``, slow and fast corners together):
+
+.. code-block:: text
+
+   ECO before:
+   worst slack max -82.02
+   tns max -2051.04
+   worst slack min -1.61
+   tns min -1.90
+
+The repair took setup to +0.64 ps on 142 endpoints (22 cells resized, 20 of them to another Vt, one buffer, one pin
+swap) and hold to +2.18 ps with six hold buffers, on the repaired nets' estimated parasitics, and moved 28 cells by
+at most 0.5 um. The first attempt then stopped with a segmentation fault in ``CUGR::updateDbCongestion`` when the
+incremental global route was ended with ``-use_cugr``; the incremental route is FastRoute's from its start, and it
+now ends with FastRoute too. The 71 nets of the changed cells lose their wires and are routed again by the detailed
+router, which starts from the routed wires: its first three passes route only nets without wires, and the later
+passes go on clearing the markers that remain.

@@ -172,8 +172,10 @@ runs again only when the content of its scripts changes:
 | `make signoff` | both revisions rebuilt to their views, signed off, the project's scripts, then the pin comparison |
 
 `GRT_REPAIR=0` leaves the repairs out of the global route stage and `DRT_END_ITERATION` caps the detailed router's
-passes; run `base_route_01` used both, and run `base_route_02` capped the route at seven passes. `ECO_REPAIR=0` makes
-the ECO stage time the routed database with extracted parasitics and write it through without repair.
+passes; run `base_route_01` used both, and run `base_route_02` capped the route at seven passes. The ECO stage times the routed database with extracted
+parasitics and by default repairs setup with Vt swaps only, which keep every cell's size, pins and wires
+(`ECO_REPAIR=vt`); `ECO_REPAIR=0` writes the database through without repair, and `ECO_REPAIR=full` repairs with
+every move and routes the changed nets again, a path that fails at present (`runs/base_route_04.rst`).
 `PLACE_DENSITY`, `STRIP_ANCHOR=1`, `COUNTER_ANCHOR=1` and `PORT_ANCHOR=1` are the global placement trials of run
 `base_groute_03`, `MOUTH_DENSITY` that of run `base_route_03` and `CAPTURE_SOUTH` that of run `base_route_04`; the
 flow leaves them at their defaults.
