@@ -268,7 +268,7 @@ Mutation check
 --------------
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in control logic, and runs the twelve runs on
-each. We ran ``signoff run signoff/recanati_sfp.toml -D revision=base --only lock,design,bench,coverage,mutants``
+each. ``signoff run signoff/recanati_sfp.toml -D revision=base --only lock,design,bench,coverage,mutants`` was run
 on the RTL of commit 63eb269 with the bench of commit edae142. The default draw had 29 of 30 and 20 of 20 caught,
 after 2 control mutants were replaced as proved equivalent, against bars of 26 and 14. Coverage in the same run
 reached 99.6% of lines and 99.3% of branches, and the three branches left are in ``rsfp_regs`` (two) and
@@ -282,8 +282,8 @@ survive:
 
 * A clock inverted at the write clock of a tag RAM (mutant 14 of the default draw), and at the ``CLK`` pin of a header
   capture clock gate in the strip aligner (default draw at c808a77). Each moves a write half a cycle early, onto the
-  falling edge, with the same enable and data, because both come from registers. We did not find a port behaviour
-  fixed by the interface note that this changes in zero-delay simulation. The header beat is read only after its
+  falling edge, with the same enable and data, because both come from registers. No port behaviour
+  fixed by the interface note was found that this changes in zero-delay simulation. The header beat is read only after its
   packet's learn has been taken, and a tag read in the half cycle before a write to its set decides at most whether a
   restore at the edge of a learn or an aging visit hits, which the note leaves open (scenario C11).
 * The restore path's flow hash treating other IP versions as IPv4 (``--seed 2``). A restore of another version is
@@ -473,11 +473,11 @@ against bars of 26 and 14, after 2 control mutants were replaced as proved equiv
   the slot's fire. This is base staging logic. The base run ``late_learns`` catches it on the base RTL (mutant 91
   there), but the masq bench list does not include that run yet, and the masq draw was not run again.
 * Mutant 98 (control), the masquerading candidate term stuck at 1 in the load of beat 0 into the rotator output
-  register, so that every packet's beat 0 is loaded there and marked as a possible masquerading beat 0. We added
-  the held leaders to ``masq_backpressure`` for it and replayed the mutant against every run at seeds 1 to 5, and
+  register, so that every packet's beat 0 is loaded there and marked as a possible masquerading beat 0. The held
+  leaders were added to ``masq_backpressure`` for it and the mutant was replayed against every run at seeds 1 to 5, and
   it was not caught. The mark is used only together with the fire of a masquerading verdict. By the plan's strip
-  table that fire comes before the next packet's beat 1 is consumed, so we expect the mark never to meet a
-  verdict. This is our reading of the plan and the mutated line, not a proof.
+  table that fire comes before the next packet's beat 1 is consumed, so the mark is expected never to meet a
+  verdict. This is a reading of the plan and the mutated line, not a proof.
 
 Seen to fail
 ^^^^^^^^^^^^
@@ -686,7 +686,7 @@ Pin comparison
 ``scripts/compare_pins.tcl`` (``make compare_pins``) reads two final databases, by default ``build/base/final.odb``
 and ``build/masq/final.odb``, and compares every pin by name, supply pins included: direction, signal type, and each
 shape with its layer, box and placement status. It prints each difference and fails on any, on a pin that only one
-database has, and when a database is missing. We saw it fail on a copy of the final database of run base_route_01
+database has, and when a database is missing. It was seen to fail on a copy of the final database of run base_route_01
 in which ``net_rx_tdata[0]`` was moved 0.384 um along the west edge (its pin made again with the shifted box by
 ``odb::dbBPin_create`` in a scratch OpenROAD session, copy not kept), with ``FAIL net_rx_tdata[0] has PLACED M6
 (0.000 126.656 0.069 126.688) in build/base/final.odb, PLACED M6 (0.000 127.040 0.069 127.072) in ...``. It also
@@ -696,6 +696,6 @@ grid and global placement stages built from a stand-in patch. No masq final data
 
 ``flow/base_outline.tcl`` writes the base outline that the masq floorplan is keyed to. It stops with an error when
 the base database is missing (``no base database /tmp/none.odb``, exit status 1), when the file is not a database,
-and when the database has no macro or no signal pin shape; we saw the last on a copy of the base floorplan database
+and when the database has no macro or no signal pin shape; the last was seen on a copy of the base floorplan database
 with every signal pin's shapes removed (``/tmp/nomacro.odb has 8 macros and 0 pin shapes``, copy not kept). On the
 base grid database of run base_route_03 it wrote 8 macros and 1,283 pin shapes.

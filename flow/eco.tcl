@@ -74,15 +74,16 @@ if {$mode eq "vt"} {
   }
   set_dont_use_cells
   # A swap marks the cell's nets dirty for the global router, which stops with a segmentation fault in addDirtyNet
-  # unless an incremental route has been started. It is started, and never ended, so no net is routed again and
-  # the guides stay as the detailed route left them.
+  # unless an incremental route has been started; once started, it takes the wires off those nets (run
+  # base_route_04: 215 nets left open). So the repair only chooses the swaps here, and they are made below on a
+  # second copy of the routed database that no router watches.
   source $::env(PROJECT_ROOT)/flow/route_layers.tcl
   set_global_route_layers
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_size_down -skip_buffer_removal -skip_last_gasp -max_passes 5
   reset_dont_use
-  set swapped 0
+  set swaps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -93,24 +94,74 @@ if {$mode eq "vt"} {
     if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
       error "ECO: the Vt repair moved $name"
     }
-    set new [$inst getMaster]
-    if {$new eq $master} continue
-    if {[$new getWidth] != [$master getWidth] || [$new getHeight] != [$master getHeight]} {
-      error "ECO: $name went from [$master getName] to [$new getName], of another size"
+    if {[$inst getMaster] ne $master} {
+      lappend swaps [list $name [$master getName] [[$inst getMaster] getName]]
     }
-    foreach mterm [$master getMTerms] {
-      set other [$new findMTerm [$mterm getName]]
-      if {$other eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $other]} {
-        error "ECO: $name went from [$master getName] to [$new getName], whose pin [$mterm getName] differs"
-      }
-    }
-    incr swapped
   }
   if {[dict size $before]} {
     error "ECO: the Vt repair removed [dict size $before] cells, first [lindex [dict keys $before] 0]"
   }
-  puts "ECO: $swapped cells swapped to another Vt, each with the same size and pin shapes; no wire changed"
-  extract_and_time after
+
+  # ECO_CHECK_TRIAL shows the checks below failing on a bad input: "swap INST MASTER" adds a swap of the repair's
+  # kind, and "unwire NET" takes one net's wires off the copy before they are counted.
+  set trial [expr {[info exists ::env(ECO_CHECK_TRIAL)] ? $::env(ECO_CHECK_TRIAL) : ""}]
+  if {[lindex $trial 0] eq "swap"} {
+    set inst [$block findInst [lindex $trial 1]]
+    lappend swaps [list [lindex $trial 1] [[$inst getMaster] getName] [lindex $trial 2]]
+  }
+  foreach swap $swaps {
+    lassign $swap name old new
+    set master [[ord::get_db] findMaster $old]
+    set other_master [[ord::get_db] findMaster $new]
+    if {$master eq "NULL" || $other_master eq "NULL"} {
+      error "ECO: no master $old or $new for $name"
+    }
+    if {[$other_master getWidth] != [$master getWidth] || [$other_master getHeight] != [$master getHeight]} {
+      error "ECO: $name went from $old to $new, of another size"
+    }
+    foreach mterm [$master getMTerms] {
+      set other [$other_master findMTerm [$mterm getName]]
+      if {$other eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $other]} {
+        error "ECO: $name went from $old to $new, whose pin [$mterm getName] differs"
+      }
+    }
+  }
+
+  # The swaps on a fresh copy of the routed database, whose nets are then counted for lost wires.
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $build/12_detail_route.odb
+  set routed_block [[$routed getChip] getBlock]
+  set list [open $build/reports/13_eco_swaps.txt w]
+  foreach swap $swaps {
+    lassign $swap name old new
+    set inst [$routed_block findInst $name]
+    set master [$routed findMaster $new]
+    if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      error "ECO: cannot swap $name from $old to $new in the routed database"
+    }
+    if {![$inst swapMaster $master]} {
+      error "ECO: swapMaster refused $name to $new"
+    }
+    puts $list "$name $old $new"
+  }
+  close $list
+  if {[lindex $trial 0] eq "unwire"} {
+    odb::dbWire_destroy [[$routed_block findNet [lindex $trial 1]] getWire]
+  }
+  set unwired 0
+  foreach net [$routed_block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr unwired
+    }
+  }
+  puts "ECO: [llength $swaps] cells swapped to another Vt, each with the same size and pin shapes\
+    (reports/13_eco_swaps.txt); $unwired nets of two or more pins without wires after the swaps"
+  if {$unwired} {
+    error "ECO: $unwired nets lost their wires in the swaps"
+  }
+  odb::write_db $routed $build/13_eco.odb
+  exit
 }
 
 if {$mode eq "full"} {

@@ -180,10 +180,119 @@ Timed with the routed wires extracted (``flow/eco.tcl``, slow and fast corners t
    worst slack min -1.61
    tns min -1.90
 
-The repair took setup to +0.64 ps on 142 endpoints (22 cells resized, 20 of them to another Vt, one buffer, one pin
-swap) and hold to +2.18 ps with six hold buffers, on the repaired nets' estimated parasitics, and moved 28 cells by
-at most 0.5 um. The first attempt then stopped with a segmentation fault in ``CUGR::updateDbCongestion`` when the
-incremental global route was ended with ``-use_cugr``; the incremental route is FastRoute's from its start, and it
-now ends with FastRoute too. The 71 nets of the changed cells lose their wires and are routed again by the detailed
-router, which starts from the routed wires: its first three passes route only nets without wires, and the later
-passes go on clearing the markers that remain.
+The full repair (``ECO_REPAIR=full``: every move, legalization of the new and resized cells, the changed nets routed
+again) took setup to +0.64 ps on 142 endpoints (22 cells resized, one buffer, one pin swap) and hold to +2.18 ps with
+six hold buffers, on the repaired nets' estimated parasitics, and moved 28 cells by at most 0.5 um. It then failed
+twice:
+
+- with ``global_route -end_incremental -use_cugr``, a segmentation fault in ``CUGR::updateDbCongestion``; the
+  incremental route is FastRoute's from its start, so it now ends with FastRoute;
+- with FastRoute, the incremental route ended, but it rewrote the guides of nets that it had not routed: the
+  detailed router found 16,753 pins outside their guides and 629 nets whose wires did not join their pins, and
+  stopped with a segmentation fault in its first pass.
+
+The stage therefore repairs setup by Vt swaps only by default (``ECO_REPAIR=vt``). ASAP7's L, R and SL cells of one
+function share their size and pin shapes, so a swap keeps the routed wires valid and moves nothing. Two more faults
+were found on the way. A swap marks the cell's nets dirty for the global router, which stopped with a segmentation
+fault in ``addDirtyNet`` unless an incremental route had been started; and with one started, the router took the
+wires off every net on a swapped cell. The sign-off run on that first database found 215 nets open and without
+parasitics (each of the eight inspected had a swapped cell on it, and had wires in the routed database), and was
+stopped. The repair now only chooses the swaps; the
+stage then makes them on a second copy of the routed database that no router watches, checks that no cell was added,
+removed or moved and that each swap kept the cell's size and pin shapes, counts the nets of two or more pins left
+without wires (none), and writes that copy. The swaps are listed in ``reports/13_eco_swaps.txt``.
+
+.. code-block:: text
+
+   ECO: 86 cells swapped to another Vt, each with the same size and pin shapes (reports/13_eco_swaps.txt);
+   0 nets of two or more pins without wires after the swaps
+
+The repair's own figure after the swaps was +0.09 ps of setup (+1.03 ps when the stage timed the extracted wires
+again before the wires were found missing, and so not a valid figure); the sign-off run below times the result.
+Hold is not repaired in this mode, and the route's 3,494 markers stand.
+
+Final database and sign-off
+---------------------------
+
+``make final views``, then ``signoff run signoff/recanati_sfp.toml -D revision=base --record -j 10`` (37 minutes)
+on ``build/base/final.odb``. It ends SIGNOFF OPEN: 23 checks pass, and routing, DRC, LVS, slack and electrical stay
+open with their pending rows.
+
+.. code-block:: text
+
+   OPEN  electrical   6 of 13 items passed
+         fail slew/func/SS: 247 pins over; worst u_hcache_tag.learn_word[39]$_DFF_P_/D 1.063 ns (at most 0.32)
+         fail port_buffers: 227 ports meet logic with no buffer or pad between
+   OPEN  slack        34 of 36 items passed
+         fail hold/func/FF: -0.00161 ns (at least 0), u_hcache_post.bank_stage[2].capture[2].whole.beat[193]$_DFF_P_/QN
+              to u_hcache_post.bank_stage[2].capture[0].whole.beat[216]$_DFF_P_/SI; 3 of 33182 endpoints miss
+   OPEN  lvs          6 of 7 items passed
+         fail shorts: 82 shorts
+   OPEN  drc          3 of 15 items passed
+   OPEN  routing      4 of 36 items passed
+   PASS  ir, clocks, power, gatesim, parasitics, equiv, mutants, coverage, bench, crossings, macros, grid, placement,
+         size, structure, design, corners, sdc, exceptions, constrained, rtl, goals, lock
+   SIGNOFF OPEN recanati_sfp-base (not signed off): 23 passed; open: routing, drc, lvs, slack, electrical
+
+.. list-table:: Sign-off figures, second and fourth passes
+   :header-rows: 1
+
+   * - Figure
+     - base_route_02
+     - base_route_04
+   * - setup at SS
+     - -171 ps (494 endpoints)
+     - +0.6 ps
+   * - hold at FF
+     - -5.9 ps (4 endpoints)
+     - -1.6 ps (3 endpoints)
+   * - slew misses at SS
+     - 277
+     - 247
+   * - router markers / sign-off routing violations
+     - 10,898
+     - 3,494 / 3,465
+   * - shorts traced in the GDS
+     - 159
+     - 82
+   * - database shapes missing from the GDS
+     - 25
+     - 0
+   * - DRC items failing
+     - 22 of 24
+     - 12 of 15
+   * - wire
+     - 1,007,192 um
+     - 996,664 um
+   * - power on the workload
+     - 79.1 mW
+     - 79.1 mW
+   * - IR drop, VDD / VSS
+     - 0.92% / 0.74%
+     - 0.92% / 0.74%
+
+The DRC rules that fail lie mostly in the patch above banks 2 and 3 (M4 spacing and bends, M5 and V4 spacing); a few
+wide-wire items on M6 and M7 lie in the bands' ends. On the same database the project's scripts pass: ``make
+scan-shift`` (16 chains, 15,618 scan flops), ``make xcheck-netlist`` (3,311 core and 327 ring cycles), ``make check
+CHECK_STAGE=13_eco``, ``make cell_mix`` (SLVT 9.0% of 58,577 cells) and ``make clock_report CLOCK_STAGE=final``:
+
+.. code-block:: text
+
+   corner slow: core_clk skew 43.2 ps, port registers 16.1 ps spread, clock pin slew 45.4 ps (typical 40.6 ps)
+   corner fast: core_clk skew 38.3 ps, port registers -12.0 to +7.9 ps, clock pin slew 39.1 ps
+   macro clock lead at FF: banks 39.3 to 44.3 ps, tag read clocks 39.5 and 40.7 ps, tag write clocks 51.5 and 48.1 ps
+   clock tree cells 1450, clock gates 227, hold buffers 1611
+
+Tag RAM 0's write clock leads by 51.5 ps at FF, 1.5 ps over the 50 ps of design review R10. ``runs/base_route_04_layout.png``
+is the final database.
+
+Next
+----
+
+- The patch above banks 2 and 3 is the one cause of the routing, DRC and LVS misses. Moving groups of registers
+  during placement made it worse three times; the register file's crossing traffic has to come out of the band's
+  middle at its source (RTL or pin plan, with a design review), judged with the trial route's patch figures and
+  ``make band_cut``.
+- The ECO stage needs a rerouting path that keeps the guides of untouched nets, for the hold and slew repairs.
+- The detailed router can write a database after every pass (its ``snapshot`` debug switch); a long route can then
+  be stopped at any pass.

@@ -287,3 +287,13 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - not routed
      - not reported
      - 48.5% at the floorplan
+   * - base_route_04
+     - 5922ca4 (global route of the build at 834d211)
+     - detailed route of ten passes, ECO stage with 86 Vt swaps, final database, full sign-off run
+     - +0.6 (SS, extracted, sign-off)
+     - 0
+     - -1.6 (FF, 3 endpoints)
+     - 1,565 (wire, global route)
+     - 3,494 router markers after ten passes; 82 shorts traced
+     - 10,505
+     - 48.5% at the floorplan

@@ -7,45 +7,46 @@ header cache of two tag SRAMs and six data SRAMs and leave for the network (`net
 register ring in its own 100 MHz clock. The block is delivered in two revisions in one outline: base, and masq with
 the final RTL drop (the masquerading proxy).
 
-![Routed base revision](runs/base_route_02_layout.png)
+![Routed base revision](runs/base_route_04_layout.png)
 
-The picture is the base revision after detailed routing (run `base_route_02`, signal layers M2 to M7): six data banks
-in a row across the middle, the two tag RAMs stacked at the east end, the strip path in the north band and the
-restore path in the south band.
+The picture is the base revision's final database (run `base_route_04`, signal layers M2 to M7): six data banks in a
+row across the middle, the two tag RAMs stacked at the east end, the strip path in the north band and the restore
+path in the south band.
 
 ## Targets and results
 
 Figures of the routed base revision come from the full `signoff run signoff/recanati_sfp.toml -D revision=base
---record -j 8` of run `base_route_02` on the build of commit `1dbb252` (RTL `5922ca4`, placement and tree scripts of
-`82e056b`, global route of `48edb89`, detailed route capped at seven passes; recorded in `runs/signoff.csv`), and
-the project's own figures from the same database (`runs/base_route_02.rst`); it is still the newest full run, since the detailed route of run `base_route_03` was stopped for time before it wrote a database. Nothing is signed off: the run ends
-SIGNOFF FAIL, with routing, DRC, LVS, slack and electrical open and every miss listed in `signoff/pending`. The run
-also failed `ir` and `clocks` only because their pending rows had nothing left to cover; those rows are removed at
-this landing, so both now pass. The first pass (run `base_route_01`) is given for comparison.
+--record -j 10` of run `base_route_04` (recorded in `runs/signoff.csv`, commit `FIGCOMMIT`): the global route of run
+`base_route_03` (build of commit `834d211`, RTL `5922ca4`), a detailed route of ten passes, and the ECO stage's Vt
+swaps (`runs/base_route_04.rst`). The project's own figures come from the same final database. Nothing is signed
+off: the run ends SIGNOFF OPEN, with routing, DRC, LVS, slack (hold by 1.6 ps) and electrical open and every miss
+listed in `signoff/pending`; the other 23 checks pass. The first and second passes (runs `base_route_01` and
+`base_route_02`) are given for comparison.
 
-| Target | Specification | Measured (`base_route_02`) | First pass | Source |
-| --- | --- | --- | --- | --- |
-| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | -171 ps worst setup slack at SS, 494 endpoints (func) | -708 ps, 2,610 endpoints | signoff slack |
-| Hold | 8 ps uncertainty, at SS and FF | -5.9 ps at FF, 4 endpoints | -105 ps, 1,460 endpoints | signoff slack |
-| Strip latency | at most 11 cycles | 10 cycles | 10 | signoff bench |
-| Restore latency | at most 11 cycles | 9 cycles | 9 | signoff bench |
-| Strip rate | 256 Gb/s | 256.0 Gb/s | 256.0 | signoff bench |
-| Restore rate | 256 Gb/s | 256.0 Gb/s | 256.0 | signoff bench |
-| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 51,390 cells after synthesis (sign-off's count), 58,567 placed with 1,450 tree cells and 1,605 hold buffers | 57,710 and 74,292 | signoff size, `make clock_report`, `make cell_mix` |
-| Starting utilization | 50% at 1.6:1 | 48.5% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); 54.9% of cells on the routed database | 50.0% | `build/base/reports/outline.txt`, `make check` |
-| SLVT share | at most 35% of cells | 8.9% | 6.9% | `make cell_mix` |
-| Clock tree | core_clk skew at most 60 ps at SS, extracted | 36.1 ps at SS (347.9 to 384.0 ps), 38.7 ps at FF; port registers -16.5 to +4.7 ps off the mean | 229 ps | `make clock_report CLOCK_STAGE=final` |
-| Port register skew | 5% of the period | 14.0 ps at SS, 0 of 1,794 over | 66 ps | signoff clocks |
-| Clock pin slew | at most 60 ps at TT | 33.7 ps | 181 ps | signoff clocks |
-| Macro clock lead | 30 to 50 ps at FF (R10) | 32.5 to 45.2 ps at FF on the ten macro clock pins | | `make clock_report CLOCK_STAGE=final` |
-| Static IR drop | 3% per rail | VDD 0.92% (6.5 mV), VSS 0.74% (5.2 mV) | VSS 23.8% | signoff ir |
-| Routing | M2 to M7 signals, M8 and M9 power | 10,898 router markers after seven capped passes, 159 traced shorts, DRC in 22 of 24 items | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
-| Power | | 79.1 mW on the workload, 61.0 mW of it the macros' stated power (estimate) | 80.9 mW | signoff power |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 in control | 28 of 30, 20 of 20 | signoff mutants |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches, no exclusion | 99.4%, 99.2% | signoff coverage |
+| Target | Specification | Measured (`base_route_04`) | Second pass (`base_route_02`) | First pass | Source |
+| --- | --- | --- | --- | --- | --- |
+| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +0.6 ps worst setup slack at SS (func), none missing | -171 ps, 494 endpoints | -708 ps, 2,610 endpoints | signoff slack |
+| Hold | 8 ps uncertainty, at SS and FF | -1.6 ps at FF, 3 endpoints | -5.9 ps, 4 endpoints | -105 ps, 1,460 endpoints | signoff slack |
+| Strip latency | at most 11 cycles | 10 cycles | 10 | 10 | signoff bench |
+| Restore latency | at most 11 cycles | 9 cycles | 9 | 9 | signoff bench |
+| Strip rate | 256 Gb/s | 256.0 Gb/s | 256.0 | 256.0 | signoff bench |
+| Restore rate | 256 Gb/s | 256.0 Gb/s | 256.0 | 256.0 | signoff bench |
+| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 51,390 cells after synthesis (sign-off's count), 58,577 in the final database with 1,450 tree cells and 1,611 hold buffers | 51,390 and 58,567 | 57,710 and 74,292 | signoff size, `make clock_report`, `make cell_mix` |
+| Starting utilization | 50% at 1.6:1 | 48.5% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2) | 48.5% | 50.0% | `build/base/reports/outline.txt` |
+| SLVT share | at most 35% of cells | 9.0% | 8.9% | 6.9% | `make cell_mix` |
+| Clock tree | core_clk skew at most 60 ps at SS, extracted | 43.2 ps at SS, 38.3 ps at FF; port registers -12.0 to +7.9 ps off the mean at FF | 36.1 ps | 229 ps | `make clock_report CLOCK_STAGE=final` |
+| Port register skew | 5% of the period | within it (sign-off's `clocks` passes), 16.1 ps spread at SS | 14.0 ps | 66 ps | signoff clocks, `make clock_report` |
+| Clock pin slew | at most 60 ps at TT | 40.6 ps | 33.7 ps | 181 ps | `make clock_report` |
+| Macro clock lead | 30 to 50 ps at FF (R10) | 39.3 to 44.3 ps on the banks and tag read clocks, 48.1 and 51.5 ps on the tag write clocks (1.5 ps over at tag RAM 0) | 32.5 to 45.2 ps | | `make clock_report CLOCK_STAGE=final` |
+| Static IR drop | 3% per rail | VDD 0.92%, VSS 0.74% | 0.92%, 0.74% | VSS 23.8% | signoff ir |
+| Routing | M2 to M7 signals, M8 and M9 power | 3,494 router markers after ten passes (3,174 above banks 2 and 3), 82 traced shorts, DRC in 12 of 15 items | 10,898 markers, 159 shorts | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
+| Power | | 79.1 mW on the workload (the macros' share is their stated power, an estimate) | 79.1 mW | 80.9 mW | signoff power |
+| Mutants | 26 of 30, and 14 of 20 in control | pass; mutant 14 (a tag RAM write clock inverted) survives | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | signoff mutants |
+| Coverage | 90% of lines and branches | pass, no exclusion | 99.6%, 99.3% | 99.4%, 99.2% | signoff coverage |
 
 On the same final database the project's scripts pass: `scripts/scan_shift` (16 chains, 15,618 scan flops), the
-gate-level four-state reset check, the floorplan check on `13_eco`, `make cell_mix` and `make clock_report`.
+gate-level four-state reset check (3,311 core and 327 ring cycles), the floorplan check on `13_eco`, `make cell_mix`
+and `make clock_report`.
 
 The figures of the closure work, each from the run named:
 
@@ -99,10 +100,11 @@ Closed:
 - Murphi models of the header cache (`make model`), the four-state reset check and the scan shift check.
 - The clock tree designed from the floorplan (`runs/base_clock_01.rst`): band trunks, one branch per band at each
   macro column, a gate at the head of each group, macro clock pins on their own buffers. Every post-tree repair
-  holds to the barred-cell list. On the routed database of run `base_route_02` it meets every target: 36.1 ps of
-  skew at SS, 14.0 ps of port register skew, 33.7 ps of clock pin slew at TT, a macro clock lead of 32.5 to 45.2 ps at
-  FF, and 1,605 hold buffers; sign-off's `clocks` check passes.
-- Static IR drop within 3% on both rails in sign-off's `ir` check (VDD 0.92%, VSS 0.74%, run `base_route_02`).
+  holds to the barred-cell list. On the final database of run `base_route_04` it meets every target but one: 43.2 ps
+  of skew at SS, port registers within sign-off's limit, 40.6 ps of clock pin slew at TT, 1,611 hold buffers, and a
+  macro clock lead of 39.3 to 48.1 ps at FF except tag RAM 0's write clock (51.5 ps, open below); sign-off's `clocks`
+  check passes.
+- Static IR drop within 3% on both rails in sign-off's `ir` check (VDD 0.92%, VSS 0.74%, runs `base_route_02` and `base_route_04`).
 - The power grid derived from the 3% budget, and the cause of the first pass's VSS drop (the macro halo's edge on a
   rail, which lost its vias) fixed (`runs/base_pdn_01.rst`).
 - The demand trace by unit and bus class (`runs/base_trace_01.rst`) and the pins in byte order
@@ -119,22 +121,27 @@ Closed:
 
 Open:
 - Routing: with the global route's tracks held back by layer, 1,565 of CUGR wire overflow remain at the global route
-  stage, in the middle of both bands on M2 and M4. The detailed route of run `base_route_03` had 2,417 markers after
-  eleven passes (10,898 after seven in run `base_route_02`) when it was stopped for time, so no routed database of
-  the current flow exists: routing, DRC and LVS stay open, and the newest routed figures are those of run
-  `base_route_02` (setup -171 ps, hold -5.9 ps, 277 slew pins). 2,303 of the markers lie in the north band's bottom
-  16 um above banks 2 and 3 and their pin channel, where the banks' write buses turn down into the channel; a cap on
-  the cell density there during global placement (`MOUTH_DENSITY=0.4`) made that patch worse in the trial route
-  (924 of overflow against 752 at placement) and is off by default (`runs/base_route_03.rst`). The ECO
-  stage's repair path is written but has not been run. None of the placement options of run `base_groute_03` (strip
-  stages or event counters anchored east, port registers beside their pins, a lower density target), nor the
-  placer's routability mode given the held-back tracks, lowered the overflow; they are in the flow, off by default.
+  stage, in the middle of both bands on M2 and M4, so the bar of zero overflow is not met. Run `base_route_04` took
+  that route through ten detailed-route passes, in stages for time: 3,494 router markers stand, 3,174 of them in the
+  north band above banks 2 and 3 and their pin channel. Routing, DRC (12 rules) and LVS (82 shorts) stay open on
+  them. Three placement trials against that patch made it worse (a density cap at the channel mouths, bank 3's
+  capture slots in the south band, the event counters at the east end); `make band_cut` traces the patch to the
+  register file's crossing traffic in the band's middle, a change for the RTL or pin plan with its own design review
+  (`runs/base_route_04.rst`).
+- Timing and electrical on the routed database: setup meets at SS (+0.6 ps) after the ECO stage's 86 Vt swaps, but
+  hold misses by 1.6 ps at FF (3 endpoints) and 247 pins miss the slew limit at SS, with 227 ports meeting logic
+  unbuffered. The ECO stage repairs by Vt swaps only: its full path (buffers, resizing and rerouting) fails, since the
+  incremental global route on a routed database rewrites the guides of untouched nets and the detailed router then
+  stops (`runs/base_route_04.rst`). The detailed router writes no database before its last pass, so a long route must
+  be run in stages.
+- The macro clock lead at FF is 51.5 ps at tag RAM 0's write clock, 1.5 ps over the 50 ps of design review R10.
 - The masq revision has been built with the base's closure scripts through a detailed route capped at two passes
   (run `masq_route_01`): 58,468 cells, 55.1% starting utilization in the base outline, skew 32.7 ps, setup +4.5 ps
   and hold +5.1 ps at the global route stage, 3,747 of CUGR overflow, 32,224 router markers standing. Its hand-off
   views were built from that database. A sign-off run on it fails slack (-44.6 ps), electrical (449 slew pins) and
   LVS (706 shorts), which follow from the unfinished route, and could not run `frozen`, since no base final database
-  of the current flow exists; the pin comparison of two final databases waits for the same.
+  of the current flow existed then; a base final database now exists (run `base_route_04`), and the masq revision's
+  route, sign-off and pin comparison with it have not been run.
 - Mutant 14 of the default draw (a tag RAM write clock inverted) survives, as `doc/verification.rst` explains.
 
 ## Use
