@@ -699,3 +699,24 @@ the base database is missing (``no base database /tmp/none.odb``, exit status 1)
 and when the database has no macro or no signal pin shape; the last was seen on a copy of the base floorplan database
 with every signal pin's shapes removed (``/tmp/nomacro.odb has 8 macros and 0 pin shapes``, copy not kept). On the
 base grid database of run base_route_03 it wrote 8 macros and 1,283 pin shapes.
+
+ECO swap checks
+---------------
+
+The ECO stage's Vt repair (``flow/eco.tcl``, ``ECO_REPAIR=vt``) stops when the repair added, removed or moved a cell,
+when a swap changed a cell's size or a pin's shapes, and when a net of two or more pins has no wires after the swaps
+are made on the copy of the routed database. ``ECO_CHECK_TRIAL`` feeds it a bad input. On the routed database of run
+base_route_04, in build folders of their own (not kept):
+
+.. code-block:: text
+
+   ECO_CHECK_TRIAL="swap fanout8061 BUFx4_ASAP7_75t_SL"
+   Error: eco.tcl, 165 ECO: fanout8061 went from BUFx2_ASAP7_75t_SL to BUFx4_ASAP7_75t_SL, of another size
+
+   ECO_CHECK_TRIAL="unwire _10122_"
+   ECO: 86 cells swapped to another Vt, each with the same size and pin shapes (reports/13_eco_swaps.txt); 1 nets of
+   two or more pins without wires after the swaps
+   Error: eco.tcl, 169 ECO: 1 nets lost their wires in the swaps
+
+Without a trial the same database gave 86 swaps and no net without wires. The checks for added, removed and moved
+cells and for a pin whose shapes differ have not been seen to fail on a bad input.

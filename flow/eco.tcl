@@ -146,7 +146,11 @@ if {$mode eq "vt"} {
   }
   close $list
   if {[lindex $trial 0] eq "unwire"} {
-    odb::dbWire_destroy [[$routed_block findNet [lindex $trial 1]] getWire]
+    set net [$routed_block findNet [lindex $trial 1]]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "ECO_CHECK_TRIAL: no wired net [lindex $trial 1]"
+    }
+    odb::dbWire_destroy [$net getWire]
   }
   set unwired 0
   foreach net [$routed_block getNets] {
