@@ -16,7 +16,7 @@ path in the south band.
 ## Targets and results
 
 Figures of the routed base revision come from the full `signoff run signoff/recanati_sfp.toml -D revision=base
---record -j 10` of run `base_route_04` (recorded in `runs/signoff.csv`, commit `FIGCOMMIT`): the global route of run
+--record -j 10` of run `base_route_04` (recorded in `runs/signoff.csv`, scripts of commit `4ab85fa`): the global route of run
 `base_route_03` (build of commit `834d211`, RTL `5922ca4`), a detailed route of ten passes, and the ECO stage's Vt
 swaps (`runs/base_route_04.rst`). The project's own figures come from the same final database. Nothing is signed
 off: the run ends SIGNOFF OPEN, with routing, DRC, LVS, slack (hold by 1.6 ps) and electrical open and every miss
