@@ -1459,8 +1459,10 @@ over the vertical layers M5 and M7. Each band's pin range keeps 1 um clear of th
 151.2 um core of the first placement and the row placed on the row grid, the south band is 32.4 um tall and the north
 band 34.8 um, so the narrower pin range of 30.4 um still has 633 M4 tracks and 475 M6 tracks. An interface of 291 or
 297 pins split between the two layers then takes about every fourth track, and pins stand at least two tracks apart.
-Every port is registered beside its pin, so the pin ranges also fix where the port registers are placed. The masq
-revision reads every pin location from the base database.
+Every port is registered beside its pin, so the pin ranges also fix where the port registers are placed. A buffer
+stands between every port but the two clocks and its register or logic. The resize stage puts them in with
+``buffer_ports`` before any repair, and every later stage reports the ports left without one. The masq revision reads
+every pin location from the base database.
 
 The data pins go up each band in byte order, byte 0 lowest as bit 0 is on the banks. Each band range is cut into 33
 equal slots, one for each byte's eight bits and its ``tkeep`` bit, which alternate between M4 and M6, and the middle

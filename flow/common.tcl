@@ -98,3 +98,35 @@ proc set_dont_use_cells {} {
     }
   }
 }
+
+# PORT BUFFERS
+# Sign-off's electrical check wants a buffer (or pad) between each port that switches and the logic. Returns the
+# ports whose net reaches a cell other than a buffer; clock ports are left to the tree, and ports whose net reaches
+# no cell (a tied scan output before stitching) are not counted.
+proc unbuffered_ports {} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $clock_ports} continue
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![info exists buffer($master)]} {
+        set cell [get_lib_cells -quiet */$master]
+        set buffer($master) [expr {[llength $cell] && [get_property [lindex $cell 0] is_buffer]}]
+      }
+      if {!$buffer($master)} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return $found
+}

@@ -76,4 +76,7 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
+# PORT BUFFER COUNT
+# Repair may take a port's buffer away or hang logic beside it; sign-off's electrical check counts the ports so left.
+puts "port buffers: [llength [unbuffered_ports]] ports meet logic with no buffer between"
 write_stage 10_cts_repair

@@ -54,6 +54,9 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# PORT BUFFER COUNT
+# Repair may take a port's buffer away or hang logic beside it; sign-off's electrical check counts the ports so left.
+puts "port buffers: [llength [unbuffered_ports]] ports meet logic with no buffer between"
 write_stage 11_global_route
 
 # CONGESTION MAP

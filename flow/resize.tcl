@@ -27,6 +27,18 @@ set netlist_barred [barred_instances]
 # Scan enable and the rotator selects fan out to thousands of pins. The functional case analysis would hide the
 # scan enable from repair, so it is lifted here, and a fanout limit makes repair build a tree rather than a chain.
 unset_case_analysis [get_ports scan_en]
+
+# PORT BUFFERS
+# Sign-off's electrical check wants a buffer between each port that switches and the logic; without one, a port's
+# net ran into the band's gates and the routed block left 227 ports unbuffered (run base_route_05). buffer_ports
+# skips inputs under case analysis, so it runs while the scan enable's is lifted, and it leaves the clock ports to
+# the tree. The new buffers stand at their ports until detailed placement.
+buffer_ports -inputs -outputs
+set unbuffered [unbuffered_ports]
+if {[llength $unbuffered]} {
+  error "[llength $unbuffered] ports still meet logic with no buffer between: [lrange $unbuffered 0 9]"
+}
+puts "port buffers: every port but the clocks meets a buffer"
 set_max_fanout 24 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]

@@ -76,20 +76,42 @@ proc reconnect_chain {index flops} {
     [$flop findITerm SI] disconnect
   }
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+
+  # PORT BUFFERS
+  # The chain starts behind the input port's buffer and ends ahead of the output port's, so that restitching keeps a
+  # buffer at both ports.
+  set loads [$previous getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $loads 0] getInst]
+    set ::chain_buffers [lsearch -all -inline -not -exact $::chain_buffers $buffer]
+    set previous [[$buffer findITerm Y] getNet]
+  }
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
   set port [$block findBTerm "scan_out\[$index\]"]
   set old [$port getNet]
-  $port disconnect
-  $port connect $previous
+  set driver [expr {$old eq "NULL" ? "NULL" : [$old getFirstOutput]}]
+  if {$driver ne "NULL" && [llength [$old getITerms]] == 1 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+    set ::chain_buffers [lsearch -all -inline -not -exact $::chain_buffers $buffer]
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $previous
+  } else {
+    $port disconnect
+    $port connect $previous
+  }
 
   # The port's old net keeps the port's name, and a repair buffer that drove the port still drives it, so the
   # written netlist would join it to the port: two drivers and a loop on the first run. The old net is renamed and
   # its buffers join the cleanup below.
   if {$old ne "NULL" && $old ne $previous} {
-    $old rename "scan_out_${index}_unused"
+    if {[llength [$old getBTerms]]} {
+      $old rename "scan_out_${index}_unused"
+    }
     set pending [list $old]
     while {[llength $pending]} {
       set pending [lassign $pending net]
