@@ -16,6 +16,8 @@
     "rtl/rsfp_restore_lookup.v",
     "rtl/rsfp_restore_inserter.v",
     "rtl/rsfp_regs.v",
+    "rtl/rsfp_sid_table.v",
+    "rtl/rsfp_event_counters.v",
     "rtl/rsfp_ring_node.v",
     "rtl/recanati_sfp.v"
   ],

@@ -16,6 +16,8 @@
     "build/masq/src/rtl/rsfp_restore_lookup.v",
     "build/masq/src/rtl/rsfp_restore_inserter.v",
     "build/masq/src/rtl/rsfp_regs.v",
+    "build/masq/src/rtl/rsfp_sid_table.v",
+    "build/masq/src/rtl/rsfp_event_counters.v",
     "build/masq/src/rtl/rsfp_ring_node.v",
     "build/masq/src/rtl/recanati_sfp.v"
   ],

@@ -132,7 +132,14 @@ module recanati_sfp #(
   wire [31:0]             static_row_write_data;
   wire [7:0]              static_row_read_select;
   wire [31:0]             static_row_read_data;
-  wire [16:0]             counter_event;
+  wire                    register_write;
+  wire [31:0]             register_write_data;
+  wire                    read_capture;
+  wire                    read_shift;
+  wire [NUM_SIDS*4-1:0]   sid_word_select;
+  wire [7:0]              sid_read_byte;
+  wire [15:0]             counter_select;
+  wire [7:0]              counter_read_byte;
 
   rsfp_regs #(
     .NUM_SIDS (NUM_SIDS)
@@ -147,7 +154,6 @@ module recanati_sfp #(
     .core_acknowledge  (core_acknowledge),
     .core_status       (core_status),
     .core_read_data    (core_read_data),
-    .sid_address       (sid_address),
     .sid_valid         (sid_valid),
     .sid_static        (sid_static),
     .sid_iface         (sid_iface),
@@ -169,7 +175,30 @@ module recanati_sfp #(
     .static_row_write_data  (static_row_write_data),
     .static_row_read_select (static_row_read_select),
     .static_row_read_data   (static_row_read_data),
-    .counter_event     (counter_event)
+    .register_write         (register_write),
+    .register_write_data    (register_write_data),
+    .read_capture           (read_capture),
+    .read_shift             (read_shift),
+    .sid_word_select        (sid_word_select),
+    .sid_read_byte          (sid_read_byte),
+    .counter_select         (counter_select),
+    .counter_read_byte      (counter_read_byte)
+  );
+
+  // SID ADDRESS WORDS
+  rsfp_sid_table #(
+    .NUM_SIDS (NUM_SIDS)
+  ) u_sid_table (
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .scan_en     (scan_en),
+    .select      (sid_word_select),
+    .write       (register_write),
+    .write_data  (register_write_data),
+    .capture     (read_capture),
+    .shift       (read_shift),
+    .read_byte   (sid_read_byte),
+    .sid_address (sid_address)
   );
 
   // STRIP PATH
@@ -503,26 +532,77 @@ module recanati_sfp #(
     .event_restore_tx  (restore_tx_event)
   );
 
-  // COUNTER EVENTS
-  // The two inputs can discard in one cycle, so INPUT_DISCARDS takes one bit from each.
-  assign counter_event = {
-    restore_discard_event,
-    strip_discard_event,
-    restore_static_event,
-    aged_out_event,
-    restore_malformed_event,
-    restore_miss_event,
-    restore_tx_event,
-    restore_rx_event,
-    learn_drop_pinned_event,
-    learn_drop_held_event,
-    learn_drop_bank_event,
-    learn_update_event,
-    learn_new_event,
-    strip_malformed_event,
-    strip_no_match_event,
-    strip_tx_event,
-    strip_rx_event
-  };
+  // EVENT COUNTERS
+  // Each group sits with the unit whose events it counts. INPUT_DISCARDS is kept with the restore input and takes the
+  // strip input's discards as its second event, because both inputs can discard in one cycle.
+  wire [7:0] strip_counter_byte;
+  wire [7:0] cache_counter_byte;
+  wire [7:0] lookup_counter_byte;
+  wire [7:0] output_counter_byte;
+
+  rsfp_event_counters #(
+    .COUNT (3)
+  ) u_strip_counters (
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .scan_en      (scan_en),
+    .count_event  ({strip_malformed_event, strip_no_match_event, strip_rx_event}),
+    .second_event (1'b0),
+    .select       ({counter_select[3:2], counter_select[0]}),
+    .write        (register_write),
+    .capture      (read_capture),
+    .shift        (read_shift),
+    .read_byte    (strip_counter_byte)
+  );
+
+  rsfp_event_counters #(
+    .COUNT (7)
+  ) u_cache_counters (
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .scan_en      (scan_en),
+    .count_event  ({aged_out_event, learn_drop_pinned_event, learn_drop_held_event, learn_drop_bank_event,
+                    learn_update_event, learn_new_event, strip_tx_event}),
+    .second_event (1'b0),
+    .select       ({counter_select[13], counter_select[8:4], counter_select[1]}),
+    .write        (register_write),
+    .capture      (read_capture),
+    .shift        (read_shift),
+    .read_byte    (cache_counter_byte)
+  );
+
+  rsfp_event_counters #(
+    .COUNT  (5),
+    .SECOND (4)
+  ) u_lookup_counters (
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .scan_en      (scan_en),
+    .count_event  ({restore_discard_event, restore_static_event, restore_malformed_event, restore_miss_event,
+                    restore_rx_event}),
+    .second_event (strip_discard_event),
+    .select       ({counter_select[15:14], counter_select[12:11], counter_select[9]}),
+    .write        (register_write),
+    .capture      (read_capture),
+    .shift        (read_shift),
+    .read_byte    (lookup_counter_byte)
+  );
+
+  rsfp_event_counters #(
+    .COUNT (1)
+  ) u_output_counters (
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .scan_en      (scan_en),
+    .count_event  (restore_tx_event),
+    .second_event (1'b0),
+    .select       (counter_select[10]),
+    .write        (register_write),
+    .capture      (read_capture),
+    .shift        (read_shift),
+    .read_byte    (output_counter_byte)
+  );
+
+  assign counter_read_byte = strip_counter_byte | cache_counter_byte | lookup_counter_byte | output_counter_byte;
 
 endmodule

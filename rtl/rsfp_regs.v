@@ -1,4 +1,4 @@
-// Configuration and status registers, SID table, static header commands and event counters in core_clk.
+// Configuration and status registers, SID bindings, static header commands and register access in core_clk.
 module rsfp_regs #(
   parameter NUM_SIDS = 8
 ) (
@@ -16,7 +16,6 @@ module rsfp_regs #(
   output wire [31:0]             core_read_data,
 
   // STRIP PATH
-  output wire [NUM_SIDS*128-1:0] sid_address,
   output wire [NUM_SIDS-1:0]     sid_valid,
   output wire [NUM_SIDS-1:0]     sid_static,
   output wire [NUM_SIDS*6-1:0]   sid_iface,
@@ -45,9 +44,15 @@ module rsfp_regs #(
   output wire [7:0]              static_row_read_select,  // one-hot word of STATIC_ROW being read
   input  wire [31:0]             static_row_read_data,
 
-  // COUNTER EVENTS
-  // Bits 0 to 15 count one each for counters 0 to 15, and bit 16 one more for counter 15.
-  input  wire [16:0]             counter_event
+  // SID ADDRESS WORDS AND COUNTERS
+  output wire                    register_write,          // write of the decoded access in this cycle
+  output wire [31:0]             register_write_data,
+  output wire                    read_capture,            // read word captured at the end of this cycle
+  output wire                    read_shift,              // one byte of the read word taken in this cycle
+  output wire [NUM_SIDS*4-1:0]   sid_word_select,         // one-hot SID_ADDR word
+  input  wire [7:0]              sid_read_byte,
+  output wire [15:0]             counter_select,          // one-hot COUNTER
+  input  wire [7:0]              counter_read_byte
 );
 
   localparam STATE_IDLE        = 3'd0;
@@ -55,6 +60,7 @@ module rsfp_regs #(
   localparam STATE_EXECUTE     = 3'd2;
   localparam STATE_STATIC      = 3'd3;
   localparam STATE_ACKNOWLEDGE = 3'd4;
+  localparam STATE_REMOTE      = 3'd5;
 
   localparam [7:0] INFO_NUM_SIDS = NUM_SIDS;
 
@@ -100,6 +106,9 @@ module rsfp_regs #(
   wire        write_strobe = (state == STATE_EXECUTE) & access_write;
   wire        request_kept = request_sync & ~request_dropped;
   wire        static_command_issue;
+  wire        remote_read;
+  reg  [1:0]  remote_count;
+  wire        remote_last = (remote_count == 2'd3);
   wire        mapped;
   wire [31:0] read_value;
 
@@ -147,6 +156,9 @@ module rsfp_regs #(
           if (static_command_issue) begin
             state <= STATE_STATIC;
           end
+          else if (remote_read) begin
+            state <= STATE_REMOTE;
+          end
           else if (request_kept) begin
             state <= STATE_ACKNOWLEDGE;
           end
@@ -159,6 +171,14 @@ module rsfp_regs #(
             state <= STATE_ACKNOWLEDGE;
           end
           else if (static_cmd_done) begin
+            state <= STATE_IDLE;
+          end
+        end
+        STATE_REMOTE: begin
+          if (remote_last && request_kept) begin
+            state <= STATE_ACKNOWLEDGE;
+          end
+          else if (remote_last) begin
             state <= STATE_IDLE;
           end
         end
@@ -175,10 +195,13 @@ module rsfp_regs #(
     if (rst) begin
       acknowledge <= 1'b0;
     end
-    else if (state == STATE_EXECUTE && !static_command_issue) begin
+    else if (state == STATE_EXECUTE && !static_command_issue && !remote_read) begin
       acknowledge <= request_kept;
     end
     else if (state == STATE_STATIC && static_cmd_done) begin
+      acknowledge <= request_kept;
+    end
+    else if (state == STATE_REMOTE && remote_last) begin
       acknowledge <= request_kept;
     end
     else if (!request_sync) begin
@@ -189,7 +212,15 @@ module rsfp_regs #(
   always @(posedge clk) begin
     if (state == STATE_EXECUTE) begin
       status <= mapped ? 2'd0 : 2'd2;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (state == STATE_EXECUTE) begin
       read_data <= read_value;
+    end
+    else if (state == STATE_REMOTE) begin
+      read_data <= {sid_read_byte | counter_read_byte, read_data[31:8]};
     end
   end
 
@@ -296,10 +327,29 @@ module rsfp_regs #(
     end
   endgenerate
 
-  // SID TABLE
-  // Address word w holds bytes 4w to 4w + 3 with byte 4w in bits 31:24, while sid_address keeps tdata byte order.
+  // REMOTE REGISTERS
+  // SID address words and counters are kept beside the logic that uses them. A read of one captures the word there
+  // at the end of the execute cycle, as a local read would, and brings it back a byte a cycle before the acknowledge.
+  assign remote_read = ~access_write & ((|select_sid_address) | (|select_counter));
+
+  always @(posedge clk) begin
+    if (state == STATE_REMOTE) begin
+      remote_count <= remote_count + 2'd1;
+    end
+    else begin
+      remote_count <= 2'd0;
+    end
+  end
+
+  assign register_write = write_strobe;
+  assign register_write_data = access_data;
+  assign read_capture = (state == STATE_EXECUTE) & remote_read;
+  assign read_shift = (state == STATE_REMOTE);
+  assign sid_word_select = select_sid_address;
+  assign counter_select = select_counter;
+
+  // SID BINDINGS
   genvar sid;
-  wire [NUM_SIDS*128-1:0] sid_address_read;
   wire [NUM_SIDS*32-1:0]  sid_control_read;
 
   generate
@@ -307,25 +357,6 @@ module rsfp_regs #(
       reg       valid;
       reg       static_bit;
       reg [5:0] iface;
-
-      for (word = 0; word < 4; word = word + 1) begin : address_word
-        wire       gated_clk;
-        reg [31:0] value;
-
-        rsfp_clock_gate u_clock_gate (
-          .clk       (clk),
-          .enable    (rst | (write_strobe & select_sid_address[4*sid+word])),
-          .scan_en   (scan_en),
-          .gated_clk (gated_clk)
-        );
-
-        always @(posedge gated_clk) begin
-          value <= rst ? 32'd0 : {access_data[7:0], access_data[15:8], access_data[23:16], access_data[31:24]};
-        end
-
-        assign sid_address[128*sid+32*word+31:128*sid+32*word] = value;
-        assign sid_address_read[128*sid+32*word+31:128*sid+32*word] = {value[7:0], value[15:8], value[23:16], value[31:24]};
-      end
 
       always @(posedge clk) begin
         if (rst) begin
@@ -385,55 +416,6 @@ module rsfp_regs #(
   assign static_cmd_row = command_row;
   assign static_cmd_length = command_length;
 
-  // EVENT COUNTERS
-  // Events are registered once before counting. A clearing write wins over an event in the same cycle.
-  reg  [16:0]  event_registered;
-  wire [511:0] counter_read;
-  genvar       counter;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      event_registered <= 17'd0;
-    end
-    else begin
-      event_registered <= counter_event;
-    end
-  end
-
-  generate
-    for (counter = 0; counter < 16; counter = counter + 1) begin : event_counter
-      wire [1:0] increment;
-      wire       clear = write_strobe & select_counter[counter];
-      wire       gated_clk;
-      reg [31:0] value;
-
-      if (counter == 15) begin : two_events
-        assign increment = {1'b0, event_registered[counter]} + {1'b0, event_registered[16]};
-      end
-      else begin : one_event
-        assign increment = {1'b0, event_registered[counter]};
-      end
-
-      rsfp_clock_gate u_clock_gate (
-        .clk       (clk),
-        .enable    (rst | clear | (|increment)),
-        .scan_en   (scan_en),
-        .gated_clk (gated_clk)
-      );
-
-      always @(posedge gated_clk) begin
-        if (rst || clear) begin
-          value <= 32'd0;
-        end
-        else begin
-          value <= value + {30'd0, increment};
-        end
-      end
-
-      assign counter_read[32*counter+31:32*counter] = value;
-    end
-  endgenerate
-
   // READ MULTIPLEXER
   // Every select is one-hot and registered, so the read is a plain AND-OR tree.
   reg [31:0] read_or;
@@ -458,22 +440,12 @@ module rsfp_regs #(
         read_or = read_or | static_iface[32*read_index+:32];
       end
     end
-    for (read_index = 0; read_index < NUM_SIDS * 4; read_index = read_index + 1) begin
-      if (select_sid_address[read_index]) begin
-        read_or = read_or | sid_address_read[32*read_index+:32];
-      end
-    end
     for (read_index = 0; read_index < NUM_SIDS; read_index = read_index + 1) begin
       if (select_sid_control[read_index]) begin
         read_or = read_or | sid_control_read[32*read_index+:32];
       end
     end
     read_or = read_or | static_row_read_data;
-    for (read_index = 0; read_index < 16; read_index = read_index + 1) begin
-      if (select_counter[read_index]) begin
-        read_or = read_or | counter_read[32*read_index+:32];
-      end
-    end
   end
 
   assign read_value = read_or;

@@ -1,4 +1,5 @@
-// Unit testbench of the ring node and the register block with a stand-in for the header cache.
+// Unit testbench of the ring node, the register block, the SID address words and the event counters, with a
+// stand-in for the header cache.
 `timescale 1ns/1ps
 
 module ring_regs_tb;
@@ -62,6 +63,15 @@ module ring_regs_tb;
   reg  [255:0]            static_row_data;
   reg                     static_cmd_done = 1'b0;
   reg  [16:0]             counter_event = 17'd0;
+  wire                    register_write;
+  wire [31:0]             register_write_data;
+  wire                    read_capture;
+  wire                    read_shift;
+  wire [NUM_SIDS*4-1:0]   sid_word_select;
+  wire [7:0]              sid_read_byte;
+  wire [15:0]             counter_select;
+  wire [7:0]              counter_read_byte;
+  wire [31:0]             counter_group_bytes;
 
   rsfp_ring_node u_ring_node (
     .ring_clk         (ring_clk),
@@ -92,7 +102,6 @@ module ring_regs_tb;
     .core_acknowledge  (core_acknowledge),
     .core_status       (core_status),
     .core_read_data    (core_read_data),
-    .sid_address       (sid_address),
     .sid_valid         (sid_valid),
     .sid_static        (sid_static),
     .sid_iface         (sid_iface),
@@ -114,8 +123,52 @@ module ring_regs_tb;
     .static_row_write_data  (static_row_write_data),
     .static_row_read_select (static_row_read_select),
     .static_row_read_data   (static_row_read_data),
-    .counter_event     (counter_event)
+    .register_write         (register_write),
+    .register_write_data    (register_write_data),
+    .read_capture           (read_capture),
+    .read_shift             (read_shift),
+    .sid_word_select        (sid_word_select),
+    .sid_read_byte          (sid_read_byte),
+    .counter_select         (counter_select),
+    .counter_read_byte      (counter_read_byte)
   );
+
+  rsfp_sid_table #(.NUM_SIDS(NUM_SIDS)) u_sid_table (
+    .clk (core_clk), .rst (core_rst), .scan_en (1'b0), .select (sid_word_select), .write (register_write),
+    .write_data (register_write_data), .capture (read_capture), .shift (read_shift), .read_byte (sid_read_byte),
+    .sid_address (sid_address)
+  );
+
+  // COUNTER GROUPS
+  // Grouped and wired as at the top level.
+  rsfp_event_counters #(.COUNT(3)) u_strip_counters (
+    .clk (core_clk), .rst (core_rst), .scan_en (1'b0), .count_event ({counter_event[3:2], counter_event[0]}),
+    .second_event (1'b0), .select ({counter_select[3:2], counter_select[0]}), .write (register_write),
+    .capture (read_capture), .shift (read_shift), .read_byte (counter_group_bytes[7:0])
+  );
+
+  rsfp_event_counters #(.COUNT(7)) u_cache_counters (
+    .clk (core_clk), .rst (core_rst), .scan_en (1'b0),
+    .count_event ({counter_event[13], counter_event[8:4], counter_event[1]}), .second_event (1'b0),
+    .select ({counter_select[13], counter_select[8:4], counter_select[1]}), .write (register_write),
+    .capture (read_capture), .shift (read_shift), .read_byte (counter_group_bytes[15:8])
+  );
+
+  rsfp_event_counters #(.COUNT(5), .SECOND(4)) u_lookup_counters (
+    .clk (core_clk), .rst (core_rst), .scan_en (1'b0),
+    .count_event ({counter_event[16], counter_event[14], counter_event[12:11], counter_event[9]}),
+    .second_event (counter_event[15]), .select ({counter_select[15:14], counter_select[12:11], counter_select[9]}),
+    .write (register_write), .capture (read_capture), .shift (read_shift), .read_byte (counter_group_bytes[23:16])
+  );
+
+  rsfp_event_counters #(.COUNT(1)) u_output_counters (
+    .clk (core_clk), .rst (core_rst), .scan_en (1'b0), .count_event (counter_event[10]), .second_event (1'b0),
+    .select (counter_select[10]), .write (register_write), .capture (read_capture), .shift (read_shift),
+    .read_byte (counter_group_bytes[31:24])
+  );
+
+  assign counter_read_byte = counter_group_bytes[7:0] | counter_group_bytes[15:8] | counter_group_bytes[23:16] |
+                             counter_group_bytes[31:24];
 
   integer errors = 0;
 
