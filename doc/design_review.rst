@@ -7,7 +7,9 @@ S6 from a second reading of the fixed plan, and rows D1 to D3 are a design choic
 found in the RTL at its ports. Rows C1 to C5 come from a review of the closure plan that followed the first full
 pass and of the masq plan. Rows Q1 to Q10 come from a review of the masq plan, worked by hand through its cycle
 tables. Rows P1 to P7 come from a review of the static row copies at the pin channels (plan, Static row copies),
-which found no fault and seven points to state or to measure. Rows M1 to M5 are the findings of the Murphi models of the header cache. ``make model`` checks the rules as
+which found no fault and seven points to state or to measure. Rows G1 to G7 come from a review of the SID address
+words and counters kept outside the register file (plan, Remote registers), worked case by case from the
+specification and that section. Rows M1 to M5 are the findings of the Murphi models of the header cache. ``make model`` checks the rules as
 the interface note now states them, with M1 to M3 adopted, and ``make model-mutants`` checks that the first rules and
 each rule left out give their counterexamples.
 
@@ -522,3 +524,50 @@ units, and the Murphi models in their latest ``make model`` and ``make model-mut
        its channel.
      - None yet. The plan states that the placer is left to put the copies.
      - Detailed route of the new RTL with the markers in the patch against run base_route_04, planned.
+   * - G1
+     - info
+     - ``STRIP_RX_PACKETS`` counts every other cycle under back-to-back 64-byte packets while the ring reads it. If
+       its bytes were taken from the live counter over four cycles, a carry between them would return a value the
+       counter never held.
+     - None needed. Each group captures the whole word at the edge at which the old read registered it, and the
+       bytes are shifted out of that copy.
+     - Testbench reads of counters while they count (every run that checks counters), and the ring unit bench's
+       read and clear under traffic, done on both revisions.
+   * - G2
+     - medium
+     - A ring reset takes ``ring_request`` low during the four byte cycles. If the register file left the access at
+       once, it could take the next request while the groups still shift, and the next read would see a stale byte.
+     - The byte cycles always run to the end, and the access then goes idle without an acknowledge, as a static
+       command does. A new request is taken only when idle.
+     - Testbench run ``reset_ring``, done. A ring reset aimed at the byte cycles, planned.
+   * - G3
+     - low
+     - A core reset during the byte cycles leaves the groups' read words half shifted, and they have no reset.
+     - None needed. Every read loads every read word in its execute cycle before a byte of it reaches the read data.
+     - Four-state reset check and the reset runs, done. Gate-level runs from random starts, planned.
+   * - G4
+     - medium
+     - ``INPUT_DISCARDS`` counts both inputs, and its group sits with the restore lookup, so the strip input's
+       discard event crosses the block to it in one cycle. The same holds for ``register_write`` and the selects
+       into each group's clock gates, which used to be local.
+     - None needed if timing holds. The event is registered at the group, as the events were in the register file.
+     - Setup after detailed placement of the trial, done (+0.83 ps). Timing of these paths on a full run, planned.
+   * - G5
+     - medium
+     - No script holds a group beside its unit. On the trial placement the counter groups stayed in the upper half
+       of the north band at x 96 to 208 um, and the output group straddles x = 115 um with 17 crossing nets.
+     - None yet. The plan states where the groups were placed.
+     - Detailed route of this RTL with the markers in the patch against run base_route_04, planned.
+   * - G6
+     - info
+     - A read of a remote register answers four core cycles later, about 0.4 ``ring_clk`` cycles. The interface note
+       gives no access time, so no port behaviour changes.
+     - None needed. The plan gives the core's part of an access.
+     - Ring unit bench on both revisions, done.
+   * - G7
+     - low
+     - A read of ``SID_ADDR`` or ``COUNTER`` that is unmapped in this build (a SID above ``NUM_SIDS`` or a counter
+       above 15 in base) has no select, so it must not enter the byte cycles.
+     - None needed. Only a read with a remote select enters them, and an unmapped read is answered at once with
+       status 2 and data 0.
+     - Testbench reads of unmapped addresses, done.

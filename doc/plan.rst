@@ -54,8 +54,15 @@ Every unit is a module of its own with the prefix ``rsfp_``.
        rotator, ``net_tx`` output
      - south band, east to west
    * - ``rsfp_regs``
-     - Registers, SID table, word writes and reads of the static row, 16 counters, core side of the ring handshake
+     - Registers, SID bindings, word writes and reads of the static row, decode and byte-wide reads of the SID
+       address words and counters, core side of the ring handshake
      - north band
+   * - ``rsfp_sid_table``
+     - SID address words, written a word at a time and read back a byte a cycle
+     - north band, west of the middle
+   * - ``rsfp_event_counters``
+     - Event counters, four groups by the units whose events they count, read back a byte a cycle
+     - north band, upper half, where the placer puts them
    * - ``rsfp_ring_node``
      - Ring frames in ``ring_clk``, node address from ``ring_node_id``, ring side of the handshake
      - north edge
@@ -1200,8 +1207,8 @@ on four threads from the grid database, ``make synth``, ``make band_cut`` and a 
 The count at x = 115 um hardly falls, because that line lies 3 um east of the middle channel. The 244 row bits that
 crossed it are gone, and about 125 of the new crossings are the short write-data nets of bank 2 from selects placed
 just east of the line. The cells beyond the 512 flops and 16 clock gates are mostly the inverters that each
-``DFFHQNx1`` flop takes. The SID entries and the event counters still cross the band's middle, in its upper half,
-through the read multiplexer and the SID compare.
+``DFFHQNx1`` flop takes. The SID entries and the event counters still crossed the band's middle, in its upper half,
+through the read multiplexer and the SID compare, until they too left the register file (Remote registers).
 
 Register ring
 -------------
@@ -1255,7 +1262,8 @@ The ring node runs in ``ring_clk`` and the registers in ``core_clk``. An access 
    after it has seen the request low since its own reset ended. The accepting edge copies the held fields into the
    core, the next cycle decodes the address into one-hot selects, and the one after carries out a write and
    registers the read data and status. ``core_acknowledge`` then rises from a flop, and status and read data stay
-   stable while it is up. A ``STATIC_CMD`` is acknowledged only when the cache reports it done.
+   stable while it is up. A read of a SID address word or a counter takes four cycles more (see Remote registers),
+   and a ``STATIC_CMD`` is acknowledged only when the cache reports it done.
 #. The node sees the acknowledge through its own ``rsfp_sync``, takes the status and data, drops the request and
    sends the response.
 #. The core sees the request low and drops the acknowledge, and the node raises no new request before it has seen
@@ -1270,8 +1278,8 @@ synchronized control is used. Each path of the crossings has a ``set_max_delay``
 cycles. The second crossing carries ``cache_ready`` from ``core_clk`` into ``ring_clk``.
 
 From the state sequence and the input register, a register access answers about eight ring cycles after the last word
-of its request reaches the pins. The core's part (two synchronizer stages and three cycles of access) takes under 10
-ns, and the rest is the node's own synchronizer and states. A ``STATIC_CMD`` takes as long as the cache needs in
+of its request reaches the pins. The core's part (two synchronizer stages and three cycles of access, seven for a remote
+read) takes under 10 ns, and the rest is the node's own synchronizer and states. A ``STATIC_CMD`` takes as long as the cache needs in
 addition.
 
 Register block
@@ -1282,9 +1290,119 @@ words, the words of each static row copy, ``STATIC_IFACE`` and each counter load
 32 flops, and the small registers use plain enables. A ``ROW`` with a row above 5 or an ``END`` with an invalid length
 is acknowledged at once with status 0 and never reaches the cache.
 
-Counter events are registered once and then added. Counters 13 (``AGED_OUT``) and 15 (``INPUT_DISCARDS``) take a
-second event bit, because both ways of one aging visit or both inputs can count in one cycle. A clearing write wins
-over an event counted in the same cycle.
+Counter events are registered once and then added. Counter 15 (``INPUT_DISCARDS``) takes a second event bit, because
+both inputs can discard in one cycle. ``AGED_OUT`` needs none, because an aging visit that removes both ways counts
+them in two consecutive cycles. A clearing write wins over an event counted in the same cycle.
+
+Remote registers
+^^^^^^^^^^^^^^^^
+
+The SID address words and the event counters are not kept in the register file. ``rsfp_sid_table`` holds the
+``NUM_SIDS`` x 4 address words, and four ``rsfp_event_counters`` groups hold the counters, each group taking the
+events of one part of the block. The register file still decodes every address, keeps the ``SID_CTRL`` bits, and runs the
+access, and it reaches these remote registers over a narrow bus.
+
+The one register file used to hold all of them at x 60 to 140 um in the north band, beside the ring pins. Each
+address flop had one load in the parser's compare and one in the 32-bit read multiplexer, and each counter flop one
+in its incrementer and one in the multiplexer, so the multiplexer held both groups in the band's middle. They crossed
+x = 115 um about 260 times, above the patch where the router's last markers lay (runs/base_route_04.rst,
+runs/base_regs_01.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Group
+     - Counters (masq adds)
+     - Events from
+   * - ``u_strip_counters``
+     - 0, 2, 3
+     - ``net_rx`` input slice, parser verdict
+   * - ``u_cache_counters``
+     - 1, 4 to 8, 13 (16)
+     - ``svc_tx`` output slice, tag pipeline
+   * - ``u_lookup_counters``
+     - 9, 11, 12, 14, 15
+     - restore lookup, with the strip input's discards as the second event of counter 15
+   * - ``u_output_counters``
+     - 10 (17, 18)
+     - restore inserter
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Signal
+     - Bits
+     - Meaning
+   * - ``register_write``
+     - 1
+     - the access writes in this cycle (its execute cycle)
+   * - ``register_write_data``
+     - 32
+     - the access's write data, the same flops that load the static row copies
+   * - ``sid_word_select``
+     - ``NUM_SIDS`` x 4
+     - one-hot ``SID_ADDR`` word of the access, registered at decode
+   * - ``counter_select``
+     - 16 (19 in masq)
+     - one-hot ``COUNTER`` of the access, registered at decode, each group taking its own bits
+   * - ``read_capture``
+     - 1
+     - execute cycle of a read of a remote register
+   * - ``read_shift``
+     - 1
+     - one of the four cycles that follow it
+   * - ``sid_read_byte``, ``counter_read_byte``
+     - 8 each
+     - low byte of the groups' read words, the counter groups ORed together
+
+Writes keep their timing. A word loads, or a counter clears, at the end of the execute cycle, and an event in that
+cycle is lost, as before. Every group has a 32-bit read word with its own clock gate. In the execute cycle of a read
+of a remote register every group loads the word that its select names, or zero, at the edge at which a local read
+registers its value, so a counter is read as it stood in that cycle however it counts afterwards. In each of the
+next four cycles the groups shift their words down a byte and the register file shifts the OR of their low bytes
+into the top of its read data. The acknowledge then rises four core cycles later than for a local read, which the
+ring node does not see as a separate step. The read words are not reset, because every read loads them before they
+are used.
+
+The change costs 310 cells after synthesis: 162 flops (the five read words and the byte count), five clock gates
+and the read words' shift selects. On the same
+floorplan, both placed on three threads from the same flow and routed globally with CUGR at the flow's shares by
+layer (``make congestion TRIAL_STAGE=8_detail_place TRIAL_ROUTER=cugr``), the trial of run base_sid_01 gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - in the register file
+     - remote, read a byte a cycle
+   * - cells after synthesis
+     - 52,482
+     - 52,792
+   * - CUGR wire overflow
+     - 485
+     - 103
+   * - M2 in the patch, median (cells over)
+     - 88% (20.9%)
+     - 73% (6.0%)
+   * - M4 in the patch, median (cells over)
+     - 87% (10.0%)
+     - 78% (1.9%)
+   * - north band nets crossing x = 60, 115, 175 um
+     - 756, 1,366, 882
+     - 813, 935, 847
+   * - setup slack after detailed placement
+     - +0.87 ps
+     - +0.83 ps
+
+No script holds the groups in place, and the placer did not put them beside their units. The address words went
+west of the middle line (x 51 to 92 um), and the counter groups stayed in the upper half of the north band, each
+compact, at x 96 to 112 um (strip), 113 to 119 um (output), 157 to 182 um (lookup) and 175 to 208 um (cache). The
+output group's 32 flops straddle x = 115 um and are its largest register crossing there (17 nets). The register
+file moved east to x 101 to 157 um, and static row copy 1 moved with it to x 114 to 145 um, lower in the band and
+inside the patch, so more of bank 2's row write data now crosses the line (194 nets against 85).
 
 Resets
 ------

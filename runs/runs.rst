@@ -317,6 +317,16 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - not routed
      - not reported
      - not reported
+   * - base_sid_01
+     - c48ca72 (SID address words and counters outside the register file), against 246295b
+     - detailed placement on three threads and a CUGR trial route
+     - +0.83 (+0.87 on 246295b)
+     - 0
+     - not reported
+     - 103 against 485 (wire, trial, shares by layer)
+     - not routed
+     - 9,564 with scan flops
+     - 50.0% at the floorplan
    * - masq_route_02
      - 5922ca4 with the masq patch (global route of run masq_route_01)
      - detailed route of ten passes, ECO stage with 116 Vt swaps, final database, full sign-off run, pin comparison

@@ -52,8 +52,9 @@ The figures of the closure work, each from the run named:
 
 | Figure | First pass | Now | Source |
 | --- | --- | --- | --- |
-| Cells after synthesis (base) | 57,710 | 51,398 at `5922ca4`, the RTL of the routed runs; 52,482 with the static row copies (`ea1df7e`, in the RTL now) | `make synth`, `runs/base_regs_01.rst` |
+| Cells after synthesis (base) | 57,710 | 51,398 at `5922ca4`, the RTL of the routed runs; 52,482 with the static row copies (`ea1df7e`); 52,792 with the SID address words and counters outside the register file (`c48ca72`, in the RTL now) | `make synth`, `runs/base_regs_01.rst`, `runs/base_sid_01.rst` |
 | CUGR wire overflow at 0.3, placement trial of the static row copies | | 485 against 752 with one row register; patch above banks 2 and 3 eased (M2 20.9% of cells over, against 26.4%) | `runs/base_regs_01.rst` |
+| CUGR wire overflow, placement trial of the SID address words and counters outside the register file (three threads) | | 103 against 485; patch above banks 2 and 3 at M2 73% median with 6.0% of cells over (88% and 20.9% before), M4 78% and 1.9% | `runs/base_sid_01.rst` |
 | Cells after synthesis (masq) | | 58,468; 10,536 um2 of cells with scan flops against the base's 9,271, so 55.1% starting utilization in the base outline | `make synth REVISION=masq` at `48edb89`, outline report of `flow/floorplan.tcl` on its netlist |
 | CUGR wire overflow at 0.3, placed | 122,214 | 1,466 | `runs/base_groute_03.rst`, build at `1dbb252` |
 | CUGR wire overflow at 0.3, after the tree | 145,925 | 2,947 (105,390 on the `5922ca4` trial before the layer fix) | `runs/base_groute_03.rst` |
@@ -193,7 +194,7 @@ parasitics and by default repairs setup, and then hold to `ECO_HOLD_MARGIN` ps (
 every cell's size, pins and wires (`ECO_REPAIR=vt`); `ECO_REPAIR=0` writes the database through without repair, and `ECO_REPAIR=full` repairs with
 every move and routes the changed nets again, a path that fails at present (`runs/base_route_04.rst`).
 `PLACE_DENSITY`, `STRIP_ANCHOR=1`, `COUNTER_ANCHOR=1` and `PORT_ANCHOR=1` are the global placement trials of run
-`base_groute_03`, `MOUTH_DENSITY` that of run `base_route_03` and `CAPTURE_SOUTH` that of run `base_route_04`; the
+`base_groute_03` (`COUNTER_ANCHOR=1` looks for the counters in the register file, where they no longer are, and stops), `MOUTH_DENSITY` that of run `base_route_03` and `CAPTURE_SOUTH` that of run `base_route_04`; the
 flow leaves them at their defaults.
 `TRIAL_ADJUSTMENT` routes a trial with one share held back on M2 to M7 in place of the flow's shares by layer. Set `REVISION` to choose the revision. The full sign-off run is
 `signoff run signoff/recanati_sfp.toml -D revision=base`.
