@@ -108,8 +108,8 @@ um (the script prints starts of ten nets or more), the nets started by the addre
 selects, clock gates and read data fell from 263 to 62, the largest share now the output group, which straddles
 the line (17 counter bits and 7 read-word bits). The unnamed logic
 crossing there fell from 402 to 140. The register file moved east, and static row copy 1 with it, lower in the band
-and inside the patch, so the copies' crossings at the line rose from 85 to 194. That copy is the next lead for the
-patch. The crossings at x = 60 um rose by 57, from the address words and their selects on the west side.
+and inside the patch, so the copies' crossings at the line rose from 85 to 194. That copy is the next thing to take out of
+the patch. The crossings at x = 60 um rose by 57, from the address words and their selects on the west side.
 
 What was not run
 ----------------
