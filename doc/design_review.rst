@@ -7,9 +7,10 @@ S6 from a second reading of the fixed plan, and rows D1 to D3 are a design choic
 found in the RTL at its ports. Rows C1 to C5 come from a review of the closure plan that followed the first full
 pass and of the masq plan. Rows Q1 to Q10 come from a review of the masq plan, worked by hand through its cycle
 tables. Rows P1 to P7 come from a review of the static row copies at the pin channels (plan, Static row copies),
-which found no fault and seven points to state or to measure. Rows G1 to G7 come from a review of the SID address
-words and counters kept outside the register file (plan, Remote registers), worked case by case from the
-specification and that section. Rows M1 to M5 are the findings of the Murphi models of the header cache. ``make model`` checks the rules as
+which found no fault and seven points to state or to measure. Rows G1 to G7 come from the case analysis that went
+with the SID address words and counters kept outside the register file (plan, Remote registers), and rows F1 to F15
+from a fresh review of that change by a reviewer who read only the specification and the plan's Units and Register
+ring sections. Rows M1 to M5 are the findings of the Murphi models of the header cache. ``make model`` checks the rules as
 the interface note now states them, with M1 to M3 adopted, and ``make model-mutants`` checks that the first rules and
 each rule left out give their counterexamples.
 
@@ -571,3 +572,87 @@ units, and the Murphi models in their latest ``make model`` and ``make model-mut
      - None needed. Only a read with a remote select enters them, and an unmapped read is answered at once with
        status 2 and data 0.
      - Testbench reads of unmapped addresses, done.
+   * - F1
+     - high, no fault
+     - Two ``AGED_OUT`` events in one cycle would lose a count now that the counter takes one event bit: a visit that
+       removes both ways counts them in two cycles, and the next visit could remove a way in the second.
+     - None needed. A new aging visit is granted only when neither the last visit's read nor its second event is
+       pending (``age_due`` in ``rsfp_hcache_tag``), so two events never meet. The plan now says so.
+     - RTL read for this row. An assertion of one event a cycle in the testbench, planned.
+   * - F2
+     - question
+     - The drop of a learn on a bank conflict has no event source in the group table.
+     - None needed. The tag pipeline decides the drop (``event_learn_drop_bank``), and counter 6 counts it in the cache
+       group.
+     - Testbench runs that check ``LEARN_DROP_BANK`` against the model, done.
+   * - F3
+     - question
+     - The masq revision has 19 counters against the specification's 16.
+     - None needed. The interface note gives counters 16 to 18 under the masq registers, with the masq plan's review
+       (rows Q1 to Q10).
+     - Masq bench reads of every counter, done.
+   * - F4
+     - question
+     - Counter width, wrap and the effect of a write are not in the plan section.
+     - None needed. The interface note gives 32 bits, wrap, and a write that clears.
+     - Ring unit bench write and read-back of counters, done. A count through 2^32, not run.
+   * - F5
+     - note
+     - The plan's 10 ns for the core's part of an access does not hold for a remote read in the worst phase, about 11
+       ns.
+     - The plan gives the access as 8 or 9 ring cycles by phase. No bound of the specification applies.
+     - A run that sweeps the ring clock's phase, not run.
+   * - F6
+     - question
+     - The byte count of a remote read must be reset, or the acknowledge can be unknown after reset.
+     - None needed. The byte count clears in every cycle outside the byte cycles, and the access state is reset, so
+       the count is known one clock into reset.
+     - Four-state reset check on base, done on this RTL.
+   * - F7
+     - question
+     - A reset during the four byte cycles must not let a new capture overlap an unfinished shift.
+     - As row G2: the byte cycles run to the end, and a request is taken only when idle.
+     - Testbench run ``reset_ring``, done. Resets aimed at each byte cycle, planned.
+   * - F8
+     - note
+     - An acknowledge one core cycle early would still pass at the ring, so ring-level tests would not see it.
+     - An assertion that read data and status hold while ``core_acknowledge`` is high, planned.
+     - Not run.
+   * - F9
+     - note
+     - The window in which an event may or may not be in a read, or may be lost to a clear, is not given in terms seen
+       at the ports.
+     - The interface note's counter rules stand. The window is to be stated there.
+     - Testbench reads of counters while they count, done. A clear raced against a stream of events, planned.
+   * - F10
+     - question
+     - A SID rewritten word by word under traffic is matched against a mix of old and new words.
+     - Existed before the change. The interface note orders a ``SID_CTRL`` write against packets. The rule for a valid
+       entry's address words (clear its valid bit first) is to be stated there too.
+     - Not run.
+   * - F11
+     - question
+     - Reads and writes of SID words above ``NUM_SIDS`` x 4.
+     - As row G7: unmapped reads are answered at once with status 2 and data 0.
+     - Testbench reads of unmapped addresses, done.
+   * - F12
+     - question
+     - Nothing holds the groups in place, and static row copy 1 moved into the patch.
+     - As row G5. The next placed run repeats the trial route and reports the groups' and copies' places.
+     - Planned.
+   * - F13
+     - question
+     - The size figures in the plan disagree (57,710 for the frozen RTL against 52,482 now).
+     - None needed. The RTL changes for the bands' routing took cells out, as the plan's size table says.
+     - Synthesis of each RTL, done.
+   * - F14
+     - note
+     - Setup after placement has under 1 ps of margin.
+     - None needed at placement. Setup is closed after the tree and on the routed database.
+     - Routed timing of this RTL, planned.
+   * - F15
+     - question
+     - A ``ROW`` above 5 or a bad ``END`` is answered with status 0, the status of a command carried out.
+     - Existed before the change, and the interface note states it (Static headers). A status of its own would change
+       the ring's status codes, which the change leaves alone.
+     - Not run for this change.

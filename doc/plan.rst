@@ -1292,7 +1292,8 @@ is acknowledged at once with status 0 and never reaches the cache.
 
 Counter events are registered once and then added. Counter 15 (``INPUT_DISCARDS``) takes a second event bit, because
 both inputs can discard in one cycle. ``AGED_OUT`` needs none, because an aging visit that removes both ways counts
-them in two consecutive cycles. A clearing write wins over an event counted in the same cycle.
+them in two consecutive cycles, and the next visit waits for both. A clearing write wins over an event counted in
+the same cycle.
 
 Remote registers
 ^^^^^^^^^^^^^^^^
