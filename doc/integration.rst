@@ -406,17 +406,20 @@ many cycles.
 Open items
 ^^^^^^^^^^
 
-* Neither revision is signed off. The misses of the base revision's newest full run (run base_route_05: setup
-  +0.64 ps at SS, hold -0.61 ps at FF on one endpoint from ``scan_in[14]``, 247 slew pins, 227 unbuffered ports,
-  3,494 router markers and 82 shorts in the GDS) are listed in ``signoff/pending``; its hand-off views were built
-  from that final database. Every base figure above that comes from runs base_route_01 or base_route_02 stands until
-  a passing run.
+* Neither revision is signed off. The base revision's newest full run (run base_route_06) meets setup (+2.0 ps at
+  SS) and hold (+3.5 ps at FF) at sign-off and buffers every port. Its misses (188 slew pins, 909 router markers, 57
+  shorts in the GDS and DRC in 9 rules) are listed in ``signoff/pending``, and its hand-off views were built from that
+  final database. Every base figure above that comes from runs base_route_01 or base_route_02 stands until a passing
+  run.
 * The masq revision's newest full run (run masq_route_02) routed it in ten passes to a final database in the base
   outline, and its pins equal the base's. Its misses (setup and hold on input port paths, slew, unbuffered ports,
   11,809 router markers and the shorts that follow) are listed in ``signoff/pending``; its hand-off views were built
   from that final database.
-* Both routed runs are of RTL ``5922ca4``. The RTL now keeps the static row register as a copy at each pin channel,
-  which changes no port, register or timing at the boundary, and has not been routed yet.
+* Run base_route_06 is of RTL ``246295b``, with the static row register kept as a copy at each pin channel, and run
+  masq_route_02 of ``5922ca4``. The RTL now also keeps the SID address words and event counters outside the register
+  file. A ring read of a SID address word or a counter then takes four ``core_clk`` cycles more inside the block,
+  and the response may come one ``ring_clk`` cycle later by phase. No port, register or other timing at the boundary
+  changes, and this RTL has not been routed yet.
 * The patch machinery and the masq floorplan were tried with a stand-in patch set that only sets ``INFO[15:8]`` to 1
   and lets the testbench accept it, through synthesis, floorplan, scan, taps, grid and global placement, in a build
   folder of its own. Its pins compared equal to those of the base's final database at the grid and global placement

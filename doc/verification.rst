@@ -280,7 +280,8 @@ except the slot's fire, survived this draw with the bench before commit edae142 
 and 20 of 20 caught. The draw of ``--seed 2`` had 28 of 30 and 19 of 20 there, and was not run again. These mutants
 survive:
 
-* A clock inverted at the write clock of a tag RAM (mutant 14 of the default draw), and at the ``CLK`` pin of a header
+* A clock inverted at the write clock of a tag RAM (mutant 14 of the default draw, 17 in the draw on the RTL
+  with the remote registers), and at the ``CLK`` pin of a header
   capture clock gate in the strip aligner (default draw at c808a77). Each moves a write half a cycle early, onto the
   falling edge, with the same enable and data, because both come from registers. No port behaviour
   fixed by the interface note was found that this changes in zero-delay simulation. The header beat is read only after its
@@ -467,7 +468,7 @@ and the bench of commit 6945e08, from a copy of the tree in the build folder. Co
 ``rsfp_ring_node``). The mutation check caught 29 of 30 mutants over all modules and 18 of 20 in control logic,
 against bars of 26 and 14, after 2 control mutants were replaced as proved equivalent. These survive:
 
-* Mutant 14 (all modules), a clock inverted at the write clock pin of a tag RAM, which survives in the base draw
+* Mutant 14 (all modules; 17 in the draw on the RTL with the remote registers), a clock inverted at the write clock pin of a tag RAM, which survives in the base draw
   too (see Mutation check).
 * Mutant 92 (control), the interface and length registers of header capture slot 0 loaded in every cycle except
   the slot's fire. This is base staging logic. The base run ``late_learns`` catches it on the base RTL (mutant 91

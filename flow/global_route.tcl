@@ -32,7 +32,11 @@ report_worst_slack -min
 # REPAIR ON ROUTED ESTIMATES
 # GRT_REPAIR=0 leaves the repairs out, for a first pass that only has to reach detailed routing.
 if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
+  # The scan enable's case analysis hides its tree from repair, and its routed detours to the clock gates' SE pins
+  # left 45 of the 188 slew misses of run base_route_06, so it is lifted here as in the resize stage.
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5
   set_dont_use_cells
   unset_case_analysis [get_ports scan_en]

@@ -337,3 +337,33 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - 11,809 router markers; 153 shorts traced
      - 11,911
      - 55.1% at the floorplan
+   * - base_route_06
+     - 246295b (static row copies), port buffers
+     - detailed route of eight passes, ECO stage with 85 Vt swaps, final database, full sign-off run
+     - +2.0 (SS, extracted, sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - 964 (wire, global route)
+     - 909 router markers; 57 shorts traced
+     - 10,669
+     - 49.6% at the floorplan
+   * - masq_route_03
+     - 246295b with the masq patch, port buffers
+     - global route stage, four threads
+     - -25.9 (global-route parasitics)
+     - -81.4
+     - +5.2
+     - 2,674 (wire, global route)
+     - not routed
+     - not reported
+     - not reported
+   * - base_route_07
+     - 8806d73 (remote registers), port buffers
+     - global route stage, four threads
+     - -5.6 (global-route parasitics)
+     - not reported
+     - +5.0
+     - 213 (wire, global route)
+     - not routed
+     - not reported
+     - not reported

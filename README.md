@@ -7,52 +7,54 @@ header cache of two tag SRAMs and six data SRAMs and leave for the network (`net
 register ring in its own 100 MHz clock. The block is delivered in two revisions in one outline: base, and masq with
 the final RTL drop (the masquerading proxy).
 
-![Routed base revision](runs/base_route_04_layout.png)
+![Routed base revision](runs/base_route_06_layout.png)
 
-The picture is the base revision's final database (run `base_route_04`, signal layers M2 to M7): six data banks in a
+The picture is the base revision's final database (run `base_route_06`, signal layers M2 to M7): six data banks in a
 row across the middle, the two tag RAMs stacked at the east end, the strip path in the north band and the restore
 path in the south band.
 
 ## Targets and results
 
 Figures of the routed base revision come from the full `signoff run signoff/recanati_sfp.toml -D revision=base
---record -j 6` of run `base_route_05` (recorded in `runs/signoff.csv`, scripts of commit `0e910e8`): the global route of run
-`base_route_03` (build of commit `834d211`, RTL `5922ca4`), the detailed route of ten passes of run `base_route_04`,
-and the ECO stage's Vt swaps for setup and hold (`runs/base_route_05.rst`). The project's own figures come from run
-`base_route_04`'s final database, which differs only by the five hold swaps; they were not run again. Nothing is signed off: the run ends SIGNOFF OPEN, with routing, DRC, LVS, slack (hold by 0.61 ps
-on one endpoint) and electrical open and every miss listed in `signoff/pending`; the other 23 checks pass. The first and second passes (runs `base_route_01` and
-`base_route_02`) are given for comparison.
+--record -j 6` of run `base_route_06` (recorded in `runs/signoff.csv`), on the build of commit `ad8c9e9` (RTL
+`246295b`, with the static row copies and port buffers): eight detailed-route passes and the ECO stage's Vt swaps
+(`runs/base_route_06.rst`). The project's own figures come from the same final database. Nothing is signed off: the
+run ends SIGNOFF OPEN with 24 checks passing, and routing, DRC, LVS and electrical (slew) open, every miss listed in
+`signoff/pending`. Setup and hold now pass at sign-off. The RTL has changed since that build (the remote registers,
+`runs/base_sid_01.rst`), and its first full run has reached the global route stage only. The fifth and first passes
+(runs `base_route_05` and `base_route_01`) are given for comparison.
 
-| Target | Specification | Measured (`base_route_05`) | Second pass (`base_route_02`) | First pass | Source |
+| Target | Specification | Measured (`base_route_06`) | Fifth pass (`base_route_05`) | First pass | Source |
 | --- | --- | --- | --- | --- | --- |
-| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +0.64 ps worst setup slack at SS (func), none missing | -171 ps, 494 endpoints | -708 ps, 2,610 endpoints | signoff slack |
-| Hold | 8 ps uncertainty, at SS and FF | -0.61 ps at FF, 1 endpoint (from `scan_in[14]`); -1.6 ps on 3 in `base_route_04` | -5.9 ps, 4 endpoints | -105 ps, 1,460 endpoints | signoff slack |
+| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +2.0 ps worst setup slack at SS (func), none missing | +0.64 ps | -708 ps, 2,610 endpoints | signoff slack |
+| Hold | 8 ps uncertainty, at SS and FF | +3.5 ps at FF, +14.4 ps at SS | -0.61 ps at FF, 1 endpoint | -105 ps, 1,460 endpoints | signoff slack |
 | Strip latency | at most 11 cycles | 10 cycles | 10 | 10 | signoff bench |
 | Restore latency | at most 11 cycles | 9 cycles | 9 | 9 | signoff bench |
 | Strip rate | 256 Gb/s | 256.0 Gb/s | 256.0 | 256.0 | signoff bench |
 | Restore rate | 256 Gb/s | 256.0 Gb/s | 256.0 | 256.0 | signoff bench |
-| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 51,390 cells after synthesis (sign-off's count), 58,577 in the final database with 1,450 tree cells and 1,611 hold buffers | 51,390 and 58,567 | 57,710 and 74,292 | signoff size, `make clock_report`, `make cell_mix` |
-| Starting utilization | 50% at 1.6:1 | 48.5% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2) | 48.5% | 50.0% | `build/base/reports/outline.txt` |
-| SLVT share | at most 35% of cells | 9.0% | 8.9% | 6.9% | `make cell_mix` |
-| Clock tree | core_clk skew at most 60 ps at SS, extracted | 43.2 ps at SS, 38.3 ps at FF; port registers -12.0 to +7.9 ps off the mean at FF | 36.1 ps | 229 ps | `make clock_report CLOCK_STAGE=final` |
-| Port register skew | 5% of the period | within it (sign-off's `clocks` passes), 16.1 ps spread at SS | 14.0 ps | 66 ps | signoff clocks, `make clock_report` |
-| Clock pin slew | at most 60 ps at TT | 40.6 ps | 33.7 ps | 181 ps | `make clock_report` |
-| Macro clock lead | 30 to 50 ps at FF (R10) | 39.3 to 44.3 ps on the banks and tag read clocks, 48.1 and 51.5 ps on the tag write clocks (1.5 ps over at tag RAM 0) | 32.5 to 45.2 ps | | `make clock_report CLOCK_STAGE=final` |
-| Static IR drop | 3% per rail | VDD 0.92%, VSS 0.74% | 0.92%, 0.74% | VSS 23.8% | signoff ir |
-| Routing | M2 to M7 signals, M8 and M9 power | 3,494 router markers after ten passes (3,174 above banks 2 and 3), 82 traced shorts, DRC in 12 of 15 items | 10,898 markers, 159 shorts | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
-| Power | | 79.1 mW on the workload (the macros' share is their stated power, an estimate) | 79.1 mW | 80.9 mW | signoff power |
-| Mutants | 26 of 30, and 14 of 20 in control | pass; mutant 14 (a tag RAM write clock inverted) survives | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | signoff mutants |
-| Coverage | 90% of lines and branches | pass, no exclusion | 99.6%, 99.3% | 99.4%, 99.2% | signoff coverage |
+| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,474 cells after synthesis (sign-off's count), 59,699 in the final database with 1,476 tree cells, 966 hold buffers, after 1,280 port buffers put in at placement | 51,390 and 58,577 | 57,710 and 74,292 | signoff size, `make clock_report`, `make cell_mix` |
+| Starting utilization | 50% at 1.6:1 | 49.6% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2) | 48.5% | 50.0% | `build/base/reports/outline.txt` |
+| SLVT share | at most 35% of cells | 8.6% | 9.0% | 6.9% | `make cell_mix` |
+| Clock tree | core_clk skew at most 60 ps at SS, extracted | 37.2 ps at SS, 30.9 ps at FF; port registers -13.3 to +11.3 ps off the mean at SS | 43.2 ps | 229 ps | `make clock_report CLOCK_STAGE=final` |
+| Port register skew | 5% of the period | within it (sign-off's `clocks` passes), 11.8 ps | 16.1 ps | 66 ps | signoff clocks, `make clock_report` |
+| Clock pin slew | at most 60 ps at TT | 43.8 ps | 40.6 ps | 181 ps | `make clock_report` |
+| Macro clock lead | 30 to 50 ps at FF (R10) | 36.1 to 45.0 ps on every macro clock pin | 39.3 to 51.5 ps | | `make clock_report CLOCK_STAGE=final` |
+| Static IR drop | 3% per rail | 0.92% on the worse rail | 0.92%, 0.74% | VSS 23.8% | signoff ir |
+| Routing | M2 to M7 signals, M8 and M9 power | 909 router markers after eight passes (457 above banks 2 and 3), 57 traced shorts, DRC in 9 rules beyond a stock block's | 3,494 markers, 82 shorts, 12 rules | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
+| Electrical | Liberty's and the SDC's limits, a buffer at each port | 188 slew misses at SS (45 on the scan enable's tree), every port buffered | 247 and 227 unbuffered ports | | signoff electrical |
+| Power | | 79.3 mW on the workload (the macros' share is their stated power, an estimate) | 79.1 mW | 80.9 mW | signoff power |
+| Mutants | 26 of 30, and 14 of 20 in control | pass; the mutant of a tag RAM write clock inverted survives | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | signoff mutants |
+| Coverage | 90% of lines and branches | pass, no exclusion (99.6%, 99.3%) | 99.6%, 99.3% | 99.4%, 99.2% | signoff coverage |
 
-On the final database of run `base_route_04` the project's scripts pass: `scripts/scan_shift` (16 chains, 15,618 scan flops), the
-gate-level four-state reset check (3,311 core and 327 ring cycles), the floorplan check on `13_eco`, `make cell_mix`
-and `make clock_report`.
+On the final database of run `base_route_06` the project's scripts pass: `scripts/scan_shift` (16 chains, 16,130 scan
+flops), the gate-level four-state reset check (3,311 core and 327 ring cycles), the floorplan check on `13_eco`,
+`make cell_mix` and `make clock_report`.
 
 The figures of the closure work, each from the run named:
 
 | Figure | First pass | Now | Source |
 | --- | --- | --- | --- |
-| Cells after synthesis (base) | 57,710 | 51,398 at `5922ca4`, the RTL of the routed runs; 52,482 with the static row copies (`ea1df7e`); 52,792 with the SID address words and counters outside the register file (`c48ca72`, in the RTL now) | `make synth`, `runs/base_regs_01.rst`, `runs/base_sid_01.rst` |
+| Cells after synthesis (base) | 57,710 | 51,398 at `5922ca4`; 52,482 with the static row copies (`ea1df7e`), the RTL of run `base_route_06`; 52,792 with the SID address words and counters outside the register file (`c48ca72`, in the RTL now) | `make synth`, `runs/base_regs_01.rst`, `runs/base_sid_01.rst` |
 | CUGR wire overflow at 0.3, placement trial of the static row copies | | 485 against 752 with one row register; patch above banks 2 and 3 eased (M2 20.9% of cells over, against 26.4%) | `runs/base_regs_01.rst` |
 | CUGR wire overflow, placement trial of the SID address words and counters outside the register file (three threads) | | 103 against 485; patch above banks 2 and 3 at M2 73% median with 6.0% of cells over (88% and 20.9% before), M4 78% and 1.9% | `runs/base_sid_01.rst` |
 | Cells after synthesis (masq) | | 58,468; 10,536 um2 of cells with scan flops against the base's 9,271, so 55.1% starting utilization in the base outline | `make synth REVISION=masq` at `48edb89`, outline report of `flow/floorplan.tcl` on its netlist |
@@ -60,7 +62,9 @@ The figures of the closure work, each from the run named:
 | CUGR wire overflow at 0.3, after the tree | 145,925 | 2,947 (105,390 on the `5922ca4` trial before the layer fix) | `runs/base_groute_03.rst` |
 | CUGR wire overflow at 0.3, global route stage | 145,925 | 2,585, setup -11 ps and hold +4.3 ps after repair (global-route parasitics) | `runs/base_route_02.rst` |
 | CUGR wire overflow, global route stage, tracks held back by layer | | 1,565, setup -5.4 ps and hold +5.2 ps after repair (global-route parasitics) | `runs/base_route_03.rst`, build at `834d211` |
-| Router markers | 18,522 after 2 passes | 10,898 after 7 passes (capped, flat 0.3); 4,456 after 7 and 2,417 after 11 passes with the shares by layer, route stopped for time, 2,303 of them in the north band above banks 2 and 3 | `runs/base_route_02.rst`, `runs/base_route_03.rst` |
+| CUGR wire overflow, global route stage, static row copies and port buffers | | 964, setup -20.0 ps and hold +5.1 ps after repair (global-route parasitics); 943 hold buffers after the tree | `runs/base_route_06.rst` |
+| CUGR wire overflow, global route stage, remote registers (RTL `8806d73`) | | 213, setup -5.6 ps and hold +5.0 ps after repair; its detailed route not finished | `runs/base_route_06.rst` (run `base_route_07`) |
+| Router markers | 18,522 after 2 passes | 10,898 after 7 passes (capped, flat 0.3); 4,456 after 7 and 2,417 after 11 passes with the shares by layer, route stopped for time, 2,303 of them in the north band above banks 2 and 3; 909 after 8 passes with the static row copies, 457 of them there | `runs/base_route_02.rst`, `runs/base_route_03.rst`, `runs/base_route_06.rst` |
 | core_clk skew at SS, placement parasitics | 127 ps | 30.7 ps (38.0 ps on a CUGR route) | `runs/base_clock_01.rst` |
 | Clock pin slew at TT | 181 ps (routed) | 29.4 ps (placement parasitics) | `runs/base_clock_01.rst` |
 | Hold buffers | 10,867 | 1,589 after the tree, 16 more at global route | `runs/base_groute_03.rst`, `runs/base_route_02.rst` |
@@ -68,6 +72,7 @@ The figures of the closure work, each from the run named:
 | Masq placement and tree | | +0.9 ps placed; 17,294 registers, skew 32.7 ps at SS (placement parasitics); 1,917 hold buffers; +1.4 ps and +10.0 ps after the tree | `runs/masq_route_01.rst`, build at `834d211` |
 | Masq global route stage | | 3,747 of CUGR overflow (5,143 at a flat 0.3), setup +4.5 ps and hold +5.1 ps after repair | `runs/masq_route_01.rst` |
 | Masq route and sign-off | | 11,809 router markers after ten passes; setup -9.5 ps and hold -3.9 ps at sign-off (port paths); 24 checks pass, `frozen` included; pins equal to the base's | `runs/masq_route_02.rst` |
+| Masq global route stage, static row copies and port buffers | | 2,674 of CUGR overflow, setup -25.9 ps and hold +5.2 ps after repair, 1,470 hold buffers after the tree, every port buffered | `runs/base_route_06.rst` (run `masq_route_03`) |
 | Masq bench | | 10 and 10 cycles, 256 Gb/s both ways, bench, coverage and mutants pass | `make bench REVISION=masq`, `make mutants REVISION=masq` |
 
 Most of the bands' apparent shortage of horizontal tracks came from the global router: OpenROAD's CUGR takes the
@@ -93,8 +98,10 @@ RTL freeze was declared at commit `f83e94f`. The RTL changes since then name the
 the routing congestion of `base_route_01` and the global-route trials (bank-side staging and read chain, one-hot FIFO
 reads, no posted buffer), the `header_pairs` run (a third header capture slot), and the router's patch above banks 2
 and 3 (the static row register kept as a copy at each pin channel, `runs/base_regs_01.rst`, design review rows P1 to
-P7). The routed runs `base_route_05` and `masq_route_02` are of the RTL before that last change (`5922ca4`); the first
-full run of the current RTL is still to come.
+P7; the SID address words and event counters kept outside the register file, `runs/base_sid_01.rst`, rows G1 to G7
+and F1 to F15). Run `base_route_06` is of the RTL with the static row copies (`246295b`); the current RTL with the
+remote registers (`8806d73`) has reached the global route stage (run `base_route_07`), and `masq_route_02` is of the RTL
+before both (`5922ca4`).
 
 Closed:
 - RTL of every unit at full size, with NUM_SIDS set to 4. Header staging sits at the banks on one 256-bit header bus,
@@ -106,11 +113,14 @@ Closed:
 - Murphi models of the header cache (`make model`), the four-state reset check and the scan shift check.
 - The clock tree designed from the floorplan (`runs/base_clock_01.rst`): band trunks, one branch per band at each
   macro column, a gate at the head of each group, macro clock pins on their own buffers. Every post-tree repair
-  holds to the barred-cell list. On the final database of run `base_route_04` it meets every target but one: 43.2 ps
-  of skew at SS, port registers within sign-off's limit, 40.6 ps of clock pin slew at TT, 1,611 hold buffers, and a
-  macro clock lead of 39.3 to 48.1 ps at FF except tag RAM 0's write clock (51.5 ps, open below); sign-off's `clocks`
-  check passes.
-- Static IR drop within 3% on both rails in sign-off's `ir` check (VDD 0.92%, VSS 0.74%, runs `base_route_02` and `base_route_04`).
+  holds to the barred-cell list. On the final database of run `base_route_06` it meets every target: 37.2 ps of skew
+  at SS, port registers within sign-off's limit, 43.8 ps of clock pin slew at TT, 966 hold buffers, and a macro clock
+  lead of 36.1 to 45.0 ps at FF; sign-off's `clocks` check passes.
+- Setup and hold at sign-off (run `base_route_06`): +2.0 ps at SS and +3.5 ps at FF, in both modes, after the ECO
+  stage's Vt swaps; the slack check passes and its pending row is gone.
+- A buffer between every port but the clocks and its logic, put in at placement and kept through the scan restitch;
+  sign-off's port check passes.
+- Static IR drop within 3% on both rails in sign-off's `ir` check (0.92% on the worse rail in run `base_route_06`).
 - The power grid derived from the 3% budget, and the cause of the first pass's VSS drop (the macro halo's edge on a
   rail, which lost its vias) fixed (`runs/base_pdn_01.rst`).
 - The demand trace by unit and bus class (`runs/base_trace_01.rst`) and the pins in byte order
@@ -127,32 +137,31 @@ Closed:
   not been run in full.
 
 Open:
-- Routing: with the global route's tracks held back by layer, 1,565 of CUGR wire overflow remain at the global route
-  stage, in the middle of both bands on M2 and M4, so the bar of zero overflow is not met. Run `base_route_04` took
-  that route through ten detailed-route passes, in stages for time: 3,494 router markers stand, 3,174 of them in the
-  north band above banks 2 and 3 and their pin channel. Routing, DRC (12 rules) and LVS (82 shorts) stay open on
-  them. Three placement trials against that patch made it worse (a density cap at the channel mouths, bank 3's
-  capture slots in the south band, the event counters at the east end); `make band_cut` traces the patch to the
-  register file's crossing traffic in the band's middle (`runs/base_route_04.rst`). The first RTL change on that
-  lead, the static row register kept as a copy at each pin channel, took the trial route's overflow from 752 to 485
-  and eased the patch without clearing it (`runs/base_regs_01.rst`); it has been merged and reviewed, but not yet
-  routed. The SID compare and read-back and the event counters still cross the band's middle.
-- Timing and electrical on the routed database: setup meets at SS (+0.64 ps) after the ECO stage's Vt swaps, and
-  its hold swaps (five scan flops from L to R) took hold from -1.6 ps on three endpoints to -0.61 ps on one, a path
-  from the port `scan_in[14]` with no cell left to swap (`runs/base_route_05.rst`). 247 pins miss the slew limit at
-  SS, and 227 ports meet logic unbuffered. The ECO stage repairs by Vt swaps only: its full path (buffers, resizing and rerouting) fails, since the
-  incremental global route on a routed database rewrites the guides of untouched nets and the detailed router then
-  stops (`runs/base_route_04.rst`). The detailed router writes no database before its last pass, so a long route must
-  be run in stages.
-- The macro clock lead at FF is 51.5 ps at tag RAM 0's write clock, 1.5 ps over the 50 ps of design review R10.
-- The masq revision (run `masq_route_02`): its route of ten passes ended with 11,809 router markers, 8,092 of them in
-  the base's patch above banks 2 and 3, and its full sign-off run ends SIGNOFF FAIL with 24 checks passing, `frozen`
-  among them, and routing, DRC (13 rules), LVS (153 shorts), slack (setup -9.5 ps and hold -3.9 ps, both on input
-  port paths into the strip input skid) and electrical (490 slew pins, 113 unbuffered ports) missing. Routing and DRC
-  failed only for want of a pending row, which now stands. `make compare_pins` finds all 1,285 pins of the two final
-  databases equal, and the hand-off views of both revisions were built from their final databases. `make signoff`
-  has not been run in full from a clean checkout.
-- Mutant 14 of the default draw (a tag RAM write clock inverted) survives, as `doc/verification.rst` explains.
+- Routing: the bar of zero CUGR overflow before a detailed route is not met. Run `base_route_06` started its detailed
+  route from 964 of overflow and stopped after eight passes for time with 909 router markers, 457 of them in the north
+  band above banks 2 and 3 (3,174 after ten passes in run `base_route_04`), so routing, DRC (9 rules) and LVS (57
+  shorts) stay open on them. `make band_cut` traced the patch to the register file's crossing traffic in the band's
+  middle (`runs/base_route_04.rst`). The static row copies (`runs/base_regs_01.rst`) and then the remote registers
+  (`runs/base_sid_01.rst`) took that traffic out; with both, the global route stage has 213 of overflow (run
+  `base_route_07`), whose detailed route is not finished. The remote groups are not held in place, and static row
+  copy 1 still sits in the patch (design review rows G5 and F12).
+- Electrical: 188 pins miss the slew limit at SS, 45 of them on the scan enable's tree to the clock gates, which the
+  repair at global route did not see under its case analysis (lifted there since, not yet in a routed run), and the
+  rest on nets of the patch and the routed detours (`runs/base_route_06.rst`).
+- The ECO stage repairs by Vt swaps only. Its full path (buffers, resizing and rerouting) now runs up to the detailed
+  route on a copy of a routed database, where the router finds violations everywhere: the stage's extraction changes
+  the routed wires in the session. Timing the database before repair in a session of its own is the next step, not
+  yet run (`runs/base_route_06.rst`). The detailed router writes no database before its last pass, so a long route
+  is capped by `DRT_END_ITERATION`.
+- The masq revision (run `masq_route_02`, RTL `5922ca4`): its route of ten passes ended with 11,809 router markers,
+  8,092 of them in the base's patch above banks 2 and 3, and its full sign-off run ends SIGNOFF FAIL with 24 checks
+  passing, `frozen` among them, and routing, DRC (13 rules), LVS (153 shorts), slack (setup -9.5 ps and hold -3.9 ps,
+  both on input port paths into the strip input skid) and electrical (490 slew pins, 113 unbuffered ports) missing.
+  Routing and DRC failed only for want of a pending row, which now stands. With the static row copies and port
+  buffers it reaches the global route stage with 2,674 of overflow and every port buffered (run `masq_route_03`, not
+  routed). `make compare_pins` finds all 1,285 pins of the two final databases of runs `base_route_05` and
+  `masq_route_02` equal. `make signoff` has not been run in full from a clean checkout.
+- The mutant of a tag RAM write clock inverted survives, as `doc/verification.rst` explains.
 
 ## Use
 
@@ -174,7 +183,7 @@ runs again only when the content of its scripts changes:
 | Target | Stage or check |
 | --- | --- |
 | `make synth`, `floorplan`, `scan`, `tapcell`, `pdn` | synthesis to the power grid (`1_synth.v` to `5_pdn.odb`) |
-| `make place` | global placement, scan stitching, repair, detailed placement (`8_detail_place.odb`) |
+| `make place` | global placement, scan stitching, port buffers, repair, detailed placement (`8_detail_place.odb`) |
 | `make cts`, `make cts_repair` | clock tree, macro clock pins, restitched chains, setup and hold repair |
 | `make global_route`, `make detail_route`, `make eco` | routing and the ECO on the routed database (`11_global_route.odb`, `12_detail_route.odb`, `13_eco.odb`) |
 | `make final`, `make gds`, `make views` | fill and final database, GDS, hand-off views in `views/` |
@@ -192,7 +201,9 @@ runs again only when the content of its scripts changes:
 passes; run `base_route_01` used both, and run `base_route_02` capped the route at seven passes. The ECO stage times the routed database with extracted
 parasitics and by default repairs setup, and then hold to `ECO_HOLD_MARGIN` ps (1.0), with Vt swaps only, which keep
 every cell's size, pins and wires (`ECO_REPAIR=vt`); `ECO_REPAIR=0` writes the database through without repair, and `ECO_REPAIR=full` repairs with
-every move and routes the changed nets again, a path that fails at present (`runs/base_route_04.rst`).
+every move and routes the changed nets again, a path that fails at present: the extraction at the stage's start
+changes the routed wires in the session, so that the detailed router finds violations everywhere
+(`runs/base_route_06.rst`).
 `PLACE_DENSITY`, `STRIP_ANCHOR=1`, `COUNTER_ANCHOR=1` and `PORT_ANCHOR=1` are the global placement trials of run
 `base_groute_03` (`COUNTER_ANCHOR=1` looks for the counters in the register file, where they no longer are, and stops), `MOUTH_DENSITY` that of run `base_route_03` and `CAPTURE_SOUTH` that of run `base_route_04`; the
 flow leaves them at their defaults.
