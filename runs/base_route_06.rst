@@ -90,8 +90,12 @@ The cause is the extraction at the start of the stage, which times the routed da
 router's rules on one 40 x 30 um window of the untouched routed database found 34 markers as read, 34 after pin
 access and 60,530 after ``extract_parasitics`` in the same session, from nets that no repair touched. The Vt mode
 escapes it only because it writes its swaps on a second copy of the routed database. The fix, timing the database
-before repair from a SPEF in a session of its own and extracting again only after the route, has not been run, so
-the stage still repairs by Vt swaps alone.
+before repair from a SPEF written in a session of its own, was then tried in a scratch copy of the stage on six
+threads (the SPEF of the same database, read with ``read_spef -corner`` for each corner, gave the same -82.02 ps and
+-1.61 ps as the extraction). The detailed router's first pass then counted 3,869 violations at 30% instead of 1.65
+million, and ended with 10,415, against the 3,494 markers of the route before the ECO, with 1,659 nets to route
+again. That confirms the cause. The second pass was still running when this record was written, and the script is
+not yet in ``flow/eco.tcl``, so the stage still repairs by Vt swaps alone.
 
 Detailed route
 --------------
@@ -223,8 +227,8 @@ core less the macros), ``make cell_mix`` (8.6% SLVT of 59,699 cells) and ``make 
      - 79.1 mW
      - 79.3 mW
 
-The merged RTL to global route
-------------------------------
+The merged RTL, routed
+----------------------
 
 The RTL with the remote registers (``8806d73``) was taken through the same flow on four threads into its own build
 folder, up to the global route stage, as the start of the next full pass (run base_route_07):
@@ -240,5 +244,41 @@ folder, up to the global route stage, as the start of the next full pass (run ba
 
 These are the lines of the global route stage with the scan enable's case analysis lifted around its repair (on its
 first run, without that, setup was -6.77 ps with the same overflow). The CUGR overflow at the global route stage is 213, against 964 above on the RTL before the change, so the bar of
-zero overflow is still not met. Its detailed route was started at the end of this work and is not part of this
-record.
+zero overflow is still not met. Its detailed route, ``make detail_route NUM_CORES=8 DRT_END_ITERATION=7`` in the same
+build folder, ran eight passes in 74 minutes after pin access, with a peak of 14.1 GB:
+
+.. list-table:: Router markers after each pass
+   :header-rows: 1
+
+   * - Pass
+     - base_route_06
+     - base_route_07
+   * - 0
+     - 42,777
+     - 34,298
+   * - 1
+     - 10,890
+     - 6,032
+   * - 2
+     - 10,481
+     - 4,643
+   * - 3
+     - 3,104
+     - 1,123
+   * - 4
+     - 1,769
+     - 753
+   * - 5
+     - 1,351
+     - 519
+   * - 6
+     - 989
+     - 467
+   * - 7
+     - 909
+     - 394
+
+Of the 394 markers left, 9 lie in the patch above banks 2 and 3 (457 in run base_route_06), 134 elsewhere in the
+north band, 211 in the south band and 40 over the row; by type Rect Only 255, Lef58EolKeepOut 75 and Short 22. The
+route has 872,691 um of wire. The remote registers cleared the patch, and what is left is spread over both bands.
+The ECO stage, the final database and sign-off were not run on this route.

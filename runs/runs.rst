@@ -359,11 +359,11 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - not reported
    * - base_route_07
      - 8806d73 (remote registers), port buffers
-     - global route stage, four threads
+     - detailed route of eight passes (flow to global route on four threads, route on eight); no ECO or sign-off
      - -5.6 (global-route parasitics)
      - not reported
      - +5.0
      - 213 (wire, global route)
-     - not routed
+     - 394 router markers, 9 above banks 2 and 3
      - not reported
      - not reported

@@ -21,7 +21,7 @@ Figures of the routed base revision come from the full `signoff run signoff/reca
 (`runs/base_route_06.rst`). The project's own figures come from the same final database. Nothing is signed off: the
 run ends SIGNOFF OPEN with 24 checks passing, and routing, DRC, LVS and electrical (slew) open, every miss listed in
 `signoff/pending`. Setup and hold now pass at sign-off. The RTL has changed since that build (the remote registers,
-`runs/base_sid_01.rst`), and its first full run has reached the global route stage only. The fifth and first passes
+`runs/base_sid_01.rst`), and its first full run (`base_route_07`) has been routed, to 394 router markers, but not yet taken through the ECO stage and sign-off. The fifth and first passes
 (runs `base_route_05` and `base_route_01`) are given for comparison.
 
 | Target | Specification | Measured (`base_route_06`) | Fifth pass (`base_route_05`) | First pass | Source |
@@ -63,7 +63,7 @@ The figures of the closure work, each from the run named:
 | CUGR wire overflow at 0.3, global route stage | 145,925 | 2,585, setup -11 ps and hold +4.3 ps after repair (global-route parasitics) | `runs/base_route_02.rst` |
 | CUGR wire overflow, global route stage, tracks held back by layer | | 1,565, setup -5.4 ps and hold +5.2 ps after repair (global-route parasitics) | `runs/base_route_03.rst`, build at `834d211` |
 | CUGR wire overflow, global route stage, static row copies and port buffers | | 964, setup -20.0 ps and hold +5.1 ps after repair (global-route parasitics); 943 hold buffers after the tree | `runs/base_route_06.rst` |
-| CUGR wire overflow, global route stage, remote registers (RTL `8806d73`) | | 213, setup -5.6 ps and hold +5.0 ps after repair; its detailed route not finished | `runs/base_route_06.rst` (run `base_route_07`) |
+| CUGR wire overflow, global route stage, remote registers (RTL `8806d73`) | | 213, setup -5.6 ps and hold +5.0 ps after repair; 394 router markers after eight passes, 9 of them above banks 2 and 3; no ECO or sign-off yet | `runs/base_route_06.rst` (run `base_route_07`) |
 | Router markers | 18,522 after 2 passes | 10,898 after 7 passes (capped, flat 0.3); 4,456 after 7 and 2,417 after 11 passes with the shares by layer, route stopped for time, 2,303 of them in the north band above banks 2 and 3; 909 after 8 passes with the static row copies, 457 of them there | `runs/base_route_02.rst`, `runs/base_route_03.rst`, `runs/base_route_06.rst` |
 | core_clk skew at SS, placement parasitics | 127 ps | 30.7 ps (38.0 ps on a CUGR route) | `runs/base_clock_01.rst` |
 | Clock pin slew at TT | 181 ps (routed) | 29.4 ps (placement parasitics) | `runs/base_clock_01.rst` |
@@ -100,7 +100,7 @@ reads, no posted buffer), the `header_pairs` run (a third header capture slot), 
 and 3 (the static row register kept as a copy at each pin channel, `runs/base_regs_01.rst`, design review rows P1 to
 P7; the SID address words and event counters kept outside the register file, `runs/base_sid_01.rst`, rows G1 to G7
 and F1 to F15). Run `base_route_06` is of the RTL with the static row copies (`246295b`); the current RTL with the
-remote registers (`8806d73`) has reached the global route stage (run `base_route_07`), and `masq_route_02` is of the RTL
+remote registers (`8806d73`) has been routed but not signed off (run `base_route_07`), and `masq_route_02` is of the RTL
 before both (`5922ca4`).
 
 Closed:
@@ -142,16 +142,18 @@ Open:
   band above banks 2 and 3 (3,174 after ten passes in run `base_route_04`), so routing, DRC (9 rules) and LVS (57
   shorts) stay open on them. `make band_cut` traced the patch to the register file's crossing traffic in the band's
   middle (`runs/base_route_04.rst`). The static row copies (`runs/base_regs_01.rst`) and then the remote registers
-  (`runs/base_sid_01.rst`) took that traffic out; with both, the global route stage has 213 of overflow (run
-  `base_route_07`), whose detailed route is not finished. The remote groups are not held in place, and static row
-  copy 1 still sits in the patch (design review rows G5 and F12).
+  (`runs/base_sid_01.rst`) took that traffic out; with both, the global route stage has 213 of overflow and eight
+  detailed-route passes end with 394 router markers, 9 of them in the patch and the rest spread over both bands (run
+  `base_route_07`, not yet through the ECO stage and sign-off). The remote groups are not held in place (design review
+  rows G5 and F12).
 - Electrical: 188 pins miss the slew limit at SS, 45 of them on the scan enable's tree to the clock gates, which the
   repair at global route did not see under its case analysis (lifted there since, not yet in a routed run), and the
   rest on nets of the patch and the routed detours (`runs/base_route_06.rst`).
 - The ECO stage repairs by Vt swaps only. Its full path (buffers, resizing and rerouting) now runs up to the detailed
   route on a copy of a routed database, where the router finds violations everywhere: the stage's extraction changes
-  the routed wires in the session. Timing the database before repair in a session of its own is the next step, not
-  yet run (`runs/base_route_06.rst`). The detailed router writes no database before its last pass, so a long route
+  the routed wires in the session. With the database timed from a SPEF written in a session of its own, the router's
+  first pass ran normally in a trial (10,415 markers to work down), but that version of the stage is not in the flow
+  yet (`runs/base_route_06.rst`). The detailed router writes no database before its last pass, so a long route
   is capped by `DRT_END_ITERATION`.
 - The masq revision (run `masq_route_02`, RTL `5922ca4`): its route of ten passes ended with 11,809 router markers,
   8,092 of them in the base's patch above banks 2 and 3, and its full sign-off run ends SIGNOFF FAIL with 24 checks
