@@ -94,8 +94,20 @@ before repair from a SPEF written in a session of its own, was then tried in a s
 threads (the SPEF of the same database, read with ``read_spef -corner`` for each corner, gave the same -82.02 ps and
 -1.61 ps as the extraction). The detailed router's first pass then counted 3,869 violations at 30% instead of 1.65
 million, and ended with 10,415, against the 3,494 markers of the route before the ECO, with 1,659 nets to route
-again. That confirms the cause. The second pass was still running when this record was written, and the script is
-not yet in ``flow/eco.tcl``, so the stage still repairs by Vt swaps alone.
+again. That confirms the cause. The second pass ended with 3,703 markers, and the trial ran to its end in 58 minutes:
+
+.. code-block:: text
+
+   ECO: 3703 router markers after the route
+   ECO after:
+   worst slack max -119.65
+   tns max -40308.98
+   worst slack min 1.45
+
+Hold was repaired, but setup on the extracted route fell from -82 ps to -120 ps, against +0.84 ps on the repair's
+own estimate. The paths behind that were not read. The 722 port buffers, which that copy of the stage adds on a
+database routed without them, and the 1,659 rerouted nets are the first suspects. The script is not in
+``flow/eco.tcl``, so the stage still repairs by Vt swaps alone.
 
 Detailed route
 --------------

@@ -151,9 +151,10 @@ Open:
   rest on nets of the patch and the routed detours (`runs/base_route_06.rst`).
 - The ECO stage repairs by Vt swaps only. Its full path (buffers, resizing and rerouting) now runs up to the detailed
   route on a copy of a routed database, where the router finds violations everywhere: the stage's extraction changes
-  the routed wires in the session. With the database timed from a SPEF written in a session of its own, the router's
-  first pass ran normally in a trial (10,415 markers to work down), but that version of the stage is not in the flow
-  yet (`runs/base_route_06.rst`). The detailed router writes no database before its last pass, so a long route
+  the routed wires in the session. With the database timed from a SPEF written in a session of its own, a trial of
+  the full path routed normally (3,703 markers after two passes, 3,494 before), but setup on the extracted result fell
+  from -82 ps to -120 ps, a cause not yet read, so that version of the stage is not in the flow
+  (`runs/base_route_06.rst`). The detailed router writes no database before its last pass, so a long route
   is capped by `DRT_END_ITERATION`.
 - The masq revision (run `masq_route_02`, RTL `5922ca4`): its route of ten passes ended with 11,809 router markers,
   8,092 of them in the base's patch above banks 2 and 3, and its full sign-off run ends SIGNOFF FAIL with 24 checks
