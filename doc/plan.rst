@@ -1659,7 +1659,10 @@ is copied once for each, with the same enable and test enable, so every gate sit
 gates, 248 groups). Every register thus sees the same 13 stages, so wire lengths and loads are all that sizing has
 to even out.
 
-The nets from the root to the branches carry a rule of twice the width and spacing on M4 to M7. Tree buffers are SLVT
+The nets from the root to the branches carry a rule of twice the spacing on M4 to M7, at each layer's minimum width.
+Twice the width is not drawable in the kit: its width tables allow only 0.024 or 0.120 um on M4 and M5 and 0.032 or
+0.160 um on M6 and M7, and M4 to M7 take rectangles only, so a doubled trunk gave width and bend errors at every
+turn (run ``base_route_07``: 255 of 394 router markers, all on trunk nets). Tree buffers are SLVT
 ``BUFx3`` to ``BUFx24`` and the gates SLVT ``ICGx1`` to ``ICGx8DC``. After legalization each level, top down, is sized
 cell by cell for the mean arrival of its registers, within 45 ps of output slew at the slow corner. Wires are
 estimated with M5's resistance (19 ohm/um against the platform's clock estimate of 51 ohm/um). ``ring_clk`` has its

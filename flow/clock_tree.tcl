@@ -403,7 +403,11 @@ proc build_ring_clock_tree {} {
 }
 
 # TRUNK RULE
-# The nets from the root to the branches get twice the width and spacing on the layers that the tree may use.
+# The nets from the root to the branches get twice the spacing on the layers that the tree may use, at the layer's
+# minimum width. The kit's width tables (LEF58_WIDTHTABLE) allow only 0.024 or 0.120 um on M4 and M5 and 0.032 or
+# 0.160 um on M6 and M7, and its M4 to M7 take only rectangles (LEF58_RECTONLY). Run base_route_07 gave these nets twice
+# the width: 255 of its 394 router markers were Rect Only on M4 and M5, every one on a trunk, feed, split, root or
+# branch net; sign-off's DRC of run base_route_06 counted width errors on M4 to M7 and bend errors on M4 and M5.
 proc assign_trunk_rule {} {
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
@@ -411,7 +415,7 @@ proc assign_trunk_rule {} {
   set spacings {}
   foreach layer {M4 M5 M6 M7} {
     set tech_layer [$tech findLayer $layer]
-    lappend widths $layer [expr {2.0 * [$tech_layer getWidth] / $dbu}]
+    lappend widths $layer [expr {double([$tech_layer getWidth]) / $dbu}]
     lappend spacings $layer [expr {2.0 * [$tech_layer getSpacing] / $dbu}]
   }
   create_ndr -name clock_trunk -width $widths -spacing $spacings
