@@ -43,10 +43,10 @@ extract_and_time before
 
 # REPAIR
 # ECO_REPAIR chooses the repair on the routed database, always under the barred-cell list:
-#   vt (the default) repairs setup by Vt swaps only. ASAP7's L, R and SL cells of one function share their layout and
-#     pins, so the routed wires stay valid and no cell moves; the script stops if a swap changed a cell's size or
-#     pins, or added or removed a cell. Hold is then repaired by swaps to slower flavours, to ECO_HOLD_MARGIN ps
-#     (1.0) at both corners, with no setup path made worse than zero.
+#   vt (the default) repairs setup by Vt swaps only, to ECO_SETUP_MARGIN ps (5.0). ASAP7's L, R and SL cells of one
+#     function share their layout and pins, so the routed wires stay valid and no cell moves; the script stops if a
+#     swap changed a cell's size or pins, or added or removed a cell. Hold is then repaired by swaps to slower
+#     flavours, to ECO_HOLD_MARGIN ps (1.0) at both corners, with no setup path taken below the setup margin.
 #   full repairs setup and then hold with every move, legalizes the new and resized cells, takes the wires off their
 #     nets and routes them again. Run base_route_04 found this path broken: the incremental global route, started on
 #     a database read from disk, rewrote the guides of nets it had not routed (16,753 pins outside their guides), and
@@ -81,14 +81,18 @@ if {$mode eq "vt"} {
   source $::env(PROJECT_ROOT)/flow/route_layers.tcl
   set_global_route_layers
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_size_down -skip_buffer_removal -skip_last_gasp -max_passes 5
+  # Setup is repaired to ECO_SETUP_MARGIN ps (5.0). In run base_route_07 the stage's own timing read +0.05 ps after
+  # its swaps, and sign-off read -4.55 ps on 14 endpoints of the same database, all on paths from svc_rx_tvalid into
+  # the restore input skid.
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5.0}]
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_size_down -skip_buffer_removal -skip_last_gasp -max_passes 5
 
   # HOLD BY VT SWAPS
   # A cell on a hold-failing path goes to the next slower flavour (SL to L, L to R) when its own setup slack can take
   # it. The scan flops are barred from repair only so that no new one is inserted; a Vt swap keeps the flop.
   set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 1.0}]
-  set setup_floor [expr {min(0.0, [sta::worst_slack -max])}]
+  set setup_floor [expr {min($setup_margin, [sta::worst_slack -max])}]
   set slower {_SL _L _L _R}
   set hold_swaps 0
   set tried [dict create]

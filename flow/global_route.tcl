@@ -5,6 +5,40 @@ read_constraints func
 set_parasitics
 set_propagated_clock [all_clocks]
 
+# TIE CELLS
+# Synthesis leaves one TIEHI cell for every constant 1 and one TIELO for every constant 0, and repair_design does not
+# buffer a tie net. In run base_route_07 a TIEHI at the west end drove 132 loads, the two tag RAMs' 128 write-mask
+# pins at the east end among them, and a TIELO drove 39, with 1.35 and 1.15 ns of slew at sign-off: its five worst
+# misses. Each load gets a tie cell of its own beside it, here, where the loads stand where they will be routed, and
+# the new cells are legalized before the global route. shared_tie_nets returns the tie nets that reach more than one
+# load, as "net loads" pairs; on the final database of run base_route_07 it returns {_47219_ 132} {_47220_ 39}.
+proc shared_tie_nets {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+      set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+      if {$loads > 1} {
+        lappend found [list [$net getName] $loads]
+      }
+    }
+  }
+  return $found
+}
+foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  repair_tie_fanout -separation 0.5 [get_name [get_property $lib_cell library]]/$cell/$port
+}
+detailed_placement -max_displacement {500 160}
+check_placement -verbose
+set shared [shared_tie_nets]
+if {[llength $shared]} {
+  error "[llength $shared] tie nets still reach more than one load: [lrange $shared 0 4]"
+}
+puts "tie cells: one for each load"
+
 # GLOBAL ROUTE
 source $project/flow/route_layers.tcl
 set_global_route_layers
@@ -37,13 +71,31 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5
+
+  # The stock flow legalizes the buffers of repair_design and routes their nets again before it repairs timing.
+  # Without that, the setup repair of run base_route_08's first attempt found two nets' routes short of their pins
+  # (GRT-0304) and stopped when it tried to rebuffer one (RSZ-0074).
+  global_route -start_incremental
+  detailed_placement -max_displacement {500 160}
+  global_route -end_incremental {*}[expr {$router eq "cugr" ? "-use_cugr" : ""}]
+
+  # A setup repair that still stops on RSZ-0074 is run again without buffering moves, and says so.
+  proc repair_setup {args} {
+    if {[catch {repair_timing -setup {*}$args} message]} {
+      if {![string match *RSZ-0074* $message]} {
+        error $message
+      }
+      puts "setup repair stopped with RSZ-0074 (a net's global route short of its pins); run again without buffering"
+      repair_timing -setup {*}$args -skip_buffering
+    }
+  }
+  repair_setup -setup_margin 5 -repair_tns 100 -max_passes 5
   set_dont_use_cells
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 25
   set_case_analysis 0 [get_ports scan_en]
   reset_dont_use
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -max_passes 3
+  repair_setup -setup_margin 0 -skip_buffer_removal -max_passes 3
 
   # INCREMENTAL ROUTE OF THE REPAIRED NETS
   global_route -start_incremental
