@@ -34,12 +34,29 @@ proc extract_and_time {label} {
   report_worst_slack -min
   report_tns -min
 }
+# The constraints are read once the extracted wires are loaded. The port budgets count from a reference register
+# at the mean clock arrival (at_mean_arrival), which the SDC chooses from the arrivals it finds when it is read: read
+# before the extraction, it chose a register that was not at the mean on the routed wires, and the stage then timed
+# the port paths 11.4 ps better than sign-off did (run base_route_08: +5.35 ps here, -6.05 ps at sign-off on
+# net_rx_tvalid into the strip input skid). The SPEF is read again after the SDC, whose port loads come later.
 set ::clock_tree_built 1
-read_constraints func
 set_parasitics
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
-extract_and_time before
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/13_eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/reports/13_eco_before.spef
+}
+read_constraints func
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/reports/13_eco_before.spef
+}
+puts "ECO before:"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
 
 # REPAIR
 # ECO_REPAIR chooses the repair on the routed database, always under the barred-cell list:
@@ -88,6 +105,60 @@ if {$mode eq "vt"} {
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_size_down -skip_buffer_removal -skip_last_gasp -max_passes 5
 
+  # SLEW BY VT SWAPS
+  # A net whose routed slew breaks the limit gets its driver in the next faster flavour (R to L, L to SL), whose
+  # stronger output stage drives the same wires; a swap that takes setup below its floor is undone. The net's wires
+  # stay as they are. In run base_route_08 sign-off found 41 pins at SS over the limit, all but one within 17%, on
+  # nets whose routes came out longer than the global route's estimate.
+  proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+      if {![string match *VIOLATED* $line]} continue
+      if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+        error "ECO: cannot read the slew report line '$line'"
+      }
+      lappend pins $pin
+    }
+    return [lsort -unique $pins]
+  }
+  set faster {_R _L _L _SL}
+  set slew_swaps 0
+  set slew_tried [dict create]
+  set setup_floor [expr {min($setup_margin, [sta::worst_slack -max])}]
+  set violators [slew_violators]
+  puts "ECO slew: [llength $violators] pins over the slew limit before"
+  for {set round 0} {$round < 4 && [llength $violators]} {incr round} {
+    set progress 0
+    foreach pin_name $violators {
+      set pin [get_pins -quiet $pin_name]
+      if {![llength $pin]} continue
+      set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      foreach driver $drivers {
+        set inst [$driver instance]
+        if {$inst eq "NULL"} continue
+        set name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        if {[dict exists $slew_tried $name] || ![regexp {^(.*)(_R|_L)$} $master -> stem flavour]} continue
+        dict set slew_tried $name 1
+        set target "$stem[dict get $faster $flavour]"
+        if {![llength [get_lib_cells -quiet */$target]]} continue
+        replace_cell $name [lindex [get_lib_cells */$target] 0]
+        if {[sta::worst_slack -max] < $setup_floor} {
+          replace_cell $name [lindex [get_lib_cells */$master] 0]
+          continue
+        }
+        incr slew_swaps
+        incr progress
+      }
+    }
+    set violators [slew_violators]
+    if {!$progress} break
+  }
+  puts "ECO slew: $slew_swaps drivers swapped to a faster Vt, [llength $violators] pins over the slew limit after"
+
   # HOLD BY VT SWAPS
   # A cell on a hold-failing path goes to the next slower flavour (SL to L, L to R) when its own setup slack can take
   # it. The scan flops are barred from repair only so that no new one is inserted; a Vt swap keeps the flop.
@@ -95,7 +166,8 @@ if {$mode eq "vt"} {
   set setup_floor [expr {min($setup_margin, [sta::worst_slack -max])}]
   set slower {_SL _L _L _R}
   set hold_swaps 0
-  set tried [dict create]
+  # A driver swapped for slew is not swapped back to a slower flavour for hold.
+  set tried $slew_tried
   for {set round 0} {$round < 20} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
       -slack_max $hold_margin -sort_by_slack]
