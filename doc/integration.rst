@@ -204,9 +204,8 @@ Hand-off views
 --------------
 
 The hand-off is built by make from the repository for each revision (``make views REVISION=base`` and
-``REVISION=masq``). The base views have been built once, from the final database of run base_route_01, which is not
-signed off. The masq views were built from the final database of run masq_route_01, whose route was capped at two
-passes (runs/masq_route_01.rst).
+``REVISION=masq``). The newest base views were built from the final database of run base_route_08, which is not
+signed off; the newest masq views from that of run masq_route_02 (runs/masq_route_02.rst).
 
 .. list-table::
    :header-rows: 1
@@ -299,8 +298,9 @@ unrouted database gives no SPEF. The two mode SDCs take the port delays from the
 ``/opt/signoff/sdc.tcl``, and ``final.sdc`` holds the functional constraints with each port's reference register
 written out.
 
-The final stage, the stream and the views ran on the routed base database of run base_route_01 (``make final gds
-views``), including both SPEF files. They have not run on a masq database.
+The final stage, the stream and the views ran on the routed base databases of runs base_route_01, base_route_06,
+base_route_07 and base_route_08 (``make final gds views``, base_route_08 with each timing model in a session of its
+own), and on the masq database of run masq_route_02.
 
 Revisions
 ---------
@@ -370,22 +370,22 @@ also uses the typical corner for clock slew and power.
      - the final layout with its extracted parasitics and built clock tree, the kit cells at SS or FF, and the SRAM
        macros' typical-only Liberty, derated by 10% in the constraints, so every arc through a macro is an
        estimate
-     - base from run base_route_01, masq pending
+     - base from run base_route_08, masq from run masq_route_02
    * - SPEF
      - OpenRCX with the kit's one set of rules, so both files hold the same values
-     - base from run base_route_01, masq pending
+     - base from run base_route_08, masq from run masq_route_02
    * - LEF
      - the final database, with the kit's abstracts of the two SRAM macros
-     - base from run base_route_01, masq pending
+     - base from run base_route_08, masq from run masq_route_02
    * - GDS
      - the kit's cell layouts, with the eight SRAM macros as empty cells
-     - base from run base_route_01, masq pending
+     - base from run base_route_08, masq from run masq_route_02
    * - netlist, SDC
      - the final database, and the two mode constraints, which are the same files in both revisions
-     - base from run base_route_01, masq pending
+     - base from run base_route_08, masq from run masq_route_02
    * - pin order
      - the final database, with the masq pins copied from the base
-     - base from run base_route_01, masq pending
+     - base from run base_route_08, masq from run masq_route_02
 
 Power figures take the SRAM macros at the specification's figures (5 mW a data bank, 1.5 mW a tag RAM), not from a
 model, so they are estimates in both revisions.
@@ -406,20 +406,19 @@ many cycles.
 Open items
 ^^^^^^^^^^
 
-* Neither revision is signed off. The base revision's newest full run (run base_route_06) meets setup (+2.0 ps at
-  SS) and hold (+3.5 ps at FF) at sign-off and buffers every port. Its misses (188 slew pins, 909 router markers, 57
-  shorts in the GDS and DRC in 9 rules) are listed in ``signoff/pending``, and its hand-off views were built from that
-  final database. Every base figure above that comes from runs base_route_01 or base_route_02 stands until a passing
-  run.
-* The masq revision's newest full run (run masq_route_02) routed it in ten passes to a final database in the base
-  outline, and its pins equal the base's. Its misses (setup and hold on input port paths, slew, unbuffered ports,
-  11,809 router markers and the shorts that follow) are listed in ``signoff/pending``; its hand-off views were built
-  from that final database.
-* Run base_route_06 is of RTL ``246295b``, with the static row register kept as a copy at each pin channel, and run
-  masq_route_02 of ``5922ca4``. The RTL now also keeps the SID address words and event counters outside the register
-  file. A ring read of a SID address word or a counter then takes four ``core_clk`` cycles more inside the block,
-  and the response may come one ``ring_clk`` cycle later by phase. No port, register or other timing at the boundary
-  changes, and this RTL has not been routed yet.
+* Neither revision is signed off. The base revision's newest full run (run base_route_08, RTL ``8806d73``) meets
+  hold (+2.1 ps at FF), IR, DRC on the deck's sampled windows, the clock targets and a buffer at every port, and
+  misses setup by 6.05 ps at SS on port paths into the input skids, with 41 slew pins, 40 router markers and 7 shorts
+  in the GDS; each is listed in ``signoff/pending``. Its hand-off views were built from that final database. Every
+  base figure above that comes from runs base_route_01 or base_route_02 stands until a passing run.
+* The masq revision's newest full run (run masq_route_02, RTL ``5922ca4``) routed it in ten passes to a final
+  database in the base outline, and its pins equal the base's. Its misses (setup and hold on input port paths, slew,
+  unbuffered ports, 11,809 router markers and the shorts that follow) are listed in ``signoff/pending``; its
+  hand-off views were built from that final database. The current RTL with the masq patch has been routed in 15
+  passes to 45 router markers (run masq_route_04) and not yet signed off.
+* The current RTL keeps the SID address words and event counters outside the register file. A ring read of a SID
+  address word or a counter then takes four ``core_clk`` cycles more inside the block, and the response may come one
+  ``ring_clk`` cycle later by phase. No port, register or other timing at the boundary changes.
 * The patch machinery and the masq floorplan were tried with a stand-in patch set that only sets ``INFO[15:8]`` to 1
   and lets the testbench accept it, through synthesis, floorplan, scan, taps, grid and global placement, in a build
   folder of its own. Its pins compared equal to those of the base's final database at the grid and global placement

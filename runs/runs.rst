@@ -359,11 +359,46 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - not reported
    * - base_route_07
      - 8806d73 (remote registers), port buffers
-     - detailed route of eight passes (flow to global route on four threads, route on eight); no ECO or sign-off
-     - -5.6 (global-route parasitics)
-     - not reported
-     - +5.0
+     - sign-off (flow of d77aabb; to global route on four threads, route of eight passes and ECO on eight); SIGNOFF
+       FAIL, 23 checks passing (runs/base_route_07.rst)
+     - -4.55 at sign-off, 14 endpoints (-5.6 at global route)
+     - -24
+     - +1.1 at FF (sign-off)
      - 213 (wire, global route)
-     - 394 router markers, 9 above banks 2 and 3
+     - 394 router markers (255 Rect Only on the trunk); 6 DRC rules, 11 shorts
+     - 10,698
+     - not reported
+   * - base_route_08
+     - 8806d73, trunk at minimum width, tie cells one to a load, ECO margin
+     - sign-off (flow of c187046; tree onward on eight threads, route of 21 passes); SIGNOFF FAIL, 23 checks passing
+       (runs/base_route_08.rst)
+     - -6.05 at sign-off, 45 endpoints (+4.25 at global route)
+     - -101
+     - +2.1 at FF (sign-off)
+     - 221 (wire, global route)
+     - 40 router markers in one patch; DRC passes on 80 windows; 7 shorts
+     - 10,703
+     - 56.0% (routed, ``make check``)
+   * - base_route_09
+     - 8806d73
+     - the route of base_route_08 through the ECO stage of 97e670d (constraints after the extraction, slew swaps),
+       final and views on four threads; sign-off of slack and electrical only
+     - +6.6 at sign-off (slack and electrical only)
+     - 0
+     - +2.1 at FF (sign-off)
+     - 221 (the route of base_route_08)
+     - 40 router markers (the route of base_route_08)
+     - not reported
+     - not reported
+   * - masq_route_04
+     - 8806d73 with the masq patch
+     - detailed route of 15 passes (flow of c187046, six threads; floorplan from the base outline, the same text from
+       the final databases of base_route_05 and base_route_07);
+       ECO and views in progress at the end of the session
+     - +5.05 (global-route parasitics)
+     - 0
+     - +3.95
+     - 807 (wire, global route)
+     - 45 router markers
      - not reported
      - not reported

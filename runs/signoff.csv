@@ -4,19 +4,19 @@ recanati_sfp-base,bench_restore_gbps,256
 recanati_sfp-base,bench_restore_latency_cycles,9
 recanati_sfp-base,bench_strip_gbps,256
 recanati_sfp-base,bench_strip_latency_cycles,10
-recanati_sfp-base,cell_area_um2,10668.8
+recanati_sfp-base,cell_area_um2,10703.1
 recanati_sfp-base,core_area_um2,36447.7
 recanati_sfp-base,die_area_um2,38160.9
 recanati_sfp-base,excepted_endpoints,336
 recanati_sfp-base,exceptions,22
-recanati_sfp-base,hold_slack_ns,0.00347
+recanati_sfp-base,hold_slack_ns,0.002105
 recanati_sfp-base,max_delays_ns,1
 recanati_sfp-base,period_ns,1
-recanati_sfp-base,power_mw,79.3379
-recanati_sfp-base,setup_slack_ns,0.002006
-recanati_sfp-base,synth_cells,52474
-recanati_sfp-base,timed_endpoints,69730
-recanati_sfp-base,wire_length_um,932017
+recanati_sfp-base,power_mw,79.1717
+recanati_sfp-base,setup_slack_ns,-0.006045
+recanati_sfp-base,synth_cells,52784
+recanati_sfp-base,timed_endpoints,70368
+recanati_sfp-base,wire_length_um,873610
 recanati_sfp-masq,bench_cycles,22999
 recanati_sfp-masq,bench_restore_gbps,256
 recanati_sfp-masq,bench_restore_latency_cycles,10

@@ -7,48 +7,50 @@ header cache of two tag SRAMs and six data SRAMs and leave for the network (`net
 register ring in its own 100 MHz clock. The block is delivered in two revisions in one outline: base, and masq with
 the final RTL drop (the masquerading proxy).
 
-![Routed base revision](runs/base_route_06_layout.png)
+![Routed base revision](runs/base_route_08_layout.png)
 
-The picture is the base revision's final database (run `base_route_06`, signal layers M2 to M7): six data banks in a
+The picture is the base revision's final database (run `base_route_08`, signal layers M2 to M7): six data banks in a
 row across the middle, the two tag RAMs stacked at the east end, the strip path in the north band and the restore
 path in the south band.
 
 ## Targets and results
 
 Figures of the routed base revision come from the full `signoff run signoff/recanati_sfp.toml -D revision=base
---record -j 6` of run `base_route_06` (recorded in `runs/signoff.csv`), on the build of commit `ad8c9e9` (RTL
-`246295b`, with the static row copies and port buffers): eight detailed-route passes and the ECO stage's Vt swaps
-(`runs/base_route_06.rst`). The project's own figures come from the same final database. Nothing is signed off: the
-run ends SIGNOFF OPEN with 24 checks passing, and routing, DRC, LVS and electrical (slew) open, every miss listed in
-`signoff/pending`. Setup and hold now pass at sign-off. The RTL has changed since that build (the remote registers,
-`runs/base_sid_01.rst`), and its first full run (`base_route_07`) has been routed, to 394 router markers, but not yet taken through the ECO stage and sign-off. The fifth and first passes
-(runs `base_route_05` and `base_route_01`) are given for comparison.
+--record -j 6` of run `base_route_08` (recorded in `runs/signoff.csv`), on the build of commit `c187046` (RTL
+`8806d73`, with the remote registers): 21 detailed-route passes and the ECO stage's Vt swaps
+(`runs/base_route_08.rst`). The project's own figures come from the same final database. Nothing is signed off: the
+run ends SIGNOFF FAIL with 23 checks passing. Setup misses by 6.05 ps at SS (slack), and DRC failed only because its
+pending row still stood, though nothing fails under it (the row is removed since); routing, LVS and electrical
+(slew) are open, every miss listed in `signoff/pending`. The same route taken through the ECO stage of commit `97e670d`
+(run `base_route_09`, `runs/base_route_08.rst`) passes sign-off's slack check, +6.6 ps of setup at SS and +2.1 ps of hold, in a run of
+`--only slack,electrical`, and has 22 slew misses at SS. Runs `base_route_07` (the same RTL, before the
+fixes that `base_route_08` brought) and `base_route_06` (RTL `246295b`) are given for comparison.
 
-| Target | Specification | Measured (`base_route_06`) | Fifth pass (`base_route_05`) | First pass | Source |
-| --- | --- | --- | --- | --- | --- |
-| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +2.0 ps worst setup slack at SS (func), none missing | +0.64 ps | -708 ps, 2,610 endpoints | signoff slack |
-| Hold | 8 ps uncertainty, at SS and FF | +3.5 ps at FF, +14.4 ps at SS | -0.61 ps at FF, 1 endpoint | -105 ps, 1,460 endpoints | signoff slack |
-| Strip latency | at most 11 cycles | 10 cycles | 10 | 10 | signoff bench |
-| Restore latency | at most 11 cycles | 9 cycles | 9 | 9 | signoff bench |
-| Strip rate | 256 Gb/s | 256.0 Gb/s | 256.0 | 256.0 | signoff bench |
-| Restore rate | 256 Gb/s | 256.0 Gb/s | 256.0 | 256.0 | signoff bench |
-| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,474 cells after synthesis (sign-off's count), 59,699 in the final database with 1,476 tree cells, 966 hold buffers, after 1,280 port buffers put in at placement | 51,390 and 58,577 | 57,710 and 74,292 | signoff size, `make clock_report`, `make cell_mix` |
-| Starting utilization | 50% at 1.6:1 | 49.6% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2) | 48.5% | 50.0% | `build/base/reports/outline.txt` |
-| SLVT share | at most 35% of cells | 8.6% | 9.0% | 6.9% | `make cell_mix` |
-| Clock tree | core_clk skew at most 60 ps at SS, extracted | 37.2 ps at SS, 30.9 ps at FF; port registers -13.3 to +11.3 ps off the mean at SS | 43.2 ps | 229 ps | `make clock_report CLOCK_STAGE=final` |
-| Port register skew | 5% of the period | within it (sign-off's `clocks` passes), 11.8 ps | 16.1 ps | 66 ps | signoff clocks, `make clock_report` |
-| Clock pin slew | at most 60 ps at TT | 43.8 ps | 40.6 ps | 181 ps | `make clock_report` |
-| Macro clock lead | 30 to 50 ps at FF (R10) | 36.1 to 45.0 ps on every macro clock pin | 39.3 to 51.5 ps | | `make clock_report CLOCK_STAGE=final` |
-| Static IR drop | 3% per rail | 0.92% on the worse rail | 0.92%, 0.74% | VSS 23.8% | signoff ir |
-| Routing | M2 to M7 signals, M8 and M9 power | 909 router markers after eight passes (457 above banks 2 and 3), 57 traced shorts, DRC in 9 rules beyond a stock block's | 3,494 markers, 82 shorts, 12 rules | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
-| Electrical | Liberty's and the SDC's limits, a buffer at each port | 188 slew misses at SS (45 on the scan enable's tree), every port buffered | 247 and 227 unbuffered ports | | signoff electrical |
-| Power | | 79.3 mW on the workload (the macros' share is their stated power, an estimate) | 79.1 mW | 80.9 mW | signoff power |
-| Mutants | 26 of 30, and 14 of 20 in control | pass; the mutant of a tag RAM write clock inverted survives | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | signoff mutants |
-| Coverage | 90% of lines and branches | pass, no exclusion (99.6%, 99.3%) | 99.6%, 99.3% | 99.4%, 99.2% | signoff coverage |
+| Target | Specification | Measured (`base_route_08`) | `base_route_07` | `base_route_06` | First pass | Source |
+| --- | --- | --- | --- | --- | --- | --- |
+| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | -6.05 ps worst setup slack at SS (func), 45 endpoints, -0.101 ns in all | -4.55 ps, 14 endpoints | +2.0 ps | -708 ps, 2,610 endpoints | signoff slack |
+| Hold | 8 ps uncertainty, at SS and FF | +2.1 ps | +1.1 ps | +3.5 ps | -105 ps, 1,460 endpoints | signoff slack |
+| Strip latency | at most 11 cycles | 10 cycles | 10 | 10 | 10 | signoff bench |
+| Restore latency | at most 11 cycles | 9 cycles | 9 | 9 | 9 | signoff bench |
+| Strip rate | 256 Gb/s | 256.0 Gb/s | 256.0 | 256.0 | 256.0 | signoff bench |
+| Restore rate | 256 Gb/s | 256.0 Gb/s | 256.0 | 256.0 | 256.0 | signoff bench |
+| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,784 cells after synthesis (sign-off's count), 60,111 in the final database with 1,441 tree cells and 1,230 hold buffers | 52,784 | 52,474 and 59,699 | 57,710 and 74,292 | signoff size, `make clock_report`, `make cell_mix` |
+| Starting utilization | 50% at 1.6:1 | 49.6% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); 56.0% routed | 49.6% | 49.6% | 50.0% | `build/base/reports/outline.txt`, `make check` |
+| SLVT share | at most 35% of cells | 7.1% | not run | 8.6% | 6.9% | `make cell_mix` |
+| Clock tree | core_clk skew at most 60 ps at SS, extracted | 51.6 ps at SS, 39.4 ps at FF; port registers -10.3 to +14.3 ps off the mean at SS | not run | 37.2 ps | 229 ps | `make clock_report CLOCK_STAGE=final` |
+| Port register skew | 5% of the period | within it (sign-off's `clocks` passes), 14.3 ps | passes | 11.8 ps | 66 ps | signoff clocks, `make clock_report` |
+| Clock pin slew | at most 60 ps at TT | 32.4 ps | not run | 43.8 ps | 181 ps | `make clock_report` |
+| Macro clock lead | 30 to 50 ps at FF (R10) | 36.1 to 45.0 ps on every macro clock pin | not run | 36.1 to 45.0 ps | | `make clock_report CLOCK_STAGE=final` |
+| Static IR drop | 3% per rail | 0.99% VDD, 0.85% VSS | passes | 0.92% | VSS 23.8% | signoff ir |
+| Routing | M2 to M7 signals, M8 and M9 power | 40 router markers after 21 passes, all in one patch at the south mouth of the channel between banks 2 and 3; 7 traced shorts; DRC with no rule beyond a stock block's on the deck's 80 windows | 394 markers, 11 shorts, 6 DRC rules | 909, 57, 9 rules | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
+| Electrical | Liberty's and the SDC's limits, a buffer at each port | 41 slew misses at SS (8 at TT and FF), worst 0.42 ns; every port buffered | 27, worst 1.35 ns (tie nets) | 188 | | signoff electrical |
+| Power | | 79.2 mW on the workload (the macros' share is their stated power, an estimate) | 79.2 mW | 79.3 mW | 80.9 mW | signoff power |
+| Mutants | 26 of 30, and 14 of 20 in control | pass, 29 of 30 and 20 of 20; the mutant of a tag RAM write clock inverted survives | pass | pass | 28 of 30, 20 of 20 | signoff mutants |
+| Coverage | 90% of lines and branches | pass, no exclusion (99.4%, 99.2%) | pass | 99.6%, 99.3% | 99.4%, 99.2% | signoff coverage |
 
-On the final database of run `base_route_06` the project's scripts pass: `scripts/scan_shift` (16 chains, 16,130 scan
-flops), the gate-level four-state reset check (3,311 core and 327 ring cycles), the floorplan check on `13_eco`,
-`make cell_mix` and `make clock_report`.
+On the final database of run `base_route_08` the project's scripts pass: `scripts/scan_shift` (16 chains, 16,292 scan
+flops), the gate-level four-state reset check (3,311 core and 327 ring cycles), the floorplan check on `13_eco`
+(56.0%), `make cell_mix` and `make clock_report`.
 
 The figures of the closure work, each from the run named:
 
@@ -63,8 +65,9 @@ The figures of the closure work, each from the run named:
 | CUGR wire overflow at 0.3, global route stage | 145,925 | 2,585, setup -11 ps and hold +4.3 ps after repair (global-route parasitics) | `runs/base_route_02.rst` |
 | CUGR wire overflow, global route stage, tracks held back by layer | | 1,565, setup -5.4 ps and hold +5.2 ps after repair (global-route parasitics) | `runs/base_route_03.rst`, build at `834d211` |
 | CUGR wire overflow, global route stage, static row copies and port buffers | | 964, setup -20.0 ps and hold +5.1 ps after repair (global-route parasitics); 943 hold buffers after the tree | `runs/base_route_06.rst` |
-| CUGR wire overflow, global route stage, remote registers (RTL `8806d73`) | | 213, setup -5.6 ps and hold +5.0 ps after repair; 394 router markers after eight passes, 9 of them above banks 2 and 3; no ECO or sign-off yet | `runs/base_route_06.rst` (run `base_route_07`) |
-| Router markers | 18,522 after 2 passes | 10,898 after 7 passes (capped, flat 0.3); 4,456 after 7 and 2,417 after 11 passes with the shares by layer, route stopped for time, 2,303 of them in the north band above banks 2 and 3; 909 after 8 passes with the static row copies, 457 of them there | `runs/base_route_02.rst`, `runs/base_route_03.rst`, `runs/base_route_06.rst` |
+| CUGR wire overflow, global route stage, remote registers (RTL `8806d73`) | | 213, setup -5.6 ps and hold +5.0 ps after repair; 394 router markers after eight passes, 255 of them Rect Only on the clock trunk's doubled wires, 9 above banks 2 and 3; sign-off -4.55 ps setup | `runs/base_route_07.rst` |
+| CUGR wire overflow, global route stage, trunk at minimum width and tie cells one to a load | | 221, setup +4.25 ps and hold +1.00 ps after repair; 40 router markers after 21 passes (507 after eight) | `runs/base_route_08.rst` |
+| Router markers | 18,522 after 2 passes | 10,898 after 7 passes (capped, flat 0.3); 4,456 after 7 and 2,417 after 11 passes with the shares by layer, route stopped for time, 2,303 of them in the north band above banks 2 and 3; 909 after 8 passes with the static row copies, 457 of them there; 40 after 21 passes with the remote registers and the trunk rule fixed, all in one patch at the south mouth of the channel between banks 2 and 3 | `runs/base_route_02.rst`, `runs/base_route_03.rst`, `runs/base_route_06.rst`, `runs/base_route_08.rst` |
 | core_clk skew at SS, placement parasitics | 127 ps | 30.7 ps (38.0 ps on a CUGR route) | `runs/base_clock_01.rst` |
 | Clock pin slew at TT | 181 ps (routed) | 29.4 ps (placement parasitics) | `runs/base_clock_01.rst` |
 | Hold buffers | 10,867 | 1,589 after the tree, 16 more at global route | `runs/base_groute_03.rst`, `runs/base_route_02.rst` |
@@ -99,9 +102,8 @@ the routing congestion of `base_route_01` and the global-route trials (bank-side
 reads, no posted buffer), the `header_pairs` run (a third header capture slot), and the router's patch above banks 2
 and 3 (the static row register kept as a copy at each pin channel, `runs/base_regs_01.rst`, design review rows P1 to
 P7; the SID address words and event counters kept outside the register file, `runs/base_sid_01.rst`, rows G1 to G7
-and F1 to F15). Run `base_route_06` is of the RTL with the static row copies (`246295b`); the current RTL with the
-remote registers (`8806d73`) has been routed but not signed off (run `base_route_07`), and `masq_route_02` is of the RTL
-before both (`5922ca4`).
+and F1 to F15). Runs `base_route_07` and `base_route_08` are of the current RTL (`8806d73`); `masq_route_02` is of
+the RTL before the last two changes (`5922ca4`).
 
 Closed:
 - RTL of every unit at full size, with NUM_SIDS set to 4. Header staging sits at the banks on one 256-bit header bus,
@@ -109,18 +111,22 @@ Closed:
   cycle.
 - The testbench and reference model, twelve bench entries, all passing, with the runs `header_pairs` (back-to-back
   dynamic packets at every header length, design review C1) and `late_learns` (learns answered late behind restore
-  lookups). Coverage (99.6% of lines, 99.3% of branches) and mutants (29 of 30, 20 of 20) pass, in CI.
+  lookups). Coverage (99.4% of lines, 99.2% of branches) and mutants (29 of 30, 20 of 20) pass, in CI.
 - Murphi models of the header cache (`make model`), the four-state reset check and the scan shift check.
 - The clock tree designed from the floorplan (`runs/base_clock_01.rst`): band trunks, one branch per band at each
   macro column, a gate at the head of each group, macro clock pins on their own buffers. Every post-tree repair
-  holds to the barred-cell list. On the final database of run `base_route_06` it meets every target: 37.2 ps of skew
-  at SS, port registers within sign-off's limit, 43.8 ps of clock pin slew at TT, 966 hold buffers, and a macro clock
-  lead of 36.1 to 45.0 ps at FF; sign-off's `clocks` check passes.
-- Setup and hold at sign-off (run `base_route_06`): +2.0 ps at SS and +3.5 ps at FF, in both modes, after the ECO
-  stage's Vt swaps; the slack check passes and its pending row is gone.
+  holds to the barred-cell list. The trunk's non-default rule keeps each layer's minimum width with twice the
+  spacing, since the kit draws no doubled M4 to M7 wire (`runs/base_route_07.rst`). On the final database of run
+  `base_route_08` it meets every target: 51.6 ps of skew at SS, port registers within sign-off's limit, 32.4 ps of
+  clock pin slew at TT, 1,230 hold buffers, and a macro clock lead of 36.1 to 45.0 ps at FF; sign-off's `clocks`
+  check passes.
+- DRC: in run `base_route_08` sign-off's deck, on the 80 of the die's 400 windows it draws, finds no rule beyond
+  those that stock blocks break; the width and bend errors of earlier runs came from the doubled trunk wires. Its
+  pending row is removed. Whether the router's last patch (see Open) lies in a drawn window was not checked.
+- Hold at sign-off: +2.1 ps at FF in both modes (run `base_route_08`).
 - A buffer between every port but the clocks and its logic, put in at placement and kept through the scan restitch;
-  sign-off's port check passes.
-- Static IR drop within 3% on both rails in sign-off's `ir` check (0.92% on the worse rail in run `base_route_06`).
+  sign-off's port check passes. One tie cell for each load, put in at the global route stage.
+- Static IR drop within 3% on both rails in sign-off's `ir` check (0.99% on the worse rail in run `base_route_08`).
 - The power grid derived from the 3% budget, and the cause of the first pass's VSS drop (the macro halo's edge on a
   rail, which lost its vias) fixed (`runs/base_pdn_01.rst`).
 - The demand trace by unit and bus class (`runs/base_trace_01.rst`) and the pins in byte order
@@ -137,33 +143,31 @@ Closed:
   not been run in full.
 
 Open:
-- Routing: the bar of zero CUGR overflow before a detailed route is not met. Run `base_route_06` started its detailed
-  route from 964 of overflow and stopped after eight passes for time with 909 router markers, 457 of them in the north
-  band above banks 2 and 3 (3,174 after ten passes in run `base_route_04`), so routing, DRC (9 rules) and LVS (57
-  shorts) stay open on them. `make band_cut` traced the patch to the register file's crossing traffic in the band's
-  middle (`runs/base_route_04.rst`). The static row copies (`runs/base_regs_01.rst`) and then the remote registers
-  (`runs/base_sid_01.rst`) took that traffic out; with both, the global route stage has 213 of overflow and eight
-  detailed-route passes end with 394 router markers, 9 of them in the patch and the rest spread over both bands (run
-  `base_route_07`, not yet through the ECO stage and sign-off). The remote groups are not held in place (design review
-  rows G5 and F12).
-- Electrical: 188 pins miss the slew limit at SS, 45 of them on the scan enable's tree to the clock gates, which the
-  repair at global route did not see under its case analysis (lifted there since, not yet in a routed run), and the
-  rest on nets of the patch and the routed detours (`runs/base_route_06.rst`).
-- The ECO stage repairs by Vt swaps only. Its full path (buffers, resizing and rerouting) now runs up to the detailed
-  route on a copy of a routed database, where the router finds violations everywhere: the stage's extraction changes
-  the routed wires in the session. With the database timed from a SPEF written in a session of its own, a trial of
-  the full path routed normally (3,703 markers after two passes, 3,494 before), but setup on the extracted result fell
-  from -82 ps to -120 ps, a cause not yet read, so that version of the stage is not in the flow
-  (`runs/base_route_06.rst`). The detailed router writes no database before its last pass, so a long route
-  is capped by `DRT_END_ITERATION`.
-- The masq revision (run `masq_route_02`, RTL `5922ca4`): its route of ten passes ended with 11,809 router markers,
-  8,092 of them in the base's patch above banks 2 and 3, and its full sign-off run ends SIGNOFF FAIL with 24 checks
-  passing, `frozen` among them, and routing, DRC (13 rules), LVS (153 shorts), slack (setup -9.5 ps and hold -3.9 ps,
-  both on input port paths into the strip input skid) and electrical (490 slew pins, 113 unbuffered ports) missing.
-  Routing and DRC failed only for want of a pending row, which now stands. With the static row copies and port
-  buffers it reaches the global route stage with 2,674 of overflow and every port buffered (run `masq_route_03`, not
-  routed). `make compare_pins` finds all 1,285 pins of the two final databases of runs `base_route_05` and
-  `masq_route_02` equal. `make signoff` has not been run in full from a clean checkout.
+- Setup: run `base_route_08` misses by 6.05 ps at SS on 45 endpoints, on port paths into the input skids. Its ECO
+  stage read the constraints before the extracted wires, so the reference register of the port budgets was chosen
+  off the routed mean clock arrival and the stage saw +5.35 ps. The stage now reads them after the extraction and
+  also swaps the drivers of nets over the slew limit to a faster Vt. On the same route, that stage (run `base_route_09`) gives +6.6 ps of setup
+  and +2.1 ps of hold in sign-off's slack check (`signoff run ... --only slack,electrical`), which passes, so the
+  slack row is removed; its full sign-off run has not been recorded.
+- Routing: 40 router markers after 21 passes in run `base_route_08` (the count stood at 40 over the last three),
+  all in one patch of about 15 by 5 um in the south band at the mouth of the pin channel between banks 2 and 3, on
+  the bank read chain, where the 7 shorts that LVS traces also lie. The bar of zero CUGR overflow before a detailed
+  route is not met either (221). A trial that took the wires off the 1,439 nets around the patch and routed them
+  again with every other wire kept ended its first pass with 13,135 markers and was stopped
+  (`runs/base_route_08.rst`). The remote groups are not held in place (design review rows G5 and F12).
+- Electrical: 41 pins over the slew limit at SS in run `base_route_08`, all but one within 17% of it, on nets that
+  came out slower on the routed wires than on the global route's estimate (`runs/base_route_08.rst`); 22 after the
+  ECO stage's driver swaps (run `base_route_09`, worst 0.376 ns).
+- The ECO stage repairs by Vt swaps only. Its full path (buffers, resizing and rerouting) ran on a copy of a routed
+  database to the end of a two-pass route (3,703 markers, 3,494 before), but is not in the flow
+  (`runs/base_route_06.rst`). The detailed router writes no database before its last pass, so a long route is capped
+  by `DRT_END_ITERATION`.
+- The masq revision: its newest full run (`masq_route_02`, RTL `5922ca4`) ended SIGNOFF FAIL with 24 checks passing,
+  `frozen` among them, and routing (11,809 router markers), DRC, LVS, slack and electrical missing. The current RTL with the masq patch reaches the global route stage with 807 of
+  overflow (setup +5.05 ps, hold +3.95 ps after repair) and its detailed route ends 15 passes with 45 router markers
+  (run `masq_route_04`); its ECO stage, views and sign-off had not run when this was written.
+  `make compare_pins` finds all 1,285 pins of the final databases of runs `base_route_05` and `masq_route_02` equal.
+  `make signoff` has not been run in full from a clean checkout.
 - The mutant of a tag RAM write clock inverted survives, as `doc/verification.rst` explains.
 
 ## Use
@@ -201,9 +205,11 @@ runs again only when the content of its scripts changes:
 | `make signoff` | both revisions rebuilt to their views, signed off, the project's scripts, then the pin comparison |
 
 `GRT_REPAIR=0` leaves the repairs out of the global route stage and `DRT_END_ITERATION` caps the detailed router's
-passes; run `base_route_01` used both, and run `base_route_02` capped the route at seven passes. The ECO stage times the routed database with extracted
-parasitics and by default repairs setup, and then hold to `ECO_HOLD_MARGIN` ps (1.0), with Vt swaps only, which keep
-every cell's size, pins and wires (`ECO_REPAIR=vt`); `ECO_REPAIR=0` writes the database through without repair, and `ECO_REPAIR=full` repairs with
+passes; run `base_route_01` used both, and run `base_route_02` capped the route at seven passes. The ECO stage extracts the routed database, reads the
+constraints after the extracted wires (so that the port budgets' reference register stands at the routed mean clock
+arrival, as in sign-off), and by default repairs setup to `ECO_SETUP_MARGIN` ps (5.0), slew by swapping drivers to a
+faster Vt, and then hold to `ECO_HOLD_MARGIN` ps (1.0), with Vt swaps only, which keep every cell's size, pins and
+wires (`ECO_REPAIR=vt`); `ECO_REPAIR=0` writes the database through without repair, and `ECO_REPAIR=full` repairs with
 every move and routes the changed nets again, a path that fails at present: the extraction at the stage's start
 changes the routed wires in the session, so that the detailed router finds violations everywhere
 (`runs/base_route_06.rst`).
