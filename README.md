@@ -76,6 +76,7 @@ The figures of the closure work, each from the run named:
 | Masq global route stage | | 3,747 of CUGR overflow (5,143 at a flat 0.3), setup +4.5 ps and hold +5.1 ps after repair | `runs/masq_route_01.rst` |
 | Masq route and sign-off | | 11,809 router markers after ten passes; setup -9.5 ps and hold -3.9 ps at sign-off (port paths); 24 checks pass, `frozen` included; pins equal to the base's | `runs/masq_route_02.rst` |
 | Masq global route stage, static row copies and port buffers | | 2,674 of CUGR overflow, setup -25.9 ps and hold +5.2 ps after repair, 1,470 hold buffers after the tree, every port buffered | `runs/base_route_06.rst` (run `masq_route_03`) |
+| Masq route, current RTL (`8806d73` with the masq patch) | | 807 of CUGR overflow, setup +5.05 ps and hold +3.95 ps after repair; 45 router markers after 15 passes, 41 of them in the base's last patch; ECO stage +5.55 ps setup, slew misses 125 to 54; pins equal to the base's | `runs/masq_route_04.rst` |
 | Masq bench | | 10 and 10 cycles, 256 Gb/s both ways, bench, coverage and mutants pass | `make bench REVISION=masq`, `make mutants REVISION=masq` |
 
 Most of the bands' apparent shortage of horizontal tracks came from the global router: OpenROAD's CUGR takes the
@@ -164,8 +165,10 @@ Open:
   by `DRT_END_ITERATION`.
 - The masq revision: its newest full run (`masq_route_02`, RTL `5922ca4`) ended SIGNOFF FAIL with 24 checks passing,
   `frozen` among them, and routing (11,809 router markers), DRC, LVS, slack and electrical missing. The current RTL with the masq patch reaches the global route stage with 807 of
-  overflow (setup +5.05 ps, hold +3.95 ps after repair) and its detailed route ends 15 passes with 45 router markers
-  (run `masq_route_04`); its ECO stage, views and sign-off had not run when this was written.
+  overflow (setup +5.05 ps, hold +3.95 ps after repair), its detailed route ends 15 passes with 45 router markers, 41
+  of them in the base's last patch, and its pins equal the base's (run `masq_route_04`). Its sign-off run passes slack
+  and `frozen` and leaves 54 slew pins at SS and 6 shorts; the floorplan check fails on its routed utilization,
+  63.8% against the check's 62% (`runs/masq_route_04.rst`, `signoff/pending`).
   `make compare_pins` finds all 1,285 pins of the final databases of runs `base_route_05` and `masq_route_02` equal.
   `make signoff` has not been run in full from a clean checkout.
 - The mutant of a tag RAM write clock inverted survives, as `doc/verification.rst` explains.
