@@ -285,3 +285,19 @@ build/signoff/r09-slack-electrical`` on its final database:
 
 Setup at SS is +6.6 ps and hold +2.1 ps, so the slack row is removed. At TT and FF the count stays at 8, and the worst
 miss is on the same pin as in this run (``bank_stage[5].capture[0].whole.beat[158]``), 2.3 ps lower at TT.
+
+The full ``signoff run signoff/recanati_sfp.toml -D revision=base --record -j 6`` on the same final database
+(figures in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   OPEN  electrical   7 of 13 items passed
+   OPEN  lvs          6 of 7 items passed
+         fail shorts: 7 shorts: net5659 to net9043, net5647 to u_hcache_data.bank_stage[2].read_data[135], ...
+   OPEN  routing      4 of 12 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   figures: ... power_mw=79.173 period_ns=1 setup_slack_ns=0.0066 hold_slack_ns=0.002105 ...
+   SIGNOFF OPEN recanati_sfp-base (not signed off): 25 passed; open: routing, lvs, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record

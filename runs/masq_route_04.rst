@@ -126,7 +126,10 @@ run; the lines it had printed when this record was written:
    PASS  equiv        6 of 6 items passed
 
 Setup and hold pass (the slack row is removed), the pins and outline equal the base's (``frozen``), and every port
-meets a buffer. MASQ_REST
+meets a buffer. The run also passed lock, placement, grid, size, structure, design, macros, parasitics, corners,
+crossings, power, exceptions, constrained, clocks, sdc, ir and coverage. It was stopped before routing, drc, gatesim,
+mutants and rtl had reported, at the end of the session, so it wrote no figures to ``runs/signoff.csv`` and the
+``recanati_sfp-masq:drc`` row (from the second pass) was not judged.
 
 The project's scripts on this final database (``REVISION=masq``, two threads): scan shift (16 chains, 18,209 scan flops), the
 four-state reset check and the SLVT share (8.5% of 68,934 cells) pass, the clock report ran (core_clk skew 37.8 ps at

@@ -12,8 +12,8 @@ recanati_sfp-base,exceptions,22
 recanati_sfp-base,hold_slack_ns,0.002105
 recanati_sfp-base,max_delays_ns,1
 recanati_sfp-base,period_ns,1
-recanati_sfp-base,power_mw,79.1717
-recanati_sfp-base,setup_slack_ns,-0.006045
+recanati_sfp-base,power_mw,79.1735
+recanati_sfp-base,setup_slack_ns,0.0066
 recanati_sfp-base,synth_cells,52784
 recanati_sfp-base,timed_endpoints,70368
 recanati_sfp-base,wire_length_um,873610

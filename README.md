@@ -16,19 +16,19 @@ path in the south band.
 ## Targets and results
 
 Figures of the routed base revision come from the full `signoff run signoff/recanati_sfp.toml -D revision=base
---record -j 6` of run `base_route_08` (recorded in `runs/signoff.csv`), on the build of commit `c187046` (RTL
-`8806d73`, with the remote registers): 21 detailed-route passes and the ECO stage's Vt swaps
-(`runs/base_route_08.rst`). The project's own figures come from the same final database. Nothing is signed off: the
-run ends SIGNOFF FAIL with 23 checks passing. Setup misses by 6.05 ps at SS (slack), and DRC failed only because its
-pending row still stood, though nothing fails under it (the row is removed since); routing, LVS and electrical
-(slew) are open, every miss listed in `signoff/pending`. The same route taken through the ECO stage of commit `97e670d`
-(run `base_route_09`, `runs/base_route_08.rst`) passes sign-off's slack check, +6.6 ps of setup at SS and +2.1 ps of hold, in a run of
-`--only slack,electrical`, and has 22 slew misses at SS. Runs `base_route_07` (the same RTL, before the
-fixes that `base_route_08` brought) and `base_route_06` (RTL `246295b`) are given for comparison.
+--record -j 6` of run `base_route_09` (recorded in `runs/signoff.csv`): the route of run `base_route_08` (build of
+commit `c187046`, RTL `8806d73` with the remote registers, 21 detailed-route passes) taken through the ECO stage of
+commit `97e670d` (`runs/base_route_08.rst`). Nothing is signed off: the run ends SIGNOFF OPEN with 25 checks
+passing, slack, DRC and IR among them, and routing (40 router markers in one patch), LVS (7 shorts there) and
+electrical (22 slew pins at SS) open, every miss listed in `signoff/pending`. The project's own scripts ran on the
+final database of run `base_route_08`, which differs from it only by the ECO stage's Vt swaps (12 there, 49 here).
+Runs `base_route_08` (SIGNOFF FAIL, setup -6.05 ps, from the ECO stage's old constraint order), `base_route_07` (the
+same RTL, before the fixes that `base_route_08` brought) and `base_route_06` (RTL `246295b`) are given for
+comparison.
 
-| Target | Specification | Measured (`base_route_08`) | `base_route_07` | `base_route_06` | First pass | Source |
+| Target | Specification | Measured (`base_route_09`; scripts on `base_route_08`) | `base_route_07` | `base_route_06` | First pass | Source |
 | --- | --- | --- | --- | --- | --- | --- |
-| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | -6.05 ps worst setup slack at SS (func), 45 endpoints, -0.101 ns in all | -4.55 ps, 14 endpoints | +2.0 ps | -708 ps, 2,610 endpoints | signoff slack |
+| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +6.6 ps worst setup slack at SS (func); `base_route_08` -6.05 ps | -4.55 ps, 14 endpoints | +2.0 ps | -708 ps, 2,610 endpoints | signoff slack |
 | Hold | 8 ps uncertainty, at SS and FF | +2.1 ps | +1.1 ps | +3.5 ps | -105 ps, 1,460 endpoints | signoff slack |
 | Strip latency | at most 11 cycles | 10 cycles | 10 | 10 | 10 | signoff bench |
 | Restore latency | at most 11 cycles | 9 cycles | 9 | 9 | 9 | signoff bench |
@@ -43,7 +43,7 @@ fixes that `base_route_08` brought) and `base_route_06` (RTL `246295b`) are give
 | Macro clock lead | 30 to 50 ps at FF (R10) | 36.1 to 45.0 ps on every macro clock pin | not run | 36.1 to 45.0 ps | | `make clock_report CLOCK_STAGE=final` |
 | Static IR drop | 3% per rail | 0.99% VDD, 0.85% VSS | passes | 0.92% | VSS 23.8% | signoff ir |
 | Routing | M2 to M7 signals, M8 and M9 power | 40 router markers after 21 passes, all in one patch at the south mouth of the channel between banks 2 and 3; 7 traced shorts; DRC with no rule beyond a stock block's on the deck's 80 windows | 394 markers, 11 shorts, 6 DRC rules | 909, 57, 9 rules | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
-| Electrical | Liberty's and the SDC's limits, a buffer at each port | 41 slew misses at SS (8 at TT and FF), worst 0.42 ns; every port buffered | 27, worst 1.35 ns (tie nets) | 188 | | signoff electrical |
+| Electrical | Liberty's and the SDC's limits, a buffer at each port | 22 slew misses at SS (8 at TT and FF), worst 0.376 ns (41 and 0.42 ns in `base_route_08`); every port buffered | 27, worst 1.35 ns (tie nets) | 188 | | signoff electrical |
 | Power | | 79.2 mW on the workload (the macros' share is their stated power, an estimate) | 79.2 mW | 79.3 mW | 80.9 mW | signoff power |
 | Mutants | 26 of 30, and 14 of 20 in control | pass, 29 of 30 and 20 of 20; the mutant of a tag RAM write clock inverted survives | pass | pass | 28 of 30, 20 of 20 | signoff mutants |
 | Coverage | 90% of lines and branches | pass, no exclusion (99.4%, 99.2%) | pass | 99.6%, 99.3% | 99.4%, 99.2% | signoff coverage |
@@ -103,8 +103,8 @@ the routing congestion of `base_route_01` and the global-route trials (bank-side
 reads, no posted buffer), the `header_pairs` run (a third header capture slot), and the router's patch above banks 2
 and 3 (the static row register kept as a copy at each pin channel, `runs/base_regs_01.rst`, design review rows P1 to
 P7; the SID address words and event counters kept outside the register file, `runs/base_sid_01.rst`, rows G1 to G7
-and F1 to F15). Runs `base_route_07` and `base_route_08` are of the current RTL (`8806d73`); `masq_route_02` is of
-the RTL before the last two changes (`5922ca4`).
+and F1 to F15). Runs `base_route_07` to `base_route_09` and `masq_route_04` are of the current RTL (`8806d73`);
+`masq_route_02` is of the RTL before the last two changes (`5922ca4`).
 
 Closed:
 - RTL of every unit at full size, with NUM_SIDS set to 4. Header staging sits at the banks on one 256-bit header bus,
@@ -124,7 +124,8 @@ Closed:
 - DRC: in run `base_route_08` sign-off's deck, on the 80 of the die's 400 windows it draws, finds no rule beyond
   those that stock blocks break; the width and bend errors of earlier runs came from the doubled trunk wires. Its
   pending row is removed. Whether the router's last patch (see Open) lies in a drawn window was not checked.
-- Hold at sign-off: +2.1 ps at FF in both modes (run `base_route_08`).
+- Setup and hold at sign-off: +6.6 ps at SS and +2.1 ps at FF in both modes (run `base_route_09`); the slack check
+  passes and its pending row is removed.
 - A buffer between every port but the clocks and its logic, put in at placement and kept through the scan restitch;
   sign-off's port check passes. One tie cell for each load, put in at the global route stage.
 - Static IR drop within 3% on both rails in sign-off's `ir` check (0.99% on the worse rail in run `base_route_08`).
@@ -144,12 +145,6 @@ Closed:
   not been run in full.
 
 Open:
-- Setup: run `base_route_08` misses by 6.05 ps at SS on 45 endpoints, on port paths into the input skids. Its ECO
-  stage read the constraints before the extracted wires, so the reference register of the port budgets was chosen
-  off the routed mean clock arrival and the stage saw +5.35 ps. The stage now reads them after the extraction and
-  also swaps the drivers of nets over the slew limit to a faster Vt. On the same route, that stage (run `base_route_09`) gives +6.6 ps of setup
-  and +2.1 ps of hold in sign-off's slack check (`signoff run ... --only slack,electrical`), which passes, so the
-  slack row is removed; its full sign-off run has not been recorded.
 - Routing: 40 router markers after 21 passes in run `base_route_08` (the count stood at 40 over the last three),
   all in one patch of about 15 by 5 um in the south band at the mouth of the pin channel between banks 2 and 3, on
   the bank read chain, where the 7 shorts that LVS traces also lie. The bar of zero CUGR overflow before a detailed
@@ -158,7 +153,7 @@ Open:
   (`runs/base_route_08.rst`). The remote groups are not held in place (design review rows G5 and F12).
 - Electrical: 41 pins over the slew limit at SS in run `base_route_08`, all but one within 17% of it, on nets that
   came out slower on the routed wires than on the global route's estimate (`runs/base_route_08.rst`); 22 after the
-  ECO stage's driver swaps (run `base_route_09`, worst 0.376 ns).
+  ECO stage's driver swaps (run `base_route_09`, worst 0.376 ns, 8 at TT and FF).
 - The ECO stage repairs by Vt swaps only. Its full path (buffers, resizing and rerouting) ran on a copy of a routed
   database to the end of a two-pass route (3,703 markers, 3,494 before), but is not in the flow
   (`runs/base_route_06.rst`). The detailed router writes no database before its last pass, so a long route is capped
@@ -166,8 +161,9 @@ Open:
 - The masq revision: its newest full run (`masq_route_02`, RTL `5922ca4`) ended SIGNOFF FAIL with 24 checks passing,
   `frozen` among them, and routing (11,809 router markers), DRC, LVS, slack and electrical missing. The current RTL with the masq patch reaches the global route stage with 807 of
   overflow (setup +5.05 ps, hold +3.95 ps after repair), its detailed route ends 15 passes with 45 router markers, 41
-  of them in the base's last patch, and its pins equal the base's (run `masq_route_04`). Its sign-off run passes slack
-  and `frozen` and leaves 54 slew pins at SS and 6 shorts; the floorplan check fails on its routed utilization,
+  of them in the base's last patch, and its pins equal the base's (run `masq_route_04`). Its sign-off run, stopped before routing, DRC,
+  gate-level simulation, mutants and RTL equivalence had reported, passed slack, `frozen`, IR and 17 other checks and
+  left 54 slew pins at SS and 6 shorts; the floorplan check fails on its routed utilization,
   63.8% against the check's 62% (`runs/masq_route_04.rst`, `signoff/pending`).
   `make compare_pins` finds all 1,285 pins of the final databases of runs `base_route_05` and `masq_route_02` equal.
   `make signoff` has not been run in full from a clean checkout.
