@@ -46,7 +46,7 @@ $(eval $(call fingerprint,global_place,flow/global_place.tcl flow/scan_stitch.tc
 $(eval $(call fingerprint,resize,flow/resize.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,detail_place,flow/detail_place.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,cts,flow/cts.tcl flow/clock_tree.tcl $(COMMON_TCL)))
-$(eval $(call fingerprint,cts_repair,flow/cts_repair.tcl flow/scan_restitch.tcl $(COMMON_TCL)))
+$(eval $(call fingerprint,cts_repair,flow/cts_repair.tcl flow/scan_restitch.tcl flow/clock_tree.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,global_route,flow/global_route.tcl flow/route_layers.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,detail_route,flow/detail_route.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,eco,flow/eco.tcl flow/eco_route.tcl flow/route_layers.tcl $(COMMON_TCL)))

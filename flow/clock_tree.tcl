@@ -18,6 +18,11 @@ set ::macro_clock_inputs {
   fakeregfile_128x64 {rclk {ren_in raddr_in*} wclk {wen_in waddr_in* wdata_in* wmask_in*}}
 }
 set ::macro_clock_lead_window {30 50}
+# The tree stages move a macro clock buffer to another feed when its lead at the fast corner lies outside this narrower
+# window, so that routing leaves the lead inside design review R10's: from the repaired tree (placement parasitics) to
+# the extracted final database of run base_route_10 the ten leads moved by -7.1 to +5.3 ps, and the lead of data bank 3
+# fell from 34.8 to 27.7 ps.
+set ::macro_clock_aim_window {38 42}
 
 # GEOMETRY
 # The macro row as placed: its height, and its columns from west to east. Macros that overlap in x (the stacked tag
@@ -776,11 +781,12 @@ proc choose_macro_feed {pin buffer bias {exclude NULL}} {
 }
 
 # Sizes each macro clock buffer for the lead nearest the window's centre, among the sizes that keep the pin's slew
-# within 45 ps, and moves a buffer whose best size leaves it outside the window to another feed. Up to rounds rounds;
+# within 45 ps, and moves a buffer whose best size leaves it outside the aim window to another feed. Up to rounds rounds;
 # the last one only sizes.
 proc trim_macro_clocks {{rounds 4}} {
-  lassign $::macro_clock_lead_window lead_min lead_max
-  set target [expr {($lead_min + $lead_max) / 2.0}]
+  lassign $::macro_clock_lead_window window_min window_max
+  set target [expr {($window_min + $window_max) / 2.0}]
+  lassign $::macro_clock_aim_window lead_min lead_max
   set cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
     BUFx12f_ASAP7_75t_SL}
   if {![dict size $::macro_clock_buffers]} {

@@ -64,9 +64,9 @@ estimate_parasitics -placement
 
 # MACRO CLOCK LEAD AFTER HOLD REPAIR
 # Repair and legalization move the launching registers' mean arrival by a few ps, so the macro clock buffers are sized
-# again for the lead at the fast corner, and hold is repaired once more for any macro input that a later macro clock
-# uncovers.
-trim_macro_clocks 1
+# again for the lead at the fast corner, a buffer outside the aim window may move to another feed once, and hold is
+# repaired once more for any macro input that a later macro clock uncovers.
+trim_macro_clocks 2
 repair_hold
 detailed_placement -max_displacement {500 160}
 check_placement -verbose

@@ -27,6 +27,29 @@ if {[llength $chain_cells] != 512} {
 set_placement_padding -left 1 -right 1 -instances $chain_cells
 puts "read chain padding: [llength $chain_cells] link drivers padded by one site on each side"
 
+# LONG LINKS
+# The links of channel_stage[2] run from the channel of B4|B5 to the middle channel, about 59 um. On the final
+# database of run base_route_10, at the slow corner with extracted parasitics, their x1 drivers gave up to 0.324 ns of
+# slew at the far pin, against the 0.32 ns limit, and 39 of those pins lay over 0.25 ns; the x2 drivers in the fastest
+# flavour stayed under 0.2 ns. Every driver of that stage becomes AO22x2_ASAP7_75t_SL here, one site wider, before
+# legalization, so that the router routes the larger pins; upsizing on the routed database left router markers
+# at the east mouth (runs/base_route_10.rst).
+set upsized 0
+foreach cell $chain_cells {
+  if {![regexp {channel_stage\[2\]} [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]]]} {
+    continue
+  }
+  set master [get_property $cell ref_name]
+  if {![string match AO22x* $master]} {
+    error "long links: [get_full_name $cell] is $master, not AO22"
+  }
+  if {$master ne "AO22x2_ASAP7_75t_SL"} {
+    replace_cell $cell AO22x2_ASAP7_75t_SL
+    incr upsized
+  }
+}
+puts "long links: $upsized drivers of channel_stage\[2\] made AO22x2_ASAP7_75t_SL"
+
 # LEGALIZATION
 # Repair buffers that land in a pin channel have to leave it. The limit is read in microns, 500 by 160 um, wider
 # than the core, so it never binds.
