@@ -51,7 +51,7 @@ $(eval $(call fingerprint,global_route,flow/global_route.tcl flow/route_layers.t
 $(eval $(call fingerprint,detail_route,flow/detail_route.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,eco,flow/eco.tcl flow/eco_route.tcl flow/route_layers.tcl $(COMMON_TCL)))
 
-.PHONY: FORCE synth floorplan scan tapcell pdn place global_place resize detail_place report check early image \
+.PHONY: FORCE synth floorplan scan tapcell pdn place global_place resize detail_place report check early image route_resume \
         congestion cts cts_repair global_route detail_route route eco clock_report cell_mix clean
 
 # SYNTHESIS
@@ -113,6 +113,12 @@ $(BUILD_DIR)/12_detail_route.odb: $(BUILD_DIR)/11_global_route.odb $(FINGERPRINT
 	$(call STAGE,detail_route)
 
 route: $(BUILD_DIR)/12_detail_route.odb
+
+# A routed database whose route ended at its pass cap with markers left is routed again in place (DRT_RESUME in
+# flow/detail_route.tcl); the stages after it then run again.
+route_resume:
+	test -f $(BUILD_DIR)/12_detail_route.odb || { echo "route_resume: no $(BUILD_DIR)/12_detail_route.odb"; exit 1; }
+	DRT_RESUME=1 $(call STAGE,detail_route)
 
 # ECO ON THE ROUTED DATABASE
 eco: $(BUILD_DIR)/13_eco.odb

@@ -1,7 +1,18 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
-read_stage 11_global_route
+# DRT_RESUME=1 reads the routed database 12_detail_route instead, from a route that ended at its pass cap with router
+# markers left, and runs the router on it again: the wires stay, and the router's passes repair at the markers.
+set resume [expr {[info exists ::env(DRT_RESUME)] && $::env(DRT_RESUME)}]
+if {$resume} {
+  read_stage 12_detail_route
+  set markers [regexp -all -line {^violation type:} [read [set channel [open $build/reports/12_route_drc.rpt]]]]
+  close $channel
+  file copy -force $build/reports/12_route_drc.rpt $build/reports/12_route_drc_before_resume.rpt
+  puts "route resumed on 12_detail_route with $markers router markers"
+} else {
+  read_stage 11_global_route
+}
 if {![grt::have_routes]} {
-  error "11_global_route holds no global route"
+  error "the stage's database holds no global route"
 }
 
 # DETAILED ROUTE
