@@ -116,9 +116,10 @@ route: $(BUILD_DIR)/12_detail_route.odb
 
 # A routed database whose route ended at its pass cap with markers left is routed again in place (DRT_RESUME in
 # flow/detail_route.tcl); the stages after it then run again.
+route_resume: export DRT_RESUME = 1
 route_resume:
 	test -f $(BUILD_DIR)/12_detail_route.odb || { echo "route_resume: no $(BUILD_DIR)/12_detail_route.odb"; exit 1; }
-	DRT_RESUME=1 $(call STAGE,detail_route)
+	$(call STAGE,detail_route)
 
 # ECO ON THE ROUTED DATABASE
 eco: $(BUILD_DIR)/13_eco.odb
