@@ -48,8 +48,8 @@ $(eval $(call fingerprint,detail_place,flow/detail_place.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,cts,flow/cts.tcl flow/clock_tree.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,cts_repair,flow/cts_repair.tcl flow/scan_restitch.tcl flow/clock_tree.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,global_route,flow/global_route.tcl flow/route_layers.tcl $(COMMON_TCL)))
-$(eval $(call fingerprint,detail_route,flow/detail_route.tcl $(COMMON_TCL)))
-$(eval $(call fingerprint,eco,flow/eco.tcl flow/eco_route.tcl flow/route_layers.tcl $(COMMON_TCL)))
+$(eval $(call fingerprint,detail_route,flow/detail_route.tcl flow/route_retry.tcl $(COMMON_TCL)))
+$(eval $(call fingerprint,eco,flow/eco.tcl flow/eco_route.tcl flow/route_retry.tcl flow/route_layers.tcl $(COMMON_TCL)))
 
 .PHONY: FORCE synth floorplan scan tapcell pdn place global_place resize detail_place report check early image route_resume \
         congestion cts cts_repair global_route detail_route route eco clock_report cell_mix clean
@@ -207,7 +207,18 @@ xcheck:
 	scripts/xcheck
 
 # CONTINUOUS INTEGRATION
+# Two pairs of jobs that share no file run side by side: the function checks beside synthesis and placement, then
+# the placed database's checks beside its scan and reset checks. Only the layout jobs refresh the stage
+# fingerprints. In sequence they took 29 minutes on a clean checkout.
+.PHONY: ci-function ci-place ci-checks ci-scan
 ci:
+	$(MAKE) -j2 ci-function ci-place
+	$(MAKE) -j2 ci-checks ci-scan
+ci-function:
 	$(MAKE) mutants xcheck
+ci-place:
+	$(MAKE) $(BUILD_DIR)/6_global_place.odb
+ci-checks:
 	$(MAKE) report check early CHECK_STAGE=6_global_place
+ci-scan:
 	$(MAKE) scan-shift xcheck-netlist SCAN_DATABASE=$(BUILD_DIR)/6_global_place.odb

@@ -3,11 +3,10 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 # markers left, and runs the router on it again: the wires stay, and the router's passes repair at the markers.
 set resume [expr {[info exists ::env(DRT_RESUME)] && $::env(DRT_RESUME)}]
 if {$resume} {
+  source $::env(PROJECT_ROOT)/flow/route_retry.tcl
   read_stage 12_detail_route
-  set markers [regexp -all -line {^violation type:} [read [set channel [open $build/reports/12_route_drc.rpt]]]]
-  close $channel
   file copy -force $build/reports/12_route_drc.rpt $build/reports/12_route_drc_before_resume.rpt
-  puts "route resumed on 12_detail_route with $markers router markers"
+  puts "route resumed on 12_detail_route with [router_markers $build/reports/12_route_drc.rpt] router markers"
 } else {
   read_stage 11_global_route
 }
@@ -21,7 +20,18 @@ if {![grt::have_routes]} {
 # overflow left in the bands.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set iterations [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : 64}]
-detailed_route -droute_end_iter $iterations -verbose 1 \
-  -output_drc $build/reports/12_route_drc.rpt -drc_report_iter_step 2
+if {$resume} {
+  set taken_off [route_on_wires route_resume $build/reports/12_route_drc.rpt $iterations]
+  set block [ord::get_db_block]
+  foreach name $taken_off {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      error "route_resume: net $name, taken off for a pin without access point, is still without wires"
+    }
+  }
+  puts "route resumed: [router_markers $build/reports/12_route_drc.rpt] router markers"
+} else {
+  detailed_route -droute_end_iter $iterations -verbose 1 \
+    -output_drc $build/reports/12_route_drc.rpt -drc_report_iter_step 2
+}
 check_antennas -report_file $build/reports/12_antenna.rpt
 write_stage 12_detail_route

@@ -22,34 +22,10 @@ puts "ECO route: [llength $open_nets] nets to route: [lrange $open_nets 0 9]"
 
 # DETAILED ROUTE
 # Every other net keeps its wires, and the router repairs only where the new wires meet them.
+source $::env(PROJECT_ROOT)/flow/route_retry.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-# A pin that the router finds without an access point stops it (DRT-1231), on a net that the ECO did not touch (run
-# base_route_10: a scan enable pin of a flop near the upsized driver). That net's wires are taken off as well and
-# the route starts again, up to five times.
 set iterations [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : 64}]
-for {set attempt 1} {1} {incr attempt} {
-  set log $build/logs/eco_route_attempt_$attempt.log
-  set command [list detailed_route -droute_end_iter $iterations -verbose 1 \
-    -output_drc $build/reports/13_eco_route_drc.rpt]
-  if {![catch {tee -file $log $command} message]} {
-    break
-  }
-  set text [read [set channel [open $log]]]
-  close $channel
-  if {$attempt >= 5 || ![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-    error "ECO route: the detailed route stopped ($message) in attempt $attempt"
-  }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "ECO route: no net on the pin $pin_name that the router could not reach"
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  lappend open_nets [$net getName]
-  puts "ECO route: $pin_name has no access point; net [$net getName] taken off and routed again"
-}
+lappend open_nets {*}[route_on_wires eco_route $build/reports/13_eco_route_drc.rpt $iterations]
 
 set unwired 0
 foreach name $open_nets {
@@ -60,6 +36,6 @@ foreach name $open_nets {
 if {$unwired} {
   error "ECO route: $unwired of the [llength $open_nets] nets are still without wires"
 }
-set markers [regexp -all -line {^violation type:} [read [open $build/reports/13_eco_route_drc.rpt]]]
+set markers [router_markers $build/reports/13_eco_route_drc.rpt]
 puts "ECO route: [llength $open_nets] nets routed, $markers router markers"
 write_stage 13_eco
