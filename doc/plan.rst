@@ -1539,6 +1539,12 @@ takes 31.8 um2 of row, 0.17% of the area outside the macros. At legalization the
 eastern channels get one site of padding on each side (``flow/detail_place.tcl``), which spreads them where they
 still gather. The other two mouths had no marker in those runs and have no funnel.
 
+The links of ``channel_stage[2]`` run about 59 um, from the channel of B4 and B5 to the middle channel. On the final
+database of run base_route_10 their x1 drivers gave up to 0.324 ns of slew at the far pin at the slow corner, over the
+0.32 ns limit, with 39 pins over 0.25 ns, while the x2 drivers in SLVT stayed under 0.2 ns. All 256 drivers of that
+stage are therefore ``AO22x2_ASAP7_75t_SL`` from legalization on, one site wider each (37.3 um2 in all against
+33.6), so that the router lays the larger pins from the start.
+
 Bands
 ^^^^^
 
@@ -1683,7 +1689,10 @@ own tree of leaves, mids, one head and a root at its pin.
 The ten macro clock pins are taken off ``core_clk`` before the tree is built. Each gets a buffer of its own beside
 it, fed from the ungated trunk net and sized so that its clock arrives 30 to 50 ps ahead of the mean arrival at the
 registers that launch into it, at the fast corner, where the macros' 50 ps hold bites. The post-tree stage sizes
-these buffers again after hold repair. The hold check at a macro input gains the lead, and the paths into the macros
+these buffers again after hold repair. Routing moves the leads: from the repaired tree to the extracted final
+database of run base_route_10 they changed by -7.1 to +5.3 ps, and data bank 3 fell from 34.8 to 27.7 ps. So the tree
+stages aim at 38 to 42 ps: a buffer whose best size leaves its lead outside that narrower window moves to another
+feed, in the tree stage and once more after hold repair. The hold check at a macro input gains the lead, and the paths into the macros
 lose the same amount of setup, which the read paths out of them gain back.
 
 ``scripts/clock_report.tcl`` (``make clock_report``) measures, one corner a session, the insertion delay and skew of
