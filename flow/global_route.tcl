@@ -69,9 +69,12 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
   # The scan enable's case analysis hides its tree from repair, and its routed detours to the clock gates' SE pins
   # left 45 of the 188 slew misses of run base_route_06, so it is lifted here as in the resize stage.
   unset_case_analysis [get_ports scan_en]
-  # The slew margin is 20%: at 10%, run base_route_08 came out of detailed routing with 41 pins over the slew limit
-  # at the slow corner, all but one within 17% of it, on nets whose routes were longer than this stage estimated.
-  repair_design -slew_margin 20 -cap_margin 10
+  # The slew margin is 30%. At 10%, run base_route_08 came out of detailed routing with 41 pins over the slew limit
+  # at the slow corner, all but one within 17% of it, on nets whose routes were longer than this stage estimated. At
+  # 20%, runs base_route_10 and base_route_11 each kept one pin over it (0.3241 and 0.3213 ns against 0.32 ns), with
+  # ten nets over 0.30 ns in base_route_11, the longest of them 168 um: nets that this stage leaves under 80% of the
+  # limit reach 101% once routed, so the margin must exceed 21%.
+  repair_design -slew_margin 30 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
 
   # The stock flow legalizes the buffers of repair_design and routes their nets again before it repairs timing.
