@@ -434,3 +434,25 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - 414 router markers after 14 passes, stopped
      - not measured
      - 56.8% at the floorplan
+   * - masq_route_06
+     - 8806d73 with the masq patch
+     - the routed database of masq_route_04 routed again in place (``make route_resume``, flow of b276e01, seven
+       threads, 18 passes) (runs/masq_route_06.rst)
+     - not measured
+     - not measured
+     - not measured
+     - 807 (wire, global route of masq_route_04)
+     - 29 router markers (45 before), 26 of them under the middle channel's south mouth
+     - not measured
+     - not measured
+   * - base_route_11
+     - 8806d73
+     - final and views (flow of 72aea28 from the floorplan, eight threads; x2 drivers on the long links, macro clock
+       aim window); detailed route of 8 passes, ECO; full sign-off (runs/base_route_11.rst)
+     - +1.0 at sign-off (+2.10 at the ECO stage, -85.72 before it, -35.92 at global route)
+     - 0
+     - +3.8 at sign-off
+     - 204 (wire, global route)
+     - 0 router markers; no short; DRC passes on 80 windows
+     - 10,743
+     - 56.2% (routed, ``make check``)
