@@ -29,6 +29,38 @@ the channel, the read chain's link nets and repair buffer nets; on M3 2 spacings
 spacing between net ``net16313`` and the edge of bank 3 in the channel (x 112.3 um, y 82.3 and 117.5 um), and one is
 the short between VDD and net ``_32156_`` at x 121.4 um, y 122.8 um that LVS found in run masq_route_04.
 
+Under the mouth
+---------------
+
+Registers at detailed placement in the south band under the middle channel (x 90 to 130 um, y 14 to 35 um), by name
+with indices left out, from the databases ``8_detail_place`` of runs base_route_10 and masq_route_05:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - base_route_10
+     - masq_route_05
+   * - ``u_restore_inserter.g_fifo_entry[].data[]``
+     - 498
+     - 549
+   * - ``u_hcache_post.bank_stage[].capture[].whole.beat[]``
+     - 219
+     - 239
+   * - ``u_hcache_post.bank_stage[].capture[].destination_low.beat[]``
+     - 30
+     - 12
+   * - ``u_restore_inserter.payload_beat[]``
+     - 84
+     - 9
+   * - others
+     - 34
+     - 31
+
+The restore path's FIFO entries fill most of the band below the mouth in both revisions, with the header capture
+slots of banks 2 and 3 beside them, and the read data of both banks and the read chain's links cross them to reach
+the link cells. Keeping the FIFO entries out of the band under the mouth has not been tried.
+
 Result
 ------
 
