@@ -16,42 +16,42 @@ path in the south band.
 ## Targets and results
 
 Figures of the routed base revision come from the full `signoff run signoff/recanati_sfp.toml -D revision=base
---record -j 6` of run `base_route_10` (recorded in `runs/signoff.csv`): RTL `8806d73`, built from the floorplan on by
-the flow of commit `8628d3c` on eight threads, with the read chain funnel under the middle channel's south mouth, the
-link cells' padding and the 20% slew margin at the global route stage (`runs/base_route_10.rst`). Nothing is signed
-off yet: the run ends with 25 checks passing, routing, LVS, DRC, slack and IR among them (routing and LVS failed
-only on their stale pending rows, now removed), and electrical open on one pin 1.3% over the slew limit at SS. The
-project's scripts ran on the same final database. Runs `base_route_09` (the route of `base_route_08` through the
-corrected ECO stage, 40 router markers) and `base_route_07` are given for comparison. The flow's later commits change
-comments only and add options that are off by default (`FUNNEL_DENSITY`, `ECO_UPSIZE` with its routing step), so a
-build from the current commit repeats these stages' commands.
+--record -j 6` of run `base_route_11` (recorded in `runs/signoff.csv`): RTL `8806d73`, built from the floorplan on by
+the flow of commit `72aea28` on eight threads, with the read chain funnel under the middle channel's south mouth, the
+link cells' padding, x2 drivers on the read chain's long links, the macro clock aim window and the 20% slew margin at
+the global route stage (`runs/base_route_11.rst`). Nothing is signed off yet: the run ends with 27 checks passing,
+routing, LVS, DRC, slack and IR among them, and electrical open on one pin 0.4% over the slew limit at SS, the scan
+input at the end of a 99.6 um scan hop across the macro row. The project's scripts ran on the same final database
+and pass, the macro clock lead included. Run `base_route_10` is given for comparison. The flow's later commits raise
+the global route stage's slew margin to 30% (run `base_route_12`, in `runs/runs.rst`), add `make route_resume` and
+its options, and move the ECO route's retry into `flow/route_retry.tcl`.
 
-| Target | Specification | Measured (`base_route_10`) | `base_route_09` (scripts on `base_route_08`) | `base_route_07` | First pass | Source |
+| Target | Specification | Measured (`base_route_11`) | `base_route_10` | `base_route_07` | First pass | Source |
 | --- | --- | --- | --- | --- | --- | --- |
-| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +5.9 ps worst setup slack at SS (func) | +6.6 ps | -4.55 ps, 14 endpoints | -708 ps, 2,610 endpoints | signoff slack |
-| Hold | 8 ps uncertainty, at SS and FF | +4.7 ps | +2.1 ps | +1.1 ps | -105 ps, 1,460 endpoints | signoff slack |
+| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +1.0 ps worst setup slack at SS (func) | +5.9 ps | -4.55 ps, 14 endpoints | -708 ps, 2,610 endpoints | signoff slack |
+| Hold | 8 ps uncertainty, at SS and FF | +3.8 ps (FF) | +4.7 ps | +1.1 ps | -105 ps, 1,460 endpoints | signoff slack |
 | Strip latency | at most 11 cycles | 10 cycles | 10 | 10 | 10 | signoff bench |
 | Restore latency | at most 11 cycles | 9 cycles | 9 | 9 | 9 | signoff bench |
 | Strip rate | 256 Gb/s | 256.0 Gb/s | 256.0 | 256.0 | 256.0 | signoff bench |
 | Restore rate | 256 Gb/s | 256.0 Gb/s | 256.0 | 256.0 | 256.0 | signoff bench |
-| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,784 cells after synthesis (sign-off's count), 60,352 in the final database with 1,435 tree cells and 1,150 hold buffers | 52,784; 60,111 | 52,784 | 57,710 and 74,292 | signoff size, `make clock_report`, `make cell_mix` |
-| Starting utilization | 50% at 1.6:1 | 49.6% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); 56.2% routed | 49.6%; 56.0% | 49.6% | 50.0% | `build/base/reports/outline.txt`, `make check` |
-| SLVT share | at most 35% of cells | 7.4% | 7.1% | not run | 6.9% | `make cell_mix` |
-| Clock tree | core_clk skew at most 60 ps at SS, extracted | 32.5 ps at SS, 35.5 ps at FF; port registers -7.5 to +15.6 ps off the mean at SS | 51.6 ps | not run | 229 ps | `make clock_report CLOCK_STAGE=final` |
-| Port register skew | 5% of the period | within it (sign-off's `clocks` passes), 15.6 ps | 14.3 ps | passes | 66 ps | signoff clocks, `make clock_report` |
-| Clock pin slew | at most 60 ps at TT | 36.9 ps | 32.4 ps | not run | 181 ps | `make clock_report` |
-| Macro clock lead | 30 to 50 ps at FF (R10) | missed on one pin: 27.7 ps on bank 3, 34.4 to 44.4 ps on the other nine | 36.1 to 45.0 ps | not run | | `make clock_report CLOCK_STAGE=final` |
-| Static IR drop | 3% per rail | 0.92% VDD, 0.74% VSS | 0.99%, 0.85% | passes | VSS 23.8% | signoff ir |
-| Routing | M2 to M7 signals, M8 and M9 power | no router marker after 9 passes; LVS with no short; DRC with no rule beyond a stock block's on the deck's 80 windows | 40 markers after 21 passes, 7 shorts | 394 markers, 11 shorts, 6 DRC rules | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
-| Electrical | Liberty's and the SDC's limits, a buffer at each port | 1 slew miss at SS (0.3241 ns against 0.32 ns), none at TT and FF; every port buffered | 22 at SS, worst 0.376 ns | 27, worst 1.35 ns (tie nets) | | signoff electrical |
-| Power | | 79.2 mW on the workload (the macros' share is their stated power, an estimate) | 79.2 mW | 79.2 mW | 80.9 mW | signoff power |
+| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,784 cells after synthesis (sign-off's count), 60,353 in the final database with 1,435 tree cells and 1,248 hold buffers | 52,784; 60,352 | 52,784 | 57,710 and 74,292 | signoff size, `make clock_report`, `make cell_mix` |
+| Starting utilization | 50% at 1.6:1 | 49.6% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); 56.2% routed | 49.6%; 56.2% | 49.6% | 50.0% | `build/base/reports/outline.txt`, `make check` |
+| SLVT share | at most 35% of cells | 7.8% | 7.4% | not run | 6.9% | `make cell_mix` |
+| Clock tree | core_clk skew at most 60 ps at SS, extracted | 34.0 ps at SS, 30.1 ps at FF; port registers within 11.1 ps of the mean at SS | 32.5 ps | not run | 229 ps | `make clock_report CLOCK_STAGE=final` |
+| Port register skew | 5% of the period | within it (sign-off's `clocks` passes), 10.7 ps | 15.6 ps | passes | 66 ps | signoff clocks, `make clock_report` |
+| Clock pin slew | at most 60 ps at TT | 38.8 ps | 36.9 ps | not run | 181 ps | `make clock_report` |
+| Macro clock lead | 30 to 50 ps at FF (R10) | 37.2 to 47.9 ps on all ten pins | 27.7 ps on bank 3 (miss), 34.4 to 44.4 ps on the other nine | not run |  | `make clock_report CLOCK_STAGE=final` |
+| Static IR drop | 3% per rail | 0.92% VDD, 0.74% VSS | 0.92%, 0.74% | passes | VSS 23.8% | signoff ir |
+| Routing | M2 to M7 signals, M8 and M9 power | no router marker after 8 passes; LVS with no short; DRC with no rule beyond a stock block's on the deck's 80 windows | no marker after 9 passes, no short | 394 markers, 11 shorts, 6 DRC rules | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
+| Electrical | Liberty's and the SDC's limits, a buffer at each port | 1 slew miss at SS (0.3213 ns against 0.32 ns, a scan hop across the macro row), none at TT and FF; every port buffered | 1 at SS, 0.3241 ns (a read chain link) | 27, worst 1.35 ns (tie nets) |  | signoff electrical |
+| Power |  | 79.2 mW on the workload (the macros' share is their stated power, an estimate) | 79.2 mW | 79.2 mW | 80.9 mW | signoff power |
 | Mutants | 26 of 30, and 14 of 20 in control | pass, 29 of 30 and 20 of 20; the mutant of a tag RAM write clock inverted survives | pass | pass | 28 of 30, 20 of 20 | signoff mutants |
 | Coverage | 90% of lines and branches | pass, no exclusion (99.4%, 99.2%) | pass | pass | 99.4%, 99.2% | signoff coverage |
 
-On the final database of run `base_route_10` the project's scripts pass: `scripts/scan_shift` (16 chains, 16,292 scan
+On the final database of run `base_route_11` the project's scripts pass: `scripts/scan_shift` (16 chains, 16,292 scan
 flops), the gate-level four-state reset check (3,311 core and 327 ring cycles), the floorplan check on `13_eco`
-(56.2%, the read chain funnel free of cells), `make cell_mix` and `make clock_report`, whose macro clock lead misses
-its range on bank 3 (listed in `signoff/pending` as `macro_clock_lead`).
+(56.2%, the read chain funnel free of cells), `make cell_mix` (7.8% SLVT) and `make clock_report`, whose ten macro
+clock leads lie at 37.2 to 47.9 ps at FF, within design review R10's 30 to 50 ps.
 
 The figures of the closure work, each from the run named:
 
@@ -69,7 +69,8 @@ The figures of the closure work, each from the run named:
 | CUGR wire overflow, global route stage, remote registers (RTL `8806d73`) | | 213, setup -5.6 ps and hold +5.0 ps after repair; 394 router markers after eight passes, 255 of them Rect Only on the clock trunk's doubled wires, 9 above banks 2 and 3; sign-off -4.55 ps setup | `runs/base_route_07.rst` |
 | CUGR wire overflow, global route stage, trunk at minimum width and tie cells one to a load | | 221, setup +4.25 ps and hold +1.00 ps after repair; 40 router markers after 21 passes (507 after eight) | `runs/base_route_08.rst` |
 | CUGR wire overflow, global route stage, read chain funnel and link padding, 20% slew margin | | 207, setup +3.25 ps and hold +5.16 ps after repair; M2 over capacity in 38 of the 525 global-route cells at the middle channel's south mouth (101 in `base_route_08`) | `runs/base_route_10.rst` |
-| Router markers | 18,522 after 2 passes | 10,898 after 7 passes (capped, flat 0.3); 4,456 after 7 and 2,417 after 11 passes with the shares by layer, route stopped for time, 2,303 of them in the north band above banks 2 and 3; 909 after 8 passes with the static row copies, 457 of them there; 40 after 21 passes with the remote registers and the trunk rule fixed, all in one patch at the south mouth of the channel between banks 2 and 3; none after 9 passes with the read chain funnel under that mouth | `runs/base_route_02.rst`, `runs/base_route_03.rst`, `runs/base_route_06.rst`, `runs/base_route_08.rst`, `runs/base_route_10.rst` |
+| CUGR wire overflow, global route stage, x2 drivers on the long links and the macro clock aim window | | 204, setup -35.92 ps and hold +5.05 ps after repair (one strip input bit to the capture slots, after the last incremental route); -85.72 ps after the detailed route, +2.10 ps after the ECO stage's 334 Vt swaps | `runs/base_route_11.rst` |
+| Router markers | 18,522 after 2 passes | 10,898 after 7 passes (capped, flat 0.3); 4,456 after 7 and 2,417 after 11 passes with the shares by layer, route stopped for time, 2,303 of them in the north band above banks 2 and 3; 909 after 8 passes with the static row copies, 457 of them there; 40 after 21 passes with the remote registers and the trunk rule fixed, all in one patch at the south mouth of the channel between banks 2 and 3; none after 9 passes with the read chain funnel under that mouth, and none after 8 in `base_route_11` | `runs/base_route_02.rst`, `runs/base_route_03.rst`, `runs/base_route_06.rst`, `runs/base_route_08.rst`, `runs/base_route_10.rst` |
 | core_clk skew at SS, placement parasitics | 127 ps | 30.7 ps (38.0 ps on a CUGR route) | `runs/base_clock_01.rst` |
 | Clock pin slew at TT | 181 ps (routed) | 29.4 ps (placement parasitics) | `runs/base_clock_01.rst` |
 | Hold buffers | 10,867 | 1,589 after the tree, 16 more at global route | `runs/base_groute_03.rst`, `runs/base_route_02.rst` |
@@ -106,7 +107,7 @@ the routing congestion of `base_route_01` and the global-route trials (bank-side
 reads, no posted buffer), the `header_pairs` run (a third header capture slot), and the router's patch above banks 2
 and 3 (the static row register kept as a copy at each pin channel, `runs/base_regs_01.rst`, design review rows P1 to
 P7; the SID address words and event counters kept outside the register file, `runs/base_sid_01.rst`, rows G1 to G7
-and F1 to F15). Runs `base_route_07` to `base_route_10` and `masq_route_04` are of the current RTL (`8806d73`);
+and F1 to F15). Runs `base_route_07` to `base_route_12` and `masq_route_04` to `masq_route_06` are of the current RTL (`8806d73`);
 `masq_route_02` is of the RTL before the last two changes (`5922ca4`).
 
 Closed:
@@ -121,21 +122,24 @@ Closed:
   macro column, a gate at the head of each group, macro clock pins on their own buffers. Every post-tree repair
   holds to the barred-cell list. The trunk's non-default rule keeps each layer's minimum width with twice the
   spacing, since the kit draws no doubled M4 to M7 wire (`runs/base_route_07.rst`). On the final database of run
-  `base_route_10` it gives 32.5 ps of skew at SS, port registers within sign-off's limit, 36.9 ps of clock pin slew
-  at TT and 1,150 hold buffers, and sign-off's `clocks` check passes; the macro clock lead is open (see Open).
-- Routing and LVS of the base revision: the detailed route of run `base_route_10` ends with no marker after nine
-  passes, and sign-off's routing and LVS checks pass; their pending rows are removed. The cause of the last patch was
+  `base_route_11` it gives 34.0 ps of skew at SS, port registers within sign-off's limit, 38.8 ps of clock pin slew
+  at TT and 1,248 hold buffers, and sign-off's `clocks` check passes. Each macro clock buffer is aimed at a lead of
+  38 to 42 ps at the tree stages, inside design review R10's 30 to 50 ps by the drift that routing gave, and the ten
+  leads end at 37.2 to 47.9 ps at FF on the extracted final database (`runs/base_route_11.rst`).
+- Routing and LVS of the base revision: the detailed routes of runs `base_route_10` and `base_route_11` end with no
+  marker after nine and eight passes, and sign-off's routing and LVS checks pass; their pending rows are removed. The cause of the last patch was
   the read chain's link cells gathered under the south mouth of the channel between banks 2 and 3; a funnel of hard
   blockage under that mouth cleared it (`runs/base_route_10.rst`, design review rows K1 to K7), and the floorplan
   check holds the funnel.
 - DRC: sign-off's deck, on the 80 of the die's 400 windows it draws, finds no rule beyond those that stock blocks
   break, in runs `base_route_08`, `base_route_10` and `masq_route_04`; the width and bend errors of earlier runs came
   from the doubled trunk wires. The base and masq DRC rows are removed.
-- Setup and hold at sign-off: +5.9 ps at SS and +4.7 ps at FF in both modes (run `base_route_10`); the slack check
-  passes.
+- Setup and hold at sign-off: +1.0 ps at SS and +3.8 ps at FF in both modes (run `base_route_11`; +5.9 ps and
+  +4.7 ps in run `base_route_10`); the slack check passes.
 - A buffer between every port but the clocks and its logic, put in at placement and kept through the scan restitch;
   sign-off's port check passes. One tie cell for each load, put in at the global route stage.
-- Static IR drop within 3% on both rails in sign-off's `ir` check (0.92% on the worse rail in run `base_route_10`).
+- Static IR drop within 3% on both rails in sign-off's `ir` check (0.92% on the worse rail in runs `base_route_10` and
+  `base_route_11`).
 - The power grid derived from the 3% budget, and the cause of the first pass's VSS drop (the macro halo's edge on a
   rail, which lost its vias) fixed (`runs/base_pdn_01.rst`).
 - The demand trace by unit and bus class (`runs/base_trace_01.rst`) and the pins in byte order
@@ -152,13 +156,13 @@ Closed:
   not been run in full.
 
 Open:
-- Electrical, base: one pin over the slew limit at SS in run `base_route_10`, `_60354_/C` at 0.3241 ns against
-  0.32 ns, at the end of the 59 um link of the read chain from the channel of banks 4 and 5, whose AO22x1 driver is
-  already in the fastest flavour (14 pins before the ECO stage's driver swaps, 41 in run `base_route_08`). Sign-off
-  ends SIGNOFF OPEN on it alone.
-- Macro clock lead, base: 27.7 ps at FF on bank 3 in run `base_route_10`, under the 30 to 50 ps of design review R10
-  (`signoff/pending`, `macro_clock_lead`); hold into the bank passes.
-- The bar of zero CUGR overflow before a detailed route is not met (207 in run `base_route_10`), though the detailed
+- Electrical, base: one pin over the slew limit at SS in run `base_route_11`, the scan input
+  `u_hcache_post.bank_stage[2].capture[2].whole.beat[34]$_DFF_P_/SI` at 0.3213 ns against 0.32 ns, at the end of a
+  99.6 um scan hop across the macro row whose SDFHx1 driver is already in the fastest flavour. Run `base_route_10`
+  missed on a read chain link instead (0.3241 ns), which the x2 link drivers mended. At the 20% slew margin of the
+  global route stage, ten nets longer than 50 um end over 0.30 ns once routed; run `base_route_12` repairs at 30%
+  (`runs/runs.rst`). Sign-off ends SIGNOFF OPEN on this pin alone.
+- The bar of zero CUGR overflow before a detailed route is not met (204 in run `base_route_11`), though the detailed
   route now ends clean. The remote groups are not held in place (design review rows G5 and F12).
 - The ECO stage repairs by Vt swaps only. Its full path (buffers, resizing and rerouting) ran on a copy of a routed
   database to the end of a two-pass route (3,703 markers, 3,494 before), but is not in the flow
@@ -172,7 +176,8 @@ Open:
   pins equal those of run `base_route_10`'s final database (`make compare_pins`, all 1,285 pins). A fifth pass with the
   base's funnel and padding (run `masq_route_05`) did not clear the patch: its route stood at 414 markers, all under
   the middle channel's south mouth, when it was stopped in its 15th pass, since the masq band there holds 13.5% more
-  cell area than the base's.
+  cell area than the base's. The fourth pass's routed database, routed again in place for 18 more passes (run
+  `masq_route_06`), settled at 29 markers, 26 of them under that mouth: more passes alone do not clear it.
   `make signoff` has not been run in full from a clean checkout.
 - The mutant of a tag RAM write clock inverted survives, as `doc/verification.rst` explains.
 
@@ -211,7 +216,11 @@ runs again only when the content of its scripts changes:
 | `make signoff` | both revisions rebuilt to their views, signed off, the project's scripts, then the pin comparison |
 
 `GRT_REPAIR=0` leaves the repairs out of the global route stage and `DRT_END_ITERATION` caps the detailed router's
-passes; run `base_route_01` used both, and run `base_route_02` capped the route at seven passes. The ECO stage extracts the routed database, reads the
+passes; run `base_route_01` used both, and run `base_route_02` capped the route at seven passes. `make route_resume`
+routes `12_detail_route.odb` again in place, from its wires, for a route that ended at its cap with markers left
+(run `masq_route_06`); with `DRT_RIPUP=1` it first takes the wires off every signal net that a marker names. The
+stages after it run again with `make -o BUILD_DIR/12_detail_route.odb ...`, since its fingerprint would otherwise
+call for a new route from the global route. The ECO stage extracts the routed database, reads the
 constraints after the extracted wires (so that the port budgets' reference register stands at the routed mean clock
 arrival, as in sign-off), and by default repairs setup to `ECO_SETUP_MARGIN` ps (5.0), slew by swapping drivers to a
 faster Vt, and then hold to `ECO_HOLD_MARGIN` ps (1.0), with Vt swaps only, which keep every cell's size, pins and
