@@ -219,8 +219,8 @@ runs again only when the content of its scripts changes:
 passes; run `base_route_01` used both, and run `base_route_02` capped the route at seven passes. `make route_resume`
 routes `12_detail_route.odb` again in place, from its wires, for a route that ended at its cap with markers left
 (run `masq_route_06`); with `DRT_RIPUP=1` it first takes the wires off every signal net that a marker names. The
-stages after it run again with `make -o BUILD_DIR/12_detail_route.odb ...`, since its fingerprint would otherwise
-call for a new route from the global route. The ECO stage extracts the routed database, reads the
+stages after it then run again with `make`; where the route's own scripts changed after the route,
+`make -o BUILD_DIR/12_detail_route.odb ...` keeps make from routing anew from the global route. The ECO stage extracts the routed database, reads the
 constraints after the extracted wires (so that the port budgets' reference register stands at the routed mean clock
 arrival, as in sign-off), and by default repairs setup to `ECO_SETUP_MARGIN` ps (5.0), slew by swapping drivers to a
 faster Vt, and then hold to `ECO_HOLD_MARGIN` ps (1.0), with Vt swaps only, which keep every cell's size, pins and
