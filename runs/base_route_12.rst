@@ -87,3 +87,64 @@ routed database takes the wires off the net that the marker names and routes aga
 
 The ECO stage, the final database and the GDS then ran again from that database (``make -o .../12_detail_route.odb
 gds``, the route's own script having changed since the route).
+
+Project scripts
+---------------
+
+On the final database after the resumed route (``make`` targets from the run's worktree, two threads):
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 16 chains, 16292 scan flops
+   XCHECK PASS: 3311 core cycles and 327 ring cycles checked
+   utilization 56.4% (cells 10779 um2, core 36448 um2, macros 17320 um2)
+   check_floorplan: passed .../13_eco.odb
+   clock_core_clk_skew_ps 33.9                     (slow corner; 30.4 at the fast corner)
+   port_registers_core_clk_spread_ps 11.6
+   clock_pin_slew_core_clk_typical_ps 40.9
+   clock tree cells 1435, hold buffers 1248
+   CELL MIX PASS: SLVT share 7.3% of 60668 cells, at most 35.0%
+
+The ten macro clock leads at the fast corner lie at 37.4 to 46.8 ps (banks 0 to 5: 43.7, 42.2, 46.8, 42.5, 43.1,
+37.4; tag RAM 0 rclk and wclk 43.5, 39.9; tag RAM 1 44.0, 39.6), within design review R10's 30 to 50 ps. The layout
+picture is ``runs/base_route_12_layout.png`` and the global route's M2 congestion ``runs/base_route_12_congestion_M2.png``.
+
+Full sign-off
+-------------
+
+``signoff run signoff/recanati_sfp.toml -D revision=base --record -j 12`` on the final database after the resumed
+route (25 minutes; recorded in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF PASS recanati_sfp-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base_route_11
+     - this run
+   * - setup at SS, func
+     - +1.0 ps
+     - +5.1 ps
+   * - hold, worst corner
+     - +3.8 ps (FF)
+     - +4.2 ps (FF)
+   * - slew pins over the limit
+     - 1 at SS
+     - none
+   * - router markers
+     - 0
+     - 0 (1 before the resumed route)
+   * - clock pin slew at TT, port register skew at SS
+     - 38.8 ps, 10.7 ps
+     - 40.9 ps, 10.3 ps
+   * - static IR drop, VDD and VSS
+     - 0.92%, 0.74%
+     - 0.92%, 0.74%
+   * - power on the workload
+     - 79.24 mW
+     - 79.21 mW
+
+The base revision is signed off by this run, with the project's scripts passing on the same database.

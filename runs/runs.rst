@@ -456,3 +456,15 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - 0 router markers; no short; DRC passes on 80 windows
      - 10,743
      - 56.2% (routed, ``make check``)
+   * - base_route_12
+     - 8806d73
+     - global route to final from the post-tree database of base_route_11 (flow of cb9ec2e, ten threads; 30% slew
+       margin); detailed route of 64 passes with one marker left, cleared by ``make route_resume DRT_RIPUP=1`` (flow of
+       8e9eac3, eight threads), ECO; full sign-off (runs/base_route_12.rst)
+     - +5.1 at sign-off (+5.10 at the ECO stage, -40.21 before it, +4.94 at global route); SIGNOFF PASS
+     - 0
+     - +4.2 at sign-off
+     - 204 (wire, global route)
+     - 0 router markers after the resumed route; no short; DRC passes on 80 windows
+     - 10,779
+     - 56.4% (routed, ``make check``)

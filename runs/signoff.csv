@@ -4,19 +4,19 @@ recanati_sfp-base,bench_restore_gbps,256
 recanati_sfp-base,bench_restore_latency_cycles,9
 recanati_sfp-base,bench_strip_gbps,256
 recanati_sfp-base,bench_strip_latency_cycles,10
-recanati_sfp-base,cell_area_um2,10743.4
+recanati_sfp-base,cell_area_um2,10778.7
 recanati_sfp-base,core_area_um2,36447.7
 recanati_sfp-base,die_area_um2,38160.9
 recanati_sfp-base,excepted_endpoints,336
 recanati_sfp-base,exceptions,22
-recanati_sfp-base,hold_slack_ns,0.003821
+recanati_sfp-base,hold_slack_ns,0.004186
 recanati_sfp-base,max_delays_ns,1
 recanati_sfp-base,period_ns,1
-recanati_sfp-base,power_mw,79.2368
-recanati_sfp-base,setup_slack_ns,0.001008
+recanati_sfp-base,power_mw,79.2139
+recanati_sfp-base,setup_slack_ns,0.005074
 recanati_sfp-base,synth_cells,52784
 recanati_sfp-base,timed_endpoints,70394
-recanati_sfp-base,wire_length_um,872261
+recanati_sfp-base,wire_length_um,865915
 recanati_sfp-masq,bench_cycles,22999
 recanati_sfp-masq,bench_restore_gbps,256
 recanati_sfp-masq,bench_restore_latency_cycles,10

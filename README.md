@@ -7,51 +7,49 @@ header cache of two tag SRAMs and six data SRAMs and leave for the network (`net
 register ring in its own 100 MHz clock. The block is delivered in two revisions in one outline: base, and masq with
 the final RTL drop (the masquerading proxy).
 
-![Routed base revision](runs/base_route_10_layout.png)
+![Routed base revision](runs/base_route_12_layout.png)
 
-The picture is the base revision's final database (run `base_route_10`, signal layers M2 to M7): six data banks in a
+The picture is the base revision's final database (run `base_route_12`, signal layers M2 to M7): six data banks in a
 row across the middle, the two tag RAMs stacked at the east end, the strip path in the north band and the restore
 path in the south band.
 
 ## Targets and results
 
-Figures of the routed base revision come from the full `signoff run signoff/recanati_sfp.toml -D revision=base
---record -j 6` of run `base_route_11` (recorded in `runs/signoff.csv`): RTL `8806d73`, built from the floorplan on by
-the flow of commit `72aea28` on eight threads, with the read chain funnel under the middle channel's south mouth, the
-link cells' padding, x2 drivers on the read chain's long links, the macro clock aim window and the 20% slew margin at
-the global route stage (`runs/base_route_11.rst`). Nothing is signed off yet: the run ends with 27 checks passing,
-routing, LVS, DRC, slack and IR among them, and electrical open on one pin 0.4% over the slew limit at SS, the scan
-input at the end of a 99.6 um scan hop across the macro row. The project's scripts ran on the same final database
-and pass, the macro clock lead included. Run `base_route_10` is given for comparison. The flow's later commits raise
-the global route stage's slew margin to 30% (run `base_route_12`, in `runs/runs.rst`), add `make route_resume` and
-its options, and move the ECO route's retry into `flow/route_retry.tcl`.
+The base revision is signed off: the full `signoff run signoff/recanati_sfp.toml -D revision=base --record -j 12` of
+run `base_route_12` ends in SIGNOFF PASS with 28 checks passing (recorded in `runs/signoff.csv`), and the project's
+scripts pass on the same final database. Its figures below come from that run: RTL `8806d73`, built from the
+floorplan to the tree by the flow of commit `72aea28` (run `base_route_11`), from the global route on by the flow of
+commit `cb9ec2e` with the 30% slew margin, the route's one last marker cleared by `make route_resume DRT_RIPUP=1`
+(commit `8e9eac3`), then the ECO stage and the final database (`runs/base_route_12.rst`). That build has not been
+repeated from a clean checkout in one `make signoff`. Run `base_route_11` (sign-off open on one scan hop 0.4% over the
+slew limit) is given for comparison.
 
-| Target | Specification | Measured (`base_route_11`) | `base_route_10` | `base_route_07` | First pass | Source |
+| Target | Specification | Measured (`base_route_12`) | `base_route_11` | `base_route_10` | First pass | Source |
 | --- | --- | --- | --- | --- | --- | --- |
-| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +1.0 ps worst setup slack at SS (func) | +5.9 ps | -4.55 ps, 14 endpoints | -708 ps, 2,610 endpoints | signoff slack |
-| Hold | 8 ps uncertainty, at SS and FF | +3.8 ps (FF) | +4.7 ps | +1.1 ps | -105 ps, 1,460 endpoints | signoff slack |
+| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +5.1 ps worst setup slack at SS (func) | +1.0 ps | +5.9 ps | -708 ps, 2,610 endpoints | signoff slack |
+| Hold | 8 ps uncertainty, at SS and FF | +4.2 ps (FF) | +3.8 ps | +4.7 ps | -105 ps, 1,460 endpoints | signoff slack |
 | Strip latency | at most 11 cycles | 10 cycles | 10 | 10 | 10 | signoff bench |
 | Restore latency | at most 11 cycles | 9 cycles | 9 | 9 | 9 | signoff bench |
 | Strip rate | 256 Gb/s | 256.0 Gb/s | 256.0 | 256.0 | 256.0 | signoff bench |
 | Restore rate | 256 Gb/s | 256.0 Gb/s | 256.0 | 256.0 | 256.0 | signoff bench |
-| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,784 cells after synthesis (sign-off's count), 60,353 in the final database with 1,435 tree cells and 1,248 hold buffers | 52,784; 60,352 | 52,784 | 57,710 and 74,292 | signoff size, `make clock_report`, `make cell_mix` |
-| Starting utilization | 50% at 1.6:1 | 49.6% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); 56.2% routed | 49.6%; 56.2% | 49.6% | 50.0% | `build/base/reports/outline.txt`, `make check` |
-| SLVT share | at most 35% of cells | 7.8% | 7.4% | not run | 6.9% | `make cell_mix` |
-| Clock tree | core_clk skew at most 60 ps at SS, extracted | 34.0 ps at SS, 30.1 ps at FF; port registers within 11.1 ps of the mean at SS | 32.5 ps | not run | 229 ps | `make clock_report CLOCK_STAGE=final` |
-| Port register skew | 5% of the period | within it (sign-off's `clocks` passes), 10.7 ps | 15.6 ps | passes | 66 ps | signoff clocks, `make clock_report` |
-| Clock pin slew | at most 60 ps at TT | 38.8 ps | 36.9 ps | not run | 181 ps | `make clock_report` |
-| Macro clock lead | 30 to 50 ps at FF (R10) | 37.2 to 47.9 ps on all ten pins | 27.7 ps on bank 3 (miss), 34.4 to 44.4 ps on the other nine | not run |  | `make clock_report CLOCK_STAGE=final` |
-| Static IR drop | 3% per rail | 0.92% VDD, 0.74% VSS | 0.92%, 0.74% | passes | VSS 23.8% | signoff ir |
-| Routing | M2 to M7 signals, M8 and M9 power | no router marker after 8 passes; LVS with no short; DRC with no rule beyond a stock block's on the deck's 80 windows | no marker after 9 passes, no short | 394 markers, 11 shorts, 6 DRC rules | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
-| Electrical | Liberty's and the SDC's limits, a buffer at each port | 1 slew miss at SS (0.3213 ns against 0.32 ns, a scan hop across the macro row), none at TT and FF; every port buffered | 1 at SS, 0.3241 ns (a read chain link) | 27, worst 1.35 ns (tie nets) |  | signoff electrical |
+| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,784 cells after synthesis (sign-off's count), 60,668 in the final database with 1,435 tree cells and 1,248 hold buffers | 52,784; 60,353 | 52,784; 60,352 | 57,710 and 74,292 | signoff size, `make clock_report`, `make cell_mix` |
+| Starting utilization | 50% at 1.6:1 | 49.6% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); 56.4% routed | 49.6%; 56.2% | 49.6%; 56.2% | 50.0% | `build/base/reports/outline.txt`, `make check` |
+| SLVT share | at most 35% of cells | 7.3% | 7.8% | 7.4% | 6.9% | `make cell_mix` |
+| Clock tree | core_clk skew at most 60 ps at SS, extracted | 33.9 ps at SS, 30.4 ps at FF; port registers within 11.6 ps of the mean at SS | 34.0 ps | 32.5 ps | 229 ps | `make clock_report CLOCK_STAGE=final` |
+| Port register skew | 5% of the period | within it (sign-off's `clocks` passes), 10.3 ps | 10.7 ps | 15.6 ps | 66 ps | signoff clocks, `make clock_report` |
+| Clock pin slew | at most 60 ps at TT | 40.9 ps | 38.8 ps | 36.9 ps | 181 ps | `make clock_report` |
+| Macro clock lead | 30 to 50 ps at FF (R10) | 37.4 to 46.8 ps on all ten pins | 37.2 to 47.9 ps | 27.7 ps on bank 3 (miss), 34.4 to 44.4 ps on the other nine |  | `make clock_report CLOCK_STAGE=final` |
+| Static IR drop | 3% per rail | 0.92% VDD, 0.74% VSS | 0.92%, 0.74% | 0.92%, 0.74% | VSS 23.8% | signoff ir |
+| Routing | M2 to M7 signals, M8 and M9 power | no router marker (one after 64 passes, cleared by the resumed route); LVS with no short; DRC with no rule beyond a stock block's on the deck's 80 windows | no marker after 8 passes | no marker after 9 passes, no short | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
+| Electrical | Liberty's and the SDC's limits, a buffer at each port | no slew, capacitance or port miss at any corner (worst slew 0.298 ns at SS); every port buffered | 1 at SS, 0.3213 ns (a scan hop) | 1 at SS, 0.3241 ns (a read chain link) |  | signoff electrical |
 | Power |  | 79.2 mW on the workload (the macros' share is their stated power, an estimate) | 79.2 mW | 79.2 mW | 80.9 mW | signoff power |
 | Mutants | 26 of 30, and 14 of 20 in control | pass, 29 of 30 and 20 of 20; the mutant of a tag RAM write clock inverted survives | pass | pass | 28 of 30, 20 of 20 | signoff mutants |
 | Coverage | 90% of lines and branches | pass, no exclusion (99.4%, 99.2%) | pass | pass | 99.4%, 99.2% | signoff coverage |
 
-On the final database of run `base_route_11` the project's scripts pass: `scripts/scan_shift` (16 chains, 16,292 scan
+On the final database of run `base_route_12` the project's scripts pass: `scripts/scan_shift` (16 chains, 16,292 scan
 flops), the gate-level four-state reset check (3,311 core and 327 ring cycles), the floorplan check on `13_eco`
-(56.2%, the read chain funnel free of cells), `make cell_mix` (7.8% SLVT) and `make clock_report`, whose ten macro
-clock leads lie at 37.2 to 47.9 ps at FF, within design review R10's 30 to 50 ps.
+(56.4%, the read chain funnel free of cells), `make cell_mix` (7.3% SLVT) and `make clock_report`, whose ten macro
+clock leads lie at 37.4 to 46.8 ps at FF, within design review R10's 30 to 50 ps.
 
 The figures of the closure work, each from the run named:
 
@@ -70,6 +68,7 @@ The figures of the closure work, each from the run named:
 | CUGR wire overflow, global route stage, trunk at minimum width and tie cells one to a load | | 221, setup +4.25 ps and hold +1.00 ps after repair; 40 router markers after 21 passes (507 after eight) | `runs/base_route_08.rst` |
 | CUGR wire overflow, global route stage, read chain funnel and link padding, 20% slew margin | | 207, setup +3.25 ps and hold +5.16 ps after repair; M2 over capacity in 38 of the 525 global-route cells at the middle channel's south mouth (101 in `base_route_08`) | `runs/base_route_10.rst` |
 | CUGR wire overflow, global route stage, x2 drivers on the long links and the macro clock aim window | | 204, setup -35.92 ps and hold +5.05 ps after repair (one strip input bit to the capture slots, after the last incremental route); -85.72 ps after the detailed route, +2.10 ps after the ECO stage's 334 Vt swaps | `runs/base_route_11.rst` |
+| CUGR wire overflow, global route stage, 30% slew margin | | 204, setup +4.94 ps and hold +5.05 ps after repair (1,161 buffers in 625 nets against 842 in 474 at 20%); no slew pin over the limit after the route; one router marker after 64 passes, cleared by the resumed route | `runs/base_route_12.rst` |
 | Router markers | 18,522 after 2 passes | 10,898 after 7 passes (capped, flat 0.3); 4,456 after 7 and 2,417 after 11 passes with the shares by layer, route stopped for time, 2,303 of them in the north band above banks 2 and 3; 909 after 8 passes with the static row copies, 457 of them there; 40 after 21 passes with the remote registers and the trunk rule fixed, all in one patch at the south mouth of the channel between banks 2 and 3; none after 9 passes with the read chain funnel under that mouth, and none after 8 in `base_route_11` | `runs/base_route_02.rst`, `runs/base_route_03.rst`, `runs/base_route_06.rst`, `runs/base_route_08.rst`, `runs/base_route_10.rst` |
 | core_clk skew at SS, placement parasitics | 127 ps | 30.7 ps (38.0 ps on a CUGR route) | `runs/base_clock_01.rst` |
 | Clock pin slew at TT | 181 ps (routed) | 29.4 ps (placement parasitics) | `runs/base_clock_01.rst` |
@@ -111,6 +110,10 @@ and F1 to F15). Runs `base_route_07` to `base_route_12` and `masq_route_04` to `
 `masq_route_02` is of the RTL before the last two changes (`5922ca4`).
 
 Closed:
+- Sign-off of the base revision: SIGNOFF PASS in run `base_route_12` (28 checks), with the project's scripts passing
+  on the same final database; no `recanati_sfp-base` row is left in `signoff/pending`. The last slew misses (a read
+  chain link in run `base_route_10`, a scan hop in run `base_route_11`) were mended by x2 drivers on the long links
+  and a 30% slew margin at the global route stage; the route's one last marker by `make route_resume DRT_RIPUP=1`.
 - RTL of every unit at full size, with NUM_SIDS set to 4. Header staging sits at the banks on one 256-bit header bus,
   the banks' read data reaches the splice on one chain, and three capture slots keep the strip input at one beat a
   cycle.
@@ -134,8 +137,8 @@ Closed:
 - DRC: sign-off's deck, on the 80 of the die's 400 windows it draws, finds no rule beyond those that stock blocks
   break, in runs `base_route_08`, `base_route_10` and `masq_route_04`; the width and bend errors of earlier runs came
   from the doubled trunk wires. The base and masq DRC rows are removed.
-- Setup and hold at sign-off: +1.0 ps at SS and +3.8 ps at FF in both modes (run `base_route_11`; +5.9 ps and
-  +4.7 ps in run `base_route_10`); the slack check passes.
+- Setup and hold at sign-off: +5.1 ps at SS and +4.2 ps at FF in both modes (run `base_route_12`; +1.0 ps and
+  +3.8 ps in run `base_route_11`); the slack check passes.
 - A buffer between every port but the clocks and its logic, put in at placement and kept through the scan restitch;
   sign-off's port check passes. One tie cell for each load, put in at the global route stage.
 - Static IR drop within 3% on both rails in sign-off's `ir` check (0.92% on the worse rail in runs `base_route_10` and
@@ -156,13 +159,7 @@ Closed:
   not been run in full.
 
 Open:
-- Electrical, base: one pin over the slew limit at SS in run `base_route_11`, the scan input
-  `u_hcache_post.bank_stage[2].capture[2].whole.beat[34]$_DFF_P_/SI` at 0.3213 ns against 0.32 ns, at the end of a
-  99.6 um scan hop across the macro row whose SDFHx1 driver is already in the fastest flavour. Run `base_route_10`
-  missed on a read chain link instead (0.3241 ns), which the x2 link drivers mended. At the 20% slew margin of the
-  global route stage, ten nets longer than 50 um end over 0.30 ns once routed; run `base_route_12` repairs at 30%
-  (`runs/runs.rst`). Sign-off ends SIGNOFF OPEN on this pin alone.
-- The bar of zero CUGR overflow before a detailed route is not met (204 in run `base_route_11`), though the detailed
+- The bar of zero CUGR overflow before a detailed route is not met (204 in runs `base_route_11` and `base_route_12`), though the detailed
   route now ends clean. The remote groups are not held in place (design review rows G5 and F12).
 - The ECO stage repairs by Vt swaps only. Its full path (buffers, resizing and rerouting) ran on a copy of a routed
   database to the end of a two-pass route (3,703 markers, 3,494 before), but is not in the flow
@@ -178,7 +175,8 @@ Open:
   the middle channel's south mouth, when it was stopped in its 15th pass, since the masq band there holds 13.5% more
   cell area than the base's. The fourth pass's routed database, routed again in place for 18 more passes (run
   `masq_route_06`), settled at 29 markers, 26 of them under that mouth: more passes alone do not clear it.
-  `make signoff` has not been run in full from a clean checkout.
+  `make signoff` has not been run in full from a clean checkout; the signed-off base build reused run
+  `base_route_11`'s stages up to the tree and resumed its route in place, so it has not been repeated in one build.
 - The mutant of a tag RAM write clock inverted survives, as `doc/verification.rst` explains.
 
 ## Use
