@@ -109,8 +109,34 @@ $(BUILD_DIR)/11_global_route.odb: $(BUILD_DIR)/10_cts_repair.odb $(FINGERPRINTS)
 	$(call STAGE,global_route)
 
 detail_route: $(BUILD_DIR)/12_detail_route.odb
+
+# RIP-UP ROUNDS
+# A marker that stands over the router's last passes keeps its wires, which the passes repair around rather than lay
+# anew. While markers remain after a route of the full 64 passes, up to DRT_RIPUP_ROUNDS rounds (two by default; 0
+# leaves them) run the stage again in a process of its own as make route_resume DRT_RIPUP=1 does, with
+# DRT_RIPUP_ITERATION passes (20 by default): the wires come off every signal net that a marker names and the router
+# lays those nets again around the others. Such a round cleared the one marker of run base_route_12. A route capped
+# below 64 passes is left to make route_resume. Each round keeps its log in logs/detail_route_round_N.log and the
+# markers before it in reports/12_route_drc_before_ripup_round_N.rpt.
+DRT_RIPUP_ROUNDS    ?= 2
+DRT_RIPUP_ITERATION ?= 20
+DRT_MARKERS = grep -c '^violation type:' $(BUILD_DIR)/reports/12_route_drc.rpt
+define RIPUP_ROUNDS
+@if [ $(DRT_END_ITERATION) -ge 64 ]; then \
+  for round in $$(seq 1 $(DRT_RIPUP_ROUNDS)); do \
+    markers=$$($(DRT_MARKERS)); \
+    [ "$$markers" -gt 0 ] || break; \
+    echo "detailed route: $$markers router markers; rip-up round $$round"; \
+    DRT_RESUME=1 DRT_RIPUP=1 DRT_ROUND=$$round DRT_END_ITERATION=$(DRT_RIPUP_ITERATION) \
+      $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/detail_route_round_$$round.log; \
+    [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+  done; \
+fi
+@echo "detailed route: $$($(DRT_MARKERS)) router markers at the end"
+endef
 $(BUILD_DIR)/12_detail_route.odb: $(BUILD_DIR)/11_global_route.odb $(FINGERPRINTS)/detail_route.sha256
 	$(call STAGE,detail_route)
+	$(RIPUP_ROUNDS)
 
 route: $(BUILD_DIR)/12_detail_route.odb
 

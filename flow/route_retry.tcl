@@ -38,3 +38,42 @@ proc router_markers {report} {
   close $channel
   return $markers
 }
+
+# Takes the wires off every signal net that a marker of the report names, so that the router lays those nets anew
+# around the others, and returns their names. A marker that names no net of the database stops the stage, and so
+# does a report whose markers name no signal net.
+proc ripup_marker_nets {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set ripped {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net eq "NULL"} {
+      error "a router marker names net $name, which the database does not hold"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [lsearch -exact $ripped [$net getName]] >= 0} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend ripped [$net getName]
+  }
+  if {![llength $ripped]} {
+    error "no router marker of $report names a signal net"
+  }
+  return $ripped
+}
+
+# Every net in the list holds wires again, or the stage stops.
+proc check_nets_routed {stem names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      error "$stem: net $name, taken off and routed again, is still without wires"
+    }
+  }
+}
