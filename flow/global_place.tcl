@@ -95,6 +95,25 @@ if {[info exists ::env(FUNNEL_DENSITY)]} {
   lappend mouth_blockages $cap
   puts "FUNNEL_DENSITY: band under the funnel capped at $::env(FUNNEL_DENSITY)"
 }
+# BOX UNDER THE MIDDLE MOUTH
+# MOUTH_BOX="x0 y0 x1 y1" (um) names the band under the south mouth of the middle channel, the funnel's sides and the
+# rows below it, where the masq revision's detailed routes left their markers (runs masq_route_04 to masq_route_06:
+# x 98 to 122 um, y 24 to 35 um). MOUTH_BOX_DENSITY=d caps the cell density there at d during the global placement
+# only, so that fewer pins compete on M2 to M4 with the read data leaving the mouth and the read chain's links.
+if {[info exists ::env(MOUTH_BOX)] && [llength $::env(MOUTH_BOX)] != 4} {
+  error "MOUTH_BOX: four numbers x0 y0 x1 y1 in um, not '$::env(MOUTH_BOX)'"
+}
+if {[info exists ::env(MOUTH_BOX_DENSITY)]} {
+  if {![info exists ::env(MOUTH_BOX)]} {
+    error "MOUTH_BOX_DENSITY is set without MOUTH_BOX"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $::env(MOUTH_BOX) {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  set cap [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $cap setMaxDensity [expr {100.0 * $::env(MOUTH_BOX_DENSITY)}]
+  lappend mouth_blockages $cap
+  puts "MOUTH_BOX_DENSITY: $::env(MOUTH_BOX) um capped at $::env(MOUTH_BOX_DENSITY)"
+}
 global_placement -density $density -timing_driven -routability_driven
 # The caps only guide the global placement: the legalizer's check counts the tap cells under a partial blockage as
 # out of their rows (DPL-0004), so they are taken away again.
@@ -376,10 +395,53 @@ if {[info exists ::env(CAPTURE_SOUTH)] && [llength $::env(CAPTURE_SOUTH)]} {
   }
 }
 
+# RESTORE FIFO ENTRIES OUT OF THE MOUTH BOX
+# FIFO_HOLDOUT=w holds the restore path's FIFO entry registers that the placer put in the rows of MOUTH_BOX out of the
+# box's width: those within w um (20) west of the box and in its west half are spread in order over the w um west of
+# it, and likewise east, so that each bit keeps its neighbours. The FIFO entries were 500 to 550 of the registers under
+# the middle mouth at detailed placement in runs base_route_10 and masq_route_05, and none of their nets leaves the
+# mouth.
+if {[info exists ::env(FIFO_HOLDOUT)] && $::env(FIFO_HOLDOUT) > 0} {
+  if {![info exists ::env(MOUTH_BOX)]} {
+    error "FIFO_HOLDOUT is set without MOUTH_BOX"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $::env(MOUTH_BOX) {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  set strip [expr {round($::env(FIFO_HOLDOUT) * $dbu)}]
+  set middle [expr {($x0 + $x1) / 2}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![string match {u_restore_inserter.g_fifo_entry*} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {$y < $y0 || $y >= $y1 || $x < $x0 - $strip || $x > $x1 + $strip} continue
+    if {$x < $middle} {
+      set x [expr {$x0 - $strip + ($x - ($x0 - $strip)) * $strip / ($middle - ($x0 - $strip)) - $width}]
+    } else {
+      set x [expr {$x1 + $strip - (($x1 + $strip) - $x) * $strip / (($x1 + $strip) - $middle)}]
+    }
+    $inst setLocation [expr {max($x, $x0 - $strip - $width)}] $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr moved
+  }
+  if {!$moved} {
+    error "FIFO_HOLDOUT: no FIFO entry register in the rows of MOUTH_BOX"
+  }
+  puts "FIFO_HOLDOUT: $moved FIFO entry registers held within $::env(FIFO_HOLDOUT) um beside MOUTH_BOX"
+}
+
 if {[llength $held]} {
+  if {[info exists ::env(MOUTH_BOX_DENSITY)]} {
+    set held_cap [odb::dbBlockage_create $block {*}[lmap value $::env(MOUTH_BOX) {expr {round($value * $dbu)}}]]
+    $held_cap setMaxDensity [expr {100.0 * $::env(MOUTH_BOX_DENSITY)}]
+  }
   global_placement -skip_initial_place -density $density -timing_driven -routability_driven
   foreach inst $held {
     $inst setPlacementStatus PLACED
+  }
+  if {[info exists held_cap]} {
+    odb::dbBlockage_destroy $held_cap
   }
 }
 
