@@ -164,7 +164,8 @@ $(BUILD_DIR)/reports/$(CHECK_STAGE)_timing.rpt: $(BUILD_DIR)/$(CHECK_STAGE).odb 
 
 CHECK_LEGAL = $(if $(filter 6_global_place,$(CHECK_STAGE)),0,1)
 check: $(BUILD_DIR)/$(CHECK_STAGE).odb
-	CHECK_DATABASE=$< CHECK_LEGAL=$(CHECK_LEGAL) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DATABASE=$< CHECK_LEGAL=$(CHECK_LEGAL) CHECK_OUTLINE=$(BUILD_DIR)/reports/outline.txt \
+	  $(OPENROAD) scripts/check_floorplan.tcl
 
 early: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	signoff run signoff/recanati_sfp.toml -D revision=$(REVISION) --early $<

@@ -17,9 +17,10 @@ Ports
 Every port is registered beside its pin, except the two ``tready`` inputs, which drive the hold enable of their own
 output register directly. The external delays are the share of the clock period taken outside the block. They are
 counted from the mean clock arrival at the block's registers, not from the clock pin, so the top must balance its own
-registers on these paths to that arrival. The first full pass (run base_route_01) measured a ``core_clk`` insertion
-delay of 502 to 731 ps at the slow corner on its final database, a tree that still misses its skew target, so the
-figure for the top is pending a signed-off database of each revision.
+registers on these paths to that arrival. On the signed-off base database (run base_route_12, ``make clock_report``
+on the extracted final database) the ``core_clk`` insertion delay is 337.7 to 371.6 ps at the slow corner, mean
+347.9 ps, with the port registers within 11.6 ps of that mean, and its mean is 235.8 ps at the fast corner; the
+``ring_clk`` mean is 114.5 ps at the slow corner. The masq revision's figures wait for its signed-off database.
 
 .. list-table::
    :header-rows: 1
@@ -406,14 +407,13 @@ many cycles.
 Open items
 ^^^^^^^^^^
 
-* Neither revision is signed off. The base revision's newest full run (run base_route_10, RTL ``8806d73``) passes
-  routing, LVS, DRC on the deck's sampled windows, setup (+5.9 ps at SS), hold (+4.7 ps at FF), IR and a buffer at
-  every port, and leaves one pin 1.3% over the slew limit at SS; the project's clock report finds bank 3's clock
-  leading its launching registers by 27.7 ps at FF, under the 30 ps of the plan. Both are listed in
-  ``signoff/pending``. Its hand-off views were built from that final database.
+* The base revision is signed off: run base_route_12 (RTL ``8806d73``) ends in SIGNOFF PASS with the project's
+  scripts passing, setup +5.1 ps at SS and hold +4.2 ps at FF, and its hand-off views were built from that final
+  database. That build reused an earlier run's stages up to the clock tree and had its route's last marker cleared
+  by a resumed route, so it has not yet been repeated in one build from a clean checkout.
 * The masq revision's newest full sign-off (run masq_route_04, the current RTL with the masq patch) passes setup
   (+5.7 ps), hold (+2.1 ps), DRC, IR and the frozen pins and outline, and leaves 45 router markers, 6 shorts and 54
-  slew pins at SS; its routed utilization (63.8%) is over the floorplan check's bound. Each is listed in
+  slew pins at SS; its floorplan check fails on the read chain funnel, which that database predates. Each is listed in
   ``signoff/pending``; its hand-off views were built from that final database, whose pins equal those of run
   base_route_10.
 * The current RTL keeps the SID address words and event counters outside the register file. A ring read of a SID

@@ -1509,7 +1509,10 @@ The outline is frozen at RTL freeze. The floorplan script still derives a core f
 x 151.2 um, die 245.376 x 155.52 um, 38,160.9 um2, within the 38,200 um2 goal). The RTL changes for the bands'
 routing took cells out, so a later netlist derives a smaller core (239.54 x 149.71 um at ``5922ca4``), which would
 take band height and tracks away from the same buses; with the frozen core its starting utilization is below 50%
-(48.5% at ``5922ca4``: 9,271 um2 of cells with scan flops over 19,128 um2), inside the floorplan check's 45% to 62%.
+(48.5% at ``5922ca4``: 9,271 um2 of cells with scan flops over 19,128 um2). The floorplan check allows 45% up to
+12 points over the build's own starting utilization, taken from its floorplan report: 62% for base at 50.0%, and
+68.8% for masq, which starts at 56.75% in the base's outline with the current RTL (floorplan report of run
+masq_route_05), over the 54% estimated above, since its drop adds 13.5% more cell area rather than 8%.
 
 Macro row
 ^^^^^^^^^

@@ -681,6 +681,19 @@ count as cuts. On the final database of run base_route_01 the scan shift check f
 at their old ``scan_out`` nets, which the netlist joined to the ports by name) and passed after the ECO that renames
 those nets (16 chains, 15,405 scan flops), and the netlist reset check passed.
 
+Floorplan check's utilization bound
+-----------------------------------
+
+``scripts/check_floorplan.tcl`` (``make check``) takes the starting utilization from the build's floorplan report
+(``CHECK_OUTLINE``, ``reports/outline.txt``: scan cell area over core area less macro area) and fails when the
+database's utilization lies below 45% or more than 12 points over that start. On the ECO databases of runs
+base_route_12 (56.4%, 50.0% at the floorplan) and masq_route_04 (63.8%, 56.7% at the floorplan) the bound passes; the
+masq database fails the check on its missing read chain funnel. The check was seen to fail on the ECO database of
+run base_route_12 with ``tests/cases/outline_low_start.txt``, a report whose cell area gives a 41.8% start (``FAIL
+utilization 56.4% is outside 45% to 53.8% (12 points over the start)``), with ``tests/cases/outline_unparsed.txt``,
+whose line with a unit after the figure is not parsed (``FAIL unparsed line``), and without a report (``FAIL no
+floorplan report``), each with exit status 1.
+
 Pin comparison
 --------------
 

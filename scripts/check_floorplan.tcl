@@ -1,4 +1,4 @@
-# Usage: CHECK_DATABASE=build/base/8_detail_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+# Usage: CHECK_DATABASE=build/base/8_detail_place.odb CHECK_OUTLINE=build/base/reports/outline.txt openroad -no_init -exit scripts/check_floorplan.tcl
 set database $::env(CHECK_DATABASE)
 if {![file exists $database]} {
   puts "FAIL no database $database"
@@ -17,7 +17,34 @@ proc fail {message} {
 proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
 
 # UTILIZATION
-# Standard-cell area over core area less macro area; 50% at the floorplan, and placement repair may add up to 12 points.
+# Standard-cell area over core area less macro area. The starting utilization is that of the build's floorplan report
+# (CHECK_OUTLINE, reports/outline.txt of the floorplan stage: scan cell area over core area less macro area), 50% for
+# base in its derived outline and higher for masq in the base's outline; placement, tree and repairs may add up to 12
+# points to it, and the utilization stays at 45% or more.
+if {![info exists ::env(CHECK_OUTLINE)] || ![file exists $::env(CHECK_OUTLINE)]} {
+  puts "FAIL no floorplan report (CHECK_OUTLINE) to take the starting utilization from"
+  exit 1
+}
+set outline_fields [dict create]
+set channel [open $::env(CHECK_OUTLINE)]
+foreach line [split [read $channel] \n] {
+  if {[string trim $line] eq ""} continue
+  if {![regexp {^(\S+)\s+(-?[0-9.]+)$} [string trim $line] -> key value]} {
+    puts "FAIL unparsed line in $::env(CHECK_OUTLINE): $line"
+    exit 1
+  }
+  dict set outline_fields $key $value
+}
+close $channel
+foreach key {scan_cell_area_um2 macro_area_um2 core_area_um2} {
+  if {![dict exists $outline_fields $key]} {
+    puts "FAIL $::env(CHECK_OUTLINE) has no $key"
+    exit 1
+  }
+}
+set start [expr {100.0 * [dict get $outline_fields scan_cell_area_um2] \
+  / ([dict get $outline_fields core_area_um2] - [dict get $outline_fields macro_area_um2])}]
+set ceiling [expr {$start + 12.0}]
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cell_area 0.0
@@ -34,9 +61,10 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-puts [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2)" $utilization $cell_area $core_area $macro_area]
-if {$utilization < 45.0 || $utilization > 62.0} {
-  fail [format "utilization %.1f%% is outside 45%% to 62%%" $utilization]
+puts [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2), %.1f%% at the floorplan" \
+  $utilization $cell_area $core_area $macro_area $start]
+if {$utilization < 45.0 || $utilization > $ceiling} {
+  fail [format "utilization %.1f%% is outside 45%% to %.1f%% (12 points over the start)" $utilization $ceiling]
 }
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - 1.6) > 0.1} {

@@ -216,7 +216,10 @@ runs again only when the content of its scripts changes:
 `GRT_REPAIR=0` leaves the repairs out of the global route stage and `DRT_END_ITERATION` caps the detailed router's
 passes; run `base_route_01` used both, and run `base_route_02` capped the route at seven passes. `make route_resume`
 routes `12_detail_route.odb` again in place, from its wires, for a route that ended at its cap with markers left
-(run `masq_route_06`); with `DRT_RIPUP=1` it first takes the wires off every signal net that a marker names. The
+(run `masq_route_06`); with `DRT_RIPUP=1` it first takes the wires off every signal net that a marker names. A route
+of the full 64 passes that ends with markers gets up to `DRT_RIPUP_ROUNDS` (2) such rip-up rounds of
+`DRT_RIPUP_ITERATION` (20) passes in the `detail_route` stage itself, each in a session of its own, as run
+`base_route_12`'s last marker needed. The
 stages after it then run again with `make`; where the route's own scripts changed after the route,
 `make -o BUILD_DIR/12_detail_route.odb ...` keeps make from routing anew from the global route. The ECO stage extracts the routed database, reads the
 constraints after the extracted wires (so that the port budgets' reference register stands at the routed mean clock
