@@ -234,7 +234,18 @@ xcheck:
 	scripts/xcheck
 
 # CONTINUOUS INTEGRATION
+# Two pairs of jobs that share no file run side by side: the function checks beside synthesis and placement, then
+# the placed database's checks beside its scan and reset checks. Only the layout jobs refresh the stage
+# fingerprints. In sequence they took 28 minutes on a clean checkout (stop of commit 6ce5436).
+.PHONY: ci-function ci-place ci-checks ci-scan
 ci:
+	$(MAKE) -j2 ci-function ci-place
+	$(MAKE) -j2 ci-checks ci-scan
+ci-function:
 	$(MAKE) mutants xcheck
+ci-place:
+	$(MAKE) $(BUILD_DIR)/6_global_place.odb
+ci-checks:
 	$(MAKE) report check early CHECK_STAGE=6_global_place
+ci-scan:
 	$(MAKE) scan-shift xcheck-netlist SCAN_DATABASE=$(BUILD_DIR)/6_global_place.odb
