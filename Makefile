@@ -37,12 +37,15 @@ endef
 include mk/masq.mk
 
 COMMON_TCL = flow/common.tcl constraints/recanati_sfp_func.sdc
+# The masq revision's placement options are set in mk/masq_place.mk, so its global placement runs again when they
+# change.
+PLACE_OPTIONS = $(if $(filter masq,$(REVISION)),mk/masq_place.mk)
 $(eval $(call fingerprint,synth,$(RTL_FILES) flow/config.mk $(DESIGN_JSON)))
 $(eval $(call fingerprint,floorplan,flow/$(FLOORPLAN_TCL).tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,scan_replace,flow/scan_replace.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,tapcell,flow/tapcell.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,pdn,flow/pdn.tcl $(COMMON_TCL)))
-$(eval $(call fingerprint,global_place,flow/global_place.tcl flow/scan_stitch.tcl $(COMMON_TCL)))
+$(eval $(call fingerprint,global_place,flow/global_place.tcl flow/scan_stitch.tcl $(COMMON_TCL) $(PLACE_OPTIONS)))
 $(eval $(call fingerprint,resize,flow/resize.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,detail_place,flow/detail_place.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,cts,flow/cts.tcl flow/clock_tree.tcl $(COMMON_TCL)))

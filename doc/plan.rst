@@ -1542,6 +1542,15 @@ takes 31.8 um2 of row, 0.17% of the area outside the macros. At legalization the
 eastern channels get one site of padding on each side (``flow/detail_place.tcl``), which spreads them where they
 still gather. The other two mouths had no marker in those runs and have no funnel.
 
+The masq revision holds 13.5% more cell area in the same outline, and with the funnel and the padding its detailed
+route still stood at 414 markers under that mouth (run masq_route_05), the global route's M2 at 283% of capacity at
+worst there. Its global placement therefore also caps the cell density at 45% in the box x 96 to 124 um, y 20 to
+34.56 um, the funnel's sides and the rows below it, and holds the restore FIFO entry registers that the placer put in
+the box's rows out of it, spread in order over 20 um on each side (``mk/masq_place.mk``, ``flow/global_place.tcl``).
+None of the FIFO entries' nets leaves the mouth, and they were 500 to 550 of the registers there. The cells under the
+mouth fell from 50% to 20% of the area at detailed placement, and the global route's overflow from 798 to 621 (run
+masq_route_07). The base keeps its placement without them, since its route ends clean.
+
 The links of ``channel_stage[2]`` run about 59 um, from the channel of B4 and B5 to the middle channel. On the final
 database of run base_route_10 their x1 drivers gave up to 0.324 ns of slew at the far pin at the slow corner, over the
 0.32 ns limit, with 39 pins over 0.25 ns, while the x2 drivers in SLVT stayed under 0.2 ns. All 256 drivers of that

@@ -54,6 +54,11 @@ ifeq ($(MASQ_SRC),build/masq/src)
 bench mutants early: $(MASQ_SRC)/patches.txt
 endif
 
+# The masq revision's placement options (mk/masq_place.mk), which the global placement's fingerprint covers.
+ifeq ($(REVISION),masq)
+include mk/masq_place.mk
+endif
+
 # MASQ FLOORPLAN
 # Die, core, rows, tracks, pins, channels and macros come from the base revision's final database. They are written
 # out as text, and the floorplan runs again when that text changes, so that a new route of the base inside the same
