@@ -411,11 +411,11 @@ Open items
   scripts passing, setup +5.1 ps at SS and hold +4.2 ps at FF, and its hand-off views were built from that final
   database. That build reused an earlier run's stages up to the clock tree and had its route's last marker cleared
   by a resumed route, so it has not yet been repeated in one build from a clean checkout.
-* The masq revision's newest full sign-off (run masq_route_04, the current RTL with the masq patch) passes setup
-  (+5.7 ps), hold (+2.1 ps), DRC, IR and the frozen pins and outline, and leaves 45 router markers, 6 shorts and 54
-  slew pins at SS; its floorplan check fails on the read chain funnel, which that database predates. Each is listed in
-  ``signoff/pending``; its hand-off views were built from that final database, whose pins equal those of run
-  base_route_10.
+* The masq revision's newest full sign-off (run masq_route_07, the current RTL with the masq patch) passes routing
+  with no router marker, LVS, DRC, IR and the frozen pins and outline, and misses setup by 26.2 ps at SS on three
+  endpoints and the slew limit on ten pins, all on one strip data bit's net; three tag RAM clock leads lie at 50.4 to
+  55.0 ps at FF. Each is listed in ``signoff/pending``; its hand-off views were built from that final database, whose
+  pins equal those of runs base_route_12 and base_route_13.
 * The current RTL keeps the SID address words and event counters outside the register file. A ring read of a SID
   address word or a counter then takes four ``core_clk`` cycles more inside the block, and the response may come one
   ``ring_clk`` cycle later by phase. No port, register or other timing at the boundary changes.

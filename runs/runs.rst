@@ -468,3 +468,37 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - 0 router markers after the resumed route; no short; DRC passes on 80 windows
      - 10,779
      - 56.4% (routed, ``make check``)
+   * - base_route_13
+     - 8806d73
+     - ``make signoff-revision REVISION=base`` from a clean checkout of 144ba59 on an empty build folder, eight
+       threads: synthesis to views, the route's last marker cleared by the stage's own rip-up round, full sign-off
+       with ``--record`` and the project's scripts (runs/base_route_13.rst)
+     - +5.1 at sign-off; SIGNOFF PASS; final DEF and netlist identical to base_route_12's
+     - 0
+     - +4.2 at sign-off
+     - 204 (wire, global route)
+     - 0 router markers after the rip-up round; no short; DRC passes on 80 windows
+     - 10,779
+     - 56.4% (routed, ``make check``)
+   * - masq_route_07a
+     - 8806d73 with the masq patch
+     - trial: floorplan to global route with a 45% density cap under the middle channel's south mouth (flow of
+       8b021fd, four threads), stopped there (runs/masq_route_07.rst)
+     - +3.98 at global route (+1.32 placed)
+     - not measured
+     - +4.12 at global route
+     - 693 (wire, global route)
+     - not routed
+     - not measured
+     - not measured
+   * - masq_route_07b
+     - 8806d73 with the masq patch
+     - floorplan to final with the density cap and the FIFO entries held beside the mouth (flow of 8b021fd, three
+       threads to global route, seven for the route, eight for the views); full sign-off (runs/masq_route_07.rst)
+     - -26.2 at sign-off, 3 endpoints (+0.44 at global route, -80.60 before the ECO stage); SIGNOFF FAIL on slack
+     - -56 at sign-off
+     - +1.7 at sign-off
+     - 621 (wire, global route)
+     - 0 router markers after 22 passes; LVS clean; DRC passes
+     - 12,326
+     - 64.4% (routed, ``make check``)

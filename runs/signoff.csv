@@ -22,16 +22,16 @@ recanati_sfp-masq,bench_restore_gbps,256
 recanati_sfp-masq,bench_restore_latency_cycles,10
 recanati_sfp-masq,bench_strip_gbps,256
 recanati_sfp-masq,bench_strip_latency_cycles,10
-recanati_sfp-masq,cell_area_um2,12196.5
+recanati_sfp-masq,cell_area_um2,12325.7
 recanati_sfp-masq,core_area_um2,36447.7
 recanati_sfp-masq,die_area_um2,38160.9
 recanati_sfp-masq,excepted_endpoints,336
 recanati_sfp-masq,exceptions,22
-recanati_sfp-masq,hold_slack_ns,0.002149
+recanati_sfp-masq,hold_slack_ns,0.001692
 recanati_sfp-masq,max_delays_ns,1
 recanati_sfp-masq,period_ns,1
-recanati_sfp-masq,power_mw,80.9667
-recanati_sfp-masq,setup_slack_ns,0.005739
+recanati_sfp-masq,power_mw,80.8261
+recanati_sfp-masq,setup_slack_ns,-0.026188
 recanati_sfp-masq,synth_cells,60271
-recanati_sfp-masq,timed_endpoints,78082
-recanati_sfp-masq,wire_length_um,1.00916e+06
+recanati_sfp-masq,timed_endpoints,78102
+recanati_sfp-masq,wire_length_um,996253

@@ -15,36 +15,38 @@ path in the south band.
 
 ## Targets and results
 
-The base revision is signed off: the full `signoff run signoff/recanati_sfp.toml -D revision=base --record -j 12` of
-run `base_route_12` ends in SIGNOFF PASS with 28 checks passing (recorded in `runs/signoff.csv`), and the project's
-scripts pass on the same final database. Its figures below come from that run: RTL `8806d73`, built from the
-floorplan to the tree by the flow of commit `72aea28` (run `base_route_11`), from the global route on by the flow of
-commit `cb9ec2e` with the 30% slew margin, the route's one last marker cleared by `make route_resume DRT_RIPUP=1`
-(commit `8e9eac3`), then the ECO stage and the final database (`runs/base_route_12.rst`). That build has not been
-repeated from a clean checkout in one `make signoff`. Run `base_route_11` (sign-off open on one scan hop 0.4% over the
-slew limit) is given for comparison.
+The base revision is signed off from a clean checkout: `make signoff-revision REVISION=base NUM_CORES=8`, the base
+half of `make signoff`, on an empty build folder at commit `144ba59` (run `base_route_13`), built RTL `8806d73` from
+synthesis to the hand-off views, and its full `signoff run signoff/recanati_sfp.toml -D revision=base --record -j 2`
+ended in SIGNOFF PASS with 28 checks passing (figures in `runs/signoff.csv`); the project's scripts then ran on the
+same final database (see Status). The detailed route stage cleared the route's one last marker by its own rip-up
+round. Every figure of that build equals run `base_route_12`'s, which was signed off on a build that reused earlier
+stages and cleared the marker by hand (`runs/base_route_12.rst`, `runs/base_route_13.rst`); the figures below name
+run `base_route_12`, whose pictures are committed, and hold for both. Run `base_route_11` is given for comparison.
+The masq revision's newest full run (`masq_route_07`, picture `runs/masq_route_07_layout.png`) is not signed off;
+its figures are in Status and in the table's Masq column.
 
-| Target | Specification | Measured (`base_route_12`) | `base_route_11` | `base_route_10` | First pass | Source |
-| --- | --- | --- | --- | --- | --- | --- |
-| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +5.1 ps worst setup slack at SS (func) | +1.0 ps | +5.9 ps | -708 ps, 2,610 endpoints | signoff slack |
-| Hold | 8 ps uncertainty, at SS and FF | +4.2 ps (FF) | +3.8 ps | +4.7 ps | -105 ps, 1,460 endpoints | signoff slack |
-| Strip latency | at most 11 cycles | 10 cycles | 10 | 10 | 10 | signoff bench |
-| Restore latency | at most 11 cycles | 9 cycles | 9 | 9 | 9 | signoff bench |
-| Strip rate | 256 Gb/s | 256.0 Gb/s | 256.0 | 256.0 | 256.0 | signoff bench |
-| Restore rate | 256 Gb/s | 256.0 Gb/s | 256.0 | 256.0 | 256.0 | signoff bench |
-| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,784 cells after synthesis (sign-off's count), 60,668 in the final database with 1,435 tree cells and 1,248 hold buffers | 52,784; 60,353 | 52,784; 60,352 | 57,710 and 74,292 | signoff size, `make clock_report`, `make cell_mix` |
-| Starting utilization | 50% at 1.6:1 | 49.6% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); 56.4% routed | 49.6%; 56.2% | 49.6%; 56.2% | 50.0% | `build/base/reports/outline.txt`, `make check` |
-| SLVT share | at most 35% of cells | 7.3% | 7.8% | 7.4% | 6.9% | `make cell_mix` |
-| Clock tree | core_clk skew at most 60 ps at SS, extracted | 33.9 ps at SS, 30.4 ps at FF; port registers within 11.6 ps of the mean at SS | 34.0 ps | 32.5 ps | 229 ps | `make clock_report CLOCK_STAGE=final` |
-| Port register skew | 5% of the period | within it (sign-off's `clocks` passes), 10.3 ps | 10.7 ps | 15.6 ps | 66 ps | signoff clocks, `make clock_report` |
-| Clock pin slew | at most 60 ps at TT | 40.9 ps | 38.8 ps | 36.9 ps | 181 ps | `make clock_report` |
-| Macro clock lead | 30 to 50 ps at FF (R10) | 37.4 to 46.8 ps on all ten pins | 37.2 to 47.9 ps | 27.7 ps on bank 3 (miss), 34.4 to 44.4 ps on the other nine |  | `make clock_report CLOCK_STAGE=final` |
-| Static IR drop | 3% per rail | 0.92% VDD, 0.74% VSS | 0.92%, 0.74% | 0.92%, 0.74% | VSS 23.8% | signoff ir |
-| Routing | M2 to M7 signals, M8 and M9 power | no router marker (one after 64 passes, cleared by the resumed route); LVS with no short; DRC with no rule beyond a stock block's on the deck's 80 windows | no marker after 8 passes | no marker after 9 passes, no short | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
-| Electrical | Liberty's and the SDC's limits, a buffer at each port | no slew, capacitance or port miss at any corner (worst slew 0.298 ns at SS); every port buffered | 1 at SS, 0.3213 ns (a scan hop) | 1 at SS, 0.3241 ns (a read chain link) |  | signoff electrical |
-| Power |  | 79.2 mW on the workload (the macros' share is their stated power, an estimate) | 79.2 mW | 79.2 mW | 80.9 mW | signoff power |
-| Mutants | 26 of 30, and 14 of 20 in control | pass, 29 of 30 and 20 of 20; the mutant of a tag RAM write clock inverted survives | pass | pass | 28 of 30, 20 of 20 | signoff mutants |
-| Coverage | 90% of lines and branches | pass, no exclusion (99.4%, 99.2%) | pass | pass | 99.4%, 99.2% | signoff coverage |
+| Target | Specification | Base (`base_route_12`, `base_route_13`) | Masq (`masq_route_07`) | `base_route_11` | `base_route_10` | First pass | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +5.1 ps worst setup slack at SS (func) | -26.2 ps at SS, 3 endpoints (miss) | +1.0 ps | +5.9 ps | -708 ps, 2,610 endpoints | signoff slack |
+| Hold | 8 ps uncertainty, at SS and FF | +4.2 ps (FF) | +1.7 ps | +3.8 ps | +4.7 ps | -105 ps, 1,460 endpoints | signoff slack |
+| Strip latency | at most 11 cycles | 10 cycles | 10 cycles | 10 | 10 | 10 | signoff bench |
+| Restore latency | at most 11 cycles | 9 cycles | 10 cycles | 9 | 9 | 9 | signoff bench |
+| Strip rate | 256 Gb/s | 256.0 Gb/s | 256 Gb/s | 256.0 | 256.0 | 256.0 | signoff bench |
+| Restore rate | 256 Gb/s | 256.0 Gb/s | 256 Gb/s | 256.0 | 256.0 | 256.0 | signoff bench |
+| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,784 cells after synthesis (sign-off's count), 60,668 in the final database with 1,435 tree cells and 1,248 hold buffers | 60,271 after synthesis; 69,561 in the final database with 1,639 tree cells and 1,467 hold buffers | 52,784; 60,353 | 52,784; 60,352 | 57,710 and 74,292 | signoff size, `make clock_report`, `make cell_mix` |
+| Starting utilization | 50% at 1.6:1 | 49.6% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); 56.4% routed | 56.7% at the floorplan in the base outline; 64.4% routed | 49.6%; 56.2% | 49.6%; 56.2% | 50.0% | `build/base/reports/outline.txt`, `make check` |
+| SLVT share | at most 35% of cells | 7.3% | 8.5% | 7.8% | 7.4% | 6.9% | `make cell_mix` |
+| Clock tree | core_clk skew at most 60 ps at SS, extracted | 33.9 ps at SS, 30.4 ps at FF; port registers within 11.6 ps of the mean at SS | 41.1 ps at SS, 37.4 ps at FF | 34.0 ps | 32.5 ps | 229 ps | `make clock_report CLOCK_STAGE=final` |
+| Port register skew | 5% of the period | within it (sign-off's `clocks` passes), 10.3 ps | within it (`clocks` passes), 14.2 ps | 10.7 ps | 15.6 ps | 66 ps | signoff clocks, `make clock_report` |
+| Clock pin slew | at most 60 ps at TT | 40.9 ps | 47.9 ps | 38.8 ps | 36.9 ps | 181 ps | `make clock_report` |
+| Macro clock lead | 30 to 50 ps at FF (R10) | 37.4 to 46.8 ps on all ten pins | 42.8 to 45.9 ps on seven pins; 50.4, 53.3, 55.0 ps on three tag RAM clocks (miss) | 37.2 to 47.9 ps | 27.7 ps on bank 3 (miss), 34.4 to 44.4 ps on the other nine |  | `make clock_report CLOCK_STAGE=final` |
+| Static IR drop | 3% per rail | 0.92% VDD, 0.74% VSS | passes (`ir`) | 0.92%, 0.74% | 0.92%, 0.74% | VSS 23.8% | signoff ir |
+| Routing | M2 to M7 signals, M8 and M9 power | no router marker (one after 64 passes, cleared by the resumed route); LVS with no short; DRC with no rule beyond a stock block's on the deck's 80 windows | no router marker after 22 passes; LVS clean; DRC passes | no marker after 8 passes | no marker after 9 passes, no short | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
+| Electrical | Liberty's and the SDC's limits, a buffer at each port | no slew, capacitance or port miss at any corner (worst slew 0.298 ns at SS); every port buffered | 10 slew pins at SS, worst 0.82 ns, on one net (miss) | 1 at SS, 0.3213 ns (a scan hop) | 1 at SS, 0.3241 ns (a read chain link) |  | signoff electrical |
+| Power |  | 79.2 mW on the workload (the macros' share is their stated power, an estimate) | 80.8 mW | 79.2 mW | 79.2 mW | 80.9 mW | signoff power |
+| Mutants | 26 of 30, and 14 of 20 in control | pass, 29 of 30 and 20 of 20; the mutant of a tag RAM write clock inverted survives | pass | pass | pass | 28 of 30, 20 of 20 | signoff mutants |
+| Coverage | 90% of lines and branches | pass, no exclusion (99.4%, 99.2%) | pass | pass | pass | 99.4%, 99.2% | signoff coverage |
 
 On the final database of run `base_route_12` the project's scripts pass: `scripts/scan_shift` (16 chains, 16,292 scan
 flops), the gate-level four-state reset check (3,311 core and 327 ring cycles), the floorplan check on `13_eco`
@@ -106,12 +108,14 @@ the routing congestion of `base_route_01` and the global-route trials (bank-side
 reads, no posted buffer), the `header_pairs` run (a third header capture slot), and the router's patch above banks 2
 and 3 (the static row register kept as a copy at each pin channel, `runs/base_regs_01.rst`, design review rows P1 to
 P7; the SID address words and event counters kept outside the register file, `runs/base_sid_01.rst`, rows G1 to G7
-and F1 to F15). Runs `base_route_07` to `base_route_12` and `masq_route_04` to `masq_route_06` are of the current RTL (`8806d73`);
+and F1 to F15). Runs `base_route_07` to `base_route_13` and `masq_route_04` to `masq_route_07` are of the current RTL (`8806d73`);
 `masq_route_02` is of the RTL before the last two changes (`5922ca4`).
 
 Closed:
-- Sign-off of the base revision: SIGNOFF PASS in run `base_route_12` (28 checks), with the project's scripts passing
-  on the same final database; no `recanati_sfp-base` row is left in `signoff/pending`. The last slew misses (a read
+- Sign-off of the base revision from a clean checkout: `make signoff-revision REVISION=base` at commit `144ba59` on an
+  empty build folder (run `base_route_13`) ends in SIGNOFF PASS (28 checks) with the project's scripts passing on the
+  same final database, as run `base_route_12` did on a build by steps; no `recanati_sfp-base` row is left in
+  `signoff/pending`. The last slew misses (a read
   chain link in run `base_route_10`, a scan hop in run `base_route_11`) were mended by x2 drivers on the long links
   and a 30% slew margin at the global route stage; the route's one last marker by `make route_resume DRT_RIPUP=1`.
 - RTL of every unit at full size, with NUM_SIDS set to 4. Header staging sits at the banks on one 256-bit header bus,
@@ -155,8 +159,13 @@ Closed:
   floorplan takes die, core, pins and macros from the base's final database, and `make compare_pins` compares every
   pin of the two final databases; on the final databases of runs `base_route_05` and `masq_route_02` all 1,285 pins
   are equal, and sign-off's `frozen` check passes.
-- `make signoff` rebuilds base and masq, runs sign-off and the project's scripts on each and compares the pins; it has
-  not been run in full.
+- `make signoff` rebuilds base and masq, runs sign-off and the project's scripts on each and compares the pins. Its
+  base half ran in full from a clean checkout (run `base_route_13`); the masq half and the pin comparison have not
+  run in one `make signoff`.
+- CI in about 25 minutes: the function checks run beside synthesis and placement, then the placed database's checks
+  beside the scan and reset checks. A clean-checkout rehearsal of `.ci/run` with an empty HOME at commit `66421fd`
+  passed in 25 min 26 s while two routes used 15 threads beside it; in sequence it took 28 minutes at the stop of
+  commit `6ce5436`.
 
 Open:
 - The bar of zero CUGR overflow before a detailed route is not met (204 in runs `base_route_11` and `base_route_12`), though the detailed
@@ -165,18 +174,20 @@ Open:
   database to the end of a two-pass route (3,703 markers, 3,494 before), but is not in the flow
   (`runs/base_route_06.rst`). The detailed router writes no database before its last pass, so a long route is capped
   by `DRT_END_ITERATION`.
-- The masq revision: its newest full sign-off (run `masq_route_04`, the current RTL with the masq patch, built before
-  the funnel) passes 25 checks, slack (+5.7 ps, +2.1 ps), DRC, IR and `frozen` among them, and leaves routing (45
-  router markers, 41 of them in the patch that the funnel has since cleared in the base), LVS (6 shorts) and
-  electrical (54 slew pins at SS) open; the floorplan check fails on its routed utilization, 63.8% against the
-  check's 62%, and on the funnel, which that database predates (`runs/masq_route_04.rst`, `signoff/pending`). Its
-  pins equal those of run `base_route_10`'s final database (`make compare_pins`, all 1,285 pins). A fifth pass with the
-  base's funnel and padding (run `masq_route_05`) did not clear the patch: its route stood at 414 markers, all under
-  the middle channel's south mouth, when it was stopped in its 15th pass, since the masq band there holds 13.5% more
-  cell area than the base's. The fourth pass's routed database, routed again in place for 18 more passes (run
-  `masq_route_06`), settled at 29 markers, 26 of them under that mouth: more passes alone do not clear it.
-  `make signoff` has not been run in full from a clean checkout; the signed-off base build reused run
-  `base_route_11`'s stages up to the tree and resumed its route in place, so it has not been repeated in one build.
+- The masq revision: its newest full sign-off (run `masq_route_07`, the current RTL with the masq patch, flow of
+  commit `8b021fd` with the placement options that `mk/masq_place.mk` sets from commit `e38b666`) ends in SIGNOFF
+  FAIL with 25 checks passing, routing (no marker after 22 passes, the first masq route to end clean), LVS, DRC, IR,
+  `frozen`, gate-level simulation, bench (10 and 10 cycles, 256 Gb/s both ways), coverage and mutants among them. It
+  misses setup by 26.2 ps at SS on 3 endpoints and has 10 slew pins over the limit at SS (worst 0.82 ns), all at bit 79
+  of the strip path's rotator output and hash registers, whose net has not been read yet; the ECO stage swaps Vt only.
+  `make clock_report` puts three tag RAM clock leads at 50.4 to 55.0 ps at FF, over design review R10's 50 ps. Its
+  pins equal those of the base's final databases of runs `base_route_12` and `base_route_13` (`make compare_pins`, all
+  1,285 pins), and its floorplan check, scan shift, reset check and SLVT share (8.5%) pass
+  (`runs/masq_route_07.rst`, `signoff/pending`). The cause of the earlier masq routes' markers was the crowd under the
+  middle channel's south mouth (runs `masq_route_04` to `masq_route_06`); a density cap there and the restore FIFO
+  entries held beside it cleared it.
+- Release 1.0 is not declared: the masq revision is not signed off, and `make signoff` has not run both revisions
+  and the pin comparison in one build.
 - The mutant of a tag RAM write clock inverted survives, as `doc/verification.rst` explains.
 
 ## Use
