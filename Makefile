@@ -3,6 +3,7 @@ NUM_CORES   ?= 8
 FLOW_HOME   ?= /opt/orfs/flow
 DESIGN_JSON ?= designs/recanati_sfp_$(REVISION).json
 FLOORPLAN_TCL = $(if $(filter masq,$(REVISION)),floorplan_masq,floorplan)
+GLOBAL_ROUTE_TCL = $(if $(filter masq,$(REVISION)),global_route_masq,global_route)
 BUILD_DIR   ?= build/$(REVISION)
 
 export REVISION NUM_CORES BUILD_DIR
@@ -40,6 +41,12 @@ COMMON_TCL = flow/common.tcl constraints/recanati_sfp_func.sdc
 # The masq revision's placement options are set in mk/masq_place.mk, so its global placement runs again when they
 # change.
 PLACE_OPTIONS = $(if $(filter masq,$(REVISION)),mk/masq_place.mk)
+# The masq revision's routing options (mk/masq_route.mk): its global route script and ECO_STEPS, which run after the
+# ECO stage's Vt repair. They join the fingerprints of those stages for that revision alone, so the base's are unchanged.
+ECO_STEPS ?=
+ROUTE_OPTIONS = $(if $(filter masq,$(REVISION)),mk/masq_route.mk flow/global_route_masq.tcl flow/slew_report.tcl)
+ECO_OPTIONS = $(if $(ECO_STEPS),mk/masq_route.mk flow/clock_tree.tcl flow/eco_lead.tcl flow/eco_rebuffer.tcl \
+  flow/eco_rebuffer_route.tcl flow/slew_report.tcl)
 $(eval $(call fingerprint,synth,$(RTL_FILES) flow/config.mk $(DESIGN_JSON)))
 $(eval $(call fingerprint,floorplan,flow/$(FLOORPLAN_TCL).tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,scan_replace,flow/scan_replace.tcl $(COMMON_TCL)))
@@ -50,9 +57,10 @@ $(eval $(call fingerprint,resize,flow/resize.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,detail_place,flow/detail_place.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,cts,flow/cts.tcl flow/clock_tree.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,cts_repair,flow/cts_repair.tcl flow/scan_restitch.tcl flow/clock_tree.tcl $(COMMON_TCL)))
-$(eval $(call fingerprint,global_route,flow/global_route.tcl flow/route_layers.tcl $(COMMON_TCL)))
+$(eval $(call fingerprint,global_route,flow/global_route.tcl flow/route_layers.tcl $(COMMON_TCL) $(ROUTE_OPTIONS)))
 $(eval $(call fingerprint,detail_route,flow/detail_route.tcl flow/route_retry.tcl $(COMMON_TCL)))
-$(eval $(call fingerprint,eco,flow/eco.tcl flow/eco_route.tcl flow/route_retry.tcl flow/route_layers.tcl $(COMMON_TCL)))
+$(eval $(call fingerprint,eco,flow/eco.tcl flow/eco_route.tcl flow/route_retry.tcl flow/route_layers.tcl $(COMMON_TCL) \
+  $(ECO_OPTIONS)))
 
 .PHONY: FORCE synth floorplan scan tapcell pdn place global_place resize detail_place report check early image route_resume \
         congestion cts cts_repair global_route detail_route route eco clock_report cell_mix clean
@@ -109,7 +117,7 @@ $(BUILD_DIR)/10_cts_repair.odb: $(BUILD_DIR)/9_cts.odb $(FINGERPRINTS)/cts_repai
 # ROUTING
 global_route: $(BUILD_DIR)/11_global_route.odb
 $(BUILD_DIR)/11_global_route.odb: $(BUILD_DIR)/10_cts_repair.odb $(FINGERPRINTS)/global_route.sha256
-	$(call STAGE,global_route)
+	$(call STAGE,$(GLOBAL_ROUTE_TCL))
 
 detail_route: $(BUILD_DIR)/12_detail_route.odb
 
@@ -153,10 +161,17 @@ route_resume:
 # ECO ON THE ROUTED DATABASE
 eco: $(BUILD_DIR)/13_eco.odb
 # A driver upsized in place for slew leaves its nets without wires in 13_eco_upsized.odb, and eco_route lays them.
+# With ECO_STEPS (the masq revision's, and only all of them), the Vt repair's database is kept as 13_eco_vt.odb; the
+# macro clock lead step writes 13_eco_lead.odb, the rebuffering step 13_eco_rebuffered.odb, and its route 13_eco.odb.
 $(BUILD_DIR)/13_eco.odb: $(BUILD_DIR)/12_detail_route.odb $(FINGERPRINTS)/eco.sha256
-	rm -f $(BUILD_DIR)/13_eco.odb $(BUILD_DIR)/13_eco_upsized.odb
+	rm -f $(BUILD_DIR)/13_eco.odb $(BUILD_DIR)/13_eco_upsized.odb $(BUILD_DIR)/13_eco_vt.odb \
+	  $(BUILD_DIR)/13_eco_lead.odb $(BUILD_DIR)/13_eco_rebuffered.odb
 	$(call STAGE,eco)
 	if [ -f $(BUILD_DIR)/13_eco_upsized.odb ]; then $(call STAGE,eco_route); fi
+	$(if $(ECO_STEPS),mv $(BUILD_DIR)/13_eco.odb $(BUILD_DIR)/13_eco_vt.odb)
+	$(if $(ECO_STEPS),$(call STAGE,eco_lead))
+	$(if $(ECO_STEPS),$(call STAGE,eco_rebuffer))
+	$(if $(ECO_STEPS),$(call STAGE,eco_rebuffer_route))
 
 # REPORTS AND CHECKS
 # CI stops at global placement to stay near 20 minutes; the placed figures come from CHECK_STAGE=8_detail_place.

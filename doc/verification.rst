@@ -734,3 +734,21 @@ base_route_04, in build folders of their own (not kept):
 
 Without a trial the same database gave 86 swaps and no net without wires. The checks for added, removed and moved
 cells and for a pin whose shapes differ have not been seen to fail on a bad input.
+
+The masq revision's ECO steps (``mk/masq_route.mk``) carry checks of their own. ``flow/eco_lead.tcl`` stops when a
+macro clock pin is not on a net of its own buffer, when a swap on the clean copy changes a cell's size or a pin's
+shapes, and when a net loses its wires; ``flow/eco_rebuffer.tcl`` stops on a slew report line it cannot read, on a
+clock or port net over the limit, on wires that do not join a net's driver to a sink, and when no free span lies
+within 20 um of a split point. ``flow/eco_rebuffer_route.tcl`` checks its input before it routes: each net of
+``reports/13_eco_rebuffer_nets.txt`` must have guides and no wires, and those nets must be all the nets without wires.
+It was run on the rebuffered database of run masq_route_08 in a build folder of its own (not kept) with two bad lists:
+
+.. code-block:: text
+
+   the list without its last net (eco_rebuffer_net_4)
+   Error: eco_rebuffer_route.tcl, 37 ECO rebuffer route: nets without wires are 8, not the 7 listed
+
+   the list with a routed net added (net9024)
+   Error: eco_rebuffer_route.tcl, 23 ECO rebuffer route: net net9024 should have guides and no wires
+
+The other checks of the two steps have not been seen to fail on a bad input.

@@ -54,9 +54,11 @@ ifeq ($(MASQ_SRC),build/masq/src)
 bench mutants early: $(MASQ_SRC)/patches.txt
 endif
 
-# The masq revision's placement options (mk/masq_place.mk), which the global placement's fingerprint covers.
+# The masq revision's placement options (mk/masq_place.mk), which the global placement's fingerprint covers, and its
+# routing options (mk/masq_route.mk), which the fingerprints of the global route and the ECO stages cover.
 ifeq ($(REVISION),masq)
 include mk/masq_place.mk
+include mk/masq_route.mk
 endif
 
 # MASQ FLOORPLAN

@@ -1,0 +1,437 @@
+# SLEW BY A BUFFER ON THE ROUTED NET (ECO_STEPS = eco_lead eco_rebuffer; set for the masq revision in mk/masq_route.mk)
+# The ECO stage's Vt swaps strengthen a driver in place (flow/eco.tcl), which cannot help where the wire itself is the
+# load. In run masq_route_07 eight pins on three nets stayed 2% to 5% over the slew limit at SS after those swaps, each
+# driver already in SLVT, on nets whose routes came out longer than the global route's estimate, and strip data bit 79
+# (net8512) stood at 0.82 ns, on a route of 374 um for 130 um between its pins (flow/global_route_masq.tcl).
+# This step takes each net still over the slew limit at the slow corner after the ECO stage's swaps, finds on its
+# routed wires the point halfway along the path from the driver to the farthest sink, and puts a buffer
+# (ECO_REBUFFER_CELL, BUFx6f_ASAP7_75t_SL) in the free sites nearest that point. The sinks beyond the point move to a
+# new net from the buffer. The old net loses its wires; both nets take the old net's global route guides, with a stack
+# of guides at the buffer and at the split point and a path of guides between the two. flow/eco_rebuffer_route.tcl then
+# lays the two nets while every other net keeps its wires, and times the result.
+# Reads 13_eco_lead.odb (flow/eco_lead.tcl), writes 13_eco_rebuffered.odb, reports/13_eco_rebuffer.txt and the nets to
+# route in reports/13_eco_rebuffer_nets.txt.
+source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/slew_report.tcl
+set input 13_eco_lead
+read_stage $input both
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_name [expr {[info exists ::env(ECO_REBUFFER_CELL)] ? $::env(ECO_REBUFFER_CELL) : "BUFx6f_ASAP7_75t_SL"}]
+set buffer_master [[ord::get_db] findMaster $cell_name]
+if {$buffer_master eq "NULL"} {
+  error "ECO rebuffer: no master $cell_name"
+}
+
+# Timing on the extracted wires, as in flow/eco.tcl: the SPEF is read again after the SDC, whose port loads come later.
+set ::clock_tree_built 1
+set_parasitics
+define_process_corner -ext_model_index 0 X
+proc extract_and_read {label} {
+  global build platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/reports/13_eco_$label.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/reports/13_eco_$label.spef
+  }
+}
+extract_and_read rebuffer_before
+read_constraints func
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/reports/13_eco_rebuffer_before.spef
+}
+puts "ECO rebuffer before:"
+report_worst_slack -max
+report_worst_slack -min
+
+# THE ROUTED WIRES AS A GRAPH
+# Nodes are "layer x y"; a segment joins every node of its layer that lies on it, in order, so that a wire that meets
+# another in its middle is joined there; a via joins its two layers at one point. Patches (rectangles) carry no path.
+proc wire_graph {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    error "ECO rebuffer: net [$net getName] has no wires"
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set vias {}
+  set layer ""
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} break
+    switch $op {
+      0 - 1 { set layer [[$decoder getLayer] getName]; set previous "" }
+      4 - 5 {
+        lassign [$decoder getPoint] x y
+        if {$previous ne ""} {
+          lappend segments [list $layer {*}$previous $x $y]
+        }
+        set previous [list $x $y]
+      }
+      6 - 7 {
+        set top [[$decoder getLayer] getName]
+        if {$previous eq ""} {
+          error "ECO rebuffer: a via of net [$net getName] without a point"
+        }
+        lappend vias [list $layer $top {*}$previous]
+        set layer $top
+      }
+      2 - 3 { error "ECO rebuffer: net [$net getName] has a wire kind ($op) this step does not read" }
+      default {}
+    }
+  }
+  set nodes [dict create]
+  foreach segment $segments {
+    lassign $segment layer x1 y1 x2 y2
+    dict set nodes "$layer $x1 $y1" 1
+    dict set nodes "$layer $x2 $y2" 1
+  }
+  foreach via $vias {
+    lassign $via bottom top x y
+    dict set nodes "$bottom $x $y" 1
+    dict set nodes "$top $x $y" 1
+  }
+  set edges [dict create]
+  foreach segment $segments {
+    lassign $segment layer x1 y1 x2 y2
+    set on {}
+    dict for {node -} $nodes {
+      lassign $node node_layer x y
+      if {$node_layer ne $layer} continue
+      if {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)
+          && ($x1 == $x2 || $y1 == $y2)} {
+        lappend on [list [expr {abs($x - $x1) + abs($y - $y1)}] $node]
+      }
+    }
+    set on [lsort -integer -index 0 $on]
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      set a [lindex $on [expr {$i - 1}] 1]
+      set b [lindex $on $i 1]
+      set length [expr {[lindex $on $i 0] - [lindex $on [expr {$i - 1}] 0]}]
+      dict lappend edges $a [list $b $length]
+      dict lappend edges $b [list $a $length]
+    }
+  }
+  foreach via $vias {
+    lassign $via bottom top x y
+    dict lappend edges "$bottom $x $y" [list "$top $x $y" 0]
+    dict lappend edges "$top $x $y" [list "$bottom $x $y" 0]
+  }
+  return [list $nodes $edges]
+}
+
+# The node nearest a pin's shapes, on M1 or M2 where there is one.
+proc pin_node {iterm nodes} {
+  set box [$iterm getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach pass {low any} {
+    dict for {node -} $nodes {
+      lassign $node layer x y
+      if {$pass eq "low" && $layer ni {M1 M2}} continue
+      set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+      set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+      set distance [expr {$dx + $dy + 0.001 * (abs($x - $cx) + abs($y - $cy))}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $node]
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq "" || [lindex $best 0] > 2000} {
+    error "ECO rebuffer: no wire within 2 um of pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lindex $best 1]
+}
+
+# Shortest distances and predecessors from one node.
+proc wire_distances {edges source} {
+  set distance [dict create $source 0]
+  set previous [dict create]
+  set open [list [list 0 $source]]
+  while {[llength $open]} {
+    set open [lsort -integer -index 0 $open]
+    lassign [lindex $open 0] d node
+    set open [lrange $open 1 end]
+    if {$d > [dict get $distance $node]} continue
+    if {![dict exists $edges $node]} continue
+    foreach edge [dict get $edges $node] {
+      lassign $edge next length
+      set nd [expr {$d + $length}]
+      if {![dict exists $distance $next] || $nd < [dict get $distance $next]} {
+        dict set distance $next $nd
+        dict set previous $next $node
+        lappend open [list $nd $next]
+      }
+    }
+  }
+  return [list $distance $previous]
+}
+
+# FREE SITES NEAR A POINT
+# The left edge, row and orientation of the free span of a given width nearest (x, y), on the row's site grid, among
+# the rows within 20 um; nothing placed, no placement blockage and no macro's halo lies in the span.
+proc free_site_near {x y width {taken_boxes {}}} {
+  set block [ord::get_db_block]
+  set reach 20000
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $x - $reach - $width || [$box xMin] > $x + $reach + $width
+        || [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} continue
+    if {[[$inst getMaster] isBlock]} {
+      set halo [$inst getHalo]
+      if {$halo ne "NULL"} {
+        lappend obstacles [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+          [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+        continue
+      }
+    }
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend obstacles {*}$taken_boxes
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y [$row_box yMin]
+    if {abs($row_y - $y) > $reach} continue
+    set site [[$row getSite] getWidth]
+    set taken {}
+    foreach obstacle $obstacles {
+      lassign $obstacle x1 y1 x2 y2
+      if {$y1 < [$row_box yMax] && $y2 > $row_y} {
+        lappend taken [list $x1 $x2]
+      }
+    }
+    set taken [lsort -integer -index 0 $taken]
+    set origin [$row_box xMin]
+    set want [expr {$origin + round(double($x - $width / 2 - $origin) / $site) * $site}]
+    for {set step 0} {$step * $site <= $reach} {incr step} {
+      foreach left [list [expr {$want - $step * $site}] [expr {$want + $step * $site}]] {
+        set right [expr {$left + $width}]
+        if {$left < $origin || $right > [$row_box xMax]} continue
+        set clear 1
+        foreach span $taken {
+          if {[lindex $span 0] < $right && $left < [lindex $span 1]} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} continue
+        set cost [expr {abs($left + $width / 2 - $x) + abs($row_y + ([$row_box yMax] - $row_y) / 2 - $y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $left $row_y [$row getOrient]]
+        }
+        break
+      }
+      if {$best ne "" && $step * $site > [lindex $best 0]} break
+    }
+  }
+  if {$best eq ""} {
+    error "ECO rebuffer: no free span of [expr {double($width) / 1000}] um within 20 um of ($x, $y)"
+  }
+  return [lrange $best 1 end]
+}
+
+# The global route cell that holds a point, as a box.
+proc gcell_box {x y} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set die [[ord::get_db_block] getDieArea]
+  lappend xs [$die xMax]
+  lappend ys [$die yMax]
+  set x1 [lindex $xs 0]; set x2 [lindex $xs end]
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    if {$x >= [lindex $xs $i] && $x < [lindex $xs [expr {$i + 1}]]} {
+      set x1 [lindex $xs $i]; set x2 [lindex $xs [expr {$i + 1}]]
+      break
+    }
+  }
+  set y1 [lindex $ys 0]; set y2 [lindex $ys end]
+  for {set i 0} {$i < [llength $ys] - 1} {incr i} {
+    if {$y >= [lindex $ys $i] && $y < [lindex $ys [expr {$i + 1}]]} {
+      set y1 [lindex $ys $i]; set y2 [lindex $ys [expr {$i + 1}]]
+      break
+    }
+  }
+  return [list $x1 $y1 $x2 $y2]
+}
+
+
+# THE SPLITS
+# Each net is read and its split chosen in this session, whose wires the extraction has read; the edits are then made
+# on a second copy of the input database that the extractor has not read, as the ECO stage makes its swaps
+# (flow/eco.tcl). A database written from a session that has extracted its wires is no start for the detailed router:
+# run masq_route_08's first trials, routed on such databases, had it report 1.78 million violations by 30% of its
+# first pass, on nets far from any split, where the same route on 12_detail_route.odb found none by 40%.
+set violators [slew_violator_pins "ECO rebuffer"]
+puts "ECO rebuffer: [llength $violators] pins over the slew limit at the slow corner before"
+set nets [dict create]
+foreach pin_name $violators {
+  set pin [get_pins $pin_name]
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+    error "ECO rebuffer: pin $pin_name is on net [$net getName], a clock or port net, which this step does not split"
+  }
+  dict set nets [$net getName] $net
+}
+set splits {}
+set count 0
+set taken {}
+dict for {name net} $nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "ECO rebuffer: net $name has no driver"
+  }
+  lassign [wire_graph $net] nodes edges
+  set source [pin_node $driver $nodes]
+  lassign [wire_distances $edges $source] distance previous
+  set sinks {}
+  set far ""
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set node [pin_node $iterm $nodes]
+    if {![dict exists $distance $node]} {
+      error "ECO rebuffer: the wires of net $name do not join its driver to [[$iterm getInst] getName]"
+    }
+    lappend sinks [list $iterm $node]
+    if {$far eq "" || [dict get $distance $node] > [dict get $distance [lindex $far 1]]} {
+      set far [list $iterm $node]
+    }
+  }
+  # The split point: halfway along the path to the farthest sink, on the path's edge that holds it.
+  set path_length [dict get $distance [lindex $far 1]]
+  set half [expr {$path_length / 2.0}]
+  set node [lindex $far 1]
+  while {[dict exists $previous $node] && [dict get $distance [dict get $previous $node]] > $half} {
+    set node [dict get $previous $node]
+  }
+  set after $node
+  set before [dict get $previous $node]
+  lassign $before - bx by
+  lassign $after - ax ay
+  set span [expr {[dict get $distance $after] - [dict get $distance $before]}]
+  set fraction [expr {$span > 0 ? ($half - [dict get $distance $before]) / $span : 0.0}]
+  set split_x [expr {round($bx + $fraction * ($ax - $bx))}]
+  set split_y [expr {round($by + $fraction * ($ay - $by))}]
+  # Sinks whose path from the driver passes through the edge move to the buffer.
+  set moved {}
+  set kept 0
+  foreach sink $sinks {
+    lassign $sink iterm node
+    set through 0
+    while {[dict exists $previous $node]} {
+      if {$node eq $after} {
+        set through 1
+        break
+      }
+      set node [dict get $previous $node]
+    }
+    if {$through} {
+      lappend moved [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    } else {
+      incr kept
+    }
+  }
+  # A span chosen for an earlier buffer is taken too.
+  lassign [free_site_near $split_x $split_y [$buffer_master getWidth] $taken] left row_y orient
+  lappend taken [list $left $row_y [expr {$left + [$buffer_master getWidth]}] [expr {$row_y + [$buffer_master getHeight]}]]
+  incr count
+  lappend splits [list $name $count $left $row_y $orient $split_x $split_y $moved $kept [llength $sinks] $path_length]
+}
+
+# THE EDITS, ON A SECOND COPY OF THE INPUT DATABASE
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/$input.odb
+set routed_block [[$routed getChip] getBlock]
+set routed_tech [[$routed getTech] getName]
+set master [$routed findMaster $cell_name]
+set list [open $build/reports/13_eco_rebuffer.txt w]
+puts $list [format "%-40s %-16s %8s %8s %6s %6s %s" net buffer path_um split_um moved kept location_um]
+set to_route {}
+proc copy_guide {net layer via box} {
+  set tech [[[[$net getBlock] getChip] getDb] getTech]
+  set rect [odb::Rect]
+  $rect init {*}$box
+  odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0
+}
+foreach split $splits {
+  lassign $split name index left row_y orient split_x split_y moved kept sinks path_length
+  set net [$routed_block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "ECO rebuffer: net $name is not wired in the copy of $input"
+  }
+  set buffer_name "eco_rebuffer_$index"
+  set buffer [odb::dbInst_create $routed_block $master $buffer_name]
+  $buffer setOrient $orient
+  $buffer setLocation $left $row_y
+  $buffer setPlacementStatus PLACED
+  set box [$buffer getBBox]
+  if {[$box xMin] != $left || [$box yMin] != $row_y} {
+    error "ECO rebuffer: $buffer_name lies at [$box xMin] [$box yMin], not at $left $row_y"
+  }
+  set new_net [odb::dbNet_create $routed_block "eco_rebuffer_net_$index"]
+  $new_net setSigType SIGNAL
+  set guides {}
+  foreach guide [$net getGuides] {
+    set guide_box [$guide getBox]
+    lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+      [list [$guide_box xMin] [$guide_box yMin] [$guide_box xMax] [$guide_box yMax]]]
+  }
+  foreach sink $moved {
+    lassign $sink inst_name mterm_name
+    set iterm [[$routed_block findInst $inst_name] findITerm $mterm_name]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+      error "ECO rebuffer: $inst_name/$mterm_name is not on net $name in the copy"
+    }
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  odb::dbWire_destroy [$net getWire]
+  # Guides: the old net's for both, a stack at the buffer and at the split point, and a path between the two cells.
+  lassign [gcell_box [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] \
+    g1x1 g1y1 g1x2 g1y2
+  lassign [gcell_box $split_x $split_y] g2x1 g2y1 g2x2 g2y2
+  set layers {M1 M2 M3 M4 M5 M6 M7}
+  foreach guide $guides {
+    copy_guide $new_net {*}$guide
+  }
+  foreach target [list $net $new_net] {
+    for {set i 0} {$i < [llength $layers] - 1} {incr i} {
+      set layer [lindex $layers $i]
+      set up [lindex $layers [expr {$i + 1}]]
+      copy_guide $target $layer $up [list $g1x1 $g1y1 $g1x2 $g1y2]
+      copy_guide $target $layer $up [list $g2x1 $g2y1 $g2x2 $g2y2]
+      # The path from the buffer's cell to the split point's: across on M4, along on M5, joined at the corner.
+      copy_guide $target $layer $up [list $g2x1 $g1y1 $g2x2 $g1y2]
+    }
+    copy_guide $target M4 M4 [list [expr {min($g1x1, $g2x1)}] $g1y1 [expr {max($g1x2, $g2x2)}] $g1y2]
+    copy_guide $target M5 M5 [list $g2x1 [expr {min($g1y1, $g2y1)}] $g2x2 [expr {max($g1y2, $g2y2)}]]
+  }
+  lappend to_route $name [$new_net getName]
+  set location [format "%.2f %.2f" [expr {double($left) / $dbu}] [expr {double($row_y) / $dbu}]]
+  puts $list [format "%-40s %-16s %8.1f %8.1f %6d %6d %s" $name $buffer_name [expr {$path_length / $dbu}] \
+    [expr {$path_length / 2.0 / $dbu}] [llength $moved] $kept $location]
+  puts "ECO rebuffer: net $name, path [format %.1f [expr {$path_length / $dbu}]] um to its farthest sink,\
+    $buffer_name at ($location) drives [llength $moved] of $sinks sinks"
+}
+close $list
+if {![llength $splits]} {
+  puts "ECO rebuffer: no net over the slew limit; the database is written through unchanged"
+}
+set channel [open $build/reports/13_eco_rebuffer_nets.txt w]
+puts $channel [join $to_route \n]
+close $channel
+puts "ECO rebuffer: [llength $splits] buffers; [llength $to_route] nets without wires for flow/eco_rebuffer_route.tcl"
+odb::write_db $routed $build/13_eco_rebuffered.odb
