@@ -409,13 +409,18 @@ Open items
 
 * The base revision is signed off: run base_route_12 (RTL ``8806d73``) ends in SIGNOFF PASS with the project's
   scripts passing, setup +5.1 ps at SS and hold +4.2 ps at FF, and its hand-off views were built from that final
-  database. That build reused an earlier run's stages up to the clock tree and had its route's last marker cleared
-  by a resumed route, so it has not yet been repeated in one build from a clean checkout.
+  database. Runs base_route_13 and base_route_14 repeated it from clean checkouts (commits ``144ba59`` and
+  ``0af961b``, the latter the base half of the release build), each with SIGNOFF PASS and the same final DEF and
+  netlist.
 * The masq revision's newest full sign-off (run masq_route_07, the current RTL with the masq patch) passes routing
   with no router marker, LVS, DRC, IR and the frozen pins and outline, and misses setup by 26.2 ps at SS on three
-  endpoints and the slew limit on ten pins, all on one strip data bit's net; three tag RAM clock leads lie at 50.4 to
-  55.0 ps at FF. Each is listed in ``signoff/pending``; its hand-off views were built from that final database, whose
-  pins equal those of runs base_route_12 and base_route_13.
+  endpoints and the slew limit on ten pins, eight of them 2% to 5% over and two on one strip data bit's net, which the
+  global route had taken 374 um round by the south edge; three tag RAM clock leads lie at 50.4 to 55.0 ps at FF. Each
+  is listed in ``signoff/pending``; its hand-off views were built from that final database, whose pins equal those of
+  runs base_route_12 and base_route_13. The masq flow now repairs slew after the global route's last incremental
+  route, sets the macro clock leads by Vt swaps on the routed database and buffers nets still over the slew limit
+  (run masq_route_08, tried on run masq_route_07's databases); no masq build has run those steps from synthesis to
+  sign-off yet.
 * The current RTL keeps the SID address words and event counters outside the register file. A ring read of a SID
   address word or a counter then takes four ``core_clk`` cycles more inside the block, and the response may come one
   ``ring_clk`` cycle later by phase. No port, register or other timing at the boundary changes.

@@ -1551,6 +1551,16 @@ None of the FIFO entries' nets leaves the mouth, and they were 500 to 550 of the
 mouth fell from 50% to 20% of the area at detailed placement, and the global route's overflow from 798 to 621 (run
 masq_route_07). The base keeps its placement without them, since its route ends clean.
 
+The masq revision's routing adds three steps that the base does not need (``mk/masq_route.mk``; run
+masq_route_08). The global route ends with up to two rounds of slew repair and incremental routing while its closing
+report lists a pin over the slew limit (``flow/global_route_masq.tcl``): in run masq_route_07 the stage's last
+incremental route, after its repairs, took strip data bit 79 round by the south edge, 374 um for 130 um between its
+pins, and its own report showed 0.81 ns of slew that nothing repaired. After the ECO stage's Vt repair, each macro
+clock buffer's Vt is swapped until its lead at FF, on the extracted routed wires, lies within 33 to 47 ps
+(``flow/eco_lead.tcl``): routing had moved the tag RAMs' leads from 39.7 to 44.2 ps at the tree to 50.4 to 55.0 ps.
+Then each net still over the slew limit gets a buffer halfway along its routed path to its farthest sink, and the
+split nets alone are routed (``flow/eco_rebuffer.tcl``, ``flow/eco_rebuffer_route.tcl``).
+
 The links of ``channel_stage[2]`` run about 59 um, from the channel of B4 and B5 to the middle channel. On the final
 database of run base_route_10 their x1 drivers gave up to 0.324 ns of slew at the far pin at the slow corner, over the
 0.32 ns limit, with 39 pins over 0.25 ns, while the x2 drivers in SLVT stayed under 0.2 ns. All 256 drivers of that

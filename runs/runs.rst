@@ -502,3 +502,51 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - 0 router markers after 22 passes; LVS clean; DRC passes
      - 12,326
      - 64.4% (routed, ``make check``)
+   * - base_route_14
+     - 8806d73
+     - the base half of the release build: ``make signoff-revision REVISION=base`` from a clean checkout of 0af961b on
+       an empty build folder, eight threads, synthesis to views, full sign-off with ``--record`` and the project's
+       scripts (runs/base_route_14.rst)
+     - +5.1 at sign-off; SIGNOFF PASS; final DEF and netlist identical to base_route_12's
+     - 0
+     - +4.2 at sign-off
+     - 204 (wire, global route)
+     - 0 router markers after the rip-up round; no short; DRC passes on 80 windows
+     - 10,779
+     - 56.4% (routed, ``make check``)
+   * - masq_route_08g
+     - 8806d73 with the masq patch
+     - trial: global route with the slew rounds of flow/global_route_masq.tcl (commit 5b7ae25) from masq_route_07b's
+       repaired tree, four threads, stopped there (runs/masq_route_08.rst)
+     - +2.67 at global route (+0.44 before the rounds)
+     - not measured
+     - +5.21 at global route
+     - 621 (wire, global route, before the rounds)
+     - not routed
+     - not measured
+     - not measured
+   * - masq_route_08e, masq_route_08r
+     - 8806d73 with the masq patch
+     - trials on masq_route_07b's ECO database: the macro clock lead step (08e), then the rebuffering step and its
+       route (08r), four threads (runs/masq_route_08.rst)
+     - -26.23 before the rebuffering (the lead step's swaps cost 0.04 ps); not timed after, since the route did not
+       finish
+     - not measured
+     - +1.69 at the lead step (fast corner)
+     - as masq_route_07b
+     - route of the split nets stopped in its third attempt (two DRT-1231 restarts), 536 violations in its second
+       pass
+     - not measured
+     - not measured
+   * - masq_route_09
+     - 8806d73 with the masq patch
+     - the masq half of the release build, in the checkout of base_route_14 moved to 5b7ae25, eight threads;
+       synthesis to global route with the slew rounds, then the detailed route, stopped at the end of the session
+       (runs/base_route_14.rst)
+     - +2.67 at global route (+0.44 before the rounds)
+     - not measured
+     - +5.21 at global route
+     - 621 (wire, global route, before the rounds)
+     - 52,562 violations after the first pass of the detailed route; stopped in the route
+     - not measured
+     - not measured

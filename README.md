@@ -15,18 +15,20 @@ path in the south band.
 
 ## Targets and results
 
-The base revision is signed off from a clean checkout: `make signoff-revision REVISION=base NUM_CORES=8`, the base
-half of `make signoff`, on an empty build folder at commit `144ba59` (run `base_route_13`), built RTL `8806d73` from
-synthesis to the hand-off views, and its full `signoff run signoff/recanati_sfp.toml -D revision=base --record -j 2`
-ended in SIGNOFF PASS with 28 checks passing (figures in `runs/signoff.csv`); the project's scripts then ran on the
-same final database (see Status). The detailed route stage cleared the route's one last marker by its own rip-up
-round. Every figure of that build equals run `base_route_12`'s, which was signed off on a build that reused earlier
-stages and cleared the marker by hand (`runs/base_route_12.rst`, `runs/base_route_13.rst`); the figures below name
-run `base_route_12`, whose pictures are committed, and hold for both. Run `base_route_11` is given for comparison.
+The base revision is signed off from clean checkouts: `make signoff-revision REVISION=base NUM_CORES=8`, the base
+half of `make signoff`, on an empty build folder at commit `144ba59` (run `base_route_13`) and again at commit
+`0af961b` as the base half of the release build (run `base_route_14`), built RTL `8806d73` from synthesis to the
+hand-off views, and its full `signoff run signoff/recanati_sfp.toml -D revision=base --record -j 2` ended in SIGNOFF
+PASS with 28 checks passing (figures in `runs/signoff.csv`); the project's scripts then ran on the same final
+database (see Status). The detailed route stage cleared the route's one last marker by its own rip-up round. Every
+figure of those builds equals run `base_route_12`'s, whose final DEF and netlist they reproduce byte for byte
+(`runs/base_route_12.rst`, `runs/base_route_13.rst`, `runs/base_route_14.rst`); the figures below name run
+`base_route_12`, whose pictures are committed, and hold for all three. Run `base_route_11` is given for comparison.
 The masq revision's newest full run (`masq_route_07`, picture `runs/masq_route_07_layout.png`) is not signed off;
-its figures are in Status and in the table's Masq column.
+its figures are in Status and in the table's Masq column, and run `masq_route_08` tried the fixes of its misses on
+its databases.
 
-| Target | Specification | Base (`base_route_12`, `base_route_13`) | Masq (`masq_route_07`) | `base_route_11` | `base_route_10` | First pass | Source |
+| Target | Specification | Base (`base_route_12` to `base_route_14`) | Masq (`masq_route_07`) | `base_route_11` | `base_route_10` | First pass | Source |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +5.1 ps worst setup slack at SS (func) | -26.2 ps at SS, 3 endpoints (miss) | +1.0 ps | +5.9 ps | -708 ps, 2,610 endpoints | signoff slack |
 | Hold | 8 ps uncertainty, at SS and FF | +4.2 ps (FF) | +1.7 ps | +3.8 ps | +4.7 ps | -105 ps, 1,460 endpoints | signoff slack |
@@ -108,7 +110,7 @@ the routing congestion of `base_route_01` and the global-route trials (bank-side
 reads, no posted buffer), the `header_pairs` run (a third header capture slot), and the router's patch above banks 2
 and 3 (the static row register kept as a copy at each pin channel, `runs/base_regs_01.rst`, design review rows P1 to
 P7; the SID address words and event counters kept outside the register file, `runs/base_sid_01.rst`, rows G1 to G7
-and F1 to F15). Runs `base_route_07` to `base_route_13` and `masq_route_04` to `masq_route_07` are of the current RTL (`8806d73`);
+and F1 to F15). Runs `base_route_07` to `base_route_14` and `masq_route_04` to `masq_route_08` are of the current RTL (`8806d73`);
 `masq_route_02` is of the RTL before the last two changes (`5922ca4`).
 
 Closed:
@@ -160,8 +162,21 @@ Closed:
   pin of the two final databases; on the final databases of runs `base_route_05` and `masq_route_02` all 1,285 pins
   are equal, and sign-off's `frozen` check passes.
 - `make signoff` rebuilds base and masq, runs sign-off and the project's scripts on each and compares the pins. Its
-  base half ran in full from a clean checkout (run `base_route_13`); the masq half and the pin comparison have not
-  run in one `make signoff`.
+  base half has run in full from clean checkouts twice, each ending in SIGNOFF PASS with the project's scripts
+  passing and a final DEF and netlist identical to run `base_route_12`'s: run `base_route_13` (commit `144ba59`) and
+  run `base_route_14` (commit `0af961b`, 4 hours 37 minutes), the base half of the release build (`runs/base_route_14.rst`).
+  The release build's masq half was started in the same checkout, moved to commit `5b7ae25`, whose base inputs have
+  the same fingerprints, and was stopped at this stop; it and the pin comparison are open.
+- The masq revision's routing options (`mk/masq_route.mk`, run `masq_route_08`), from the causes read on run
+  `masq_route_07`'s databases: the global route ends with rounds of slew repair, since its last incremental route
+  had taken strip data bit 79 374 um round by the south edge for 130 um between its pins (0.81 ns of slew in the
+  stage's own report, the cause of the 26.2 ps setup miss); on that run's tree the round left no pin over the limit
+  and setup at +2.67 ps at the global route. After the ECO stage's Vt repair, each macro clock buffer's Vt is
+  swapped for its lead at FF on the extracted routed wires (the tag RAMs' 55.0, 53.3 and 50.4 ps became 46.2, 46.0
+  and 42.6 ps), and each net still over the slew limit gets a buffer halfway along its routed path, its split nets
+  alone routed again (that route had not finished on a masq database when it was stopped; see Open). As with the ECO stage's full path (run `base_route_06`), a database written from a session
+  that has extracted its wires gave the detailed router violations everywhere (1.78 million by 30% of its first
+  pass), so the new steps make their edits on clean copies and write before they extract.
 - CI in about 25 minutes: the function checks run beside synthesis and placement, then the placed database's checks
   beside the scan and reset checks. A clean-checkout rehearsal of `.ci/run` with an empty HOME at commit `66421fd`
   passed in 25 min 26 s while two routes used 15 threads beside it; in sequence it took 28 minutes at the stop of
@@ -170,24 +185,31 @@ Closed:
 Open:
 - The bar of zero CUGR overflow before a detailed route is not met (204 in runs `base_route_11` and `base_route_12`), though the detailed
   route now ends clean. The remote groups are not held in place (design review rows G5 and F12).
-- The ECO stage repairs by Vt swaps only. Its full path (buffers, resizing and rerouting) ran on a copy of a routed
-  database to the end of a two-pass route (3,703 markers, 3,494 before), but is not in the flow
-  (`runs/base_route_06.rst`). The detailed router writes no database before its last pass, so a long route is capped
-  by `DRT_END_ITERATION`.
+- The base's ECO stage repairs by Vt swaps only; its full path (buffers, resizing and rerouting) is not in the flow
+  (`runs/base_route_06.rst`). The masq revision's ECO steps add Vt swaps for the macro clock leads and buffers on
+  nets over the slew limit, whose split nets alone are routed again (run `masq_route_08`). The detailed router writes
+  no database before its last pass, so a long route is capped by `DRT_END_ITERATION`.
 - The masq revision: its newest full sign-off (run `masq_route_07`, the current RTL with the masq patch, flow of
   commit `8b021fd` with the placement options that `mk/masq_place.mk` sets from commit `e38b666`) ends in SIGNOFF
   FAIL with 25 checks passing, routing (no marker after 22 passes, the first masq route to end clean), LVS, DRC, IR,
   `frozen`, gate-level simulation, bench (10 and 10 cycles, 256 Gb/s both ways), coverage and mutants among them. It
-  misses setup by 26.2 ps at SS on 3 endpoints and has 10 slew pins over the limit at SS (worst 0.82 ns), all at bit 79
-  of the strip path's rotator output and hash registers, whose net has not been read yet; the ECO stage swaps Vt only.
-  `make clock_report` puts three tag RAM clock leads at 50.4 to 55.0 ps at FF, over design review R10's 50 ps. Its
-  pins equal those of the base's final databases of runs `base_route_12` and `base_route_13` (`make compare_pins`, all
-  1,285 pins), and its floorplan check, scan shift, reset check and SLVT share (8.5%) pass
-  (`runs/masq_route_07.rst`, `signoff/pending`). The cause of the earlier masq routes' markers was the crowd under the
-  middle channel's south mouth (runs `masq_route_04` to `masq_route_06`); a density cap there and the restore FIFO
-  entries held beside it cleared it.
-- Release 1.0 is not declared: the masq revision is not signed off, and `make signoff` has not run both revisions
-  and the pin comparison in one build.
+  misses setup by 26.2 ps at SS on 3 endpoints and has 10 slew pins over the limit at SS: two (0.82 ns) at bit 79 of
+  the strip path's rotator output and hash registers, whose net the global route took 374 um round by the south
+  edge, and eight 2% to 5% over on three nets with SLVT drivers. `make clock_report` puts three tag RAM clock leads at
+  50.4 to 55.0 ps at FF, over design review R10's 50 ps. Its pins equal those of the base's final databases of runs
+  `base_route_12` and `base_route_13` (`make compare_pins`, all 1,285 pins), and its floorplan check, scan shift,
+  reset check and SLVT share (8.5%) pass (`runs/masq_route_07.rst`, `signoff/pending`). The routing options of run
+  `masq_route_08` answer each miss, tried on that run's databases: the global route's rounds left no pin over the
+  slew limit and setup at +2.67 ps there, and the lead step put the three tag RAM leads at 42.6 to 46.2 ps; the
+  route of the rebuffered nets had not finished when it was stopped (two restarts on DRT-1231 at pins no edit
+  touched, 536 violations in the third attempt's second pass). No masq build has run them from
+  synthesis to sign-off yet. The cause of the earlier masq routes' markers was the crowd under the middle channel's
+  south mouth (runs `masq_route_04` to `masq_route_06`); a density cap there and the restore FIFO entries held beside
+  it cleared it.
+- Release 1.0 is not declared: the masq revision is not signed off. The release build's base half passed (run
+  `base_route_14`); its masq half (run `masq_route_09`, the same checkout at commit `5b7ae25`) reproduced the trials'
+  global route and was stopped during its detailed route, so it, the pin comparison and `signoff run ... --release`
+  are open. Run again in that checkout, `make signoff-revision REVISION=masq` takes it up from the detailed route.
 - The mutant of a tag RAM write clock inverted survives, as `doc/verification.rst` explains.
 
 ## Use
@@ -244,7 +266,11 @@ changes the routed wires in the session, so that the detailed router finds viola
 `base_groute_03` (`COUNTER_ANCHOR=1` looks for the counters in the register file, where they no longer are, and stops), `MOUTH_DENSITY` that of run `base_route_03` and `CAPTURE_SOUTH` that of run `base_route_04`; the
 flow leaves them at their defaults. For the masq revision, `mk/masq_place.mk` sets `MOUTH_BOX`, `MOUTH_BOX_DENSITY`
 and `FIFO_HOLDOUT`, which cap the cell density under the middle channel's south mouth and hold the restore FIFO
-entries beside it (run `masq_route_07`).
+entries beside it (run `masq_route_07`), and `mk/masq_route.mk` gives its global route rounds of slew repair after
+the last incremental route (`flow/global_route_masq.tcl`, up to `GRT_SLEW_ROUNDS`) and, after the ECO stage's Vt
+repair, the steps `eco_lead` (macro clock leads by Vt swaps, within R10's window less `ECO_LEAD_MARGIN` ps),
+`eco_rebuffer` and `eco_rebuffer_route` (a buffer halfway along each net still over the slew limit), which keep
+`13_eco_vt.odb`, `13_eco_lead.odb` and `13_eco_rebuffered.odb` (run `masq_route_08`).
 `TRIAL_ADJUSTMENT` routes a trial with one share held back on M2 to M7 in place of the flow's shares by layer. Set `REVISION` to choose the revision. The full sign-off run is
 `signoff run signoff/recanati_sfp.toml -D revision=base`.
 
