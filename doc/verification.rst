@@ -751,4 +751,12 @@ It was run on the rebuffered database of run masq_route_08 in a build folder of 
    the list with a routed net added (net9024)
    Error: eco_rebuffer_route.tcl, 23 ECO rebuffer route: net net9024 should have guides and no wires
 
-The other checks of the two steps have not been seen to fail on a bad input.
+``flow/eco_lead.tcl`` was run on a copy of trial masq_route_08e's input in which tag RAM 0's read clock pin had been
+moved from its buffer's output to that buffer's feed (``clock_trunk_1594_out``, five pins; copy not kept):
+
+.. code-block:: text
+
+   Error: eco_lead.tcl, 82 ECO lead: u_hcache_tag.u_tag_ram_0.u_sram/rclk is not on a net of its own buffer
+
+The other checks of the masq ECO steps (a swap that changes a cell's size or pins, a net that loses its wires, the
+rebuffering step's own stops) have not been seen to fail on a bad input.

@@ -173,5 +173,5 @@ Open
   the trials here went from the new global route through the detailed route, and the route of the split nets did not
   finish (above). A route on a routed database can stop on DRT-1231 at pins that no edit touched, and each restart
   costs a full first pass (about 25 minutes at four threads).
-* The checks of the two ECO steps other than the route step's input checks have not been seen to fail on a bad input
-  (``doc/verification.rst``).
+* The checks of the ECO steps other than the route step's input checks and the lead step's own-buffer check have not
+  been seen to fail on a bad input (``doc/verification.rst``).
