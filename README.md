@@ -166,7 +166,7 @@ Closed:
   passing and a final DEF and netlist identical to run `base_route_12`'s: run `base_route_13` (commit `144ba59`) and
   run `base_route_14` (commit `0af961b`, 4 hours 37 minutes), the base half of the release build (`runs/base_route_14.rst`).
   The release build's masq half was started in the same checkout, moved to commit `5b7ae25`, whose base inputs have
-  the same fingerprints, and was stopped at this stop; it and the pin comparison are open.
+  the same fingerprints, and was stopped during its detailed route; it and the pin comparison are open.
 - The masq revision's routing options (`mk/masq_route.mk`, run `masq_route_08`), from the causes read on run
   `masq_route_07`'s databases: the global route ends with rounds of slew repair, since its last incremental route
   had taken strip data bit 79 374 um round by the south edge for 130 um between its pins (0.81 ns of slew in the
