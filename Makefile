@@ -161,8 +161,9 @@ route_resume:
 # ECO ON THE ROUTED DATABASE
 eco: $(BUILD_DIR)/13_eco.odb
 # A driver upsized in place for slew leaves its nets without wires in 13_eco_upsized.odb, and eco_route lays them.
-# With ECO_STEPS (the masq revision's, and only all of them), the Vt repair's database is kept as 13_eco_vt.odb; the
-# macro clock lead step writes 13_eco_lead.odb, the rebuffering step 13_eco_rebuffered.odb, and its route 13_eco.odb.
+# With ECO_STEPS (the masq revision's: eco_lead, and eco_rebuffer after it when named), the Vt repair's database is
+# kept as 13_eco_vt.odb; the macro clock lead step writes 13_eco_lead.odb, which becomes 13_eco.odb, or which the
+# rebuffering step and its route (eco_rebuffer_route) take to 13_eco_rebuffered.odb and 13_eco.odb.
 $(BUILD_DIR)/13_eco.odb: $(BUILD_DIR)/12_detail_route.odb $(FINGERPRINTS)/eco.sha256
 	rm -f $(BUILD_DIR)/13_eco.odb $(BUILD_DIR)/13_eco_upsized.odb $(BUILD_DIR)/13_eco_vt.odb \
 	  $(BUILD_DIR)/13_eco_lead.odb $(BUILD_DIR)/13_eco_rebuffered.odb
@@ -170,8 +171,8 @@ $(BUILD_DIR)/13_eco.odb: $(BUILD_DIR)/12_detail_route.odb $(FINGERPRINTS)/eco.sh
 	if [ -f $(BUILD_DIR)/13_eco_upsized.odb ]; then $(call STAGE,eco_route); fi
 	$(if $(ECO_STEPS),mv $(BUILD_DIR)/13_eco.odb $(BUILD_DIR)/13_eco_vt.odb)
 	$(if $(ECO_STEPS),$(call STAGE,eco_lead))
-	$(if $(ECO_STEPS),$(call STAGE,eco_rebuffer))
-	$(if $(ECO_STEPS),$(call STAGE,eco_rebuffer_route))
+	$(if $(filter eco_rebuffer,$(ECO_STEPS)),$(call STAGE,eco_rebuffer))
+	$(if $(ECO_STEPS),$(if $(filter eco_rebuffer,$(ECO_STEPS)),$(call STAGE,eco_rebuffer_route),cp $(BUILD_DIR)/13_eco_lead.odb $(BUILD_DIR)/13_eco.odb))
 
 # REPORTS AND CHECKS
 # CI stops at global placement to stay near 20 minutes; the placed figures come from CHECK_STAGE=8_detail_place.

@@ -418,9 +418,8 @@ Open items
   global route had taken 374 um round by the south edge; three tag RAM clock leads lie at 50.4 to 55.0 ps at FF. Each
   is listed in ``signoff/pending``; its hand-off views were built from that final database, whose pins equal those of
   runs base_route_12 and base_route_13. The masq flow now repairs slew after the global route's last incremental
-  route, sets the macro clock leads by Vt swaps on the routed database and buffers nets still over the slew limit
-  (run masq_route_08, tried on run masq_route_07's databases); no masq build has run those steps from synthesis to
-  sign-off yet.
+  route and sets the macro clock leads by Vt swaps on the routed database (run masq_route_08, tried on run
+  masq_route_07's databases); no masq build has run those steps from synthesis to sign-off yet.
 * The current RTL keeps the SID address words and event counters outside the register file. A ring read of a SID
   address word or a counter then takes four ``core_clk`` cycles more inside the block, and the response may come one
   ``ring_clk`` cycle later by phase. No port, register or other timing at the boundary changes.

@@ -1558,8 +1558,9 @@ incremental route, after its repairs, took strip data bit 79 round by the south 
 pins, and its own report showed 0.81 ns of slew that nothing repaired. After the ECO stage's Vt repair, each macro
 clock buffer's Vt is swapped until its lead at FF, on the extracted routed wires, lies within 33 to 47 ps
 (``flow/eco_lead.tcl``): routing had moved the tag RAMs' leads from 39.7 to 44.2 ps at the tree to 50.4 to 55.0 ps.
-Then each net still over the slew limit gets a buffer halfway along its routed path to its farthest sink, and the
-split nets alone are routed (``flow/eco_rebuffer.tcl``, ``flow/eco_rebuffer_route.tcl``).
+A step that puts a buffer halfway along the routed path of each net still over the slew limit and routes the split
+nets alone (``flow/eco_rebuffer.tcl``, ``flow/eco_rebuffer_route.tcl``) is left out, since its trial route ended with
+275 markers on the split nets.
 
 The links of ``channel_stage[2]`` run about 59 um, from the channel of B4 and B5 to the middle channel. On the final
 database of run base_route_10 their x1 drivers gave up to 0.324 ns of slew at the far pin at the slow corner, over the

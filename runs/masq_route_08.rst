@@ -139,13 +139,16 @@ keeps its wires:
    u_restore_inserter.fifo_read_data\[123\] eco_rebuffer_3    116.0     58.1      1      0 107.84 28.89
    net8512                                  eco_rebuffer_4    370.0    185.3      2      0 149.15 8.10
 
-The route of the split nets did not finish in this run. The detailed router stopped twice with DRT-1231 on a pin
-that no split touched (``u_hcache_post.bank_stage[2].capture[0].whole.beat[245]`` D, then
+The route of the split nets did not end clean. The detailed router stopped twice with DRT-1231 on a pin that no
+split touched (``u_hcache_post.bank_stage[2].capture[0].whole.beat[245]`` D, then
 ``u_sid_table.address_word[13].value[23]`` D, each about 25 minutes into a four-thread attempt); the step took each
 such net's wires off and started again, as the detailed route stage's rip-up rounds do. The third attempt ended its
-first pass with 685 violations and stood at 536 halfway through its second when it was stopped, so neither the
-step's timing after the route nor a sign-off of this database was reached. The step stays in the masq flow: the
-release build runs it after its own detailed route, and its figures are open.
+passes with 275 markers: 138 shorts, 71 end-of-line keep-outs, 36 cut spacings and others, nearly all on the split
+nets (65 on ``net20359``, 65 on ``eco_rebuffer_net_1``, 46 on ``net8512``, 35 on ``net9031``), where they cross
+neighbouring wires along the old nets' corridors. Both split nets of each pair were given all of the old net's
+guides, which doubles their demand in a corridor that held one net; splitting the guides at the buffer is the next
+change. Its first rip-up round (88 nets) was stopped, so neither the step's timing after the route nor a sign-off
+of this database was reached. The step is in the flow but left out of the masq revision's ``ECO_STEPS``.
 
 .. code-block:: text
 
@@ -155,7 +158,8 @@ release build runs it after its own detailed route, and its figures are open.
    attempt 2, first pass:  Completing 80% with 275 violations
    [ERROR DRT-1231] Pin u_sid_table.address_word\[13\].value\[23\]$_DFF_P_/D does not have access point
    attempt 3, first pass:  Number of violations = 685
-   attempt 3, second pass: Completing 50% with 536 violations
+   attempt 3, last pass:   Number of violations = 275
+   ECO rebuffer route: round 1 takes the wires off 88 nets that markers name
 
 A database written from a session that has extracted its wires is no start for the detailed router. The first two
 tries of this step made their edits in the extracting session, or on a copy of a database that the first version of
@@ -169,9 +173,9 @@ base_route_06.
 Open
 ----
 
-* The global route's slew rounds and the ECO steps run together only in the masq half of the release build; none of
-  the trials here went from the new global route through the detailed route, and the route of the split nets did not
-  finish (above). A route on a routed database can stop on DRT-1231 at pins that no edit touched, and each restart
+* The global route's slew rounds and the lead step run together only in the masq half of the release build; none of
+  the trials here went from the new global route through the detailed route. The rebuffering step is off, since its
+  route left 275 markers (above); the eight pins 2% to 5% over the slew limit in run masq_route_07 may stay open. A route on a routed database can stop on DRT-1231 at pins that no edit touched, and each restart
   costs a full first pass (about 25 minutes at four threads).
 * The checks of the ECO steps other than the route step's input checks and the lead step's own-buffer check have not
   been seen to fail on a bad input (``doc/verification.rst``).

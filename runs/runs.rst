@@ -534,8 +534,8 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - not measured
      - +1.69 at the lead step (fast corner)
      - as masq_route_07b
-     - route of the split nets stopped in its third attempt (two DRT-1231 restarts), 536 violations in its second
-       pass
+     - route of the split nets: 275 markers after its passes in the third attempt (two DRT-1231 restarts), 138 of
+       them shorts; stopped in its first rip-up round
      - not measured
      - not measured
    * - masq_route_09

@@ -173,8 +173,9 @@ Closed:
   stage's own report, the cause of the 26.2 ps setup miss); on that run's tree the round left no pin over the limit
   and setup at +2.67 ps at the global route. After the ECO stage's Vt repair, each macro clock buffer's Vt is
   swapped for its lead at FF on the extracted routed wires (the tag RAMs' 55.0, 53.3 and 50.4 ps became 46.2, 46.0
-  and 42.6 ps), and each net still over the slew limit gets a buffer halfway along its routed path, its split nets
-  alone routed again (that route had not finished on a masq database when it was stopped; see Open). As with the ECO stage's full path (run `base_route_06`), a database written from a session
+  and 42.6 ps). A step that buffers each net still over the slew limit halfway along its routed path and routes the
+  split nets alone (`ECO_STEPS += eco_rebuffer`) is in the flow but left out: its trial route ended with 275
+  markers, 138 of them shorts, nearly all on the split nets (see Open). As with the ECO stage's full path (run `base_route_06`), a database written from a session
   that has extracted its wires gave the detailed router violations everywhere (1.78 million by 30% of its first
   pass), so the new steps make their edits on clean copies and write before they extract.
 - CI in about 25 minutes: the function checks run beside synthesis and placement, then the placed database's checks
@@ -185,9 +186,9 @@ Closed:
 Open:
 - The bar of zero CUGR overflow before a detailed route is not met (204 in runs `base_route_11` and `base_route_12`), though the detailed
   route now ends clean. The remote groups are not held in place (design review rows G5 and F12).
-- The base's ECO stage repairs by Vt swaps only; its full path (buffers, resizing and rerouting) is not in the flow
-  (`runs/base_route_06.rst`). The masq revision's ECO steps add Vt swaps for the macro clock leads and buffers on
-  nets over the slew limit, whose split nets alone are routed again (run `masq_route_08`). The detailed router writes
+- The ECO stage repairs by Vt swaps only; its full path (buffers, resizing and rerouting) is not in the flow
+  (`runs/base_route_06.rst`). The masq revision adds Vt swaps for the macro clock leads; its step for buffers on
+  nets over the slew limit left 275 router markers in trial (run `masq_route_08`) and is off. The detailed router writes
   no database before its last pass, so a long route is capped by `DRT_END_ITERATION`.
 - The masq revision: its newest full sign-off (run `masq_route_07`, the current RTL with the masq patch, flow of
   commit `8b021fd` with the placement options that `mk/masq_place.mk` sets from commit `e38b666`) ends in SIGNOFF
@@ -200,9 +201,9 @@ Open:
   `base_route_12` and `base_route_13` (`make compare_pins`, all 1,285 pins), and its floorplan check, scan shift,
   reset check and SLVT share (8.5%) pass (`runs/masq_route_07.rst`, `signoff/pending`). The routing options of run
   `masq_route_08` answer each miss, tried on that run's databases: the global route's rounds left no pin over the
-  slew limit and setup at +2.67 ps there, and the lead step put the three tag RAM leads at 42.6 to 46.2 ps; the
-  route of the rebuffered nets had not finished when it was stopped (two restarts on DRT-1231 at pins no edit
-  touched, 536 violations in the third attempt's second pass). No masq build has run them from
+  slew limit and setup at +2.67 ps there, and the lead step put the three tag RAM leads at 42.6 to 46.2 ps. The
+  rebuffering step's route (two restarts on DRT-1231 at pins no edit touched) ended its passes with 275 markers on
+  the split nets and is off, so the eight pins 2% to 5% over may stay open. No masq build has run the options from
   synthesis to sign-off yet. The cause of the earlier masq routes' markers was the crowd under the middle channel's
   south mouth (runs `masq_route_04` to `masq_route_06`); a density cap there and the restore FIFO entries held beside
   it cleared it.
@@ -268,9 +269,10 @@ flow leaves them at their defaults. For the masq revision, `mk/masq_place.mk` se
 and `FIFO_HOLDOUT`, which cap the cell density under the middle channel's south mouth and hold the restore FIFO
 entries beside it (run `masq_route_07`), and `mk/masq_route.mk` gives its global route rounds of slew repair after
 the last incremental route (`flow/global_route_masq.tcl`, up to `GRT_SLEW_ROUNDS`) and, after the ECO stage's Vt
-repair, the steps `eco_lead` (macro clock leads by Vt swaps, within R10's window less `ECO_LEAD_MARGIN` ps),
-`eco_rebuffer` and `eco_rebuffer_route` (a buffer halfway along each net still over the slew limit), which keep
-`13_eco_vt.odb`, `13_eco_lead.odb` and `13_eco_rebuffered.odb` (run `masq_route_08`).
+repair, the step `eco_lead` (macro clock leads by Vt swaps, within R10's window less `ECO_LEAD_MARGIN` ps), which
+keeps `13_eco_vt.odb` and `13_eco_lead.odb`; `ECO_STEPS="eco_lead eco_rebuffer"` adds a buffer halfway along each
+net still over the slew limit and routes the split nets (`13_eco_rebuffered.odb`), which is off (run
+`masq_route_08`).
 `TRIAL_ADJUSTMENT` routes a trial with one share held back on M2 to M7 in place of the flow's shares by layer. Set `REVISION` to choose the revision. The full sign-off run is
 `signoff run signoff/recanati_sfp.toml -D revision=base`.
 
