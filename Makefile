@@ -41,11 +41,12 @@ COMMON_TCL = flow/common.tcl constraints/recanati_sfp_func.sdc
 # The masq revision's placement options are set in mk/masq_place.mk, so its global placement runs again when they
 # change.
 PLACE_OPTIONS = $(if $(filter masq,$(REVISION)),mk/masq_place.mk)
-# The masq revision's routing options (mk/masq_route.mk): its global route script and ECO_STEPS, which run after the
-# ECO stage's Vt repair. They join the fingerprints of those stages for that revision alone, so the base's are unchanged.
+# The masq revision's routing options: its global route script (mk/masq_route.mk) and ECO_STEPS (mk/masq_eco.mk), which
+# run after the ECO stage's Vt repair. They join the fingerprints of those stages for that revision alone, so the
+# base's are unchanged.
 ECO_STEPS ?=
 ROUTE_OPTIONS = $(if $(filter masq,$(REVISION)),mk/masq_route.mk flow/global_route_masq.tcl flow/slew_report.tcl)
-ECO_OPTIONS = $(if $(ECO_STEPS),mk/masq_route.mk flow/clock_tree.tcl flow/eco_lead.tcl flow/eco_rebuffer.tcl \
+ECO_OPTIONS = $(if $(ECO_STEPS),mk/masq_eco.mk flow/clock_tree.tcl flow/eco_lead.tcl flow/eco_rebuffer.tcl \
   flow/eco_rebuffer_route.tcl flow/slew_report.tcl)
 $(eval $(call fingerprint,synth,$(RTL_FILES) flow/config.mk $(DESIGN_JSON)))
 $(eval $(call fingerprint,floorplan,flow/$(FLOORPLAN_TCL).tcl $(COMMON_TCL)))

@@ -1551,7 +1551,7 @@ None of the FIFO entries' nets leaves the mouth, and they were 500 to 550 of the
 mouth fell from 50% to 20% of the area at detailed placement, and the global route's overflow from 798 to 621 (run
 masq_route_07). The base keeps its placement without them, since its route ends clean.
 
-The masq revision's routing adds three steps that the base does not need (``mk/masq_route.mk``; run
+The masq revision's routing adds two steps that the base does not need (``mk/masq_route.mk``, ``mk/masq_eco.mk``; run
 masq_route_08). The global route ends with up to two rounds of slew repair and incremental routing while its closing
 report lists a pin over the slew limit (``flow/global_route_masq.tcl``): in run masq_route_07 the stage's last
 incremental route, after its repairs, took strip data bit 79 round by the south edge, 374 um for 130 um between its

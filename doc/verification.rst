@@ -735,7 +735,7 @@ base_route_04, in build folders of their own (not kept):
 Without a trial the same database gave 86 swaps and no net without wires. The checks for added, removed and moved
 cells and for a pin whose shapes differ have not been seen to fail on a bad input.
 
-The masq revision's ECO steps (``mk/masq_route.mk``) carry checks of their own. ``flow/eco_lead.tcl`` stops when a
+The masq revision's ECO steps (``mk/masq_eco.mk``) carry checks of their own. ``flow/eco_lead.tcl`` stops when a
 macro clock pin is not on a net of its own buffer, when a swap on the clean copy changes a cell's size or a pin's
 shapes, and when a net loses its wires; ``flow/eco_rebuffer.tcl`` stops on a slew report line it cannot read, on a
 clock or port net over the limit, on wires that do not join a net's driver to a sink, and when no free span lies

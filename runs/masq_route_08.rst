@@ -4,7 +4,8 @@ Eighth pass of the masq revision: slew after the global route, macro clock lead 
 Run masq_route_07 (``runs/masq_route_07.rst``) was the first masq route to end with no router marker. Its sign-off
 missed setup by 26.2 ps at SS on three endpoints and the slew limit on ten pins at SS, and ``make clock_report`` put
 three tag RAM clock pins over design review R10's 50 ps lead at FF. This run reads the cause of each and puts a fix
-of each into the masq revision's flow (commit ``5b7ae25``, ``mk/masq_route.mk``), tried on run masq_route_07's own
+of each into the masq revision's flow (commit ``5b7ae25``, ``mk/masq_route.mk``; the ECO options moved to ``mk/masq_eco.mk`` in a later
+commit), tried on run masq_route_07's own
 databases (the current RTL with the masq patch, flow of commit ``8b021fd`` with the placement options of
 ``mk/masq_place.mk``, base outline from run base_route_12). The base's fingerprints are unchanged.
 

@@ -1,0 +1,14 @@
+# MASQ ECO OPTIONS
+# Run masq_route_07 left three tag RAM clock pins 50.4 to 55.0 ps ahead of their launching registers at the fast
+# corner (design review R10: 30 to 50). After the ECO stage's Vt repair, flow/eco_lead.tcl swaps each macro clock
+# buffer's Vt until the lead, measured on the extracted routed database, lies within the window less ECO_LEAD_MARGIN
+# ps at each end (run masq_route_08).
+# Eight more pins of that run stayed 2% to 5% over the slew limit after the ECO stage's Vt swaps, on three nets with
+# SLVT drivers. ECO_STEPS="eco_lead eco_rebuffer" puts a buffer (ECO_REBUFFER_CELL) halfway along the routed path of
+# each net still over the limit (flow/eco_rebuffer.tcl) and routes the split nets while every other net keeps its
+# wires (flow/eco_rebuffer_route.tcl). It is left out: in trial masq_route_08r that route ended its passes with 275
+# markers, 138 of them shorts, nearly all on the split nets.
+# The ECO stage's fingerprint covers this file, for the masq revision only.
+ECO_STEPS               = eco_lead
+export ECO_LEAD_MARGIN ?= 3.0
+export ECO_REBUFFER_CELL ?= BUFx6f_ASAP7_75t_SL

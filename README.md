@@ -167,7 +167,7 @@ Closed:
   run `base_route_14` (commit `0af961b`, 4 hours 37 minutes), the base half of the release build (`runs/base_route_14.rst`).
   The release build's masq half was started in the same checkout, moved to commit `5b7ae25`, whose base inputs have
   the same fingerprints, and was stopped during its detailed route; it and the pin comparison are open.
-- The masq revision's routing options (`mk/masq_route.mk`, run `masq_route_08`), from the causes read on run
+- The masq revision's routing options (`mk/masq_route.mk`, `mk/masq_eco.mk`, run `masq_route_08`), from the causes read on run
   `masq_route_07`'s databases: the global route ends with rounds of slew repair, since its last incremental route
   had taken strip data bit 79 374 um round by the south edge for 130 um between its pins (0.81 ns of slew in the
   stage's own report, the cause of the 26.2 ps setup miss); on that run's tree the round left no pin over the limit
@@ -210,7 +210,9 @@ Open:
 - Release 1.0 is not declared: the masq revision is not signed off. The release build's base half passed (run
   `base_route_14`); its masq half (run `masq_route_09`, the same checkout at commit `5b7ae25`) reproduced the trials'
   global route and was stopped during its detailed route, so it, the pin comparison and `signoff run ... --release`
-  are open. Run again in that checkout, `make signoff-revision REVISION=masq` takes it up from the detailed route.
+  are open. Run again in that checkout at the newest commit, `make signoff-revision REVISION=masq` takes it up from
+  the global route, whose fingerprint changed when the ECO options moved from `mk/masq_route.mk` to
+  `mk/masq_eco.mk`.
 - The mutant of a tag RAM write clock inverted survives, as `doc/verification.rst` explains.
 
 ## Use
@@ -268,8 +270,8 @@ changes the routed wires in the session, so that the detailed router finds viola
 flow leaves them at their defaults. For the masq revision, `mk/masq_place.mk` sets `MOUTH_BOX`, `MOUTH_BOX_DENSITY`
 and `FIFO_HOLDOUT`, which cap the cell density under the middle channel's south mouth and hold the restore FIFO
 entries beside it (run `masq_route_07`), and `mk/masq_route.mk` gives its global route rounds of slew repair after
-the last incremental route (`flow/global_route_masq.tcl`, up to `GRT_SLEW_ROUNDS`) and, after the ECO stage's Vt
-repair, the step `eco_lead` (macro clock leads by Vt swaps, within R10's window less `ECO_LEAD_MARGIN` ps), which
+the last incremental route (`flow/global_route_masq.tcl`, up to `GRT_SLEW_ROUNDS`), and `mk/masq_eco.mk`, after the
+ECO stage's Vt repair, the step `eco_lead` (macro clock leads by Vt swaps, within R10's window less `ECO_LEAD_MARGIN` ps), which
 keeps `13_eco_vt.odb` and `13_eco_lead.odb`; `ECO_STEPS="eco_lead eco_rebuffer"` adds a buffer halfway along each
 net still over the slew limit and routes the split nets (`13_eco_rebuffered.odb`), which is off (run
 `masq_route_08`).
