@@ -173,7 +173,17 @@ $(BUILD_DIR)/13_eco.odb: $(BUILD_DIR)/12_detail_route.odb $(FINGERPRINTS)/eco.sh
 	$(if $(ECO_STEPS),mv $(BUILD_DIR)/13_eco.odb $(BUILD_DIR)/13_eco_vt.odb)
 	$(if $(ECO_STEPS),$(call STAGE,eco_lead))
 	$(if $(filter eco_rebuffer,$(ECO_STEPS)),$(call STAGE,eco_rebuffer))
-	$(if $(ECO_STEPS),$(if $(filter eco_rebuffer,$(ECO_STEPS)),$(call STAGE,eco_rebuffer_route),cp $(BUILD_DIR)/13_eco_lead.odb $(BUILD_DIR)/13_eco.odb))
+	$(if $(ECO_STEPS),$(if $(filter eco_rebuffer,$(ECO_STEPS)),$(ECO_REBUFFER_ROUTE),cp $(BUILD_DIR)/13_eco_lead.odb $(BUILD_DIR)/13_eco.odb))
+
+# The rebuffered nets' route, in a new process for each attempt that a pin without an access point stopped (at most
+# six); flow/eco_rebuffer_route.tcl writes reports/13_eco_rebuffer_retry when it stops so.
+ECO_REBUFFER_ROUTE = rm -f $(BUILD_DIR)/reports/13_eco_rebuffer_takeoff.txt; \
+	for attempt in 1 2 3 4 5 6; do \
+	  rm -f $(BUILD_DIR)/reports/13_eco_rebuffer_retry; \
+	  $(OPENROAD) flow/eco_rebuffer_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_rebuffer_route_$$attempt.log; \
+	  rc=$${PIPESTATUS[0]}; \
+	  [ -f $(BUILD_DIR)/reports/13_eco_rebuffer_retry ] || exit $$rc; \
+	done; echo "ECO rebuffer route: still a pin without an access point after six attempts"; exit 1
 
 # REPORTS AND CHECKS
 # CI stops at global placement to stay near 20 minutes; the placed figures come from CHECK_STAGE=8_detail_place.

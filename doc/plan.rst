@@ -1559,8 +1559,10 @@ pins, and its own report showed 0.81 ns of slew that nothing repaired. After the
 clock buffer's Vt is swapped until its lead at FF, on the extracted routed wires, lies within 33 to 47 ps
 (``flow/eco_lead.tcl``): routing had moved the tag RAMs' leads from 39.7 to 44.2 ps at the tree to 50.4 to 55.0 ps.
 A step that puts a buffer halfway along the routed path of each net still over the slew limit and routes the split
-nets alone (``flow/eco_rebuffer.tcl``, ``flow/eco_rebuffer_route.tcl``) is left out, since its trial route ended with
-275 markers on the split nets.
+nets alone (``flow/eco_rebuffer.tcl``, ``flow/eco_rebuffer_route.tcl``) is left out, since its first trial route ended
+with 275 markers on the split nets; that trial gave both nets of a pair the old net's whole guides, and restarted the
+router in the same session, which keeps the stopped attempt's markers. Each net now gets guides on its own side of the
+old wires, and each restart runs in a new process (trials masq_route_08t and 08v, ``runs/masq_route_08.rst``).
 
 The links of ``channel_stage[2]`` run about 59 um, from the channel of B4 and B5 to the middle channel. On the final
 database of run base_route_10 their x1 drivers gave up to 0.324 ns of slew at the far pin at the slow corner, over the

@@ -759,4 +759,6 @@ moved from its buffer's output to that buffer's feed (``clock_trunk_1594_out``, 
    Error: eco_lead.tcl, 82 ECO lead: u_hcache_tag.u_tag_ram_0.u_sram/rclk is not on a net of its own buffer
 
 The other checks of the masq ECO steps (a swap that changes a cell's size or pins, a net that loses its wires, the
-rebuffering step's own stops) have not been seen to fail on a bad input.
+rebuffering step's own stops, among them the stop on a net whose wires hold a piece that its driver does not reach,
+and the route step's check that each net of ``reports/13_eco_rebuffer_takeoff.txt`` is a routed net of its input)
+have not been seen to fail on a bad input.

@@ -6,9 +6,13 @@
 # This step takes each net still over the slew limit at the slow corner after the ECO stage's swaps, finds on its
 # routed wires the point halfway along the path from the driver to the farthest sink, and puts a buffer
 # (ECO_REBUFFER_CELL, BUFx6f_ASAP7_75t_SL) in the free sites nearest that point. The sinks beyond the point move to a
-# new net from the buffer. The old net loses its wires; both nets take the old net's global route guides, with a stack
-# of guides at the buffer and at the split point and a path of guides between the two. flow/eco_rebuffer_route.tcl then
-# lays the two nets while every other net keeps its wires, and times the result.
+# new net from the buffer. The old net loses its wires and its global route guides; each of the two nets gets guides
+# on the global route cells that its part of the old wires runs through (the driver's side for the old net, the far
+# side for the new one), with a stack of guides at the buffer and at the split point and a path of guides between the
+# two. In trial masq_route_08r both nets took the old net's whole guides, and the detailed route ended with 275
+# markers, 138 of them shorts, nearly all where the two nets ran side by side in guides that had room for one wire
+# (trial masq_route_08s, the same database routed without a restart, had 336 markers at the end of its first pass).
+# flow/eco_rebuffer_route.tcl then lays the two nets while every other net keeps its wires, and times the result.
 # Reads 13_eco_lead.odb (flow/eco_lead.tcl), writes 13_eco_rebuffered.odb, reports/13_eco_rebuffer.txt and the nets to
 # route in reports/13_eco_rebuffer_nets.txt.
 source $::env(PROJECT_ROOT)/flow/common.tcl
@@ -267,6 +271,51 @@ proc gcell_box {x y} {
 }
 
 
+# GUIDES FROM ROUTED WIRES
+# A graph edge on one layer becomes one guide on the cells it runs through; an edge between layers (a via) becomes a
+# guide on each of the two layers at the via's cell. The guides take the global router's form: a wire guide names its
+# own layer, a via guide the layer at its other end.
+proc edge_guides {a b} {
+  lassign $a layer_a ax ay
+  lassign $b layer_b bx by
+  lassign [gcell_box $ax $ay] a1 a2 a3 a4
+  lassign [gcell_box $bx $by] b1 b2 b3 b4
+  if {$layer_a eq $layer_b} {
+    return [list [list $layer_a $layer_a [list [expr {min($a1, $b1)}] [expr {min($a2, $b2)}] \
+      [expr {max($a3, $b3)}] [expr {max($a4, $b4)}]]]]
+  }
+  return [list [list $layer_a $layer_b [list $a1 $a2 $a3 $a4]] [list $layer_b $layer_a [list $a1 $a2 $a3 $a4]]]
+}
+
+# Whether each node's path from the driver runs through a given node, as a dict of node to 0 or 1.
+proc nodes_beyond {distance previous through} {
+  set beyond [dict create]
+  dict for {node -} $distance {
+    set walk {}
+    set value 0
+    set current $node
+    while {1} {
+      if {[dict exists $beyond $current]} {
+        set value [dict get $beyond $current]
+        break
+      }
+      if {$current eq $through} {
+        set value 1
+        break
+      }
+      lappend walk $current
+      if {![dict exists $previous $current]} break
+      set current [dict get $previous $current]
+    }
+    foreach visited $walk {
+      dict set beyond $visited $value
+    }
+    dict set beyond $through 1
+  }
+  return $beyond
+}
+
+
 # THE SPLITS
 # Each net is read and its split chosen in this session, whose wires the extraction has read; the edits are then made
 # on a second copy of the input database that the extractor has not read, as the ECO stage makes its swaps
@@ -323,6 +372,44 @@ dict for {name net} $nets {
   set fraction [expr {$span > 0 ? ($half - [dict get $distance $before]) / $span : 0.0}]
   set split_x [expr {round($bx + $fraction * ($ax - $bx))}]
   set split_y [expr {round($by + $fraction * ($ay - $by))}]
+  # The old wires by side: edges with both ends beyond the split go to the new net, the split edge is cut at the
+  # split point, and every other edge stays with the old net.
+  set beyond [nodes_beyond $distance $previous $after]
+  set driver_guides {}
+  set far_guides {}
+  set split_node [list [lindex $before 0] $split_x $split_y]
+  dict for {node neighbours} $edges {
+    foreach edge $neighbours {
+      set other [lindex $edge 0]
+      if {[string compare $node $other] > 0} continue
+      if {![dict exists $beyond $node] || ![dict exists $beyond $other]} {
+        error "ECO rebuffer: the wires of net $name hold a piece that its driver does not reach"
+      }
+      if {($node eq $before && $other eq $after) || ($node eq $after && $other eq $before)} {
+        lappend driver_guides {*}[edge_guides $before $split_node]
+        lappend far_guides {*}[edge_guides $split_node $after]
+      } elseif {[dict get $beyond $node] && [dict get $beyond $other]} {
+        lappend far_guides {*}[edge_guides $node $other]
+      } else {
+        lappend driver_guides {*}[edge_guides $node $other]
+      }
+    }
+  }
+  # A stack from M1 to M3 at each pin's cell, on its net's side.
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set cell [gcell_box [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set pin_guides [list [list M1 M2 $cell] [list M2 M1 $cell] [list M2 M3 $cell] [list M3 M2 $cell]]
+    set side driver_guides
+    foreach sink $sinks {
+      if {[lindex $sink 0] eq $iterm && [dict get $beyond [lindex $sink 1]]} {
+        set side far_guides
+      }
+    }
+    lappend $side {*}$pin_guides
+  }
+  set driver_guides [lsort -unique $driver_guides]
+  set far_guides [lsort -unique $far_guides]
   # Sinks whose path from the driver passes through the edge move to the buffer.
   set moved {}
   set kept 0
@@ -346,7 +433,8 @@ dict for {name net} $nets {
   lassign [free_site_near $split_x $split_y [$buffer_master getWidth] $taken] left row_y orient
   lappend taken [list $left $row_y [expr {$left + [$buffer_master getWidth]}] [expr {$row_y + [$buffer_master getHeight]}]]
   incr count
-  lappend splits [list $name $count $left $row_y $orient $split_x $split_y $moved $kept [llength $sinks] $path_length]
+  lappend splits [list $name $count $left $row_y $orient $split_x $split_y $moved $kept [llength $sinks] $path_length \
+    $driver_guides $far_guides]
 }
 
 # THE EDITS, ON A SECOND COPY OF THE INPUT DATABASE
@@ -365,7 +453,7 @@ proc copy_guide {net layer via box} {
   odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0
 }
 foreach split $splits {
-  lassign $split name index left row_y orient split_x split_y moved kept sinks path_length
+  lassign $split name index left row_y orient split_x split_y moved kept sinks path_length driver_guides far_guides
   set net [$routed_block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     error "ECO rebuffer: net $name is not wired in the copy of $input"
@@ -381,12 +469,6 @@ foreach split $splits {
   }
   set new_net [odb::dbNet_create $routed_block "eco_rebuffer_net_$index"]
   $new_net setSigType SIGNAL
-  set guides {}
-  foreach guide [$net getGuides] {
-    set guide_box [$guide getBox]
-    lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
-      [list [$guide_box xMin] [$guide_box yMin] [$guide_box xMax] [$guide_box yMax]]]
-  }
   foreach sink $moved {
     lassign $sink inst_name mterm_name
     set iterm [[$routed_block findInst $inst_name] findITerm $mterm_name]
@@ -399,12 +481,17 @@ foreach split $splits {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $new_net
   odb::dbWire_destroy [$net getWire]
-  # Guides: the old net's for both, a stack at the buffer and at the split point, and a path between the two cells.
+  $net clearGuides
+  # Guides: each net's side of the old wires, a stack at the buffer and at the split point, and a path between the
+  # two cells.
   lassign [gcell_box [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] \
     g1x1 g1y1 g1x2 g1y2
   lassign [gcell_box $split_x $split_y] g2x1 g2y1 g2x2 g2y2
   set layers {M1 M2 M3 M4 M5 M6 M7}
-  foreach guide $guides {
+  foreach guide $driver_guides {
+    copy_guide $net {*}$guide
+  }
+  foreach guide $far_guides {
     copy_guide $new_net {*}$guide
   }
   foreach target [list $net $new_net] {

@@ -7,7 +7,10 @@
 # SLVT drivers. ECO_STEPS="eco_lead eco_rebuffer" puts a buffer (ECO_REBUFFER_CELL) halfway along the routed path of
 # each net still over the limit (flow/eco_rebuffer.tcl) and routes the split nets while every other net keeps its
 # wires (flow/eco_rebuffer_route.tcl). It is left out: in trial masq_route_08r that route ended its passes with 275
-# markers, 138 of them shorts, nearly all on the split nets.
+# markers, 138 of them shorts, nearly all on the split nets. Since then each net of a pair gets guides on its own side
+# of the old wires (8 markers after two passes in trial masq_route_08t), and a restart after DRT-1231 runs in a new
+# process, since one in the same session kept the stopped attempt's markers (runs/masq_route_08.rst); the step stays
+# out until a route of it has ended clean.
 # The ECO stage's fingerprint covers this file, for the masq revision only.
 ECO_STEPS               = eco_lead
 export ECO_LEAD_MARGIN ?= 3.0
