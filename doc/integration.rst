@@ -412,14 +412,15 @@ Open items
   database. Runs base_route_13 and base_route_14 repeated it from clean checkouts (commits ``144ba59`` and
   ``0af961b``, the latter the base half of the release build), each with SIGNOFF PASS and the same final DEF and
   netlist.
-* The masq revision's newest full sign-off (run masq_route_07, the current RTL with the masq patch) passes routing
-  with no router marker, LVS, DRC, IR and the frozen pins and outline, and misses setup by 26.2 ps at SS on three
-  endpoints and the slew limit on ten pins, eight of them 2% to 5% over and two on one strip data bit's net, which the
-  global route had taken 374 um round by the south edge; three tag RAM clock leads lie at 50.4 to 55.0 ps at FF. Each
-  is listed in ``signoff/pending``; its hand-off views were built from that final database, whose pins equal those of
-  runs base_route_12 and base_route_13. The masq flow now repairs slew after the global route's last incremental
-  route and sets the macro clock leads by Vt swaps on the routed database (run masq_route_08, tried on run
-  masq_route_07's databases); no masq build has run those steps from synthesis to sign-off yet.
+* The masq revision's newest build is the release build's masq half (run masq_route_09, commit ``8eb5186``, with the
+  global route's slew rounds and the macro clock lead step): routed with no router marker, setup +1.5 ps at SS and
+  hold +2.6 ps at FF in sign-off's reports, the three tag RAM clock leads at 44.5 to 46.7 ps at FF by the lead step's
+  own measure, and one slew pin over the limit at SS (``u_restore_inserter.payload_beat[123]`` D, 0.3285 ns against
+  0.32 ns), listed in ``signoff/pending``. Its sign-off run was stopped part way, after lock to sdc had ended (all
+  passing but ``electrical``, open on that pin, and ``slack``, whose only failing item was its stale pending row);
+  ir, gatesim, rtl, drc and mutants did not end, and the project's scripts did not run. Its views were built from
+  that final database; the frozen check passed against the base's final database of the same build. Run
+  masq_route_07's sign-off passed DRC, IR, gate-level simulation and mutants on the previous masq flow.
 * The current RTL keeps the SID address words and event counters outside the register file. A ring read of a SID
   address word or a counter then takes four ``core_clk`` cycles more inside the block, and the response may come one
   ``ring_clk`` cycle later by phase. No port, register or other timing at the boundary changes.

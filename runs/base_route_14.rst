@@ -14,7 +14,8 @@ setup +0.44 ps after the stage's repair) and trial masq_route_08g's slew round (
 slew limit, setup +2.67 ps, hold +5.21 ps), and its detailed route's first pass ended with 52,562 violations
 (masq_route_07: 51,703). It was stopped during that route, and the pin comparison has not run. Run again in the
 same checkout at a later commit, make takes it up from the global route, whose fingerprint covers
-``mk/masq_route.mk``: the ECO options left that file for ``mk/masq_eco.mk`` after this run.
+``mk/masq_route.mk``: the ECO options left that file for ``mk/masq_eco.mk`` after this run. It was so taken up at
+commit ``8eb5186`` (``runs/masq_route_09.rst``).
 
 Trials of run masq_route_08 ran beside it on four threads.
 

@@ -162,6 +162,55 @@ of this database was reached. The step is in the flow but left out of the masq r
    attempt 3, last pass:   Number of violations = 275
    ECO rebuffer route: round 1 takes the wires off 88 nets that markers name
 
+ECO: guides split at the buffer, and a new process for each restart (trials 08s, 08t, 08v)
+-----------------------------------------------------------------------------------------
+
+Two causes were tried apart, each on a copy of a database above, six threads:
+
+* ``masq_route_08s``: 08r's rebuffered database (both nets of each pair with the old net's whole guides), with the
+  wires of the two nets whose pins had stopped 08r's attempts (``net21521``, ``net9039``) taken off beforehand, so
+  that the route ran without a restart. Its first pass ended with 410 markers (138 by 30% of it, as in 08r), so the
+  restarts were not the first cause. It was stopped in its second pass.
+* ``masq_route_08t``: flow/eco_rebuffer.tcl as changed here, on 08e's database. The old net loses its guides as well
+  as its wires, and each net of a pair gets guides on the global route cells that its own part of the old wires runs
+  through: the old net the driver's side up to the split point, the buffer's new net the far side, both with the
+  stacks at the buffer and at the split point and the path between them, and a stack from M1 to M3 at each of its
+  pins. The same four nets were split at the same points. Routed in a process of its own with ``net21521`` and
+  ``net9039`` taken off beforehand and two passes (``-droute_end_iter 1``), it came to 386 markers after the first
+  pass and 8 after the second, all eight at ``eco_rebuffer_3``'s pins (107.8, 28.9) um, where
+  ``fifo_read_data[123]`` meets two read data wires of bank 2 on M2 to M4; 08r had 288 after its second pass.
+
+.. code-block:: text
+
+   masq_route_08t, one process, two passes (reports/route1_drc.rpt)
+   [INFO DRT-0199]   Number of violations = 386.
+   [INFO DRT-0199]   Number of violations = 8.
+   1 Short, 1 Metal Spacing, 6 Lef58EolKeepOut, all within 0.5 um of (108.2, 29.4) um
+
+The same 08t database routed by the step as it stood (restarts in one session) stopped on DRT-1231 at the same two
+pins as 08r, and its third attempt began its first pass at the 364 markers that the second attempt had counted when
+it stopped, and ended 64 passes at 365: a route started again in the same session keeps the stopped attempt's
+markers, which the passes that follow do not clear. 08r's third attempt had begun at its second's 275 in the same
+way. The step now stops on DRT-1231 after adding the pin's net to ``reports/13_eco_rebuffer_takeoff.txt``, and the
+Makefile runs it again in a new process (up to six attempts), which takes the wires off every net of that list before
+it routes.
+
+.. code-block:: text
+
+   masq_route_08t, restarts in one session (logs/eco_rebuffer_route_attempt_3.log)
+   attempt 2, first pass:  Completing 80% with 364 violations
+   [ERROR DRT-1231] Pin u_sid_table.address_word\[13\].value\[23\]$_DFF_P_/D does not have access point
+   attempt 3, first pass:  Completing 10% with 364 violations (at its start)
+   attempt 3:              Number of violations = 750, 372, 365, then 364 to the 64th pass
+
+``masq_route_08v`` ran the step as the Makefile now runs it on 08t's rebuffered database: each attempt that DRT-1231 stopped added its
+pin's net to the take-off list and the loop started a new process: attempt 1 stopped on
+``u_hcache_post.bank_stage[2].capture[0].whole.beat[245]`` D (``net21521``), attempt 2, which took that net's wires off
+first, on ``u_sid_table.address_word[13].value[23]`` D (``net9039``), and attempt 3, with both nets taken off, was in
+its second pass when the session ended and the trial was stopped; its first pass had ended with 386 markers, as
+08t's route in one process did. Each attempt spends about 25 minutes in pin access and the first pass at six
+threads beside the release build. The rebuffering step stays off until a route of it has ended clean.
+
 A database written from a session that has extracted its wires is no start for the detailed router. The first two
 tries of this step made their edits in the extracting session, or on a copy of a database that the first version of
 flow/eco_lead.tcl had written from its extracting session; the detailed router then reported 1,784,219 violations by

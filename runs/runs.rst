@@ -538,15 +538,29 @@ unless the stage says otherwise. Records of the runs that decided something are 
        them shorts; stopped in its first rip-up round
      - not measured
      - not measured
+   * - masq_route_08s, masq_route_08t, masq_route_08v
+     - 8806d73 with the masq patch
+     - trials of the rebuffering step's route on copies of 08r's and 08e's databases, six threads
+       (runs/masq_route_08.rst): 08s with the old whole guides and no restart; 08t with each net's guides on its own
+       side of the old wires, two passes in one process, and the route as it stood (restarts in one session); 08v
+       with the restarts in new processes, as the Makefile now runs it
+     - not timed
+     - not measured
+     - not measured
+     - as masq_route_07b
+     - 08s: 410 markers after the first pass (stopped); 08t: 386 after the first pass and 8 after the second, and,
+       with restarts in one session, 364 from the third attempt's start to its 64th pass; 08v: two new processes after DRT-1231 (``net21521``, ``net9039`` taken off), the third at 386 markers after its first pass, as 08t in one process, stopped in its second
+     - not measured
+     - not measured
    * - masq_route_09
      - 8806d73 with the masq patch
-     - the masq half of the release build, in the checkout of base_route_14 moved to 5b7ae25, eight threads;
-       synthesis to global route with the slew rounds, then the detailed route, stopped at the end of the session
-       (runs/base_route_14.rst)
-     - +2.67 at global route (+0.44 before the rounds)
+     - the masq half of the release build: started at 5b7ae25 in the checkout of base_route_14, stopped in its
+       detailed route, taken up at 8eb5186 from the global route with ``make signoff-revision REVISION=masq``, eight
+       threads; route, ECO, lead step, views and sign-off (runs/masq_route_09.rst)
+     - +1.52 after the ECO stage (-55.08 before it); +1.5 at sign-off (func, SS)
      - not measured
-     - +5.21 at global route
-     - 621 (wire, global route, before the rounds)
-     - 52,562 violations after the first pass of the detailed route; stopped in the route
+     - +2.6 at sign-off (FF)
+     - 621 (wire, global route, before the slew rounds)
+     - 0 router markers after the second rip-up round (1 after the route's passes, 2 after the first round); LVS and sign-off's routing pass; 1 slew pin over at SS; sign-off stopped part way
      - not measured
      - not measured

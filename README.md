@@ -24,30 +24,30 @@ database (see Status). The detailed route stage cleared the route's one last mar
 figure of those builds equals run `base_route_12`'s, whose final DEF and netlist they reproduce byte for byte
 (`runs/base_route_12.rst`, `runs/base_route_13.rst`, `runs/base_route_14.rst`); the figures below name run
 `base_route_12`, whose pictures are committed, and hold for all three. Run `base_route_11` is given for comparison.
-The masq revision's newest full run (`masq_route_07`, picture `runs/masq_route_07_layout.png`) is not signed off;
-its figures are in Status and in the table's Masq column, and run `masq_route_08` tried the fixes of its misses on
-its databases.
+The masq revision is not signed off. Its newest build is the release build's masq half (run `masq_route_09`, commit
+`8eb5186`), whose sign-off run was stopped part way by the end of a session; its figures are in the table's Masq
+column, with run `masq_route_07`'s (picture `runs/masq_route_07_layout.png`) where marked (07).
 
-| Target | Specification | Base (`base_route_12` to `base_route_14`) | Masq (`masq_route_07`) | `base_route_11` | `base_route_10` | First pass | Source |
+| Target | Specification | Base (`base_route_12` to `base_route_14`) | Masq (`masq_route_09`, its sign-off stopped part way; (07): run `masq_route_07`) | `base_route_11` | `base_route_10` | First pass | Source |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +5.1 ps worst setup slack at SS (func) | -26.2 ps at SS, 3 endpoints (miss) | +1.0 ps | +5.9 ps | -708 ps, 2,610 endpoints | signoff slack |
-| Hold | 8 ps uncertainty, at SS and FF | +4.2 ps (FF) | +1.7 ps | +3.8 ps | +4.7 ps | -105 ps, 1,460 endpoints | signoff slack |
-| Strip latency | at most 11 cycles | 10 cycles | 10 cycles | 10 | 10 | 10 | signoff bench |
-| Restore latency | at most 11 cycles | 9 cycles | 10 cycles | 9 | 9 | 9 | signoff bench |
-| Strip rate | 256 Gb/s | 256.0 Gb/s | 256 Gb/s | 256.0 | 256.0 | 256.0 | signoff bench |
-| Restore rate | 256 Gb/s | 256.0 Gb/s | 256 Gb/s | 256.0 | 256.0 | 256.0 | signoff bench |
-| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,784 cells after synthesis (sign-off's count), 60,668 in the final database with 1,435 tree cells and 1,248 hold buffers | 60,271 after synthesis; 69,561 in the final database with 1,639 tree cells and 1,467 hold buffers | 52,784; 60,353 | 52,784; 60,352 | 57,710 and 74,292 | signoff size, `make clock_report`, `make cell_mix` |
-| Starting utilization | 50% at 1.6:1 | 49.6% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); 56.4% routed | 56.7% at the floorplan in the base outline; 64.4% routed | 49.6%; 56.2% | 49.6%; 56.2% | 50.0% | `build/base/reports/outline.txt`, `make check` |
-| SLVT share | at most 35% of cells | 7.3% | 8.5% | 7.8% | 7.4% | 6.9% | `make cell_mix` |
-| Clock tree | core_clk skew at most 60 ps at SS, extracted | 33.9 ps at SS, 30.4 ps at FF; port registers within 11.6 ps of the mean at SS | 41.1 ps at SS, 37.4 ps at FF | 34.0 ps | 32.5 ps | 229 ps | `make clock_report CLOCK_STAGE=final` |
-| Port register skew | 5% of the period | within it (sign-off's `clocks` passes), 10.3 ps | within it (`clocks` passes), 14.2 ps | 10.7 ps | 15.6 ps | 66 ps | signoff clocks, `make clock_report` |
-| Clock pin slew | at most 60 ps at TT | 40.9 ps | 47.9 ps | 38.8 ps | 36.9 ps | 181 ps | `make clock_report` |
-| Macro clock lead | 30 to 50 ps at FF (R10) | 37.4 to 46.8 ps on all ten pins | 42.8 to 45.9 ps on seven pins; 50.4, 53.3, 55.0 ps on three tag RAM clocks (miss) | 37.2 to 47.9 ps | 27.7 ps on bank 3 (miss), 34.4 to 44.4 ps on the other nine |  | `make clock_report CLOCK_STAGE=final` |
-| Static IR drop | 3% per rail | 0.92% VDD, 0.74% VSS | passes (`ir`) | 0.92%, 0.74% | 0.92%, 0.74% | VSS 23.8% | signoff ir |
-| Routing | M2 to M7 signals, M8 and M9 power | no router marker (one after 64 passes, cleared by the resumed route); LVS with no short; DRC with no rule beyond a stock block's on the deck's 80 windows | no router marker after 22 passes; LVS clean; DRC passes | no marker after 8 passes | no marker after 9 passes, no short | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
-| Electrical | Liberty's and the SDC's limits, a buffer at each port | no slew, capacitance or port miss at any corner (worst slew 0.298 ns at SS); every port buffered | 10 slew pins at SS, worst 0.82 ns, on one net (miss) | 1 at SS, 0.3213 ns (a scan hop) | 1 at SS, 0.3241 ns (a read chain link) |  | signoff electrical |
-| Power |  | 79.2 mW on the workload (the macros' share is their stated power, an estimate) | 80.8 mW | 79.2 mW | 79.2 mW | 80.9 mW | signoff power |
-| Mutants | 26 of 30, and 14 of 20 in control | pass, 29 of 30 and 20 of 20; the mutant of a tag RAM write clock inverted survives | pass | pass | pass | 28 of 30, 20 of 20 | signoff mutants |
+| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +5.1 ps worst setup slack at SS (func) | +1.5 ps at SS (func), from sign-off's timing reports; the `slack` check's one failing item is the pending row that no miss needs any more | +1.0 ps | +5.9 ps | -708 ps, 2,610 endpoints | signoff slack |
+| Hold | 8 ps uncertainty, at SS and FF | +4.2 ps (FF) | +2.6 ps (FF) | +3.8 ps | +4.7 ps | -105 ps, 1,460 endpoints | signoff slack |
+| Strip latency | at most 11 cycles | 10 cycles | `bench` passes; 10 cycles (07) | 10 | 10 | 10 | signoff bench |
+| Restore latency | at most 11 cycles | 9 cycles | `bench` passes; 10 cycles (07) | 9 | 9 | 9 | signoff bench |
+| Strip rate | 256 Gb/s | 256.0 Gb/s | `bench` passes; 256 Gb/s (07) | 256.0 | 256.0 | 256.0 | signoff bench |
+| Restore rate | 256 Gb/s | 256.0 Gb/s | `bench` passes; 256 Gb/s (07) | 256.0 | 256.0 | 256.0 | signoff bench |
+| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,784 cells after synthesis (sign-off's count), 60,668 in the final database with 1,435 tree cells and 1,248 hold buffers | `size` passes; 60,271 after synthesis, 69,561 in the final database (07) | 52,784; 60,353 | 52,784; 60,352 | 57,710 and 74,292 | signoff size, `make clock_report`, `make cell_mix` |
+| Starting utilization | 50% at 1.6:1 | 49.6% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); 56.4% routed | 56.7% at the floorplan in the base outline; 64.4% routed (07) | 49.6%; 56.2% | 49.6%; 56.2% | 50.0% | `build/base/reports/outline.txt`, `make check` |
+| SLVT share | at most 35% of cells | 7.3% | 8.5% (07) | 7.8% | 7.4% | 6.9% | `make cell_mix` |
+| Clock tree | core_clk skew at most 60 ps at SS, extracted | 33.9 ps at SS, 30.4 ps at FF; port registers within 11.6 ps of the mean at SS | 41.1 ps at SS, 37.4 ps at FF (07) | 34.0 ps | 32.5 ps | 229 ps | `make clock_report CLOCK_STAGE=final` |
+| Port register skew | 5% of the period | within it (sign-off's `clocks` passes), 10.3 ps | within it (`clocks` passes), 14.2 ps (07) | 10.7 ps | 15.6 ps | 66 ps | signoff clocks, `make clock_report` |
+| Clock pin slew | at most 60 ps at TT | 40.9 ps | 47.9 ps (07) | 38.8 ps | 36.9 ps | 181 ps | `make clock_report` |
+| Macro clock lead | 30 to 50 ps at FF (R10) | 37.4 to 46.8 ps on all ten pins | 41.9 to 46.7 ps on all ten pins after the lead step (its own report, measured as `make clock_report` measures; the script has not run on this build); 50.4 to 55.0 ps on three tag RAM clocks (07, miss) | 37.2 to 47.9 ps | 27.7 ps on bank 3 (miss), 34.4 to 44.4 ps on the other nine |  | `make clock_report CLOCK_STAGE=final` |
+| Static IR drop | 3% per rail | 0.92% VDD, 0.74% VSS | passes (`ir`) (07) | 0.92%, 0.74% | 0.92%, 0.74% | VSS 23.8% | signoff ir |
+| Routing | M2 to M7 signals, M8 and M9 power | no router marker (one after 64 passes, cleared by the resumed route); LVS with no short; DRC with no rule beyond a stock block's on the deck's 80 windows | no router marker after the detailed route's second rip-up round; LVS passes; DRC not reached (passes in 07) | no marker after 8 passes | no marker after 9 passes, no short | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
+| Electrical | Liberty's and the SDC's limits, a buffer at each port | no slew, capacitance or port miss at any corner (worst slew 0.298 ns at SS); every port buffered | 1 slew pin at SS, 0.3285 ns at `payload_beat[123]` (miss) | 1 at SS, 0.3213 ns (a scan hop) | 1 at SS, 0.3241 ns (a read chain link) |  | signoff electrical |
+| Power |  | 79.2 mW on the workload (the macros' share is their stated power, an estimate) | 80.8 mW (07) | 79.2 mW | 79.2 mW | 80.9 mW | signoff power |
+| Mutants | 26 of 30, and 14 of 20 in control | pass, 29 of 30 and 20 of 20; the mutant of a tag RAM write clock inverted survives | pass (07) | pass | pass | 28 of 30, 20 of 20 | signoff mutants |
 | Coverage | 90% of lines and branches | pass, no exclusion (99.4%, 99.2%) | pass | pass | pass | 99.4%, 99.2% | signoff coverage |
 
 On the final database of run `base_route_12` the project's scripts pass: `scripts/scan_shift` (16 chains, 16,292 scan
@@ -110,7 +110,7 @@ the routing congestion of `base_route_01` and the global-route trials (bank-side
 reads, no posted buffer), the `header_pairs` run (a third header capture slot), and the router's patch above banks 2
 and 3 (the static row register kept as a copy at each pin channel, `runs/base_regs_01.rst`, design review rows P1 to
 P7; the SID address words and event counters kept outside the register file, `runs/base_sid_01.rst`, rows G1 to G7
-and F1 to F15). Runs `base_route_07` to `base_route_14` and `masq_route_04` to `masq_route_08` are of the current RTL (`8806d73`);
+and F1 to F15). Runs `base_route_07` to `base_route_14` and `masq_route_04` to `masq_route_09` are of the current RTL (`8806d73`);
 `masq_route_02` is of the RTL before the last two changes (`5922ca4`).
 
 Closed:
@@ -165,8 +165,8 @@ Closed:
   base half has run in full from clean checkouts twice, each ending in SIGNOFF PASS with the project's scripts
   passing and a final DEF and netlist identical to run `base_route_12`'s: run `base_route_13` (commit `144ba59`) and
   run `base_route_14` (commit `0af961b`, 4 hours 37 minutes), the base half of the release build (`runs/base_route_14.rst`).
-  The release build's masq half was started in the same checkout, moved to commit `5b7ae25`, whose base inputs have
-  the same fingerprints, and was stopped during its detailed route; it and the pin comparison are open.
+  The release build's masq half ran in the same checkout, moved to commits `5b7ae25` and `8eb5186`, whose base
+  inputs have the same fingerprints (run `masq_route_09`); it is not signed off (see Open).
 - The masq revision's routing options (`mk/masq_route.mk`, `mk/masq_eco.mk`, run `masq_route_08`), from the causes read on run
   `masq_route_07`'s databases: the global route ends with rounds of slew repair, since its last incremental route
   had taken strip data bit 79 374 um round by the south edge for 130 um between its pins (0.81 ns of slew in the
@@ -174,8 +174,7 @@ Closed:
   and setup at +2.67 ps at the global route. After the ECO stage's Vt repair, each macro clock buffer's Vt is
   swapped for its lead at FF on the extracted routed wires (the tag RAMs' 55.0, 53.3 and 50.4 ps became 46.2, 46.0
   and 42.6 ps). A step that buffers each net still over the slew limit halfway along its routed path and routes the
-  split nets alone (`ECO_STEPS += eco_rebuffer`) is in the flow but left out: its trial route ended with 275
-  markers, 138 of them shorts, nearly all on the split nets (see Open). As with the ECO stage's full path (run `base_route_06`), a database written from a session
+  split nets alone (`ECO_STEPS += eco_rebuffer`) is in the flow but left out (see Open). As with the ECO stage's full path (run `base_route_06`), a database written from a session
   that has extracted its wires gave the detailed router violations everywhere (1.78 million by 30% of its first
   pass), so the new steps make their edits on clean copies and write before they extract.
 - CI in about 25 minutes: the function checks run beside synthesis and placement, then the placed database's checks
@@ -188,31 +187,34 @@ Open:
   route now ends clean. The remote groups are not held in place (design review rows G5 and F12).
 - The ECO stage repairs by Vt swaps only; its full path (buffers, resizing and rerouting) is not in the flow
   (`runs/base_route_06.rst`). The masq revision adds Vt swaps for the macro clock leads; its step for buffers on
-  nets over the slew limit left 275 router markers in trial (run `masq_route_08`) and is off. The detailed router writes
+  nets over the slew limit is off (below). The detailed router writes
   no database before its last pass, so a long route is capped by `DRT_END_ITERATION`.
-- The masq revision: its newest full sign-off (run `masq_route_07`, the current RTL with the masq patch, flow of
-  commit `8b021fd` with the placement options that `mk/masq_place.mk` sets from commit `e38b666`) ends in SIGNOFF
-  FAIL with 25 checks passing, routing (no marker after 22 passes, the first masq route to end clean), LVS, DRC, IR,
-  `frozen`, gate-level simulation, bench (10 and 10 cycles, 256 Gb/s both ways), coverage and mutants among them. It
-  misses setup by 26.2 ps at SS on 3 endpoints and has 10 slew pins over the limit at SS: two (0.82 ns) at bit 79 of
-  the strip path's rotator output and hash registers, whose net the global route took 374 um round by the south
-  edge, and eight 2% to 5% over on three nets with SLVT drivers. `make clock_report` puts three tag RAM clock leads at
-  50.4 to 55.0 ps at FF, over design review R10's 50 ps. Its pins equal those of the base's final databases of runs
-  `base_route_12` and `base_route_13` (`make compare_pins`, all 1,285 pins), and its floorplan check, scan shift,
-  reset check and SLVT share (8.5%) pass (`runs/masq_route_07.rst`, `signoff/pending`). The routing options of run
-  `masq_route_08` answer each miss, tried on that run's databases: the global route's rounds left no pin over the
-  slew limit and setup at +2.67 ps there, and the lead step put the three tag RAM leads at 42.6 to 46.2 ps. The
-  rebuffering step's route (two restarts on DRT-1231 at pins no edit touched) ended its passes with 275 markers on
-  the split nets and is off, so the eight pins 2% to 5% over may stay open. No masq build has run the options from
-  synthesis to sign-off yet. The cause of the earlier masq routes' markers was the crowd under the middle channel's
-  south mouth (runs `masq_route_04` to `masq_route_06`); a density cap there and the restore FIFO entries held beside
-  it cleared it.
-- Release 1.0 is not declared: the masq revision is not signed off. The release build's base half passed (run
-  `base_route_14`); its masq half (run `masq_route_09`, the same checkout at commit `5b7ae25`) reproduced the trials'
-  global route and was stopped during its detailed route, so it, the pin comparison and `signoff run ... --release`
-  are open. Run again in that checkout at the newest commit, `make signoff-revision REVISION=masq` takes it up from
-  the global route, whose fingerprint changed when the ECO options moved from `mk/masq_route.mk` to
-  `mk/masq_eco.mk`.
+- The masq revision is not signed off. Its newest build is the release build's masq half (run `masq_route_09`,
+  `runs/masq_route_09.rst`: the checkout of run `base_route_14`, taken up at commit `8eb5186` from the global route,
+  eight threads). With the routing options of run `masq_route_08` the global route's slew round left no pin over the
+  limit (setup +2.67 ps, hold +5.21 ps), the detailed route ended with no marker after its second rip-up round, the
+  ECO stage's Vt repair took setup from -55.08 ps to +1.52 ps (hold +2.63 ps), and the lead step put the three tag RAM
+  clock leads at 45.7, 44.5 and 46.7 ps at FF (54.3, 51.8 and 49.6 before). One pin stays over the slew limit at SS:
+  `u_restore_inserter.payload_beat[123]` D at 328.5 ps against 320 ps, at the end of `fifo_read_data[123]`, whose
+  `OR4x1_ASAP7_75t_SL` driver is already the fastest flavour (the same net was 2% to 5% over in run `masq_route_07`).
+  Its sign-off run (`signoff run ... -D revision=masq --record -j 4` inside `make signoff-revision`) was stopped part
+  way by the end of the session: lock, placement, grid, size, design, structure, `frozen` (pins and outline against
+  the base's final database), equiv, crossings, LVS, parasitics, corners, macros, bench, coverage, power, routing,
+  exceptions, constrained, clocks and sdc had passed (ir, gatesim, rtl, drc and mutants had not ended); `electrical` was open on that one pin; `slack` failed only on its pending row, since setup (+1.5 ps at
+  SS) and hold (+2.6 ps at FF) are met at every corner, and the row is removed. The other checks, the project's
+  scripts and the pin comparison of `make signoff` did not run on this build.
+  The step that buffers such a net halfway along its routed path (`ECO_STEPS += eco_rebuffer`) is off: its first
+  trial route ended with 275 markers; since then each net of a pair gets guides on its own side of the old wires
+  (8 markers after two passes in trial `masq_route_08t`, all at the buffer on `fifo_read_data[123]`) and each restart
+  after DRT-1231 runs in a new process, since a restart in the same session kept the stopped attempt's markers
+  (`runs/masq_route_08.rst`). In trial `masq_route_08v` the Makefile's loop started new processes after two DRT-1231 stops, and its third attempt ended its first pass at 386 markers, as the one-process route of `masq_route_08t` did, and was stopped in its second. No masq build has run that step. The cause of the earlier masq routes'
+  markers was the crowd under the middle channel's south mouth (runs `masq_route_04` to `masq_route_06`); a density
+  cap there and the restore FIFO entries held beside it cleared it.
+- The detailed route stage's own restarts after DRT-1231 (`flow/route_retry.tcl`, base and masq) still run in the
+  same session. In run `masq_route_09` the first rip-up round so restarted stayed at 2 markers from its fourth pass
+  to its last, and the second round, in a session of its own, cleared them; the base's routes have ended clean.
+- Release 1.0 is not declared: the masq revision is not signed off, so the pin comparison of the release build and
+  `signoff run ... --release` have not run. The release build's base half passed (run `base_route_14`).
 - The mutant of a tag RAM write clock inverted survives, as `doc/verification.rst` explains.
 
 ## Use
