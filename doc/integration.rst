@@ -417,8 +417,8 @@ Open items
   hold +2.6 ps at FF in sign-off's reports, the three tag RAM clock leads at 44.5 to 46.7 ps at FF by the lead step's
   own measure, and one slew pin over the limit at SS (``u_restore_inserter.payload_beat[123]`` D, 0.3285 ns against
   0.32 ns), listed in ``signoff/pending``. Its sign-off run was stopped part way, after lock to sdc had ended (all
-  passing but ``electrical``, open on that pin, and ``slack``, whose only failing item was its stale pending row);
-  ir, gatesim, rtl, drc and mutants did not end, and the project's scripts did not run. Its views were built from
+  passing but ``electrical``, open on that pin, and ``slack``, whose only failing item was its stale pending row) and
+  ir had passed; gatesim, rtl, drc and mutants did not end, and the project's scripts did not run. Its views were built from
   that final database; the frozen check passed against the base's final database of the same build. Run
   masq_route_07's sign-off passed DRC, IR, gate-level simulation and mutants on the previous masq flow.
 * The current RTL keeps the SID address words and event counters outside the register file. A ring read of a SID

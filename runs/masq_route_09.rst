@@ -128,7 +128,7 @@ The least slack in sign-off's own reports (``timing/MODE/CORNER/setup.rpt`` and 
 Setup and hold are met at every corner; the ``slack`` check fails only on its pending row, which this run no longer
 needs and which is removed from ``signoff/pending``. The electrical miss stays listed there with its figure.
 
-By 10:52 six more had ended:
+By 11:01 seven more had ended:
 
 .. code-block:: text
 
@@ -138,8 +138,9 @@ By 10:52 six more had ended:
    PASS  constrained  19 of 19 items passed, 2864 s
    PASS  clocks       16 of 16 items passed, 2864 s
    PASS  sdc          23 of 23 items passed, 2866 s
+   PASS  ir           2 of 2 items passed, 2979 s
 
-The checks ir, gatesim, rtl, drc and mutants were still running when the session ended, and the run was stopped
+The checks gatesim, rtl, drc and mutants were still running when the session ended, and the run was stopped
 there.
 
 Open

@@ -43,7 +43,7 @@ column, with run `masq_route_07`'s (picture `runs/masq_route_07_layout.png`) whe
 | Port register skew | 5% of the period | within it (sign-off's `clocks` passes), 10.3 ps | within it (`clocks` passes), 14.2 ps (07) | 10.7 ps | 15.6 ps | 66 ps | signoff clocks, `make clock_report` |
 | Clock pin slew | at most 60 ps at TT | 40.9 ps | 47.9 ps (07) | 38.8 ps | 36.9 ps | 181 ps | `make clock_report` |
 | Macro clock lead | 30 to 50 ps at FF (R10) | 37.4 to 46.8 ps on all ten pins | 41.9 to 46.7 ps on all ten pins after the lead step (its own report, measured as `make clock_report` measures; the script has not run on this build); 50.4 to 55.0 ps on three tag RAM clocks (07, miss) | 37.2 to 47.9 ps | 27.7 ps on bank 3 (miss), 34.4 to 44.4 ps on the other nine |  | `make clock_report CLOCK_STAGE=final` |
-| Static IR drop | 3% per rail | 0.92% VDD, 0.74% VSS | passes (`ir`) (07) | 0.92%, 0.74% | 0.92%, 0.74% | VSS 23.8% | signoff ir |
+| Static IR drop | 3% per rail | 0.92% VDD, 0.74% VSS | passes (`ir`) | 0.92%, 0.74% | 0.92%, 0.74% | VSS 23.8% | signoff ir |
 | Routing | M2 to M7 signals, M8 and M9 power | no router marker (one after 64 passes, cleared by the resumed route); LVS with no short; DRC with no rule beyond a stock block's on the deck's 80 windows | no router marker after the detailed route's second rip-up round; LVS passes; DRC not reached (passes in 07) | no marker after 8 passes | no marker after 9 passes, no short | 17,571 markers, 823 shorts | signoff routing, drc, lvs |
 | Electrical | Liberty's and the SDC's limits, a buffer at each port | no slew, capacitance or port miss at any corner (worst slew 0.298 ns at SS); every port buffered | 1 slew pin at SS, 0.3285 ns at `payload_beat[123]` (miss) | 1 at SS, 0.3213 ns (a scan hop) | 1 at SS, 0.3241 ns (a read chain link) |  | signoff electrical |
 | Power |  | 79.2 mW on the workload (the macros' share is their stated power, an estimate) | 80.8 mW (07) | 79.2 mW | 79.2 mW | 80.9 mW | signoff power |
@@ -200,7 +200,7 @@ Open:
   Its sign-off run (`signoff run ... -D revision=masq --record -j 4` inside `make signoff-revision`) was stopped part
   way by the end of the session: lock, placement, grid, size, design, structure, `frozen` (pins and outline against
   the base's final database), equiv, crossings, LVS, parasitics, corners, macros, bench, coverage, power, routing,
-  exceptions, constrained, clocks and sdc had passed (ir, gatesim, rtl, drc and mutants had not ended); `electrical` was open on that one pin; `slack` failed only on its pending row, since setup (+1.5 ps at
+  exceptions, constrained, clocks, sdc and ir had passed (gatesim, rtl, drc and mutants had not ended); `electrical` was open on that one pin; `slack` failed only on its pending row, since setup (+1.5 ps at
   SS) and hold (+2.6 ps at FF) are met at every corner, and the row is removed. The other checks, the project's
   scripts and the pin comparison of `make signoff` did not run on this build.
   The step that buffers such a net halfway along its routed path (`ECO_STEPS += eco_rebuffer`) is off: its first
