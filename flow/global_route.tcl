@@ -1,6 +1,9 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 read_stage 10_cts_repair both
 set ::clock_tree_built 1
+# The barred-cell list is a setting of the session, not of the database: it is set here, for both corners' libraries,
+# and holds for every repair of this stage and of the masq revision's slew rounds (flow/global_route_masq.tcl).
+set_dont_use_cells
 read_constraints func
 set_parasitics
 set_propagated_clock [all_clocks]
@@ -95,11 +98,9 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
     }
   }
   repair_setup -setup_margin 5 -repair_tns 100 -max_passes 5
-  set_dont_use_cells
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 25
   set_case_analysis 0 [get_ports scan_en]
-  reset_dont_use
   repair_setup -setup_margin 0 -skip_buffer_removal -max_passes 3
 
   # INCREMENTAL ROUTE OF THE REPAIRED NETS

@@ -54,9 +54,9 @@ module rsfp_ring_node (
   end
 
   // INPUT RUN TRACKING
-  // Runs are tracked in reset too, because the synchronized reset ends two cycles after the pin. A request to this
-  // node that starts in that tail is kept and carried out when it completes after the release. A run to be
-  // forwarded that starts in reset is discarded whole, so no partial frame leaves the node.
+  // Runs are tracked in reset too, because the synchronized reset ends two cycles after the pin. A run that starts
+  // while the synchronized reset is asserted, to this node or to be forwarded, is discarded whole: no request taken
+  // in reset is carried out, and no partial frame leaves the node.
   reg  [3:0]  node_id;
   reg         previous_in_valid;
   reg  [1:0]  run_class;
@@ -65,7 +65,7 @@ module rsfp_ring_node (
 
   wire        run_start = input_valid & ~previous_in_valid;
   wire        for_this_node = ~input_data[31] & (input_data[27:24] == node_id);
-  wire        start_class_take = for_this_node & (state == STATE_IDLE);
+  wire        start_class_take = for_this_node & (state == STATE_IDLE) & ~rst;
   wire [1:0]  start_class = for_this_node ? (start_class_take ? RUN_TAKE : RUN_DISCARD) : (rst ? RUN_DISCARD : RUN_FORWARD);
   wire [1:0]  word_class = run_start ? start_class : run_class;
   wire        forward_valid = input_valid & (word_class == RUN_FORWARD);

@@ -91,9 +91,10 @@ module rsfp_strip_aligner (
   wire packet_open_next = port_accept ? ~net_rx_tlast : packet_open;
   wire discard_next = discard & ~(port_accept & net_rx_tlast);
   wire skid_room_next = consume_ready | ~input_valid | (skid_in_ready & ~skid_in_valid);
-  wire input_ready_next = cache_ready & ((packet_open_next & ~discard_next) | strip_open) & skid_room_next;
+  wire input_ready_next = cache_ready & (packet_open_next | strip_open) & skid_room_next;
 
-  // Only a reset of both domains clears the packet-open bit, so a tail cut off by a core reset is discarded.
+  // Only a reset of both domains clears the packet-open bit, so the tail of a packet cut off by a core reset is taken
+  // once the cache is clear, whether or not the input is open in CONTROL, and discarded.
   always @(posedge clk) begin
     if (input_state_rst) begin
       packet_open <= 1'b0;
