@@ -32,3 +32,21 @@ signoff-revision:
 	$(call signoff_step,check,$(MAKE) check CHECK_STAGE=13_eco)
 	$(call signoff_step,clock_report,$(MAKE) clock_report CLOCK_STAGE=final CLOCK_SPEF=$(VIEWS_DIR)/recanati_sfp_slow.spef)
 	$(call signoff_step,cell_mix,$(MAKE) cell_mix CELL_MIX_STAGE=final)
+	$(call signoff_step,barred,$(MAKE) barred BARRED_STAGE=final)
+
+# BARRED CELLS
+# Instances of the barred masters (DONT_USE) in a stage's database: make barred BARRED_STAGE=final
+.PHONY: barred barred-fault
+BARRED_STAGE ?= final
+barred: $(BUILD_DIR)/$(BARRED_STAGE).odb
+	BARRED_DATABASE=$< $(OPENROAD) scripts/check_barred.tcl
+
+# The check must fail on a copy with one inverter of a barred master
+barred-fault: $(BUILD_DIR)/$(BARRED_STAGE).odb
+	@mkdir -p build/scan/$(REVISION)
+	FAULT_INPUT=$< FAULT_OUTPUT=build/scan/$(REVISION)/fault_barred.odb $(OPENROAD) tests/cases/barred_fault.tcl
+	@if BARRED_DATABASE=build/scan/$(REVISION)/fault_barred.odb $(OPENROAD) scripts/check_barred.tcl \
+	    > build/scan/$(REVISION)/fault_barred.log 2>&1 || ! grep -q "BARRED CELLS FAIL: 1 of" build/scan/$(REVISION)/fault_barred.log; then \
+	  echo "FAIL barred-fault: the swapped inverter was not found, see build/scan/$(REVISION)/fault_barred.log"; exit 1; \
+	fi; \
+	echo "barred-fault: the swapped inverter was found"
