@@ -251,9 +251,10 @@ units, and the Murphi models in their latest ``make model`` and ``make model-mut
        Once that flow is learned, ``END`` leaves two valid ways with one key. A static lookup can then get the
        learned header, and a dynamic lookup gets the static header while the interface's ``STATIC_IFACE`` bit is
        still clear.
-     - The tag compare includes the pinned bit. A static lookup matches only pinned entries, and a dynamic lookup
-       and a learn match only unpinned ones. Adopted in the interface note and the RTL, where the restore lookup
-       passes the static-key flag to the tag compare.
+     - The lookup compare includes the pinned bit. A static lookup matches only pinned entries and a dynamic lookup
+       only unpinned ones. A learn updates only a dynamic entry and is dropped when its key equals a static
+       entry's. Adopted in the interface note and the RTL, where the restore lookup passes the static-key flag to
+       the tag compare.
      - Murphi messages model, done, as for M1. Cache unit bench, done. Testbench run ``headers`` (scenario C3), done.
    * - M4
      - low

@@ -139,15 +139,17 @@ while either reset is asserted, because each reset is synchronized in its own cl
      - Outcome seen at the ports
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - Both ``tready`` outputs go to 0 within three ``core_clk`` cycles of the pin falling, because the reset passes
-       a two-flop synchronizer, one cycle before the logic behind them enters reset, and both outputs go idle. A beat
-       accepted before that counts in the input's packet state as usual. Counters, registers and the header cache are cleared. The ring answers every access with
-       status 1 until the cache has been cleared, 128 cycles after the release.
+     - Both ``tready`` outputs go to 0 within three ``core_clk`` cycles of the pin falling, because the reset passes a
+       two-flop synchronizer, one cycle before the logic behind them enters reset, and both outputs go idle. A beat
+       accepted before that counts in the input's packet state as usual. Counters, registers and the header cache are
+       cleared. The ring answers every access with status 1 until the cache has been cleared, 128 cycles after the
+       release.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - ``ring_out_valid`` is 0 and arriving frames are lost. Traffic and registers are not affected. The first
-       frame taken after the reset is one whose first word is on the pins at the third ``ring_clk`` edge after
-       ``ring_rst_n`` rises, or later.
+     - ``ring_out_valid`` is 0. Traffic and registers are not affected. A frame whose first word is on the pins
+       while ``ring_rst_n`` is low, or at the first ``ring_clk`` edge after it rises, is lost. One at the second
+       edge is taken, or lost when the rise falls inside the synchronizer's setup window at the first edge, so the
+       master waits for its answer or a time-out before the next request. One at the third edge or later is taken.
    * - both
      - both of the above, low together for at least 8 ``core_clk`` cycles
      - As both alone, and each input forgets whether a packet was open.

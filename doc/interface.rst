@@ -97,7 +97,9 @@ All four streams follow AXI4-Stream. A beat moves in a cycle in which ``tvalid``
 the wire. Every beat but the last of a packet has ``tkeep`` all ones. The last beat has ``tlast`` set and a
 ``tkeep`` of ones from bit 0 up, with at least one byte. The outputs keep these rules, hold ``tdata``, ``tkeep``,
 ``tlast`` and ``tuser`` stable while ``tvalid`` is 1 and ``tready`` is 0, and never lower ``tvalid`` before the
-handshake. ``tuser`` is the service interface ID (0 to 63) and is the same on every beat of a packet.
+handshake. ``tuser`` is the service interface ID (0 to 63) and is the same on every beat of a packet. A byte that a
+rule, the flow hash or a length field reads past the end of a packet is taken as 0, whatever ``tdata`` holds where
+``tkeep`` is 0.
 
 A packet on ``net_rx`` starts with its outer IPv6 header. There is no layer 2 header on any stream.
 
@@ -149,10 +151,12 @@ two changes: Segments Left is decremented, and the destination address is replac
 segment at byte ``48 + 16 x (SL - 1)``, where SL is the received Segments Left. The key is the SID's interface and
 the flow hash of the inner packet (see Flow hash). A learn does one of the following:
 
-* the key is already valid in the set: the header is written in place (``LEARN_UPDATE``);
+* a dynamic entry of the set holds the key and no static entry does: the header is written in place
+  (``LEARN_UPDATE``);
 * otherwise it is written into a free way, or, with both ways valid, into the least recently used way
   (``LEARN_NEW``);
-* both ways of the set are pinned or reserved, or the key matches a pinned way: dropped (``LEARN_DROP_PINNED``);
+* both ways of the set are pinned or reserved, or the key equals the key of a pinned way (a flow of interface ``i``
+  whose hash is ``i``): dropped (``LEARN_DROP_PINNED``);
 * its write meets a restore read of a bank that it needs in the same cycle: dropped whole (``LEARN_DROP_BANK``);
 * the chosen way is held by a restore still reading it, or the set's tag was written by another operation between
   the learn's tag read and its write: dropped (``LEARN_DROP_HELD``).
@@ -168,9 +172,10 @@ Lookup
 A packet on ``svc_rx`` is looked up with the key of its ``tuser`` interface. When the interface's bit in
 ``STATIC_IFACE`` is 1, the key is the static key of that interface, in set ``tuser``. Otherwise the key is the
 interface and the flow hash of the packet, in the set given by the hash. A valid entry of the set whose key matches
-is a hit. A static key matches only static entries and a dynamic key only dynamic entries, so a flow whose hash
-equals its interface number never meets the interface's static entry. A miss drops the packet (``RESTORE_MISS``). The inner packet must be IPv4 or IPv6 (byte 0, bits 7:4, is 4
-or 6), or it is dropped (``RESTORE_MALFORMED``) whether or not it would hit.
+is a hit. A static lookup matches only static entries and a dynamic lookup only dynamic entries, so a flow whose
+hash equals its interface number never gets the interface's static header. A miss drops the packet
+(``RESTORE_MISS``). The inner packet must be IPv4 or IPv6 (byte 0, bits 7:4, is 4 or 6), or it is dropped
+(``RESTORE_MALFORMED``) whether or not it would hit.
 
 Output
 ^^^^^^
@@ -179,7 +184,8 @@ A hit sends the cached header, ``HL`` bytes, followed by every byte of the recei
 is sent exactly as cached, except the outer payload length (bytes 4 and 5, big-endian), which becomes
 ``HL - 40 + L``. ``L`` is the inner packet's own length: the total length field (bytes 2 and 3) for IPv4, and the
 payload length field (bytes 4 and 5) plus 40 for IPv6. ``L`` is taken from the inner header and not from the number
-of bytes received. A restore hit marks its way as the most recently used of the set.
+of bytes received. The sum is kept to its low 16 bits. A restore hit that is sent marks its way as the most recently
+used of the set, and a malformed packet leaves the LRU bit as it was.
 
 Header cache
 ------------
@@ -191,8 +197,7 @@ Flow hash
 ^^^^^^^^^
 
 The hash is computed over bytes 0 to 47 of the inner packet, which is the first two beats on ``svc_rx`` and the first
-two beats sent on ``svc_tx``. Bytes past the end of the packet are 0. Only some bytes take part, by the IP version
-in byte 0, bits 7:4:
+two beats sent on ``svc_tx``. Only some bytes take part, by the IP version in byte 0, bits 7:4:
 
 .. list-table::
    :header-rows: 1
@@ -220,10 +225,10 @@ packet of a flow has the same key in both directions.
 Replacement and aging
 ^^^^^^^^^^^^^^^^^^^^^
 
-Each set has one LRU bit, which names the way to replace. A learn write and a restore hit make their way the most
-recently used. A learn that misses takes an invalid way that is not reserved (way 0 first), else the LRU way, never a
-pinned or reserved way. When the LRU bit names a pinned or reserved way, the learn takes the other way if that way
-holds a dynamic entry.
+Each set has one LRU bit, which names the way to replace. A learn write makes its way the most recently used, and so
+does a restore hit that is sent (see Restore path). A learn that misses takes an invalid way that is not reserved
+(way 0 first), else the LRU way, never a pinned or reserved way. When the LRU bit names a pinned or reserved way, the
+learn takes the other way if that way holds a dynamic entry.
 
 Aging visits the sets in turn, one set every ``AGE_INTERVAL`` cycles (every 2 cycles at ``AGE_INTERVAL`` 1, since a
 visit writes back in the cycle after its read) when the tag memories are otherwise idle, and is off while
@@ -286,16 +291,17 @@ cycle with ``ring_in_valid`` clear. The first word is the header and the second 
      - register word address
 
 Every frame that is a response, or is a request for another node, is sent on ``ring_out`` unchanged, two cycles after
-it arrived, or later when it waits behind a response that this node inserts. A request whose node matches ``ring_node_id`` is taken off the ring and carried out. Its response is then
-sent on ``ring_out`` as a two-word frame with the same header, bit 31 set and the status filled in, and with the read
-data (reads) or the written data (writes) as its second word. A response frame needs at least one free cycle before
-it, and forwarded frames wait behind it. The master keeps at most one request outstanding on the ring, so a request to
-this node that arrives before the previous one is answered is discarded without a response. Runs of
-``ring_in_valid`` other than two words long are forwarded unchanged when they are not addressed to this node, and
-are discarded otherwise.
+it arrived, or later when it waits behind a response that this node inserts. A request whose node matches
+``ring_node_id`` is taken off the ring and carried out. Its response is then sent on ``ring_out`` as a two-word frame
+with the same header, bit 31 set and the status filled in, and with the read data (reads) or the written data (writes)
+as its second word. A response frame needs at least one free cycle before it, and forwarded frames wait behind it. The
+master keeps at most one request outstanding on the ring, so a request to this node that arrives before the previous
+one is answered is discarded without a response. Runs of ``ring_in_valid`` other than two words long are forwarded
+unchanged when they are not addressed to this node, and are discarded otherwise.
 
 While the datapath is in reset or clearing the cache, every access is answered at once with status 1 and has no
 effect. An access that meets the start of a core reset may have taken effect or not, and is answered with status 1.
+A read answered with status 1 returns read data 0.
 
 Registers
 ^^^^^^^^^
@@ -405,7 +411,7 @@ Counters
      - learns dropped on a held way or a set written in between
    * - 8
      - ``LEARN_DROP_PINNED``
-     - learns dropped with no way that may be replaced
+     - learns dropped with no way that may be replaced or with the key of a static entry
    * - 9
      - ``RESTORE_RX_PACKETS``
      - packets received on ``svc_rx``, at their last beat
@@ -447,22 +453,25 @@ and release alike. Both clocks must run while a reset is asserted.
      - 8 ``core_clk`` cycles
      - Datapath registers, counters and the cache are cleared. Open output packets end without ``tlast``. Both
        ``tready`` outputs stay 0 until the cache has been cleared (128 cycles after release), and then until the
-       inputs have been opened again in ``CONTROL``, except to discard the tail of an open packet (below). The ring node answers every access with status 1 meanwhile.
+       inputs have been opened again in ``CONTROL``, except to discard the tail of an open packet (below). The ring
+       node answers every access with status 1 meanwhile.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
-     - The ring node is cleared, ``ring_out_valid`` is 0, and frames that arrive are lost. An access in progress in
-       the datapath is finished without a response. Traffic and registers are unaffected. The first frame taken
-       is one whose first word is on the pins at the third ``ring_clk`` edge after ``ring_rst_n`` rises, or later.
+     - The ring node is cleared and ``ring_out_valid`` is 0. An access in progress in the datapath is finished
+       without a response. Traffic and registers are unaffected. A frame whose first word is on the pins while
+       ``ring_rst_n`` is low, or at the first ``ring_clk`` edge after it rises, is lost. One at the second edge is
+       taken, or lost when the rise falls inside the synchronizer's setup window at the first edge, so the master
+       waits for its answer or a time-out before the next request. One at the third edge or later is taken.
    * - both
      - both of the above
      - As both, and the input packet state below is cleared too.
 
 Each input remembers whether a packet is open, that is, whether its last beat accepted had ``tlast`` clear. A core
 reset alone keeps this state. After the reset, an input whose packet was open discards beats up to and including the
-next ``tlast`` (``INPUT_DISCARDS``, and not in the input's packet counter), and an input whose packet was closed takes its next beat as the start of a
-packet. The discard starts as soon as the cache has been cleared, whether or not the input has been opened again in
-``CONTROL``. Only a reset of both domains at once, with both resets low together for at least 8 ``core_clk`` cycles,
-clears the state, so the first beat after such a reset starts a packet.
+next ``tlast`` (``INPUT_DISCARDS``, and not in the input's packet counter), and an input whose packet was closed takes
+its next beat as the start of a packet. The discard starts as soon as the cache has been cleared, whether or not the
+input has been opened again in ``CONTROL``. Only a reset of both domains at once, with both resets low together for at
+least 8 ``core_clk`` cycles, clears the state, so the first beat after such a reset starts a packet.
 
 A planned core reset loses no packet when software first closes the strip input, waits for ``STATUS`` bit 0, waits
 until the service has returned every packet, closes the restore input, waits for ``STATUS`` bit 1, and only then
@@ -520,8 +529,8 @@ Strip
 ^^^^^
 
 A packet whose matching SID is masquerading is checked with the strip rules under Matching, in their order and with
-their counters. A byte past the end of the packet is taken as 0 in every rule. A packet that passes is sent on
-``svc_tx`` whole, from byte 0, with ``tuser`` set to the SID's interface and with two changes:
+their counters. A packet that passes is sent on ``svc_tx`` whole, from byte 0, with ``tuser`` set to the SID's
+interface and with two changes:
 
 * Segments Left (byte 43) is decremented.
 * The destination (bytes 24 to 39) is replaced by Segment List[0] (bytes 48 to 63).
@@ -533,7 +542,7 @@ Restore
 ^^^^^^^
 
 A packet on ``svc_rx`` whose ``tuser`` is a masquerading interface is checked with these return rules. No rule looks
-at the destination. A byte past the end of the packet is taken as 0.
+at the destination.
 
 .. list-table::
    :header-rows: 1
@@ -630,8 +639,8 @@ Every case is counted exactly once, in the counter given.
      - ``STRIP_MALFORMED``
      - ``RESTORE_MASQ_MALFORMED``
    * - packet shorter than 40 bytes, which holds only part of the destination (every one-beat packet)
-     - ``STRIP_MALFORMED`` when the version is not 6 or the destination, with its missing bytes at 0, matches a
-       valid SID, else ``STRIP_NO_MATCH``
+     - ``STRIP_MALFORMED`` when the version is not 6 or the destination matches a valid SID, else
+       ``STRIP_NO_MATCH``
      - ``RESTORE_MASQ_MALFORMED``
    * - inner packet returned on a masquerading interface (a packet of a dynamic or static SID)
      - 

@@ -1003,9 +1003,10 @@ entry valid 1 and pinned 0, and a static entry valid 1 and pinned 1 with a zero 
 A dynamic key is ``{interface, H[31:7]}`` in set ``H[6:0]``, where ``H`` is the flow hash of the inner packet. The
 hash covers the addresses, the protocol or next header and the ports, so a packet gives the same key when it is
 stripped and when it comes back from the service. A static key of interface ``i`` is ``{i, 0}`` in set ``i``, so
-static entries can occupy only sets 0 to 63 and at most two of them share a set. The compare includes the pinned bit,
-so a static lookup matches only static entries and a dynamic lookup or a learn only dynamic ones, even for a flow
-whose hash equals its interface number.
+static entries can occupy only sets 0 to 63 and at most two of them share a set. The lookup compare includes the
+pinned bit, so a static lookup matches only static entries and a dynamic lookup only dynamic ones, even for a flow
+whose hash equals its interface number. A learn updates only a dynamic entry and is dropped when its key equals a
+static entry's.
 
 Tag ports
 ^^^^^^^^^
@@ -1031,8 +1032,8 @@ clear walk, a learn write, an ``END`` or aging write-back, or, in a cycle that n
      - none (LRU bit in flops)
    * - learn
      - decision cycle D
-     - key hit on a dynamic way, else a drop on a pinned key match, else a free way (way 0 first), else the LRU way
-       if it is dynamic, else the other way if it is dynamic, else dropped
+     - a drop on a key match with a static way, else a key hit on a dynamic way, else a free way (way 0 first), else
+       the LRU way if it is dynamic, else the other way if it is dynamic, else dropped
      - D + 1, with every beat of the header, unless cancelled, held or in conflict
    * - ``END``
      - cycle Y
@@ -1223,9 +1224,9 @@ Ring node
 
 The ring inputs are registered at the pins like every other input, and the node looks at the registered
 ``ring_in_valid`` every cycle. A run of valid words starts when it rises. The first word classifies the run. A request
-whose node field equals the strap is taken when the node is idle and discarded when it is busy, and every other run is
-forwarded through the output register, two cycles after it reached the pins. A taken run is a frame only if it ends
-after exactly two words, and any other length is dropped without a response.
+whose node field equals the strap is taken when the node is idle and out of reset and discarded otherwise, and every
+other run that starts outside reset is forwarded through the output register, two cycles after it reached the pins. A
+taken run is a frame only if it ends after exactly two words, and any other length is dropped without a response.
 
 .. list-table::
    :header-rows: 1
@@ -1442,11 +1443,15 @@ so no input accepts a beat in a cycle in which the logic behind it is in reset.
 A core reset clears the datapath, the registers, the counters and the cache, and ends any open output packet without
 ``tlast``. The inputs accept no beat before the clear walk has ended, and ``CONTROL`` resets to both inputs closed. An
 input whose packet was open when the reset came then discards the tail of that packet even while it is closed, as the
-interface note gives under Resets. A ring reset clears the ring node only, and traffic and registers go on. The node
-keeps tracking runs on its input during reset, because its synchronized reset ends two cycles after the pin rises. A
-request frame that starts in the first cycle after the release is therefore carried out, while a run to be forwarded
-that starts during reset is dropped whole, so no partial frame leaves. A response being sent when the reset comes is
-cut short.
+interface note gives under Resets.
+
+A ring reset clears the ring node only, and traffic and registers go on. The node keeps tracking runs on its input
+during reset, because its synchronized reset ends two cycles after the pin rises, and discards whole every run that
+starts while the synchronized reset is asserted, so no request that arrives in reset is carried out and no partial
+frame leaves. A frame whose first word is on the pins while ``ring_rst_n`` is low, or at the first ``ring_clk`` edge
+after it rises, is lost. One at the second edge is taken, or lost when the rise falls inside the synchronizer's setup
+window at the first edge, so the master waits for its answer or a time-out before the next request. One at the third
+edge or later is taken. A response being sent when the reset comes is cut short.
 
 A planned core reset loses no packet when software closes the strip input first, waits until the service has returned
 every packet, and then closes the restore input, as the interface note gives step by step. The restore input stays
