@@ -260,8 +260,10 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function-$(REVISION)
 
+# The masq revision's RTL and bench come from its patched copy in $(MASQ_SRC).
+XCHECK_SOURCES = $(if $(filter masq,$(REVISION)),--sources $(MASQ_SRC))
 xcheck:
-	scripts/xcheck
+	XCHECK_BUILD=$(BUILD_DIR)/xcheck scripts/xcheck --design $(DESIGN_JSON) $(XCHECK_SOURCES)
 
 # CONTINUOUS INTEGRATION
 # Two pairs of jobs that share no file run side by side: the function checks beside synthesis and placement, then

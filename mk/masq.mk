@@ -48,6 +48,7 @@ $(MASQ_SRC)/patches.txt: $(FINGERPRINTS)/masq_source.sha256
 	mv $(MASQ_SRC).new $(MASQ_SRC)
 
 $(FINGERPRINTS)/synth.sha256: $(MASQ_SRC)/patches.txt
+xcheck: $(MASQ_SRC)/patches.txt
 
 # Sign-off reads the masq sources from build/masq/src, so its runs from make apply the patches there first.
 ifeq ($(MASQ_SRC),build/masq/src)
