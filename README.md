@@ -225,8 +225,10 @@ The test command, which CI runs:
 make ci NUM_CORES=8
 ```
 
-It runs the function checks (`signoff` with lock, design, bench, coverage and mutants), the four-state check, the flow
-through global placement with its timing report, the floorplan check, the early sign-off run, and the scan shift
+It runs the function checks (`signoff` with lock, design, bench, coverage and mutants) and the four-state check on
+both revisions. The masq revision's patches are applied first, and a patch that no longer applies exactly fails CI.
+For the base it also runs the flow through global placement with its timing report, the floorplan check,
+the early sign-off run, and the scan shift
 and gate-level reset checks on the globally placed database. Coverage (90% of lines and branches) is part of it, with
 no exclusion. At global placement the cells are not yet legal, so the floorplan check leaves out its test for cells
 in the pin channels and in the read chain funnel and prints that it did; `make check` on the placed stage runs it.
