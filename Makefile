@@ -267,20 +267,21 @@ xcheck:
 
 # CONTINUOUS INTEGRATION
 # Jobs that share no file run side by side: the function checks of each revision beside the base's synthesis and
-# placement, then the placed database's checks beside its scan and reset checks. The masq job applies the final
-# drop's patches first, so a patch that no longer applies fails CI. Each function job takes CI_FUNCTION_CORES, so
-# that the first three jobs fit 15 cores beside placement's NUM_CORES. Only the layout jobs refresh the stage
-# fingerprints.
+# placement, then the placed database's checks beside its scan and reset checks. The final drop's patches are
+# applied before any job starts, so that a patch which no longer applies stops CI at once. Each function job takes
+# CI_FUNCTION_CORES, so that the first three jobs fit 15 cores beside placement's NUM_CORES. Only the layout jobs
+# refresh the stage fingerprints.
 CI_FUNCTION_CORES ?= 3
 
 .PHONY: ci-function ci-masq ci-place ci-checks ci-scan
 ci:
+	$(MAKE) masq_source REVISION=masq BUILD_DIR=build/masq
 	$(MAKE) -j3 ci-function ci-masq ci-place
 	$(MAKE) -j2 ci-checks ci-scan
 ci-function:
 	$(MAKE) mutants xcheck NUM_CORES=$(CI_FUNCTION_CORES)
 ci-masq:
-	$(MAKE) masq_source mutants xcheck REVISION=masq BUILD_DIR=build/masq NUM_CORES=$(CI_FUNCTION_CORES)
+	$(MAKE) mutants xcheck REVISION=masq BUILD_DIR=build/masq NUM_CORES=$(CI_FUNCTION_CORES)
 ci-place:
 	$(MAKE) $(BUILD_DIR)/6_global_place.odb
 ci-checks:
