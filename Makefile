@@ -285,6 +285,6 @@ ci-masq:
 ci-place:
 	$(MAKE) $(BUILD_DIR)/6_global_place.odb
 ci-checks:
-	$(MAKE) report check early CHECK_STAGE=6_global_place
+	$(MAKE) report check early barred barred-fault CHECK_STAGE=6_global_place BARRED_STAGE=6_global_place
 ci-scan:
 	$(MAKE) scan-shift xcheck-netlist SCAN_DATABASE=$(BUILD_DIR)/6_global_place.odb
