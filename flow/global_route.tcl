@@ -113,6 +113,27 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
   report_worst_slack -max
   report_tns
   report_worst_slack -min
+
+  # SETUP ROUNDS
+  # The incremental route can take a repaired net far round a congested patch. In the first base build of RTL
+  # ebf387c it sent the strip input's data bit 40 through 90 ps of wire to the parser's match flops and the stage
+  # ended at -153.79 ps after a repair that had met setup. While setup fails, up to GRT_SETUP_ROUNDS rounds (3)
+  # repair setup on the routed estimate and route the changed nets again.
+  set setup_rounds [expr {[info exists ::env(GRT_SETUP_ROUNDS)] ? $::env(GRT_SETUP_ROUNDS) : 3}]
+  for {set round 1} {$round <= $setup_rounds && [sta::worst_slack -max] < 0} {incr round} {
+    puts "global route setup round $round: worst slack [format %.2f [sta::worst_slack -max]] ps"
+    report_checks -path_delay max -fields {slew cap fanout} -digits 3
+    repair_setup -setup_margin 0 -skip_buffer_removal -max_passes 3
+    global_route -start_incremental
+    detailed_placement -max_displacement {500 160}
+    global_route -end_incremental -congestion_report_file $build/reports/11_congestion_setup_round_$round.rpt \
+      {*}[expr {$router eq "cugr" ? "-use_cugr" : ""}]
+    check_placement -verbose
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+  }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
