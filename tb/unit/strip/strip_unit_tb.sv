@@ -809,6 +809,12 @@ module strip_unit_tb;
     input_state_rst <= 0;
     wait_cycles(30);
     cache_ready <= 1;
+
+    // The tail goes in with the input still closed, and the packet behind it waits
+    for (int waited = 0; current == item && waited < 100; waited++)
+      @(posedge clk);
+    if (current == item)
+      fail("the tail cut by a core reset was not taken while the strip input is closed");
     wait_cycles(5);
     if (net_rx_tready)
       fail("net_rx_tready is 1 while the strip input is closed");
