@@ -628,6 +628,8 @@ module recanati_sfp_tb;
   int unsigned response_words[2];
   bit          ring_aborted = 0;
   int          ring_accesses = 0;
+  longint      ring_release_edge = 0;     // ring_cycle at the last rise of ring_rst_n
+  longint      ring_first_word_edge = 0;  // ring_cycle at which the last access's header was on the pins
 
   function automatic bit runs_equal(ring_run a, ring_run b);
     if (a.words.size() != b.words.size())
@@ -726,6 +728,8 @@ module recanati_sfp_tb;
         #(RING_SKEW_NS);
         ring_in_valid = 1;
         ring_in_data = words[i];
+        if (i == 0)
+          ring_first_word_edge = ring_cycle + 1;
       end
       @(posedge ring_clk);
       #(RING_SKEW_NS);
@@ -946,14 +950,16 @@ module recanati_sfp_tb;
       core_reset_end();
     endtask
 
-    // The node leaves reset two ring_clk edges after the pin, through its synchronizer, so the first access
-    // after a ring reset is driven after the second edge
+    // The first frame that must be taken has its first word on the pins at the third ring_clk edge after the rise,
+    // so the first access after a ring reset is driven after the first edge. The rise is kept off the edges, where
+    // the synchronizer could take it one edge late.
     task automatic ring_reset_pulse(int length_cycles);
-      #(2.0 * ring_half_ns * random_range(0, 99) / 100.0);
+      #(2.0 * ring_half_ns * random_range(1, 99) / 100.0);
       ring_reset_start();
       #(2.0 * ring_half_ns * length_cycles);
       ring_rst_n = 1;
-      ring_cycles(2);
+      ring_release_edge = ring_cycle;
+      ring_cycles(1);
     endtask
 
     task automatic both_reset_pulse();
@@ -3271,7 +3277,30 @@ module recanati_sfp_tb;
       standard_probes();
     endtask
 
-    bit ring_feeder_running;
+    bit       ring_feeder_running;
+    flow_info feeder_flows[$];
+
+    // Traffic on both paths until ring_feeder_running is cleared
+    task automatic start_feeder(flow_info flows[$]);
+      feeder_flows = flows;
+      ring_feeder_running = 1;
+      fork
+        while (ring_feeder_running) begin
+          if (strip_source.queue.size() < 3)
+            void'(send_flow_strip(feeder_flows[random_range(0, feeder_flows.size() - 1)], random_range(10, 300)));
+          if (restore_source.queue.size() < 3)
+            void'(send_restore_flow(feeder_flows[random_range(0, feeder_flows.size() - 1)], random_range(10, 300),
+                                    1));
+          @(posedge core_clk);
+        end
+      join_none
+    endtask
+
+    function automatic void check_release_access();
+      if (ring_first_word_edge != ring_release_edge + 3)
+        fail($sformatf("the first access after a ring reset reached the pins at edge %0d after the rise, not 3",
+                       ring_first_word_edge - ring_release_edge));
+    endfunction
 
     task automatic test_reset_ring();
       flow_info flows[$];
@@ -3285,18 +3314,9 @@ module recanati_sfp_tb;
 
       // Traffic runs through every ring reset and must not notice
       learn_exact = 0;
-      ring_feeder_running = 1;
-      fork
-        while (ring_feeder_running) begin
-          if (strip_source.queue.size() < 3)
-            void'(send_flow_strip(flows[random_range(0, flows.size() - 1)], random_range(10, 300)));
-          if (restore_source.queue.size() < 3)
-            void'(send_restore_flow(flows[random_range(0, flows.size() - 1)], random_range(10, 300), 1));
-          @(posedge core_clk);
-        end
-      join_none
+      start_feeder(flows);
 
-      // The reset swept over the cycles of one access, then an access in the first cycle after it
+      // The reset swept over the cycles of one access, then an access at the first edge that must take it
       for (int k = 0; k < 14; k++) begin
         int w = k % 8;
         int unsigned value = random32();
@@ -3320,9 +3340,11 @@ module recanati_sfp_tb;
           if (status == 0 && echo != info)
             fail($sformatf("INFO read met by a ring reset returned %h", echo));
           ring_expect(ADDR_INFO, info, "INFO in the first access after a ring reset");
+          check_release_access();
           continue;
         end
         ring_read(ADDR_STATIC_ROW + w, data);
+        check_release_access();
         if (data != value && (status == 0 || data != row_value[w]))
           fail($sformatf("STATIC_ROW word %0d reads %h after a ring reset, written %h over %h (status %0d)", w,
                          data, value, row_value[w], status));
