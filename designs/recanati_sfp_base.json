@@ -46,7 +46,7 @@
       "+test=backpressure +seed=3",
       "+test=headers",
       "+test=reset_core +seed=5",
-      "+test=reset_ring +seed=7",
+      "+test=reset_ring,reset_ring_edges +seed=7",
       "+test=reset_both +seed=11",
       "+test=bank_conflict,late_learns"
     ]

@@ -630,6 +630,8 @@ module recanati_sfp_tb;
   int          ring_accesses = 0;
   longint      ring_release_edge = 0;     // ring_cycle at the last rise of ring_rst_n
   longint      ring_first_word_edge = 0;  // ring_cycle at which the last access's header was on the pins
+  bit          ring_lost_pending = 0;
+  int unsigned ring_lost_header = 0;       // a request that must get no response
 
   function automatic bit runs_equal(ring_run a, ring_run b);
     if (a.words.size() != b.words.size())
@@ -652,6 +654,10 @@ module recanati_sfp_tb;
       response_ready = 1;
       return;
     end
+    if (ring_lost_pending && run.words.size() > 0 &&
+        (run.words[0] & 32'hcfffffff) == (ring_lost_header | 32'h80000000))
+      fail($sformatf("ring_out answered request %h, which reached the pins while ring_rst_n was low or at the first ring_clk edge after it rose",
+                     ring_lost_header));
     fail($sformatf("ring_out sent a frame that was not expected: %0d words, first %h", run.words.size(),
                    run.words.size() > 0 ? run.words[0] : 0));
   endfunction
@@ -3369,6 +3375,121 @@ module recanati_sfp_tb;
       standard_probes();
     endtask
 
+    // RING RESET RELEASE
+    // Each call drives the word that is on the pins at the next ring_clk edge but one
+    task automatic ring_pins(bit valid, int unsigned data);
+      @(posedge ring_clk);
+      #(RING_SKEW_NS);
+      ring_in_valid = valid;
+      ring_in_data = valid ? data : random32();
+    endtask
+
+    // Write frames for this node around the rise of ring_rst_n, counted in ring_clk edges from edge 0, the last
+    // with ring_rst_n low. A frame whose first word is at edge 0 or 1 is lost, and one at edge 2 or 3 is taken.
+    // The rise comes 3 to 9 ns after edge 0, well outside the synchronizer's setup window at edge 1, so the frame
+    // at edge 2 must be taken too.
+    task automatic test_reset_ring_edges();
+      flow_info flows[$];
+      start_up();
+      flows = make_flow_list(16, 0, 120);
+      learn_flows(flows);
+      learn_exact = 0;
+      start_feeder(flows);
+
+      for (int k = 0; k < 9; k++) begin
+        int first_edge = k % 3;
+        int length = 4 + k / 3;
+        real rise_ns = 3.0 + (random32() % 601) / 100.0;
+        int unsigned old_values[3];
+        int unsigned new_values[3];
+        int unsigned first_header = ring_header(1, ADDR_STATIC_ROW + 1, ring_node_id);
+        int unsigned second_header = ring_header(1, ADDR_STATIC_ROW + 2, ring_node_id);
+        bit pin_valid[$];
+        int unsigned pin_data[$];
+        int waited = 0;
+        int unsigned data;
+
+        for (int w = 1; w <= 2; w++) begin
+          old_values[w] = random32();
+          new_values[w] = ~old_values[w];
+          ring_write(ADDR_STATIC_ROW + w, old_values[w]);
+        end
+
+        // Words on the pins from edge 0 on
+        for (int e = 0; e < first_edge; e++) begin
+          pin_valid.push_back(0);
+          pin_data.push_back(0);
+        end
+        pin_valid = {pin_valid, 1'b1, 1'b1, 1'b0};
+        pin_data = {pin_data, first_header, new_values[1], 0};
+        if (first_edge == 0) begin
+          pin_valid = {pin_valid, 1'b1, 1'b1, 1'b0};
+          pin_data = {pin_data, second_header, new_values[2], 0};
+        end
+
+        // The frame at edge 0 or 1 must stay unanswered, and the one at edge 2 or 3 must be answered
+        ring_master_busy = 1;
+        ring_tx_busy = 1;
+        response_ready = 0;
+        ring_outstanding = first_edge != 1;
+        outstanding_header = (first_edge == 0) ? second_header : first_header;
+        ring_lost_pending = first_edge < 2;
+        ring_lost_header = first_header;
+
+        ring_pins(0, 0);
+        ring_reset_start();
+        for (int e = 1; e < length; e++)
+          ring_pins(e == length - 1 && pin_valid[0], pin_data[0]);
+        @(posedge ring_clk);
+        fork
+          begin
+            #(rise_ns);
+            ring_rst_n = 1;
+            ring_release_edge = ring_cycle;
+          end
+          begin
+            #(RING_SKEW_NS);
+            ring_in_valid = pin_valid[1];
+            ring_in_data = pin_valid[1] ? pin_data[1] : random32();
+          end
+        join
+        for (int e = 2; e < pin_valid.size(); e++)
+          ring_pins(pin_valid[e], pin_data[e]);
+        ring_tx_busy = 0;
+
+        if (first_edge != 1) begin
+          while (!response_ready) begin
+            @(posedge ring_clk);
+            waited++;
+            if (waited > 300)
+              fail($sformatf("the write request at ring_clk edge %0d after ring_rst_n rose got no response",
+                             first_edge == 0 ? 3 : 2));
+          end
+          if (((response_words[0] >> 28) & 3) != 0 || response_words[1] != new_values[first_edge == 0 ? 2 : 1])
+            fail($sformatf("the write request after a ring reset was answered with %h %h", response_words[0],
+                           response_words[1]));
+        end
+        ring_cycles(60);
+        ring_outstanding = 0;
+        ring_lost_pending = 0;
+        ring_master_busy = 0;
+
+        ring_read(ADDR_STATIC_ROW + 1, data);
+        if (data != ((first_edge == 2) ? new_values[1] : old_values[1]))
+          fail($sformatf("STATIC_ROW word 1 reads %h after a write frame at ring_clk edge %0d of a ring reset of %0d cycles (%h before, %h written)",
+                         data, first_edge, length, old_values[1], new_values[1]));
+        ring_read(ADDR_STATIC_ROW + 2, data);
+        if (data != ((first_edge == 0) ? new_values[2] : old_values[2]))
+          fail($sformatf("STATIC_ROW word 2 reads %h after a write frame at ring_clk edge 3 of a ring reset of %0d cycles (%h before, %h written)",
+                         data, length, old_values[2], new_values[2]));
+      end
+
+      ring_feeder_running = 0;
+      wait_idle();
+      check_counters("after frames around ring resets");
+      standard_probes();
+    endtask
+
     task automatic test_reset_both();
       flow_info flows[$];
       start_up();
@@ -3490,6 +3611,7 @@ module recanati_sfp_tb;
           "backpressure":       tests.test_backpressure();
           "headers":            tests.test_headers();
           "bank_conflict":      tests.test_bank_conflict();
+          "reset_ring_edges":   tests.test_reset_ring_edges();
           "reset_core":         tests.test_reset_core();
           "reset_ring":         tests.test_reset_ring();
           "reset_both":         tests.test_reset_both();
