@@ -3490,6 +3490,114 @@ module recanati_sfp_tb;
       standard_probes();
     endtask
 
+    // CORE RESET WITH THE INPUTS CLOSED
+    // A packet of the flow with low to high bytes
+    function automatic bytes_t sized_packet(flow_info f, int low, int high);
+      int target = random_range(low, high);
+      int overhead = flow_packet(f, flow_inner(f, 100, 0)).size() - 100;
+      bytes_t packet = flow_packet(f, flow_inner(f, target - overhead, random32()));
+      if (packet.size() < low || packet.size() > high)
+        fail($sformatf("a packet built for %0d to %0d bytes has %0d", low, high, packet.size()));
+      return packet;
+    endfunction
+
+    // Both inputs are cut by a core reset with 1 to 4 beats of their packet left, and the senders offer the rest
+    // from two cycles after the release. CONTROL keeps its reset value until the tails are gone.
+    task automatic test_reset_core_closed();
+      flow_info flows[$];
+      start_up();
+      flows = make_flow_list(8, 0, 120);
+      learn_flows(flows);
+
+      for (int remaining = 1; remaining <= 4; remaining++) begin
+        packet_item strip_item;
+        restore_expect returned;
+        int strip_stop;
+        int restore_stop;
+        int waited = 0;
+        longint strip_beats;
+        longint restore_beats;
+        int strip_ready_after = -1;
+        int restore_ready_after = -1;
+        string tail_length = $sformatf("%0d beats", remaining);
+
+        if (remaining == 1)
+          tail_length = "1 beat";
+        strip_item = send_strip(sized_packet(flows[random_range(0, flows.size() - 1)], 300, 600));
+        returned = send_restore_flow(flows[random_range(0, flows.size() - 1)], random_range(260, 560), 1);
+        strip_stop = (strip_item.data.size() + 31) / 32 - remaining;
+        restore_stop = (returned.source.data.size() + 31) / 32 - remaining;
+
+        // Beats back to back until the tails are left
+        while (strip_source.gap_percent != 100 || restore_source.gap_percent != 100) begin
+          @(posedge core_clk);
+          #(drive_skew_ns / 2.0);
+          if (strip_source.current == strip_item && strip_source.beat >= strip_stop)
+            strip_source.gap_percent = 100;
+          if (restore_source.current == returned.source && restore_source.beat >= restore_stop)
+            restore_source.gap_percent = 100;
+          waited++;
+          if (waited > 2000)
+            fail("the packets to be cut by the core reset never reached their tails");
+        end
+        core_cycles(random_range(1, 6));
+        core_reset_pulse(8);
+        strip_beats = strip_sink.beats_sent;
+        restore_beats = restore_sink.beats_sent;
+        core_cycles(2);
+        strip_source.gap_percent = 0;
+        restore_source.gap_percent = 0;
+
+        // Both tready outputs rise when the cache clear ends, with CONTROL still 0
+        for (int count = 3; count <= 600 && (strip_ready_after < 0 || restore_ready_after < 0); count++) begin
+          @(posedge core_clk);
+          if (strip_ready_after < 0 && net_rx_tready === 1'b1)
+            strip_ready_after = core_high_cycles;
+          if (restore_ready_after < 0 && svc_rx_tready === 1'b1)
+            restore_ready_after = core_high_cycles;
+        end
+        if (strip_ready_after < 0)
+          fail($sformatf("net_rx_tready stayed 0 for 600 cycles after a core reset cut a packet %s before its end, with CONTROL at 0",
+                         tail_length));
+        if (restore_ready_after < 0)
+          fail($sformatf("svc_rx_tready stayed 0 for 600 cycles after a core reset cut a packet %s before its end, with CONTROL at 0",
+                         tail_length));
+        $display("core reset %s before the packets' ends: net_rx_tready rose %0d and svc_rx_tready %0d cycles after the release",
+                 tail_length, strip_ready_after, restore_ready_after);
+        if (strip_ready_after > 140 || restore_ready_after > 140)
+          fail($sformatf("net_rx_tready rose %0d and svc_rx_tready %0d cycles after the release, not with the end of the cache clear",
+                         strip_ready_after, restore_ready_after));
+
+        // The tails are discarded and counted with both inputs still closed, and nothing comes out
+        waited = 0;
+        while (strip_source.current != null || restore_source.current != null) begin
+          @(posedge core_clk);
+          waited++;
+          if (waited > 200)
+            fail("the tails cut by a core reset were not taken with the inputs closed in CONTROL");
+        end
+        core_cycles(40);
+        if (strip_sink.beats_sent != strip_beats || !strip_sink.waiting_first)
+          fail("svc_tx sent a beat after a core reset that left only a tail on net_rx");
+        if (restore_sink.beats_sent != restore_beats || !restore_sink.waiting_first)
+          fail("net_tx sent a beat after a core reset that left only a tail on svc_rx");
+        if (expected_count[INPUT_DISCARDS] != 2)
+          fail($sformatf("%0d tails were discarded, both inputs were inside a packet", expected_count[INPUT_DISCARDS]));
+        ring_expect(ADDR_CONTROL, 0, "CONTROL after the tails were discarded");
+        ring_expect(ADDR_STATUS, 3, "STATUS after the tails were discarded with both inputs closed");
+        check_counters($sformatf("after tails of %s were discarded with the inputs closed", tail_length));
+
+        configure_registers(0);
+        set_control(1, 1);
+        learn_flows(flows);
+      end
+
+      restore_all_model(flows);
+      wait_idle();
+      check_counters("after core resets with the inputs closed");
+      standard_probes();
+    endtask
+
     task automatic test_reset_both();
       flow_info flows[$];
       start_up();
@@ -3611,6 +3719,7 @@ module recanati_sfp_tb;
           "backpressure":       tests.test_backpressure();
           "headers":            tests.test_headers();
           "bank_conflict":      tests.test_bank_conflict();
+          "reset_core_closed":  tests.test_reset_core_closed();
           "reset_ring_edges":   tests.test_reset_ring_edges();
           "reset_core":         tests.test_reset_core();
           "reset_ring":         tests.test_reset_ring();
