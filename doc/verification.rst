@@ -136,11 +136,25 @@ Runs
        access in the first ring cycle after the reset answered with status 1, reset values. The reset swept over 12
        points of one ring access. The planned lossless reset with both inputs closed and drained.
      - R8, S3, S4, S5
+   * - ``reset_core_closed``
+     - A core reset of 8 cycles cuts a packet of 300 to 600 bytes on ``net_rx`` and a returning packet on
+       ``svc_rx``, each 1 to 4 beats before its end, and the tails follow from two cycles after the release while
+       ``CONTROL`` stays 0. Both ``tready`` outputs rise when the cache clear ends, within 140 cycles of the
+       release, the tails are discarded and counted, ``STATUS`` reads 3 and nothing leaves on either output.
+     - R8, S3
    * - ``reset_ring``
      - A ring reset of 4 cycles swept over 14 points of a write or read while traffic runs on both paths, each
-       followed by an access in the first cycle after the node leaves reset. Frames that arrive during a ring reset
-       are lost. Traffic, registers and counters are unaffected.
+       followed by an access whose first word is on the pins at the third ``ring_clk`` edge after ``ring_rst_n``
+       rises, the first edge at which a frame must be taken. Frames that arrive during a ring reset are lost.
+       Traffic, registers and counters are unaffected.
      - R8, S4, S6
+   * - ``reset_ring_edges``
+     - Ring resets of 4 to 6 cycles, with traffic on both paths. A write frame for the node has its first word at
+       the last edge with ``ring_rst_n`` low, at the first edge after the rise or at the second, and the first of
+       these is followed by a write at the third edge. The rise comes 3 to 9 ns after the last low edge. Frames
+       at the first two of these edges have no effect and get no response, and the others are carried out and
+       answered.
+     - R8, S4
    * - ``reset_both``
      - Both resets together from random traffic at random times, swept over a ring access. The first beat after
        them starts a packet, and nothing is discarded.
@@ -224,6 +238,16 @@ first restores, for example ``net_tx packet differs at byte 2 (got 109 bytes, ex
 dropped)`` at seed 1. With round 0 left out, rounds 1 to 3 failed at seeds 1 to 5 as well. With the restore stream
 removed from a copy of the bench, the same RTL passed at seeds 1 to 3, so the late answers are what exposes the fault.
 Both bench copies passed on the RTL of main at seeds 1 to 3.
+
+``reset_core_closed`` and ``reset_ring_edges`` run after ``reset_core`` and ``reset_ring`` in their entries
+(``+test=reset_core,reset_core_closed`` and ``+test=reset_ring,reset_ring_edges``), and after the masquerading reset
+runs in the masq list, each from its own reset. Both failed, in both revisions, on a copy of the checkout in the build
+folder (not kept) with the ring node and strip aligner of commit bdea4ef, while the other ten entries passed there.
+``reset_ring_edges`` failed at its first frame with ``ring_out answered request 480000a1, which reached the pins
+while ring_rst_n was low or at the first ring_clk edge after it rose``, and in the same way when started at the
+frame at the first edge after the rise. ``reset_core_closed`` failed with ``net_rx_tready stayed 0 for 600 cycles
+after a core reset cut a packet 1 beat before its end, with CONTROL at 0``. On the current RTL both ``tready``
+outputs rise 132 cycles after the release.
 
 Figures
 -------
@@ -422,8 +446,8 @@ reset. The masq design file's bench list is:
    +test=flows,masq_mixed +revision=1
    +test=backpressure,masq_backpressure +seed=3 +revision=1
    +test=headers,masq_rules +revision=1
-   +test=reset_core,masq_reset_core +seed=5 +revision=1
-   +test=reset_ring,masq_reset_ring +seed=7 +revision=1
+   +test=reset_core,masq_reset_core,reset_core_closed +seed=5 +revision=1
+   +test=reset_ring,masq_reset_ring,reset_ring_edges +seed=7 +revision=1
    +test=reset_both +seed=11 +revision=1
    +test=bank_conflict +revision=1
 
