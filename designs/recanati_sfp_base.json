@@ -45,8 +45,8 @@
       "+test=flows",
       "+test=backpressure +seed=3",
       "+test=headers",
-      "+test=reset_core,reset_core_closed +seed=5",
-      "+test=reset_ring,reset_ring_edges +seed=7",
+      "+test=reset_core +seed=5",
+      "+test=reset_ring +seed=7",
       "+test=reset_both +seed=11",
       "+test=bank_conflict,late_learns"
     ]

@@ -46,8 +46,8 @@
       "+test=flows,masq_mixed +revision=1",
       "+test=backpressure,masq_backpressure +seed=3 +revision=1",
       "+test=headers,masq_rules +revision=1",
-      "+test=reset_core,masq_reset_core,reset_core_closed +seed=5 +revision=1",
-      "+test=reset_ring,masq_reset_ring,reset_ring_edges +seed=7 +revision=1",
+      "+test=reset_core,masq_reset_core +seed=5 +revision=1",
+      "+test=reset_ring,masq_reset_ring +seed=7 +revision=1",
       "+test=reset_both +seed=11 +revision=1",
       "+test=bank_conflict,late_learns +revision=1"
     ]

@@ -239,9 +239,8 @@ dropped)`` at seed 1. With round 0 left out, rounds 1 to 3 failed at seeds 1 to 
 removed from a copy of the bench, the same RTL passed at seeds 1 to 3, so the late answers are what exposes the fault.
 Both bench copies passed on the RTL of main at seeds 1 to 3.
 
-``reset_core_closed`` and ``reset_ring_edges`` run after ``reset_core`` and ``reset_ring`` in their entries
-(``+test=reset_core,reset_core_closed`` and ``+test=reset_ring,reset_ring_edges``), and after the masquerading reset
-runs in the masq list, each from its own reset. Both failed, in both revisions, on a copy of the checkout in the build
+The bench runs ``reset_core_closed`` right after every ``reset_core`` and ``reset_ring_edges`` right after every
+``reset_ring``, each from its own reset, so the entries that name the two reset runs run them too. Both failed, in both revisions, on a copy of the checkout in the build
 folder (not kept) with the ring node and strip aligner of commit bdea4ef, while the other ten entries passed there.
 ``reset_ring_edges`` failed at its first frame with ``ring_out answered request 480000a1, which reached the pins
 while ring_rst_n was low or at the first ring_clk edge after it rose``, and in the same way when started at the
@@ -446,10 +445,10 @@ reset. The masq design file's bench list is:
    +test=flows,masq_mixed +revision=1
    +test=backpressure,masq_backpressure +seed=3 +revision=1
    +test=headers,masq_rules +revision=1
-   +test=reset_core,masq_reset_core,reset_core_closed +seed=5 +revision=1
-   +test=reset_ring,masq_reset_ring,reset_ring_edges +seed=7 +revision=1
+   +test=reset_core,masq_reset_core +seed=5 +revision=1
+   +test=reset_ring,masq_reset_ring +seed=7 +revision=1
    +test=reset_both +seed=11 +revision=1
-   +test=bank_conflict +revision=1
+   +test=bank_conflict,late_learns +revision=1
 
 Results
 ^^^^^^^

@@ -3690,13 +3690,18 @@ module recanati_sfp_tb;
       end
     join_none
 
-    // A run may name several tests, separated by commas, and each starts from its own reset
+    // A run may name several tests, separated by commas, and each starts from its own reset. Each reset test is
+    // followed by its edge case, so that the entries of the design files name the reset tests alone.
     begin
       string names[$];
       int start = 0;
       for (int i = 0; i <= test_name.len(); i++)
         if (i == test_name.len() || test_name[i] == ",") begin
           names.push_back(test_name.substr(start, i - 1));
+          if (names[$] == "reset_core")
+            names.push_back("reset_core_closed");
+          else if (names[$] == "reset_ring")
+            names.push_back("reset_ring_edges");
           start = i + 1;
         end
       foreach (names[n]) begin
