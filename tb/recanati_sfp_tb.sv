@@ -628,6 +628,10 @@ module recanati_sfp_tb;
   int unsigned response_words[2];
   bit          ring_aborted = 0;
   int          ring_accesses = 0;
+  longint      ring_release_edge = 0;     // ring_cycle at the last rise of ring_rst_n
+  longint      ring_first_word_edge = 0;  // ring_cycle at which the last access's header was on the pins
+  bit          ring_lost_pending = 0;
+  int unsigned ring_lost_header = 0;       // a request that must get no response
 
   function automatic bit runs_equal(ring_run a, ring_run b);
     if (a.words.size() != b.words.size())
@@ -650,6 +654,10 @@ module recanati_sfp_tb;
       response_ready = 1;
       return;
     end
+    if (ring_lost_pending && run.words.size() > 0 &&
+        (run.words[0] & 32'hcfffffff) == (ring_lost_header | 32'h80000000))
+      fail($sformatf("ring_out answered request %h, which reached the pins while ring_rst_n was low or at the first ring_clk edge after it rose",
+                     ring_lost_header));
     fail($sformatf("ring_out sent a frame that was not expected: %0d words, first %h", run.words.size(),
                    run.words.size() > 0 ? run.words[0] : 0));
   endfunction
@@ -726,6 +734,8 @@ module recanati_sfp_tb;
         #(RING_SKEW_NS);
         ring_in_valid = 1;
         ring_in_data = words[i];
+        if (i == 0)
+          ring_first_word_edge = ring_cycle + 1;
       end
       @(posedge ring_clk);
       #(RING_SKEW_NS);
@@ -946,14 +956,16 @@ module recanati_sfp_tb;
       core_reset_end();
     endtask
 
-    // The node leaves reset two ring_clk edges after the pin, through its synchronizer, so the first access
-    // after a ring reset is driven after the second edge
+    // The first frame that must be taken has its first word on the pins at the third ring_clk edge after the rise,
+    // so the first access after a ring reset is driven after the first edge. The rise is kept off the edges, where
+    // the synchronizer could take it one edge late.
     task automatic ring_reset_pulse(int length_cycles);
-      #(2.0 * ring_half_ns * random_range(0, 99) / 100.0);
+      #(2.0 * ring_half_ns * random_range(1, 99) / 100.0);
       ring_reset_start();
       #(2.0 * ring_half_ns * length_cycles);
       ring_rst_n = 1;
-      ring_cycles(2);
+      ring_release_edge = ring_cycle;
+      ring_cycles(1);
     endtask
 
     task automatic both_reset_pulse();
@@ -3271,7 +3283,30 @@ module recanati_sfp_tb;
       standard_probes();
     endtask
 
-    bit ring_feeder_running;
+    bit       ring_feeder_running;
+    flow_info feeder_flows[$];
+
+    // Traffic on both paths until ring_feeder_running is cleared
+    task automatic start_feeder(flow_info flows[$]);
+      feeder_flows = flows;
+      ring_feeder_running = 1;
+      fork
+        while (ring_feeder_running) begin
+          if (strip_source.queue.size() < 3)
+            void'(send_flow_strip(feeder_flows[random_range(0, feeder_flows.size() - 1)], random_range(10, 300)));
+          if (restore_source.queue.size() < 3)
+            void'(send_restore_flow(feeder_flows[random_range(0, feeder_flows.size() - 1)], random_range(10, 300),
+                                    1));
+          @(posedge core_clk);
+        end
+      join_none
+    endtask
+
+    function automatic void check_release_access();
+      if (ring_first_word_edge != ring_release_edge + 3)
+        fail($sformatf("the first access after a ring reset reached the pins at edge %0d after the rise, not 3",
+                       ring_first_word_edge - ring_release_edge));
+    endfunction
 
     task automatic test_reset_ring();
       flow_info flows[$];
@@ -3285,18 +3320,9 @@ module recanati_sfp_tb;
 
       // Traffic runs through every ring reset and must not notice
       learn_exact = 0;
-      ring_feeder_running = 1;
-      fork
-        while (ring_feeder_running) begin
-          if (strip_source.queue.size() < 3)
-            void'(send_flow_strip(flows[random_range(0, flows.size() - 1)], random_range(10, 300)));
-          if (restore_source.queue.size() < 3)
-            void'(send_restore_flow(flows[random_range(0, flows.size() - 1)], random_range(10, 300), 1));
-          @(posedge core_clk);
-        end
-      join_none
+      start_feeder(flows);
 
-      // The reset swept over the cycles of one access, then an access in the first cycle after it
+      // The reset swept over the cycles of one access, then an access at the first edge that must take it
       for (int k = 0; k < 14; k++) begin
         int w = k % 8;
         int unsigned value = random32();
@@ -3320,9 +3346,11 @@ module recanati_sfp_tb;
           if (status == 0 && echo != info)
             fail($sformatf("INFO read met by a ring reset returned %h", echo));
           ring_expect(ADDR_INFO, info, "INFO in the first access after a ring reset");
+          check_release_access();
           continue;
         end
         ring_read(ADDR_STATIC_ROW + w, data);
+        check_release_access();
         if (data != value && (status == 0 || data != row_value[w]))
           fail($sformatf("STATIC_ROW word %0d reads %h after a ring reset, written %h over %h (status %0d)", w,
                          data, value, row_value[w], status));
@@ -3344,6 +3372,229 @@ module recanati_sfp_tb;
         ring_expect(ADDR_SID + 8 * s + 4, {18'd0, sids[s].iface, 6'd0, sids[s].is_static, sids[s].valid},
                     "SID_CTRL after ring resets");
       check_counters("after ring resets under traffic");
+      standard_probes();
+    endtask
+
+    // RING RESET RELEASE
+    // Each call drives the word that is on the pins at the next ring_clk edge but one
+    task automatic ring_pins(bit valid, int unsigned data);
+      @(posedge ring_clk);
+      #(RING_SKEW_NS);
+      ring_in_valid = valid;
+      ring_in_data = valid ? data : random32();
+    endtask
+
+    // Write frames for this node around the rise of ring_rst_n, counted in ring_clk edges from edge 0, the last
+    // with ring_rst_n low. A frame whose first word is at edge 0 or 1 is lost, and one at edge 2 or 3 is taken.
+    // The rise comes 3 to 9 ns after edge 0, well outside the synchronizer's setup window at edge 1, so the frame
+    // at edge 2 must be taken too.
+    task automatic test_reset_ring_edges();
+      flow_info flows[$];
+      start_up();
+      flows = make_flow_list(16, 0, 120);
+      learn_flows(flows);
+      learn_exact = 0;
+      start_feeder(flows);
+
+      for (int k = 0; k < 9; k++) begin
+        int first_edge = k % 3;
+        int length = 4 + k / 3;
+        real rise_ns = 3.0 + (random32() % 601) / 100.0;
+        int unsigned old_values[3];
+        int unsigned new_values[3];
+        int unsigned first_header = ring_header(1, ADDR_STATIC_ROW + 1, ring_node_id);
+        int unsigned second_header = ring_header(1, ADDR_STATIC_ROW + 2, ring_node_id);
+        bit pin_valid[$];
+        int unsigned pin_data[$];
+        int waited = 0;
+        int unsigned data;
+
+        for (int w = 1; w <= 2; w++) begin
+          old_values[w] = random32();
+          new_values[w] = ~old_values[w];
+          ring_write(ADDR_STATIC_ROW + w, old_values[w]);
+        end
+
+        // Words on the pins from edge 0 on
+        for (int e = 0; e < first_edge; e++) begin
+          pin_valid.push_back(0);
+          pin_data.push_back(0);
+        end
+        pin_valid = {pin_valid, 1'b1, 1'b1, 1'b0};
+        pin_data = {pin_data, first_header, new_values[1], 0};
+        if (first_edge == 0) begin
+          pin_valid = {pin_valid, 1'b1, 1'b1, 1'b0};
+          pin_data = {pin_data, second_header, new_values[2], 0};
+        end
+
+        // The frame at edge 0 or 1 must stay unanswered, and the one at edge 2 or 3 must be answered
+        ring_master_busy = 1;
+        ring_tx_busy = 1;
+        response_ready = 0;
+        ring_outstanding = first_edge != 1;
+        outstanding_header = (first_edge == 0) ? second_header : first_header;
+        ring_lost_pending = first_edge < 2;
+        ring_lost_header = first_header;
+
+        ring_pins(0, 0);
+        ring_reset_start();
+        for (int e = 1; e < length; e++)
+          ring_pins(e == length - 1 && pin_valid[0], pin_data[0]);
+        @(posedge ring_clk);
+        fork
+          begin
+            #(rise_ns);
+            ring_rst_n = 1;
+            ring_release_edge = ring_cycle;
+          end
+          begin
+            #(RING_SKEW_NS);
+            ring_in_valid = pin_valid[1];
+            ring_in_data = pin_valid[1] ? pin_data[1] : random32();
+          end
+        join
+        for (int e = 2; e < pin_valid.size(); e++)
+          ring_pins(pin_valid[e], pin_data[e]);
+        ring_tx_busy = 0;
+
+        if (first_edge != 1) begin
+          while (!response_ready) begin
+            @(posedge ring_clk);
+            waited++;
+            if (waited > 300)
+              fail($sformatf("the write request at ring_clk edge %0d after ring_rst_n rose got no response",
+                             first_edge == 0 ? 3 : 2));
+          end
+          if (((response_words[0] >> 28) & 3) != 0 || response_words[1] != new_values[first_edge == 0 ? 2 : 1])
+            fail($sformatf("the write request after a ring reset was answered with %h %h", response_words[0],
+                           response_words[1]));
+        end
+        ring_cycles(60);
+        ring_outstanding = 0;
+        ring_lost_pending = 0;
+        ring_master_busy = 0;
+
+        ring_read(ADDR_STATIC_ROW + 1, data);
+        if (data != ((first_edge == 2) ? new_values[1] : old_values[1]))
+          fail($sformatf("STATIC_ROW word 1 reads %h after a write frame at ring_clk edge %0d of a ring reset of %0d cycles (%h before, %h written)",
+                         data, first_edge, length, old_values[1], new_values[1]));
+        ring_read(ADDR_STATIC_ROW + 2, data);
+        if (data != ((first_edge == 0) ? new_values[2] : old_values[2]))
+          fail($sformatf("STATIC_ROW word 2 reads %h after a write frame at ring_clk edge 3 of a ring reset of %0d cycles (%h before, %h written)",
+                         data, length, old_values[2], new_values[2]));
+      end
+
+      ring_feeder_running = 0;
+      wait_idle();
+      check_counters("after frames around ring resets");
+      standard_probes();
+    endtask
+
+    // CORE RESET WITH THE INPUTS CLOSED
+    // A packet of the flow with low to high bytes
+    function automatic bytes_t sized_packet(flow_info f, int low, int high);
+      int target = random_range(low, high);
+      int overhead = flow_packet(f, flow_inner(f, 100, 0)).size() - 100;
+      bytes_t packet = flow_packet(f, flow_inner(f, target - overhead, random32()));
+      if (packet.size() < low || packet.size() > high)
+        fail($sformatf("a packet built for %0d to %0d bytes has %0d", low, high, packet.size()));
+      return packet;
+    endfunction
+
+    // Both inputs are cut by a core reset with 1 to 4 beats of their packet left, and the senders offer the rest
+    // from two cycles after the release. CONTROL keeps its reset value until the tails are gone.
+    task automatic test_reset_core_closed();
+      flow_info flows[$];
+      start_up();
+      flows = make_flow_list(8, 0, 120);
+      learn_flows(flows);
+
+      for (int remaining = 1; remaining <= 4; remaining++) begin
+        packet_item strip_item;
+        restore_expect returned;
+        int strip_stop;
+        int restore_stop;
+        int waited = 0;
+        longint strip_beats;
+        longint restore_beats;
+        int strip_ready_after = -1;
+        int restore_ready_after = -1;
+        string tail_length = $sformatf("%0d beats", remaining);
+
+        if (remaining == 1)
+          tail_length = "1 beat";
+        strip_item = send_strip(sized_packet(flows[random_range(0, flows.size() - 1)], 300, 600));
+        returned = send_restore_flow(flows[random_range(0, flows.size() - 1)], random_range(260, 560), 1);
+        strip_stop = (strip_item.data.size() + 31) / 32 - remaining;
+        restore_stop = (returned.source.data.size() + 31) / 32 - remaining;
+
+        // Beats back to back until the tails are left
+        while (strip_source.gap_percent != 100 || restore_source.gap_percent != 100) begin
+          @(posedge core_clk);
+          #(drive_skew_ns / 2.0);
+          if (strip_source.current == strip_item && strip_source.beat >= strip_stop)
+            strip_source.gap_percent = 100;
+          if (restore_source.current == returned.source && restore_source.beat >= restore_stop)
+            restore_source.gap_percent = 100;
+          waited++;
+          if (waited > 2000)
+            fail("the packets to be cut by the core reset never reached their tails");
+        end
+        core_cycles(random_range(1, 6));
+        core_reset_pulse(8);
+        strip_beats = strip_sink.beats_sent;
+        restore_beats = restore_sink.beats_sent;
+        core_cycles(2);
+        strip_source.gap_percent = 0;
+        restore_source.gap_percent = 0;
+
+        // Both tready outputs rise when the cache clear ends, with CONTROL still 0
+        for (int count = 3; count <= 600 && (strip_ready_after < 0 || restore_ready_after < 0); count++) begin
+          @(posedge core_clk);
+          if (strip_ready_after < 0 && net_rx_tready === 1'b1)
+            strip_ready_after = core_high_cycles;
+          if (restore_ready_after < 0 && svc_rx_tready === 1'b1)
+            restore_ready_after = core_high_cycles;
+        end
+        if (strip_ready_after < 0)
+          fail($sformatf("net_rx_tready stayed 0 for 600 cycles after a core reset cut a packet %s before its end, with CONTROL at 0",
+                         tail_length));
+        if (restore_ready_after < 0)
+          fail($sformatf("svc_rx_tready stayed 0 for 600 cycles after a core reset cut a packet %s before its end, with CONTROL at 0",
+                         tail_length));
+        $display("core reset %s before the packets' ends: net_rx_tready rose %0d and svc_rx_tready %0d cycles after the release",
+                 tail_length, strip_ready_after, restore_ready_after);
+        if (strip_ready_after > 140 || restore_ready_after > 140)
+          fail($sformatf("net_rx_tready rose %0d and svc_rx_tready %0d cycles after the release, not with the end of the cache clear",
+                         strip_ready_after, restore_ready_after));
+
+        // The tails are discarded and counted with both inputs still closed, and nothing comes out
+        waited = 0;
+        while (strip_source.current != null || restore_source.current != null) begin
+          @(posedge core_clk);
+          waited++;
+          if (waited > 200)
+            fail("the tails cut by a core reset were not taken with the inputs closed in CONTROL");
+        end
+        core_cycles(40);
+        if (strip_sink.beats_sent != strip_beats || !strip_sink.waiting_first)
+          fail("svc_tx sent a beat after a core reset that left only a tail on net_rx");
+        if (restore_sink.beats_sent != restore_beats || !restore_sink.waiting_first)
+          fail("net_tx sent a beat after a core reset that left only a tail on svc_rx");
+        if (expected_count[INPUT_DISCARDS] != 2)
+          fail($sformatf("%0d tails were discarded, both inputs were inside a packet", expected_count[INPUT_DISCARDS]));
+        ring_expect(ADDR_CONTROL, 0, "CONTROL after the tails were discarded");
+        ring_expect(ADDR_STATUS, 3, "STATUS after the tails were discarded with both inputs closed");
+        check_counters($sformatf("after tails of %s were discarded with the inputs closed", tail_length));
+
+        configure_registers(0);
+        set_control(1, 1);
+        learn_flows(flows);
+      end
+
+      restore_all_model(flows);
+      wait_idle();
+      check_counters("after core resets with the inputs closed");
       standard_probes();
     endtask
 
@@ -3439,13 +3690,18 @@ module recanati_sfp_tb;
       end
     join_none
 
-    // A run may name several tests, separated by commas, and each starts from its own reset
+    // A run may name several tests, separated by commas, and each starts from its own reset. Each reset test is
+    // followed by its edge case, so that the entries of the design files name the reset tests alone.
     begin
       string names[$];
       int start = 0;
       for (int i = 0; i <= test_name.len(); i++)
         if (i == test_name.len() || test_name[i] == ",") begin
           names.push_back(test_name.substr(start, i - 1));
+          if (names[$] == "reset_core")
+            names.push_back("reset_core_closed");
+          else if (names[$] == "reset_ring")
+            names.push_back("reset_ring_edges");
           start = i + 1;
         end
       foreach (names[n]) begin
@@ -3468,6 +3724,8 @@ module recanati_sfp_tb;
           "backpressure":       tests.test_backpressure();
           "headers":            tests.test_headers();
           "bank_conflict":      tests.test_bank_conflict();
+          "reset_core_closed":  tests.test_reset_core_closed();
+          "reset_ring_edges":   tests.test_reset_ring_edges();
           "reset_core":         tests.test_reset_core();
           "reset_ring":         tests.test_reset_ring();
           "reset_both":         tests.test_reset_both();
