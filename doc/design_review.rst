@@ -124,8 +124,8 @@ units, and the Murphi models in their latest ``make model`` and ``make model-mut
        synchronized into ``ring_clk`` as the second listed crossing, and the node answers with status 1 while the
        core is not ready. The core takes a request only after it has seen the request low since its reset ended.
      - Testbench runs ``reset_core``, ``reset_ring`` and ``reset_both``, done: each reset alone in mid-traffic and
-       swept over a ring access at its minimum length, both together, and an access in the first ring cycle after each
-       reset.
+       swept over a ring access at its minimum length, both together, and an access right after each reset (for a
+       ring reset, at the third ``ring_clk`` edge after the rise).
    * - R9
      - high
      - At 7,000 um2 of cells, 50% utilization at 1.6:1 gives a core 223.9 um wide, but the macros alone take
@@ -202,7 +202,7 @@ units, and the Murphi models in their latest ``make model`` and ``make model-mut
      - When the synchronized request falls during an access, the core finishes that access without acknowledging
        it and takes a new request only after that.
      - Ring unit bench (``tb/unit/ring/run``), done. Testbench run ``reset_ring``, done: the reset swept over 14
-       points of a write or read, each followed by an access in the first cycle after the reset.
+       points of a write or read, each followed by an access at the third ``ring_clk`` edge after the rise.
    * - D1
      - medium
      - The planned strip delay line of about 12 beats loads the posted buffer at the learn decision, but the

@@ -1556,6 +1556,13 @@ None of the FIFO entries' nets leaves the mouth, and they were 500 to 550 of the
 mouth fell from 50% to 20% of the area at detailed placement, and the global route's overflow from 798 to 621 (run
 masq_route_07). The base keeps its placement without them, since its route ends clean.
 
+The global route stage repairs under the barred-cell list, which it sets once after reading the tree's database,
+since the list is a setting of the session and not of the database. After its last incremental route it runs up to
+three rounds of setup repair and incremental routing while setup fails (``GRT_SETUP_ROUNDS``). That route can take a
+repaired net far round a congested patch: in run base_route_15 it sent the strip input's data bit 40 through 90 ps of
+wire to the capture slots and left the stage at -153.79 ps after a repair that had met setup, and one round brought it
+to +1.09 ps.
+
 The masq revision's routing adds two steps that the base does not need (``mk/masq_route.mk``, ``mk/masq_eco.mk``; run
 masq_route_08). The global route ends with up to two rounds of slew repair and incremental routing while its closing
 report lists a pin over the slew limit (``flow/global_route_masq.tcl``): in run masq_route_07 the stage's last
