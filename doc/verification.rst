@@ -485,18 +485,16 @@ the base runs gave the same cycle counts as the bench before the masquerading ru
 Coverage and mutants
 ^^^^^^^^^^^^^^^^^^^^
 
-We also ran the sign-off coverage and mutation checks (default draw) with this list, on the RTL of commit 399e03c
-and the bench of commit 6945e08, from a copy of the tree in the build folder. Coverage reached 99.6% of lines and
-99.4% of branches. The three items left are base code (two ``else`` arms in ``rsfp_regs`` and one in
-``rsfp_ring_node``). The mutation check caught 29 of 30 mutants over all modules and 18 of 20 in control logic,
-against bars of 26 and 14, after 2 control mutants were replaced as proved equivalent. These survive:
+We ran the sign-off coverage and mutation checks (default draw) with this list on the RTL of commit ebf387c and the
+bench of commit 1667d05, in a build folder of its own. Coverage reached 99.46% of lines and 99.24% of branches. The
+mutation check caught 29 of 30 mutants over all modules and 20 of 20 in control logic, against bars of 26 and 14,
+after 1 control mutant was replaced as proved equivalent. The one survivor is mutant 17, a clock inverted at the write
+clock pin of a tag RAM, which survives in the base draw too (see Mutation check). An earlier draw, on the RTL of
+commit 399e03c, left two control mutants that this draw does not contain:
 
-* Mutant 14 (all modules; 17 in the draw on the RTL with the remote registers), a clock inverted at the write clock pin of a tag RAM, which survives in the base draw
-  too (see Mutation check).
-* Mutant 92 (control), the interface and length registers of header capture slot 0 loaded in every cycle except
-  the slot's fire. This is base staging logic. The base run ``late_learns`` catches it on the base RTL (mutant 91
-  there), but the masq bench list does not include that run yet, and the masq draw was not run again.
-* Mutant 98 (control), the masquerading candidate term stuck at 1 in the load of beat 0 into the rotator output
+* Mutant 92, the interface and length registers of header capture slot 0 loaded in every cycle except the slot's
+  fire. The run ``late_learns``, now in the masq list, catches it in the base draw (mutant 91 there).
+* Mutant 98, the masquerading candidate term stuck at 1 in the load of beat 0 into the rotator output
   register, so that every packet's beat 0 is loaded there and marked as a possible masquerading beat 0. The held
   leaders were added to ``masq_backpressure`` for it and the mutant was replayed against every run at seeds 1 to 5, and
   it was not caught. The mark is used only together with the fire of a masquerading verdict. By the plan's strip
@@ -601,6 +599,10 @@ What is not covered
 * The pace of aging at ``AGE_INTERVAL`` 1 (one visit every 2 cycles) is not timed. The aging check uses 4.
 * Scan shift, which has its own simulation.
 * Exact cycle timing of forwarded ring frames. The bench checks their content and order only.
+* A learn whose key equals a static entry's (a flow of interface ``i`` whose hash is ``i``). The design drops it as
+  ``LEARN_DROP_PINNED``, as the interface note gives under Learning, but the reference model
+  (``model/rsfp_model.sv``) and the Murphi messages model take it into a dynamic way. The bench passes, so no run with
+  exact learn counters met such a key, and neither model checks the rule.
 
 Scan shift and netlist reset checks
 -----------------------------------
@@ -785,3 +787,17 @@ The other checks of the masq ECO steps (a swap that changes a cell's size or pin
 rebuffering step's own stops, among them the stop on a net whose wires hold a piece that its driver does not reach,
 and the route step's check that each net of ``reports/13_eco_rebuffer_takeoff.txt`` is a routed net of its input)
 have not been seen to fail on a bad input.
+
+Barred-cell check
+-----------------
+
+``scripts/check_barred.tcl`` (``make barred``) fails on any instance of a barred master (``DONT_USE`` in the
+Makefile) other than the scan flops and clock gates that the netlist brings. ``make signoff-revision`` runs it on the
+final database and CI on the globally placed one. ``make barred-fault`` swaps one inverter of the database to its
+``INVxp67`` twin (``tests/cases/barred_fault.tcl``) and requires the check to fail on the copy. On a copy of the
+base's ``5_pdn`` of run base_route_15 it gave::
+
+   BARRED CELLS FAIL: 1 of 55084 instances in /tmp/bt/f.odb are of a barred master
+   _47295_ (INVxp67_ASAP7_75t_R)
+
+and it stops with an error on a missing database or an empty ``DONT_USE_CELLS``.
