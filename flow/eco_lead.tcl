@@ -39,8 +39,9 @@ proc pin_shapes {mterm} {
 }
 set applied {}
 
-set slower {_SL _L _L _R}
-set faster {_R _L _L _SL}
+# The slowest and fastest flavours map to themselves, so that a lead still outside the window there ends the search.
+set slower {_SL _L _L _R _R _R}
+set faster {_R _L _L _SL _SL _SL}
 set list [open $build/reports/13_eco_lead.txt w]
 puts $list [format "%-42s %-16s %-22s %-22s %9s %9s" pin buffer from to lead_ps after_ps]
 foreach entry [macro_clock_pins] {
