@@ -792,12 +792,14 @@ Barred-cell check
 -----------------
 
 ``scripts/check_barred.tcl`` (``make barred``) fails on any instance of a barred master (``DONT_USE`` in the
-Makefile) other than the scan flops and clock gates that the netlist brings. ``make signoff-revision`` runs it on the
+Makefile) other than the scan flops and clock gates that the netlist brings, and it leaves fill and tap cells out
+(the fill cell ``FILLERxp5`` matches ``*xp*``). ``make signoff-revision`` runs it on the
 final database and CI on the globally placed one. ``make barred-fault`` swaps one inverter of the database to its
 ``INVxp67`` twin (``tests/cases/barred_fault.tcl``) and requires the check to fail on the copy. On a copy of the
 base's ``5_pdn`` of run base_route_15 it gave::
 
-   BARRED CELLS FAIL: 1 of 55084 instances in /tmp/bt/f.odb are of a barred master
+   BARRED CELLS FAIL: 1 of 52866 instances in /tmp/bt/f.odb are of a barred master
    _47295_ (INVxp67_ASAP7_75t_R)
 
-and it stops with an error on a missing database or an empty ``DONT_USE_CELLS``.
+and it stops with an error on a missing database or an empty ``DONT_USE_CELLS``. Before fill and tap cells were left
+out, it failed on the final database of run base_route_15 with 20,370 ``FILLERxp5`` cells.

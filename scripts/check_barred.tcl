@@ -1,5 +1,6 @@
 # Instances of a barred master in a database, held to none. Scan flops and clock gates, which the netlist and the
-# scan replacement bring, are the barred masters allowed.
+# scan replacement bring, are the barred masters allowed, and fill and tap cells (FILLERxp5 matches *xp*) are not
+# counted.
 set database $::env(BARRED_DATABASE)
 if {![file exists $database]} {
   error "no database at $database"
@@ -13,6 +14,7 @@ read_db $database
 set cells 0
 set barred {}
 foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
   set master [[$inst getMaster] getName]
   incr cells
   if {[regexp {^(SDFH|ICG)} $master]} continue
