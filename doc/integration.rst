@@ -17,10 +17,12 @@ Ports
 Every port is registered beside its pin, except the two ``tready`` inputs, which drive the hold enable of their own
 output register directly. The external delays are the share of the clock period taken outside the block. They are
 counted from the mean clock arrival at the block's registers, not from the clock pin, so the top must balance its own
-registers on these paths to that arrival. On the signed-off base database (run base_route_12, ``make clock_report``
-on the extracted final database) the ``core_clk`` insertion delay is 337.7 to 371.6 ps at the slow corner, mean
-347.9 ps, with the port registers within 11.6 ps of that mean, and its mean is 235.8 ps at the fast corner; the
-``ring_clk`` mean is 114.5 ps at the slow corner. The masq revision's figures wait for its signed-off database.
+registers on these paths to that arrival. On the base's final database of run base_route_15 (``make clock_report``
+on the extracted wires) the ``core_clk`` insertion delay is 341.5 to 394.4 ps at the slow corner, mean 356.6 ps,
+with the port registers within 12.5 ps of that mean, and its mean is 242.7 ps at the fast corner; the ``ring_clk``
+mean is 115.3 ps at the slow corner. On the masq revision's (run masq_route_10) the ``core_clk`` mean is 344.4 ps at
+the slow corner and 232.3 ps at the fast one, with the port registers within 10.9 ps of it, and the ``ring_clk``
+mean is 110.5 ps. Neither database is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -409,20 +411,12 @@ many cycles.
 Open items
 ^^^^^^^^^^
 
-* The base revision is signed off: run base_route_12 (RTL ``8806d73``) ends in SIGNOFF PASS with the project's
-  scripts passing, setup +5.1 ps at SS and hold +4.2 ps at FF, and its hand-off views were built from that final
-  database. Runs base_route_13 and base_route_14 repeated it from clean checkouts (commits ``144ba59`` and
-  ``0af961b``, the latter the base half of the release build), each with SIGNOFF PASS and the same final DEF and
-  netlist.
-* The masq revision's newest build is the release build's masq half (run masq_route_09, commit ``8eb5186``, with the
-  global route's slew rounds and the macro clock lead step): routed with no router marker, setup +1.5 ps at SS and
-  hold +2.6 ps at FF in sign-off's reports, the three tag RAM clock leads at 44.5 to 46.7 ps at FF by the lead step's
-  own measure, and one slew pin over the limit at SS (``u_restore_inserter.payload_beat[123]`` D, 0.3285 ns against
-  0.32 ns), listed in ``signoff/pending``. Its sign-off run was stopped part way, after lock to sdc had ended (all
-  passing but ``electrical``, open on that pin, and ``slack``, whose only failing item was its stale pending row) and
-  ir had passed; gatesim, rtl, drc and mutants did not end, and the project's scripts did not run. Its views were built from
-  that final database; the frozen check passed against the base's final database of the same build. Run
-  masq_route_07's sign-off passed DRC, IR, gate-level simulation and mutants on the previous masq flow.
+* Neither revision is signed off on the current RTL (``ebf387c``). Runs base_route_15 and masq_route_10 end with
+  every sign-off check passing but setup at SS: -21.3 ps on the strip input's data bit 40 (base) and -29.2 ps from
+  ``net_rx_tvalid`` to the input skid's data flops (masq). Hold, DRC, LVS, IR and the frozen pins and outline
+  pass, and their hand-off views were built from those final databases. The base's tag RAM 0 clock leads are 28.1
+  and 29.8 ps at FF, under design review R10's 30 ps. The base on the RTL before the reset mends (``8806d73``) was
+  signed off (runs base_route_12 to base_route_14).
 * The current RTL keeps the SID address words and event counters outside the register file. A ring read of a SID
   address word or a counter then takes four ``core_clk`` cycles more inside the block, and the response may come one
   ``ring_clk`` cycle later by phase. No port, register or other timing at the boundary changes.

@@ -564,3 +564,37 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - 0 router markers after the second rip-up round (1 after the route's passes, 2 after the first round); LVS and sign-off's routing pass; 1 slew pin over at SS; sign-off stopped part way
      - not measured
      - not measured
+   * - base_route_15
+     - ebf387c
+     - synthesis to views on an empty build folder, eight threads: at ebf387c to the detailed route (stopped), then
+       at 8a22c8c from the global route with its setup rounds; sign-off at e0ba440 (runs/base_route_15.rst)
+     - -21.3 at sign-off, 7 endpoints (+1.09 at global route, -138.59 before the ECO stage); SIGNOFF FAIL on slack
+     - -61 at sign-off
+     - +1.65 after the ECO stage
+     - 262 (wire, global route)
+     - 0 router markers after 5 passes; LVS, DRC and routing pass
+     - 10,940
+     - 57.2% (routed, ``make check``)
+   * - base_route_15t
+     - ebf387c
+     - trial: design repair on the placement estimate before the global route, four threads, from base_route_15's
+       tree (runs/base_route_15.rst)
+     - stage stopped on RSZ-0074 in its first setup repair
+     - not measured
+     - not measured
+     - 251 (wire, global route)
+     - not routed
+     - not measured
+     - not measured
+   * - masq_route_10
+     - ebf387c with the masq patch
+     - floorplan to views in the checkout of base_route_15, six threads: at ebf387c (stopped in the global route), at
+       8a22c8c from the global route (failed in the ECO stage's lead step), at 904833d from the ECO stage; sign-off
+       at 904833d (runs/masq_route_10.rst)
+     - -29.2 at sign-off, 8 endpoints (+2.02 at global route, -51.46 before the ECO stage); SIGNOFF FAIL on slack
+     - -97 at sign-off
+     - +5.2 at sign-off (FF)
+     - 521 (wire, global route)
+     - 0 router markers after 7 passes; LVS, DRC and routing pass; pins equal to base_route_15's
+     - 12,409
+     - 64.9% (routed, ``make check``)
