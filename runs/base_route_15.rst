@@ -76,8 +76,12 @@ extracted routed wires of the same netlist, 140 ps of difference on one path.
 Trial base_route_15t (not kept) repaired design on the placement estimate before the global route (slew margin
 30%, 202 buffers in 104 nets), then at a margin of 0 after it (588 buffers in 318 nets), four threads. The overflow
 went from 262 to 251, and its first setup repair stopped with RSZ-0074 on ``net8974`` (a route short of two pins,
-GRT-0304), once with buffering and once without, so the stage failed. The fix is still open: the stage must keep
-its buffers off routes that leave their pins' band.
+GRT-0304), once with buffering and once without, so the stage failed. Trial base_route_15u (not kept, eight threads)
+ran the stage's design repair on the placement estimate in place of the global routes, and the rest of the stage as
+it is. On the placement estimate the repair found 106 slew misses and put 202 buffers in 104 nets, against 806
+misses and 1,481 buffers in 746 nets on the global routes, so most of the stage's buffering serves the routes'
+detours. The detailed placement after it stopped with a segmentation fault in ``grt::GlobalRouter::addDirtyNet``.
+The fix is still open: the stage must keep its buffers off routes that leave their pins' band.
 
 Sign-off
 --------

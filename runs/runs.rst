@@ -575,14 +575,16 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - 0 router markers after 5 passes; LVS, DRC and routing pass
      - 10,940
      - 57.2% (routed, ``make check``)
-   * - base_route_15t
+   * - base_route_15t, base_route_15u
      - ebf387c
-     - trial: design repair on the placement estimate before the global route, four threads, from base_route_15's
-       tree (runs/base_route_15.rst)
-     - stage stopped on RSZ-0074 in its first setup repair
+     - trials from base_route_15's tree (runs/base_route_15.rst): design repair on the placement estimate before the
+       global route, four threads (15t); the stage's design repair on the placement estimate in place of the global
+       routes, eight threads (15u)
+     - 15t stopped on RSZ-0074 in its first setup repair; 15u stopped with a segmentation fault in the detailed
+       placement after its design repair (106 slew misses on the placement estimate, 806 on the global routes)
      - not measured
      - not measured
-     - 251 (wire, global route)
+     - 251 (15t), 262 (15u)
      - not routed
      - not measured
      - not measured
