@@ -105,9 +105,11 @@ Open:
   - Masq (run `masq_route_10`): -29.2 ps on 8 endpoints, from the port `net_rx_tvalid` through the input skid's
     accept logic and a fanout tree to its data flops, whose clock arrives 49 ps before the port budget's reference
     register. The stage left 139 buffers in a band where none of their neighbours is (18 after the tree).
-  - The fix is to keep the stage's buffers off routes that leave their pins' band. A first trial, which repaired
-    design on the placement estimate before the global route (`base_route_15t`), stopped in its setup repair on
-    RSZ-0074. Both revisions must then be routed and signed off again.
+  - The fix is to keep the stage's buffers off routes that leave their pins' band. Two trials repaired design on
+    the placement estimate, before the global route (`base_route_15t`) or in place of the routes (`base_route_15u`).
+    On that estimate the repair finds 106 slew misses against 806 on the routes, but the first trial stopped in its
+    setup repair on RSZ-0074 and the second with a segmentation fault in the detailed placement after it. Both
+    revisions must then be routed and signed off again.
 - Base macro clock leads: tag RAM 0 at 28.1 ps (write) and 29.8 ps (read) at FF, under R10's 30 ps. The base's ECO
   stage has no lead step, which the masq revision's has (`mk/masq_eco.mk`).
 - The bar of zero CUGR overflow before a detailed route is not met (262 for base and 521 for masq), though both
