@@ -41,12 +41,11 @@ COMMON_TCL = flow/common.tcl constraints/recanati_sfp_func.sdc
 # The masq revision's placement options are set in mk/masq_place.mk, so its global placement runs again when they
 # change.
 PLACE_OPTIONS = $(if $(filter masq,$(REVISION)),mk/masq_place.mk)
-# The masq revision's routing options: its global route script (mk/masq_route.mk) and ECO_STEPS (mk/masq_eco.mk), which
-# run after the ECO stage's Vt repair. They join the fingerprints of those stages for that revision alone, so the
-# base's are unchanged.
-ECO_STEPS ?=
+# The masq revision's global route script (mk/masq_route.mk) joins that stage's fingerprint for that revision alone.
+# ECO_STEPS (mk/eco.mk) run after the ECO stage's Vt repair in both revisions, and join the ECO stage's fingerprint.
+include mk/eco.mk
 ROUTE_OPTIONS = $(if $(filter masq,$(REVISION)),mk/masq_route.mk flow/global_route_masq.tcl flow/slew_report.tcl)
-ECO_OPTIONS = $(if $(ECO_STEPS),mk/masq_eco.mk flow/clock_tree.tcl flow/eco_lead.tcl flow/eco_rebuffer.tcl \
+ECO_OPTIONS = $(if $(ECO_STEPS),mk/eco.mk flow/clock_tree.tcl flow/eco_lead.tcl flow/eco_rebuffer.tcl \
   flow/eco_rebuffer_route.tcl flow/slew_report.tcl)
 $(eval $(call fingerprint,synth,$(RTL_FILES) flow/config.mk $(DESIGN_JSON)))
 $(eval $(call fingerprint,floorplan,flow/$(FLOORPLAN_TCL).tcl $(COMMON_TCL)))
@@ -58,7 +57,7 @@ $(eval $(call fingerprint,resize,flow/resize.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,detail_place,flow/detail_place.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,cts,flow/cts.tcl flow/clock_tree.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,cts_repair,flow/cts_repair.tcl flow/scan_restitch.tcl flow/clock_tree.tcl $(COMMON_TCL)))
-$(eval $(call fingerprint,global_route,flow/global_route.tcl flow/route_layers.tcl $(COMMON_TCL) $(ROUTE_OPTIONS)))
+$(eval $(call fingerprint,global_route,flow/global_route.tcl flow/detour_repeaters.tcl flow/route_layers.tcl $(COMMON_TCL) $(ROUTE_OPTIONS)))
 $(eval $(call fingerprint,detail_route,flow/detail_route.tcl flow/route_retry.tcl $(COMMON_TCL)))
 $(eval $(call fingerprint,eco,flow/eco.tcl flow/eco_route.tcl flow/route_retry.tcl flow/route_layers.tcl $(COMMON_TCL) \
   $(ECO_OPTIONS)))
@@ -162,7 +161,7 @@ route_resume:
 # ECO ON THE ROUTED DATABASE
 eco: $(BUILD_DIR)/13_eco.odb
 # A driver upsized in place for slew leaves its nets without wires in 13_eco_upsized.odb, and eco_route lays them.
-# With ECO_STEPS (the masq revision's: eco_lead, and eco_rebuffer after it when named), the Vt repair's database is
+# With ECO_STEPS (eco_lead, and eco_rebuffer after it when named), the Vt repair's database is
 # kept as 13_eco_vt.odb; the macro clock lead step writes 13_eco_lead.odb, which becomes 13_eco.odb, or which the
 # rebuffering step and its route (eco_rebuffer_route) take to 13_eco_rebuffered.odb and 13_eco.odb.
 $(BUILD_DIR)/13_eco.odb: $(BUILD_DIR)/12_detail_route.odb $(FINGERPRINTS)/eco.sha256

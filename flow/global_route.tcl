@@ -34,6 +34,10 @@ foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
   set lib_cell [lindex [get_lib_cells */$cell] 0]
   repair_tie_fanout -separation 0.5 [get_name [get_property $lib_cell library]]/$cell/$port
 }
+# Repeaters that placement repair left on detours go back to their trees' pins before the first route
+# (flow/detour_repeaters.tcl; 85 of them more than 10 um out, 6 over 100 um, on the tree database of run base_route_15).
+source $project/flow/detour_repeaters.tcl
+return_detour_repeaters "before the global route"
 detailed_placement -max_displacement {500 160}
 check_placement -verbose
 set shared [shared_tie_nets]
@@ -81,9 +85,14 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
   set_case_analysis 0 [get_ports scan_en]
 
   # The stock flow legalizes the buffers of repair_design and routes their nets again before it repairs timing.
+  # Each such route here first takes the repeaters that a repair put on a detour back to their trees' pins
+  # (flow/detour_repeaters.tcl): the repair builds its trees on the global routes, and on the tree database of run
+  # base_route_15 the stage left 759 repeaters more than 10 um outside the box of their trees' pins, 136 of them over
+  # 100 um, against 85 before it.
   # Without that, the setup repair of run base_route_08's first attempt found two nets' routes short of their pins
   # (GRT-0304) and stopped when it tried to rebuffer one (RSZ-0074).
   global_route -start_incremental
+  return_detour_repeaters "after the design repair"
   detailed_placement -max_displacement {500 160}
   global_route -end_incremental {*}[expr {$router eq "cugr" ? "-use_cugr" : ""}]
 
@@ -105,6 +114,7 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
 
   # INCREMENTAL ROUTE OF THE REPAIRED NETS
   global_route -start_incremental
+  return_detour_repeaters "after the setup and hold repair"
   detailed_placement -max_displacement {500 160}
   global_route -end_incremental -congestion_report_file $build/reports/11_congestion_repaired.rpt \
     {*}[expr {$router eq "cugr" ? "-use_cugr" : ""}]
@@ -125,6 +135,7 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
     report_checks -path_delay max -fields {slew cap fanout} -digits 3
     repair_setup -setup_margin 0 -skip_buffer_removal -max_passes 3
     global_route -start_incremental
+    return_detour_repeaters "setup round $round"
     detailed_placement -max_displacement {500 160}
     global_route -end_incremental -congestion_report_file $build/reports/11_congestion_setup_round_$round.rpt \
       {*}[expr {$router eq "cugr" ? "-use_cugr" : ""}]
@@ -136,6 +147,7 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
   }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "repeaters more than [detour_limit] um outside their tree's pins after the stage: [llength [detour_repeaters]]"
 
 # PORT BUFFER COUNT
 # Repair may take a port's buffer away or hang logic beside it; sign-off's electrical check counts the ports so left.

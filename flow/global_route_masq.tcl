@@ -47,11 +47,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_design_around_lost_routes -slew_margin 30 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
+  return_detour_repeaters "slew round $round, after the design repair"
   detailed_placement -max_displacement {500 160}
   global_route -end_incremental {*}$incremental
   estimate_parasitics -global_routing
   repair_setup -setup_margin 0 -skip_buffer_removal -max_passes 3
   global_route -start_incremental
+  return_detour_repeaters "slew round $round, after the setup repair"
   detailed_placement -max_displacement {500 160}
   global_route -end_incremental -congestion_report_file $build/reports/11_congestion_slew_round_$round.rpt \
     {*}$incremental
@@ -64,5 +66,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
 set pins [slew_violator_pins "global route"]
 puts "global route slew rounds: [llength $pins] pins over the slew limit after"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "repeaters more than [detour_limit] um outside their tree's pins after the slew rounds: [llength [detour_repeaters]]"
 puts "port buffers: [llength [unbuffered_ports]] ports meet logic with no buffer between"
 write_stage 11_global_route

@@ -56,11 +56,10 @@ bench mutants early: $(MASQ_SRC)/patches.txt
 endif
 
 # The masq revision's placement options (mk/masq_place.mk), which the global placement's fingerprint covers, and its
-# global route and ECO options (mk/masq_route.mk, mk/masq_eco.mk), which those stages' fingerprints cover.
+# global route options (mk/masq_route.mk), which that stage's fingerprint covers.
 ifeq ($(REVISION),masq)
 include mk/masq_place.mk
 include mk/masq_route.mk
-include mk/masq_eco.mk
 endif
 
 # MASQ FLOORPLAN

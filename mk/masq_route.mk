@@ -4,5 +4,5 @@
 # its pins, and its own closing report showed the slew, which no repair followed. flow/global_route_masq.tcl runs the
 # base's stage and then up to GRT_SLEW_ROUNDS rounds of slew repair and incremental routing (run masq_route_08).
 # The global route stage's fingerprint covers this file, for the masq revision only; the ECO options are in
-# mk/masq_eco.mk, so that a change to them leaves the routes as they are.
+# mk/eco.mk, so that a change to them leaves the routes as they are.
 export GRT_SLEW_ROUNDS ?= 2
