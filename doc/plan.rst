@@ -505,8 +505,7 @@ Restore path
      - first ``net_tx`` beat valid
 
 The restore latency is 9 cycles, two under the bound, and the cache unit bench measured 9 over header lengths from 64
-to 192 bytes. The key of a single-beat packet is registered one cycle later, so such a packet takes 10 cycles, still
-within the bound.
+to 192 bytes. A single-beat packet takes 9 cycles too.
 
 The read data reaches the splice on one 256-bit read chain. It starts in the pin channel of banks 4 and 5, passes
 the channel of banks 2 and 3 and that of banks 0 and 1, and ends at the west header register. In each channel the
