@@ -1562,18 +1562,29 @@ repaired net far round a congested patch: in run base_route_15 it sent the strip
 wire to the capture slots and left the stage at -153.79 ps after a repair that had met setup, and one round brought it
 to +1.09 ps.
 
-The masq revision's routing adds two steps that the base does not need (``mk/masq_route.mk``, ``mk/masq_eco.mk``; run
-masq_route_08). The global route ends with up to two rounds of slew repair and incremental routing while its closing
-report lists a pin over the slew limit (``flow/global_route_masq.tcl``): in run masq_route_07 the stage's last
-incremental route, after its repairs, took strip data bit 79 round by the south edge, 374 um for 130 um between its
-pins, and its own report showed 0.81 ns of slew that nothing repaired. After the ECO stage's Vt repair, each macro
-clock buffer's Vt is swapped until its lead at FF, on the extracted routed wires, lies within 33 to 47 ps
-(``flow/eco_lead.tcl``): routing had moved the tag RAMs' leads from 39.7 to 44.2 ps at the tree to 50.4 to 55.0 ps.
-A step that puts a buffer halfway along the routed path of each net still over the slew limit and routes the split
-nets alone (``flow/eco_rebuffer.tcl``, ``flow/eco_rebuffer_route.tcl``) is left out, since its first trial route ended
-with 275 markers on the split nets; that trial gave both nets of a pair the old net's whole guides, and restarted the
-router in the same session, which keeps the stopped attempt's markers. Each net now gets guides on its own side of the
-old wires, and each restart runs in a new process (trials masq_route_08t and 08v, ``runs/masq_route_08.rst``).
+The stage's repairs build their buffer trees on the global routes, so a net that CUGR took round a crowded patch
+through the other band, or down a pin channel, got its buffers along the detour, and the incremental route then had
+to follow them. On the databases of run base_route_15, 85 repeaters lay more than 10 um outside the box of the pins
+that their trees serve (the first driver upstream and the sinks downstream that are not repeaters) after the tree,
+and 759 after the stage, 136 of them over 100 um. The sign-off misses of that run and of masq_route_10 lay on such
+chains (net6608 had its driver and five sinks in the north band and two buffers 108 um away in the south one). Before
+the first route and before each incremental route, the stage therefore moves every repeater more than 10 um out
+(``GRT_DETOUR_LIMIT``) to the nearest point of that box, and the legalizer finds it a site there
+(``flow/detour_repeaters.tcl``). Clock-tree cells, cells held with dont_touch and repeaters on a port's net stay.
+
+The masq revision's routing adds a step that the base does not need (``mk/masq_route.mk``, run masq_route_08), and the
+ECO stage has a step that both revisions run (``mk/eco.mk``). The masq global route ends with up to two rounds of slew
+repair and incremental routing while its closing report lists a pin over the slew limit
+(``flow/global_route_masq.tcl``): in run masq_route_07 the stage's last incremental route, after its repairs, took
+strip data bit 79 round by the south edge, 374 um for 130 um between its pins, and its own report showed 0.81 ns of
+slew that nothing repaired. After the ECO stage's Vt repair, each macro clock buffer's Vt is swapped until its lead at
+FF, on the extracted routed wires, lies within 33 to 47 ps (``flow/eco_lead.tcl``): routing had moved the tag RAMs'
+leads from 39.7 to 44.2 ps at the tree to 50.4 to 55.0 ps. A step that puts a buffer halfway along the routed path of
+each net still over the slew limit and routes the split nets alone (``flow/eco_rebuffer.tcl``,
+``flow/eco_rebuffer_route.tcl``) is left out, since its first trial route ended with 275 markers on the split nets;
+that trial gave both nets of a pair the old net's whole guides, and restarted the router in the same session, which
+keeps the stopped attempt's markers. Each net now gets guides on its own side of the old wires, and each restart runs
+in a new process (trials masq_route_08t and 08v, ``runs/masq_route_08.rst``).
 
 The links of ``channel_stage[2]`` run about 59 um, from the channel of B4 and B5 to the middle channel. On the final
 database of run base_route_10 their x1 drivers gave up to 0.324 ns of slew at the far pin at the slow corner, over the

@@ -760,7 +760,7 @@ base_route_04, in build folders of their own (not kept):
 Without a trial the same database gave 86 swaps and no net without wires. The checks for added, removed and moved
 cells and for a pin whose shapes differ have not been seen to fail on a bad input.
 
-The masq revision's ECO steps (``mk/masq_eco.mk``) carry checks of their own. ``flow/eco_lead.tcl`` stops when a
+The ECO steps of ``mk/eco.mk`` carry checks of their own. ``flow/eco_lead.tcl`` stops when a
 macro clock pin is not on a net of its own buffer, when a swap on the clean copy changes a cell's size or a pin's
 shapes, and when a net loses its wires; ``flow/eco_rebuffer.tcl`` stops on a slew report line it cannot read, on a
 clock or port net over the limit, on wires that do not join a net's driver to a sink, and when no free span lies
@@ -783,7 +783,7 @@ moved from its buffer's output to that buffer's feed (``clock_trunk_1594_out``, 
 
    Error: eco_lead.tcl, 82 ECO lead: u_hcache_tag.u_tag_ram_0.u_sram/rclk is not on a net of its own buffer
 
-The other checks of the masq ECO steps (a swap that changes a cell's size or pins, a net that loses its wires, the
+The other checks of the ECO steps (a swap that changes a cell's size or pins, a net that loses its wires, the
 rebuffering step's own stops, among them the stop on a net whose wires hold a piece that its driver does not reach,
 and the route step's check that each net of ``reports/13_eco_rebuffer_takeoff.txt`` is a routed net of its input)
 have not been seen to fail on a bad input.
