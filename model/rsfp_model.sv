@@ -471,9 +471,16 @@ package rsfp_model_pkg;
     // Way that a learn of this key would write, -1 when it would be dropped
     function int learn_way(bit [5:0] iface, logic [31:0] hash);
       int set = hash[6:0];
-      int way = find(set, iface, hash[31:7]);
+      int way;
+
+      // A flow of interface i whose hash is i has the static key of i. Its learn is dropped while that static entry
+      // is valid.
+      if (find(set, iface, hash[31:7], 1) >= 0)
+        return -1;
+
+      way = find(set, iface, hash[31:7]);
       if (way >= 0)
-        return entry[set][way].pinned ? -1 : way;
+        return way;
       for (int w = 0; w < WAYS; w++)
         if (!entry[set][w].valid && !entry[set][w].reserved && !entry[set][w].pinned)
           return w;
