@@ -3089,6 +3089,7 @@ module recanati_sfp_tb;
       flow_info third;
       bytes_t header = make_flow_hl(1, 6, 96, 0, 119).learned;
       bytes_t inner;
+      bytes_t packet;
       longint end_sent;
       longint end_done;
 
@@ -3132,7 +3133,54 @@ module recanati_sfp_tb;
       void'(send_restore_model(inner, second.iface));
       wait_idle();
       static_remove(iface, 1);
+
+      // Learn of the static key with the static entry in way 0 and way 1 free
+      static_write(iface, 0, header, end_sent, end_done);
+      if (cache.entry[iface][1].valid || cache.entry[iface][1].reserved)
+        fail("way 1 of the static key's set is not free");
+      packet = flow_packet(key_flow, flow_inner(key_flow, 30, random32()));
+      static_key_learn(packet, "after a learn of the static key beside a free way");
+      static_key_restores(key_flow);
+      static_remove(iface, 0);
+
+      // The same with the key learned in way 0 before the static entry was written into way 1. The second learn
+      // has a new outer source, so that an update in place would show in the restore.
+      void'(send_flow_strip(key_flow, 30));
+      wait_idle();
+      if (cache.find(iface, iface, 0) != 0)
+        fail("the model did not learn the flow with the static key into way 0");
+      static_write(iface, 1, header, end_sent, end_done);
+      inner = flow_inner(key_flow, 30, random32());
+      packet = outer_srv6(random_address(16'h2a02), sids[key_flow.sid].address, key_flow.segments,
+                          key_flow.segments_left, key_flow.tlv_bytes, 4, key_flow.flow_label, inner);
+      static_key_learn(packet, "after a learn of the static key beside its learned entry");
+      static_key_restores(key_flow);
+      static_remove(iface, 1);
       check_counters("after the static key scenarios");
+    endtask
+
+    // Learn of a static entry's key
+    // The counters are compared before the model's outcome, so a model that learns the key fails against the RTL.
+    task automatic static_key_learn(input bytes_t packet, string where);
+      longint dropped = expected_count[LEARN_DROP_PINNED];
+      void'(send_strip(packet));
+      wait_idle();
+      check_counters(where);
+      if (expected_count[LEARN_DROP_PINNED] != dropped + 1)
+        fail($sformatf("%s: the model did not drop the learn as pinned", where));
+    endtask
+
+    // One dynamic and one static restore of the flow
+    task automatic static_key_restores(flow_info key_flow);
+      int iface = key_flow.iface;
+      void'(send_restore_model(flow_inner(key_flow, 40, random32()), iface));
+      wait_idle();
+      static_iface[iface] = 1;
+      write_static_iface();
+      void'(send_restore_model(flow_inner(key_flow, 40, random32()), iface));
+      wait_idle();
+      static_iface[iface] = 0;
+      write_static_iface();
     endtask
 
     // RESETS
