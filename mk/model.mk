@@ -34,6 +34,7 @@ model-mutants: model-tools
 	$(MODEL_CHECK) $(MESSAGES_MODEL) messages_no_learn_cancel "learn write to a reserved or static way" LEARN_CANCEL=false || status=1; \
 	$(MODEL_CHECK) $(MESSAGES_MODEL) messages_no_aging_cancel "aging write to a reserved or static way" AGING_CANCEL=false || status=1; \
 	$(MODEL_CHECK) $(MESSAGES_MODEL) messages_no_scoreboard "bank written while a restore that hit it still reads it" SET_SCOREBOARD=false || status=1; \
+	$(MODEL_CHECK) $(MESSAGES_MODEL) messages_static_key_learned "learn writes the key of a static entry" STATIC_KEY_LEARN_DROP=false || status=1; \
 	$(MODEL_CHECK) $(PIPELINE_MODEL) pipeline_as_written "static command waits behind a restore looked up after it" $(PIPELINE_FIRST) || status=1; \
 	$(MODEL_CHECK) $(PIPELINE_MODEL) pipeline_begin_waits "static command waits behind a restore looked up after it" BEGIN_WAITS_FOR_HOLD=true || status=1; \
 	$(MODEL_CHECK) $(PIPELINE_MODEL) pipeline_row_waits_lookup "static command waits behind a restore looked up after it" STATIC_WAITS_FOR_LOOKUP=true || status=1; \

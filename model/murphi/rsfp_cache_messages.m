@@ -7,6 +7,7 @@ const
   SET_SCOREBOARD : true;
   BEGIN_WAITS_FOR_HOLD : false;
   COMPARE_PINNED : true;               -- a lookup matches only entries of its own kind
+  STATIC_KEY_LEARN_DROP : true;        -- a learn of a static entry's key is dropped
 
   -- SIZES
   NUM_SLOTS : 2;
@@ -96,6 +97,11 @@ function matches(w : way_t; key : key_t; static_lookup : boolean) : boolean;
 begin
   return valid(w) & entry[w].key = key
          & (!COMPARE_PINNED | (entry[w].state = W_STATIC) = static_lookup);
+end;
+
+function static_key_held(key : key_t) : boolean;
+begin
+  return exists w : way_t do entry[w].state = W_STATIC & entry[w].key = key endexists;
 end;
 
 function held(w : way_t) : boolean;
@@ -314,7 +320,9 @@ begin
       hit_way := w;
     endif;
   endfor;
-  if hit then
+  if STATIC_KEY_LEARN_DROP & static_key_held(key) then
+    drop := true;
+  elsif hit then
     learn_way := hit_way;
     drop := pinned(hit_way);
   elsif entry[0].state = W_FREE then
@@ -349,6 +357,7 @@ ruleset conflict : boolean do
       idle_learn();
     else
       assert entry[w].state = W_FREE | entry[w].state = W_DYNAMIC "learn write to a reserved or static way";
+      assert !static_key_held(key_of(learn_source)) "learn writes the key of a static entry";
       for b : bank_t do
         write_bank(b, w, learn_source);
       endfor;
