@@ -255,7 +255,9 @@ units, and the Murphi models in their latest ``make model`` and ``make model-mut
        only unpinned ones. A learn updates only a dynamic entry and is dropped when its key equals a static
        entry's. Adopted in the interface note and the RTL, where the restore lookup passes the static-key flag to
        the tag compare.
-     - Murphi messages model, done, as for M1. Cache unit bench, done. Testbench run ``headers`` (scenario C3), done.
+     - Murphi messages model, done, as for M1, and its mutant without the learn drop gives its counterexample.
+       Cache unit bench, done. Testbench run ``headers`` (scenario C3), done, and its learns of the static key,
+       passed on the RTL of commit ebf387c.
    * - M4
      - low
      - A victim rule of "the LRU way unless pinned or reserved, else drop" drops a learn when the LRU bit names the

@@ -18,7 +18,8 @@ The model is a SystemVerilog package of pure functions and classes with no timin
   decremented and the destination set to Segment List[SL - 1];
 * the flow hash, byte for byte as the interface note gives it;
 * the header cache of 128 sets and 2 ways with keys, the LRU bit, pinned and reserved ways, aging visits and static
-  entries written by ``BEGIN``, ``ROW``, ``END`` and ``REMOVE``;
+  entries written by ``BEGIN``, ``ROW``, ``END`` and ``REMOVE``, with a learn of a static entry's key dropped as
+  ``LEARN_DROP_PINNED``;
 * the restore rules: key, miss, malformed packet and the payload length rewrite.
 
 Bench
@@ -114,10 +115,11 @@ Runs
        beats with a matching SID followed back to back by a good packet, SID priority and validity, every
        out-of-range Hdr Ext Len as the last packet before the strip input closes (``STATUS`` bit 0 must rise),
        restore misses, malformed packets and inner lengths that differ from the bytes sent, a set with a
-       pinned and a reserved way, the static key of a flow's own interface, a learn whose LRU way is pinned, ``ROW``
-       and ``END`` commands outside their ranges (ignored), a ``BEGIN`` on the current entry's way (a miss until
-       ``END``), and a static write and ``REMOVE`` with values in the fields that each command does not use.
-     - R7 (ports), C3, C4
+       pinned and a reserved way, the static key of a flow's own interface, a learn whose LRU way is pinned, learns
+       of the static key beside its static entry (dropped), ``ROW`` and ``END`` commands outside their ranges
+       (ignored), a ``BEGIN`` on the current entry's way (a miss until ``END``), and a static write and ``REMOVE``
+       with values in the fields that each command does not use.
+     - R7 (ports), C3, C4, M3
    * - ``bank_conflict``
      - Learns of new flows against a full restore stream, so learns meet bank reads. Counters read and cleared while
        they count. A restore of a new flow swept over the 31 cycles around its learn, which misses or is whole, and
@@ -247,6 +249,61 @@ while ring_rst_n was low or at the first ring_clk edge after it rose``, and in t
 frame at the first edge after the rise. ``reset_core_closed`` failed with ``net_rx_tready stayed 0 for 600 cycles
 after a core reset cut a packet 1 beat before its end, with CONTROL at 0``. On the current RTL both ``tready``
 outputs rise 132 cycles after the release.
+
+Learns of a static key
+^^^^^^^^^^^^^^^^^^^^^^
+
+A flow of interface ``i`` whose 32-bit hash is ``i`` has the static key of ``i``. The interface note drops its learn
+as ``LEARN_DROP_PINNED`` while the static entry of ``i`` is valid, and the design does so. ``headers`` ends its static
+key scenarios with two such learns, by a flow of interface 3 whose hash is 3:
+
+* with the static entry of interface 3 in way 0 and way 1 free;
+* with the flow learned into way 0 of the empty set and the static entry then written into way 1. The learn is sent
+  with a new outer source, so that an update in place would change the restored header.
+
+All 16 counters are read right after each learn, with exact learn counters. Each learn must add one to
+``LEARN_DROP_PINNED`` and nothing else. After it the flow is returned once with ``STATIC_IFACE`` bit 3 clear, which
+must miss in the first case and get the header learned first in the second, and once with the bit set, which must
+get the static header. The model's own outcome is checked after the counters, so a model that learns the key fails
+against the design, and a key that the model does not drop (the step missing its case) fails with ``the model did not
+drop the learn as pinned``.
+
+Scenario C3 earlier in the same run does not always meet both keys in one set. At seed 1 a flow of interface 40
+holds way 0 of set 3, so the C3 flow is learned into way 1 and the ``BEGIN`` of C3's static write removes it. The
+second case above learns the flow into an empty set, so both entries of the key are always in place.
+
+We ran these on the RTL of commit ebf387c with Verilator 5.046:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/recanati_sfp.toml -D revision=base --only lock,design,bench -j 2``
+     - All twelve entries pass. ``headers`` takes 97,374 core cycles (83,597 before).
+   * - The same with ``-D revision=masq``, after ``make masq_source REVISION=masq BUILD_DIR=build/masq`` (the patch
+       applies unchanged)
+     - All twelve entries pass. ``headers,masq_rules`` takes 175,151 core cycles.
+   * - ``headers`` and ``headers,masq_rules +revision=1`` at seeds 2 to 6
+     - All pass.
+   * - Both, with the model of commit e093a76 in a copy in the build folder (not kept)
+     - ``BENCH FAIL after a learn of the static key beside a free way: counter LEARN_NEW reads 46, expected 47`` in
+       both revisions and at seeds 1 to 6 in base
+   * - Base ``headers`` with that model and the first learn left out of a copy of the bench
+     - ``BENCH FAIL after a learn of the static key beside its learned entry: counter LEARN_UPDATE reads 0, expected
+       1``
+   * - Base ``headers`` with the flow's hash set to 3 + 128 in a copy of the bench
+     - ``BENCH FAIL after a learn of the static key beside a free way: the model did not drop the learn as pinned``
+   * - ``tb/unit/masq_model/run`` with the new model
+     - ``BENCH PASS``, and every old rule fails its own case
+
+The Murphi messages model drops the learn too, and asserts at every learn write that no static entry holds the key
+(``model/murphi/README.rst``). ``make model MODEL_THREADS=2`` passes (4,464,204 states in the messages model), and
+``make model-mutants`` passes all 16 runs, among them the new ``messages_static_key_learned``. Its counterexample,
+with the drop switched off, writes a static header into way 0 and then learns the aliasing flow into way 1. The tag
+pipeline model has no aliasing key and does not model this rule. Coverage, the mutation check and the gate-level
+runs were not run again for this change.
 
 Figures
 -------
@@ -599,10 +656,6 @@ What is not covered
 * The pace of aging at ``AGE_INTERVAL`` 1 (one visit every 2 cycles) is not timed. The aging check uses 4.
 * Scan shift, which has its own simulation.
 * Exact cycle timing of forwarded ring frames. The bench checks their content and order only.
-* A learn whose key equals a static entry's (a flow of interface ``i`` whose hash is ``i``). The design drops it as
-  ``LEARN_DROP_PINNED``, as the interface note gives under Learning, but the reference model
-  (``model/rsfp_model.sv``) and the Murphi messages model take it into a dynamic way. The bench passes, so no run with
-  exact learn counters met such a key, and neither model checks the rule.
 
 Scan shift and netlist reset checks
 -----------------------------------

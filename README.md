@@ -77,6 +77,9 @@ Closed:
   revisions (`reset_ring_edges` and `reset_core_closed`, `doc/verification.rst`). The ring reset run
   `reset_ring` now sends its access at the third `ring_clk` edge after the rise, and the interface note, integration
   notes and plan give the frames around the end of a ring reset edge by edge.
+- The reference model and the Murphi messages model drop a learn whose key equals a static entry's as
+  `LEARN_DROP_PINNED`, as the design does. The `headers` run meets such a key twice with exact learn counters and
+  fails in both revisions with the model as it was (`doc/verification.rst`, Learns of a static key).
 - The global route stage and the masq revision's slew rounds repair under the barred-cell list, which the stage sets
   once after it reads its database. `make barred` checks a database for barred masters (`scripts/check_barred.tcl`;
   seen to fail on a copy with one `INVxp67`, `make barred-fault`). The final databases of both revisions hold no barred master.
@@ -118,8 +121,6 @@ Open:
   (`runs/base_route_06.rst`), and upsizing in place for slew (`ECO_UPSIZE=1`) is off. The detailed route stage's own
   restarts after DRT-1231 (`flow/route_retry.tcl`) run in the same session, which in run `masq_route_09` kept a
   stopped attempt's markers until a round in a session of its own.
-- The reference model and the Murphi messages model take a learn whose key equals a static entry's into a dynamic
-  way, where the design drops it as `LEARN_DROP_PINNED`, so neither checks that rule (`doc/verification.rst`).
 - The mutant of a tag RAM write clock inverted survives, as `doc/verification.rst` explains.
 
 Scripts of earlier layouts stay in the tree outside the default build and CI: the masq step that buffers a net over
