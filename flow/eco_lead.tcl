@@ -1,4 +1,4 @@
-# MACRO CLOCK LEAD ON THE ROUTED DATABASE (ECO_STEPS = eco_lead; set for both revisions in mk/eco.mk)
+# MACRO CLOCK LEAD ON THE ROUTED DATABASE (ECO_STEPS, mk/eco.mk)
 # Design review R10 wants each macro clock pin to arrive 30 to 50 ps ahead of the registers that launch into it, at
 # the fast corner. The tree stages set the lead on placement parasitics (flow/cts_repair.tcl, aim 38 to 42 ps), and
 # routing moves it: in run masq_route_07 the extracted final database put the tag RAMs' clock pins at 50.4 to 55.0 ps.

@@ -1,4 +1,4 @@
-# SLEW BY A BUFFER ON THE ROUTED NET (ECO_STEPS = "eco_lead eco_rebuffer"; off, mk/eco.mk)
+# SLEW BY A BUFFER ON THE ROUTED NET (ECO_STEPS = "eco_lead eco_rebuffer", mk/eco.mk)
 # The ECO stage's Vt swaps strengthen a driver in place (flow/eco.tcl), which cannot help where the wire itself is the
 # load. In run masq_route_07 eight pins on three nets stayed 2% to 5% over the slew limit at SS after those swaps, each
 # driver already in SLVT, on nets whose routes came out longer than the global route's estimate, and strip data bit 79
