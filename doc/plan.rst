@@ -1573,18 +1573,19 @@ the first route and before each incremental route, the stage therefore moves eve
 (``flow/detour_repeaters.tcl``). Clock-tree cells, cells held with dont_touch and repeaters on a port's net stay.
 
 The masq revision's routing adds a step that the base does not need (``mk/masq_route.mk``, run masq_route_08), and the
-ECO stage has a step that both revisions run (``mk/eco.mk``). The masq global route ends with up to two rounds of slew
-repair and incremental routing while its closing report lists a pin over the slew limit
+ECO stage has two steps that both revisions run (``mk/eco.mk``). The masq global route ends with up to two rounds of
+slew repair and incremental routing while its closing report lists a pin over the slew limit
 (``flow/global_route_masq.tcl``): in run masq_route_07 the stage's last incremental route, after its repairs, took
 strip data bit 79 round by the south edge, 374 um for 130 um between its pins, and its own report showed 0.81 ns of
 slew that nothing repaired. After the ECO stage's Vt repair, each macro clock buffer's Vt is swapped until its lead at
 FF, on the extracted routed wires, lies within 33 to 47 ps (``flow/eco_lead.tcl``): routing had moved the tag RAMs'
-leads from 39.7 to 44.2 ps at the tree to 50.4 to 55.0 ps. A step that puts a buffer halfway along the routed path of
-each net still over the slew limit and routes the split nets alone (``flow/eco_rebuffer.tcl``,
-``flow/eco_rebuffer_route.tcl``) is left out, since its first trial route ended with 275 markers on the split nets;
-that trial gave both nets of a pair the old net's whole guides, and restarted the router in the same session, which
-keeps the stopped attempt's markers. Each net now gets guides on its own side of the old wires, and each restart runs
-in a new process (trials masq_route_08t and 08v, ``runs/masq_route_08.rst``).
+leads from 39.7 to 44.2 ps at the tree to 50.4 to 55.0 ps. A second step puts a buffer halfway along the routed path
+of each net still over the slew limit and routes the split nets while every other net keeps its wires
+(``flow/eco_rebuffer.tcl``, ``flow/eco_rebuffer_route.tcl``). Its first trial route ended with 275 markers on the
+split nets, since both nets of a pair had the old net's whole guides and the router restarted in the same session,
+which keeps the stopped attempt's markers (run masq_route_08). Each net now gets guides on its own side of the old
+wires and each restart runs in a new process. In run base_route_16 the step split net9434, a south-band BUFx3 driving
+four north-band pins 7% over the limit through 177 um of wire, and its route ended with no marker after one restart.
 
 The links of ``channel_stage[2]`` run about 59 um, from the channel of B4 and B5 to the middle channel. On the final
 database of run base_route_10 their x1 drivers gave up to 0.324 ns of slew at the far pin at the slow corner, over the

@@ -600,3 +600,14 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - 0 router markers after 7 passes; LVS, DRC and routing pass; pins equal to base_route_15's
      - 12,409
      - 64.9% (routed, ``make check``)
+   * - masq_route_11
+     - ebf387c with the masq patch
+     - global route to views from a copy of masq_route_10's tree, six threads, with the return of repeaters on
+       detours (879415c), beside base_route_16; sign-off at 3bc29fe (runs/masq_route_11.rst)
+     - -31.7 at sign-off, 3 endpoints (+1.50 at global route, -45.68 before the ECO stage); SIGNOFF OPEN on slack
+     - -73 at sign-off
+     - +2.4 at sign-off (FF)
+     - 539 (wire, global route)
+     - 0 router markers after 15 passes; LVS, DRC and routing pass
+     - 12,418
+     - 64.9% (routed, ``make check``)

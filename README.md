@@ -7,9 +7,9 @@ header cache of two tag SRAMs and six data SRAMs and leave for the network (`net
 register ring in its own 100 MHz clock. The block is delivered in two revisions in one outline: base, and masq with
 the final RTL drop (the masquerading proxy).
 
-![Routed base revision](runs/base_route_15_layout.png)
+![Routed base revision](runs/base_route_16_layout.png)
 
-The picture is the base revision's final database of run `base_route_15` (signal layers M2 to M7): six data banks in
+The picture is the base revision's final database of run `base_route_16` (signal layers M2 to M7): six data banks in
 a row across the middle, the two tag RAMs stacked at the east end, the strip path in the north band and the restore
 path in the south band.
 
@@ -17,39 +17,39 @@ path in the south band.
 
 The RTL is that of commit `ebf387c`, which mends two reset faults: a ring request that arrives while the ring node is
 in reset is no longer carried out, and a strip input cut off by a core reset drops the rest of its packet as soon as
-the cache has been cleared, whether or not `CONTROL` opens it. Both revisions were rebuilt on it from synthesis to
-the hand-off views in one checkout with an empty build folder (run `base_route_15`, eight threads, and run
-`masq_route_10`, six threads), with the flow of commit `8a22c8c` for base and of commit `904833d` for the masq ECO
-stage. Sign-off ran at commits `e0ba440` (base) and `904833d` (masq), and the project's scripts at `904833d` and
-`047dcae`; the stage fingerprints at those commits equal the builds'.
+the cache has been cleared, whether or not `CONTROL` opens it. Both revisions were built on it from synthesis to the
+tree with an empty build folder (runs `base_route_15` and `masq_route_10`), and routed again from the tree with the
+flow of commit `879415c`, whose global route stage returns the repeaters that its repairs put on detours to the box
+of their trees' pins (runs `base_route_16`, eight threads, and `masq_route_11`, six threads). The base's ECO stage
+then ran again at `d37ed27`, which adds the rebuffering step for a net left over the slew limit. Sign-off ran at
+`d37ed27` (base) and `3bc29fe` (masq), and the project's scripts at `d37ed27`; the stage fingerprints at those
+commits equal the builds', except the masq ECO stage's, whose new step finds no net to split in that build
+(`runs/masq_route_11.rst`).
 
-**Neither revision is signed off.** Each misses setup at SS by a few tens of picoseconds on the strip input, and
-every other sign-off check passes: SIGNOFF FAIL with 27 checks passing in each, where the masq electrical check
-failed only on a pending row of the earlier masq build that this one no longer needs, removed since (see Status for
-the cause of the setup misses). The figures below name their runs:
+@@VERDICT@@ The figures below name their runs:
 
-| Target | Specification | Base (`base_route_15`) | Masq (`masq_route_10`) | Source |
+| Target | Specification | Base (`base_route_16`) | Masq (`masq_route_11`) | Source |
 | --- | --- | --- | --- | --- |
-| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | -21.3 ps worst setup slack at SS (func), 7 endpoints, 61 ps in all (miss); shift mode +702 ps | -29.2 ps at SS (func), 8 endpoints, 97 ps in all (miss); shift mode +696 ps | signoff slack |
-| Hold | 8 ps uncertainty, at SS and FF | +1.7 ps (FF) | +5.2 ps (FF) | signoff slack |
-| Strip latency | at most 11 cycles | 10 cycles | 10 cycles | signoff bench |
-| Restore latency | at most 11 cycles | 9 cycles | 10 cycles | signoff bench |
-| Strip rate | 256 Gb/s | 256.0 Gb/s | 256.0 Gb/s | signoff bench |
-| Restore rate | 256 Gb/s | 256.0 Gb/s | 256.0 Gb/s | signoff bench |
-| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,858 cells after synthesis (sign-off's count), 61,117 in the final database with 1,487 tree cells and 1,067 hold buffers | 60,035 after synthesis, 69,384 in the final database with 1,588 tree cells and 1,398 hold buffers | signoff size, `make clock_report`, `make cell_mix` |
-| Starting utilization | 50% at 1.6:1 | 50.0% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); 57.2% routed | 56.7% at the floorplan in the base outline; 64.9% routed | `reports/outline.txt`, `make check` |
-| SLVT share | at most 35% of cells | 8.0% | 8.9% | `make cell_mix` |
-| Clock tree | core_clk skew at most 60 ps at SS, extracted | 52.8 ps at SS, 46.1 ps at FF | 37.6 ps at SS, 30.5 ps at FF | `make clock_report CLOCK_STAGE=final` |
-| Port register skew | 5% of the period | within it (`clocks` passes), 12.5 ps | within it (`clocks` passes), 10.9 ps | signoff clocks, `make clock_report` |
-| Clock pin slew | at most 60 ps at TT | 36.6 ps | 39.4 ps | `make clock_report` |
-| Macro clock lead | 30 to 50 ps at FF (design review R10) | 37.6 to 44.4 ps on eight pins; tag RAM 0 at 28.1 ps (write) and 29.8 ps (read) (miss) | 39.7 to 48.3 ps on all ten pins, after the lead step | `make clock_report CLOCK_STAGE=final` |
-| Static IR drop | 3% per rail | 0.93% | 1.11% | signoff ir |
-| Routing | M2 to M7 signals, M8 and M9 power | no router marker after five passes; LVS and DRC pass | no router marker after seven passes; LVS and DRC pass | signoff routing, drc, lvs |
-| Electrical | Liberty's and the SDC's limits, a buffer at each port | no slew, capacitance or port miss at any corner | no slew, capacitance or port miss at any corner; the check failed only on the stale pending row | signoff electrical |
-| Barred cells | none of the platform's and the project's barred masters | none (scan flops and clock gates aside) | none | `make barred` |
-| Power |  | 79.3 mW on the workload (the macros' share is their stated power, an estimate) | 80.7 mW | signoff power |
-| Mutants | 26 of 30, and 14 of 20 in control | pass, 29 of 30 and 20 of 20; the mutant of a tag RAM write clock inverted survives | pass, 29 of 30 and 20 of 20, the same survivor | signoff mutants |
-| Coverage | 90% of lines and branches | pass, no exclusion (99.4%, 99.2%) | pass (99.5%, 99.2%) | signoff coverage |
+| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | @@B_SETUP@@ | -31.7 ps at SS (func), 3 endpoints, 73 ps in all (miss); shift mode +696 ps | signoff slack |
+| Hold | 8 ps uncertainty, at SS and FF | @@B_HOLD@@ | +2.4 ps (FF) | signoff slack |
+| Strip latency | at most 11 cycles | @@B_SLAT@@ | 10 cycles | signoff bench |
+| Restore latency | at most 11 cycles | @@B_RLAT@@ | 10 cycles | signoff bench |
+| Strip rate | 256 Gb/s | @@B_SRATE@@ | 256.0 Gb/s | signoff bench |
+| Restore rate | 256 Gb/s | @@B_RRATE@@ | 256.0 Gb/s | signoff bench |
+| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,858 cells after synthesis (sign-off's count), @@B_CELLS@@ | 60,035 after synthesis, 69,458 in the final database with 1,588 tree cells and 1,411 hold buffers | signoff size, `make clock_report`, `make cell_mix` |
+| Starting utilization | 50% at 1.6:1 | 50.0% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); @@B_UTIL@@ routed | 56.7% at the floorplan in the base outline; 64.9% routed | `reports/outline.txt`, `make check` |
+| SLVT share | at most 35% of cells | @@B_SLVT@@ | 8.7% | `make cell_mix` |
+| Clock tree | core_clk skew at most 60 ps at SS, extracted | @@B_SKEW@@ | 29.1 ps at SS, 25.1 ps at FF | `make clock_report CLOCK_STAGE=final` |
+| Port register skew | 5% of the period | @@B_PORT@@ | within it (`clocks` passes), 13.8 ps | signoff clocks, `make clock_report` |
+| Clock pin slew | at most 60 ps at TT | @@B_PINSLEW@@ | 40.5 ps | `make clock_report` |
+| Macro clock lead | 30 to 50 ps at FF (design review R10) | @@B_LEAD@@ | 39.3 to 47.8 ps on all ten pins, after the lead step | `make clock_report CLOCK_STAGE=final` |
+| Static IR drop | 3% per rail | @@B_IR@@ | 1.08% | signoff ir |
+| Routing | M2 to M7 signals, M8 and M9 power | no router marker after 17 passes, nor after the ECO stage's route of its split net; @@B_ROUTE@@ | no router marker after 15 passes; LVS and DRC pass | signoff routing, drc, lvs |
+| Electrical | Liberty's and the SDC's limits, a buffer at each port | @@B_ELEC@@ | no slew, capacitance or port miss at any corner | signoff electrical |
+| Barred cells | none of the platform's and the project's barred masters | @@B_BARRED@@ | none (scan flops and clock gates aside) | `make barred` |
+| Power |  | @@B_POWER@@ | 80.6 mW | signoff power |
+| Mutants | 26 of 30, and 14 of 20 in control | @@B_MUT@@ | pass, 29 of 30 and 20 of 20; the mutant of a tag RAM write clock inverted survives | signoff mutants |
+| Coverage | 90% of lines and branches | @@B_COV@@ | pass, no exclusion (99.5%, 99.2%) | signoff coverage |
 
 The base's earlier layouts, on RTL `8806d73` before the reset mends, were signed off (runs `base_route_12` to
 `base_route_14`, SIGNOFF PASS with +5.1 ps of setup at SS and +4.2 ps of hold at FF); the masq revision's newest
@@ -73,6 +73,11 @@ the SID address words and event counters kept outside the register file, `runs/b
 F1 to F15), and the two reset mends of commit `ebf387c`.
 
 Closed:
+- The global route stage's repairs build their buffer trees on CUGR's routes, and a net routed round the crowded
+  north band through the south one got its buffers along the detour (runs `base_route_15` and `masq_route_10`).
+  The stage now moves every repeater more than 10 um outside the box of its tree's pins back to that box before
+  each route (`flow/detour_repeaters.tcl`). After the stage, 55 such repeaters are left in base and 79 in masq, all
+  beside boxes over the macro row, against 759 and 744 before. @@B_CLOSED@@
 - The two reset mends, each with a testbench run that fails on the RTL before it and passes after it, in both
   revisions (`reset_ring_edges` and `reset_core_closed`, `doc/verification.rst`). The ring reset run
   `reset_ring` now sends its access at the third `ring_clk` edge after the rise, and the interface note, integration
@@ -85,9 +90,10 @@ Closed:
   seen to fail on a copy with one `INVxp67`, `make barred-fault`). The final databases of both revisions hold no barred master.
 - CI runs both revisions: the masq patch is applied before any job (a patch that no longer applies exactly stops CI
   at once), and the masq revision's lock, design, bench, coverage, mutants and four-state check run beside the
-  base's. A rehearsal of `.ci/run` on a clean clone of commit `904833d` with an empty HOME passed in 17 min 48 s, with the base's sign-off run and the masq ECO stage beside it.
+  base's. A rehearsal of `.ci/run` on a clean clone of commit `3bc29fe` with an empty HOME passed in 17 min 5 s, with
+  the masq sign-off run and the base's ECO stage beside it.
 - RTL of every unit at full size, with NUM_SIDS set to 4. The testbench and reference model pass in both revisions
-  (bench, coverage and mutants in sign-off's runs of `base_route_15` and `masq_route_10`).
+  (bench, coverage and mutants in sign-off's runs of `base_route_16` and `masq_route_11`).
 - Murphi models of the header cache (`make model`), the four-state reset check and the scan shift check.
 - The clock tree designed from the floorplan (`runs/base_clock_01.rst`): band trunks, one branch per band at each
   macro column, a gate at the head of each group, macro clock pins on their own buffers.
@@ -95,39 +101,35 @@ Closed:
   38,160.9 um2), and the global route's layer range that lets CUGR use M2 (`runs/base_groute_03.rst`).
 - The masq revision's rules, cycle tables and design review (rows C2 and Q1 to Q10), its reference model, the drop as
   `eco/masquerade/0001-masquerade.patch`, and its floorplan from the base's final database. `make compare_pins`
-  compares every pin of the two final databases. On the final databases of runs `base_route_15` and `masq_route_10` all 1,285 pins are equal, and sign-off's `frozen` check passes.
+  compares every pin of the two final databases. @@B_PINS@@
 
 Open:
-- Setup at SS misses in both revisions, so neither is signed off, and release 1.0 is not declared.
-  - Base (run `base_route_15`): -21.3 ps on 7 endpoints, all fed by the strip input's data bit 40. The global route
-    stage's design repair builds its buffer trees on the CUGR routes, and a route that had left its pins' band to
-    pass round the crowded north band took its buffers with it. The net `net6608` has its driver and all five sinks
-    in the north band, yet got two buffers in the south band, and the routed path crosses the banks three times.
-    Such buffers rose from 4 after the tree to 70 after the stage. The stage's estimate read +1.09 ps on the path
-    that the extracted routed wires put at -138.6 ps, and the ECO stage's Vt swaps left -21.3 ps.
-  - Masq (run `masq_route_10`): -29.2 ps on 8 endpoints, from the port `net_rx_tvalid` through the input skid's
-    accept logic and a fanout tree to its data flops, whose clock arrives 49 ps before the port budget's reference
-    register. The stage left 139 buffers in a band where none of their neighbours is (18 after the tree).
-  - The fix is to keep the stage's buffers off routes that leave their pins' band. Two trials repaired design on
-    the placement estimate, before the global route (`base_route_15t`) or in place of the routes (`base_route_15u`).
-    On that estimate the repair finds 106 slew misses against 806 on the routes, but the first trial stopped in its
-    setup repair on RSZ-0074 and the second with a segmentation fault in the detailed placement after it. Both
-    revisions must then be routed and signed off again.
-- Base macro clock leads: tag RAM 0 at 28.1 ps (write) and 29.8 ps (read) at FF, under R10's 30 ps. The base's ECO
-  stage has no lead step, which the masq revision's has (`mk/masq_eco.mk`).
-- The bar of zero CUGR overflow before a detailed route is not met (262 for base and 521 for masq), though both
-  detailed routes end clean. The remote groups are not held in place (design review rows G5 and F12).
-- The ECO stage repairs by Vt swaps only. Its full path (buffers, resizing and rerouting, `ECO_REPAIR=full`) fails
-  (`runs/base_route_06.rst`), and upsizing in place for slew (`ECO_UPSIZE=1`) is off. The detailed route stage's own
-  restarts after DRT-1231 (`flow/route_retry.tcl`) run in the same session, which in run `masq_route_09` kept a
-  stopped attempt's markers until a round in a session of its own.
+- Masq setup at SS (run `masq_route_11`): -31.7 ps on 3 endpoints, from the port `net_rx_tvalid` through the input
+  skid's accept logic, two long-wire buffers and a fanout tree of five buffers to its 280 data flops, whose clock
+  arrives 50 ps before the port budget's reference register. This is the path of run `masq_route_10` (-29.2 ps),
+  which the return of repeaters on detours did not reach. Every gate and buffer on it is in SLVT after the ECO
+  stage, and the capture flop stays in LVT since scan flops are barred from repair. The masq revision is not signed
+  off (SIGNOFF OPEN, 28 checks passing), so release 1.0 is not declared.
+@@B_OPEN@@- Base macro clock leads: tag RAM 0 at @@B_TAGLEAD@@ at FF, under R10's 30 ps (28.1 and 29.8 ps in run
+  `base_route_15`). Both buffers are BUFx12f in SLVT already, so the ECO stage's lead step cannot raise them; a
+  stronger buffer or an earlier feed belongs to the tree's stage (`trim_macro_clocks` in `flow/cts_repair.tcl`).
+- The bar of zero CUGR overflow before a detailed route is not met (262 for base and 539 for masq), though both
+  detailed routes end clean. The global route stage's estimate still misses the extracted routed wires by about
+  46 ps (base) and 47 ps (masq) on the worst path (140 ps in run `base_route_15`). The remote groups are not held in place
+  (design review rows G5 and F12).
+- The ECO stage's own repair is by Vt swaps only. Its full path (buffers, resizing and rerouting, `ECO_REPAIR=full`)
+  fails (`runs/base_route_06.rst`), and upsizing in place for slew (`ECO_UPSIZE=1`) is off; in a trial on run
+  `base_route_16` it found no stronger driver that mended net9434. The rebuffering step's route restarts in a new
+  process after DRT-1231 (once in run `base_route_16`, on a scan enable pin it had not touched); the detailed route
+  stage's own restarts (`flow/route_retry.tcl`) run in the same session, which in run `masq_route_09` kept a stopped
+  attempt's markers until a round in a session of its own.
 - The mutant of a tag RAM write clock inverted survives, as `doc/verification.rst` explains.
+- Cache scenario C3 does not always meet both keys in one set: at seed 1 its flow is learned into way 1, since a
+  flow of interface 40 holds way 0 of set 3, and the `BEGIN` of C3's static write removes it. The `headers` run's
+  learns of a static key set that case up on every seed (`doc/verification.rst`).
 
-Scripts of earlier layouts stay in the tree outside the default build and CI: the masq step that buffers a net over
-the slew limit halfway along its route (`flow/eco_rebuffer.tcl`, `flow/eco_rebuffer_route.tcl`, `ECO_STEPS="eco_lead
-eco_rebuffer"`), whose trials ran the scripts of commit `7b6091c` (`runs/masq_route_08.rst`), and `make route_resume
-DRT_RIPUP=1`, which cleared run `base_route_12`'s last marker at commit `8e9eac3`. The new layouts need neither: no
-slew pin is left after either ECO stage, and both routes end with no marker.
+`make route_resume DRT_RIPUP=1`, which cleared run `base_route_12`'s last marker at commit `8e9eac3`, stays in the
+tree outside the default build and CI; the new routes end with no marker and do not need it.
 
 ## Use
 
@@ -165,8 +167,11 @@ runs again only when the content of its scripts changes:
 | `make compare_pins` | every pin of the base and masq final databases compared |
 | `make signoff` | both revisions rebuilt to their views, signed off, the project's scripts, then the pin comparison |
 
-The global route stage repairs under the barred-cell list and, while setup fails after its last incremental route,
-runs up to `GRT_SETUP_ROUNDS` (3) rounds of setup repair and incremental routing. `GRT_REPAIR=0` leaves the repairs
+The global route stage repairs under the barred-cell list. Before its first route and before each incremental route
+it moves every repeater that lies more than `GRT_DETOUR_LIMIT` (10 um) outside the box of its tree's pins back to
+that box (`flow/detour_repeaters.tcl`), since its repairs build their buffer trees on CUGR's detours. While setup
+fails after its last incremental route, it runs up to `GRT_SETUP_ROUNDS` (3) rounds of setup repair and incremental
+routing. `GRT_REPAIR=0` leaves the repairs
 out of the global route stage and `DRT_END_ITERATION` caps the detailed router's passes; run `base_route_01` used both, and run `base_route_02` capped the route at seven passes. `make route_resume`
 routes `12_detail_route.odb` again in place, from its wires, for a route that ended at its cap with markers left
 (run `masq_route_06`); with `DRT_RIPUP=1` it first takes the wires off every signal net that a marker names. A route
@@ -187,11 +192,11 @@ changes the routed wires in the session, so that the detailed router finds viola
 flow leaves them at their defaults. For the masq revision, `mk/masq_place.mk` sets `MOUTH_BOX`, `MOUTH_BOX_DENSITY`
 and `FIFO_HOLDOUT`, which cap the cell density under the middle channel's south mouth and hold the restore FIFO
 entries beside it (run `masq_route_07`), and `mk/masq_route.mk` gives its global route rounds of slew repair after
-the last incremental route (`flow/global_route_masq.tcl`, up to `GRT_SLEW_ROUNDS`), and `mk/masq_eco.mk`, after the
-ECO stage's Vt repair, the step `eco_lead` (macro clock leads by Vt swaps, within R10's window less `ECO_LEAD_MARGIN` ps), which
-keeps `13_eco_vt.odb` and `13_eco_lead.odb`; `ECO_STEPS="eco_lead eco_rebuffer"` adds a buffer halfway along each
-net still over the slew limit and routes the split nets (`13_eco_rebuffered.odb`), which is off (run
-`masq_route_08`).
+the last incremental route (`flow/global_route_masq.tcl`, up to `GRT_SLEW_ROUNDS`). In both revisions `mk/eco.mk`
+adds two steps after the ECO stage's Vt repair: `eco_lead` (macro clock leads by Vt swaps, within R10's window less
+`ECO_LEAD_MARGIN` ps) and `eco_rebuffer`, which puts a buffer halfway along each net still over the slew limit and
+routes the split nets while every other net keeps its wires. The stage keeps `13_eco_vt.odb`, `13_eco_lead.odb` and
+`13_eco_rebuffered.odb`.
 `TRIAL_ADJUSTMENT` routes a trial with one share held back on M2 to M7 in place of the flow's shares by layer. Set `REVISION` to choose the revision. The full sign-off run is
 `signoff run signoff/recanati_sfp.toml -D revision=base`.
 
