@@ -17,12 +17,12 @@ Ports
 Every port is registered beside its pin, except the two ``tready`` inputs, which drive the hold enable of their own
 output register directly. The external delays are the share of the clock period taken outside the block. They are
 counted from the mean clock arrival at the block's registers, not from the clock pin, so the top must balance its own
-registers on these paths to that arrival. On the base's final database of run base_route_15 (``make clock_report``
-on the extracted wires) the ``core_clk`` insertion delay is 341.5 to 394.4 ps at the slow corner, mean 356.6 ps,
-with the port registers within 12.5 ps of that mean, and its mean is 242.7 ps at the fast corner; the ``ring_clk``
-mean is 115.3 ps at the slow corner. On the masq revision's (run masq_route_10) the ``core_clk`` mean is 344.4 ps at
-the slow corner and 232.3 ps at the fast one, with the port registers within 10.9 ps of it, and the ``ring_clk``
-mean is 110.5 ps. Neither database is signed off.
+registers on these paths to that arrival. On the base's final database of run base_route_16 (``make clock_report`` on
+the extracted wires) the ``core_clk`` insertion delay is 331.7 to 375.8 ps at the slow corner, mean 345.3 ps, with the
+port registers within 12.1 ps of that mean, and its mean is 232.8 ps at the fast corner; the ``ring_clk`` mean is
+114.2 ps at the slow corner. On the masq revision's (run masq_route_11) the ``core_clk`` mean is 345.0 ps at the slow
+corner and 233.2 ps at the fast one, with the port registers within 13.8 ps of it, and the ``ring_clk`` mean is 111.6
+ps. The base database is signed off and the masq database is not.
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +209,8 @@ Hand-off views
 --------------
 
 The hand-off is built by make from the repository for each revision (``make views REVISION=base`` and
-``REVISION=masq``). The newest base views were built from the final database of run base_route_10, which is not
-signed off (one slew pin open); the newest masq views from that of run masq_route_04 (runs/masq_route_04.rst).
+``REVISION=masq``). The newest views were built from the final databases of runs base_route_16 and masq_route_11
+(the base signed off, the masq not).
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,9 @@ written out.
 
 The final stage, the stream and the views ran on the routed base databases of runs base_route_01, base_route_06,
 base_route_07, base_route_08, base_route_09 and base_route_10 (``make final gds views``, from base_route_08 on with
-each timing model in a session of its own), and on the masq databases of runs masq_route_02 and masq_route_04.
+each timing model in a session of its own), and on the masq databases of runs masq_route_02 and masq_route_04. The
+newest ran on those of runs base_route_16 and masq_route_11, and ``runs/runs.rst`` gives the stage that each run
+reached.
 
 Revisions
 ---------
@@ -375,22 +377,22 @@ also uses the typical corner for clock slew and power.
      - the final layout with its extracted parasitics and built clock tree, the kit cells at SS or FF, and the SRAM
        macros' typical-only Liberty, derated by 10% in the constraints, so every arc through a macro is an
        estimate
-     - base from run base_route_10, masq from run masq_route_04
+     - base from run base_route_16, masq from run masq_route_11
    * - SPEF
      - OpenRCX with the kit's one set of rules, so both files hold the same values
-     - base from run base_route_10, masq from run masq_route_04
+     - base from run base_route_16, masq from run masq_route_11
    * - LEF
      - the final database, with the kit's abstracts of the two SRAM macros
-     - base from run base_route_10, masq from run masq_route_04
+     - base from run base_route_16, masq from run masq_route_11
    * - GDS
      - the kit's cell layouts, with the eight SRAM macros as empty cells
-     - base from run base_route_10, masq from run masq_route_04
+     - base from run base_route_16, masq from run masq_route_11
    * - netlist, SDC
      - the final database, and the two mode constraints, which are the same files in both revisions
-     - base from run base_route_10, masq from run masq_route_04
+     - base from run base_route_16, masq from run masq_route_11
    * - pin order
      - the final database, with the masq pins copied from the base
-     - base from run base_route_10, masq from run masq_route_04
+     - base from run base_route_16, masq from run masq_route_11
 
 Power figures take the SRAM macros at the specification's figures (5 mW a data bank, 1.5 mW a tag RAM), not from a
 model, so they are estimates in both revisions.
@@ -411,12 +413,10 @@ many cycles.
 Open items
 ^^^^^^^^^^
 
-* Neither revision is signed off on the current RTL (``ebf387c``). Runs base_route_15 and masq_route_10 end with
-  every sign-off check passing but setup at SS: -21.3 ps on the strip input's data bit 40 (base) and -29.2 ps from
-  ``net_rx_tvalid`` to the input skid's data flops (masq). Hold, DRC, LVS, IR and the frozen pins and outline
-  pass, and their hand-off views were built from those final databases. The base's tag RAM 0 clock leads are 28.1
-  and 29.8 ps at FF, under design review R10's 30 ps. The base on the RTL before the reset mends (``8806d73``) was
-  signed off (runs base_route_12 to base_route_14).
+* The masq revision is not signed off on the current RTL (``ebf387c``). Run masq_route_11 ends with every sign-off
+  check passing but setup at SS, -31.7 ps from ``net_rx_tvalid`` to the input skid's data flops. The base revision
+  is signed off (run base_route_16), and both revisions' hand-off views were built from these final databases. The
+  base's tag RAM 0 clock leads are 19.0 and 22.4 ps at FF, under design review R10's 30 ps.
 * The current RTL keeps the SID address words and event counters outside the register file. A ring read of a SID
   address word or a counter then takes four ``core_clk`` cycles more inside the block, and the response may come one
   ``ring_clk`` cycle later by phase. No port, register or other timing at the boundary changes.

@@ -1563,14 +1563,17 @@ wire to the capture slots and left the stage at -153.79 ps after a repair that h
 to +1.09 ps.
 
 The stage's repairs build their buffer trees on the global routes, so a net that CUGR took round a crowded patch
-through the other band, or down a pin channel, got its buffers along the detour, and the incremental route then had
-to follow them. On the databases of run base_route_15, 85 repeaters lay more than 10 um outside the box of the pins
-that their trees serve (the first driver upstream and the sinks downstream that are not repeaters) after the tree,
-and 759 after the stage, 136 of them over 100 um. The sign-off misses of that run and of masq_route_10 lay on such
-chains (net6608 had its driver and five sinks in the north band and two buffers 108 um away in the south one). Before
-the first route and before each incremental route, the stage therefore moves every repeater more than 10 um out
-(``GRT_DETOUR_LIMIT``) to the nearest point of that box, and the legalizer finds it a site there
-(``flow/detour_repeaters.tcl``). Clock-tree cells, cells held with dont_touch and repeaters on a port's net stay.
+through the other band, or down a pin channel, got its buffers along the detour, and the incremental route then had to
+follow them. On the databases of run base_route_15, 85 repeaters lay more than 10 um outside the box of the pins that
+their trees serve (the first driver upstream and the sinks downstream that are not repeaters) after the tree, and 759
+after the stage, 136 of them over 100 um. The base's sign-off miss in that run lay on such a chain (net6608 had its
+driver and five sinks in the north band and two buffers 108 um away in the south one). Before the first route and
+before each incremental route, the stage therefore moves every repeater more than 10 um out (``GRT_DETOUR_LIMIT``) to
+the nearest point of that box, and the legalizer finds it a site there (``flow/detour_repeaters.tcl``). Clock-tree
+cells, cells held with dont_touch and repeaters on a port's net stay. After the stage 55 are left in base and 79 in
+masq, all beside boxes over the macro row. The base then met setup at sign-off (run base_route_16, +6.7 ps at SS). The
+masq revision's miss, from ``net_rx_tvalid`` through the input skid's accept logic and the fanout tree of its load
+enable (run masq_route_11, -31.7 ps), does not lie on such a chain.
 
 The masq revision's routing adds a step that the base does not need (``mk/masq_route.mk``, run masq_route_08), and the
 ECO stage has two steps that both revisions run (``mk/eco.mk``). The masq global route ends with up to two rounds of

@@ -600,6 +600,30 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - 0 router markers after 7 passes; LVS, DRC and routing pass; pins equal to base_route_15's
      - 12,409
      - 64.9% (routed, ``make check``)
+   * - base_route_16
+     - ebf387c
+     - global route to views from a copy of base_route_15's tree, eight threads, with the return of repeaters on
+       detours (879415c); ECO stage again with the rebuffering step at d37ed27, four threads; sign-off at e288968
+       (runs/base_route_16.rst)
+     - +6.7 at sign-off (+1.41 at global route, -44.79 before the ECO stage, +6.82 after its Vt swaps)
+     - 0 at sign-off
+     - +1.6 at sign-off (FF)
+     - 262 (wire, global route)
+     - 0 router markers after 17 passes, and after the rebuffering step's route; LVS, DRC and routing pass; pins equal
+       to masq_route_11's
+     - 10,943
+     - 57.2% (routed, ``make check``)
+   * - base_route_16u, base_route_16r
+     - ebf387c
+     - trials on copies of base_route_16's databases, four threads: ``ECO_UPSIZE=1`` on the routed database (16u);
+       the rebuffering step on the lead step's database (16r)
+     - 16u: no driver upsized, 4 slew pins left; 16r: +7.05 (extracted, SS), no slew pin over the limit
+     - not measured
+     - 16r: +1.08 after its route
+     - as base_route_16
+     - 16r: 0 router markers after four passes of its second attempt (one DRT-1231 restart)
+     - not measured
+     - not measured
    * - masq_route_11
      - ebf387c with the masq patch
      - global route to views from a copy of masq_route_10's tree, six threads, with the return of repeaters on

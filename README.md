@@ -22,34 +22,37 @@ tree with an empty build folder (runs `base_route_15` and `masq_route_10`), and 
 flow of commit `879415c`, whose global route stage returns the repeaters that its repairs put on detours to the box
 of their trees' pins (runs `base_route_16`, eight threads, and `masq_route_11`, six threads). The base's ECO stage
 then ran again at `d37ed27`, which adds the rebuffering step for a net left over the slew limit. Sign-off ran at
-`d37ed27` (base) and `3bc29fe` (masq), and the project's scripts at `d37ed27`; the stage fingerprints at those
+`e288968` (base) and `3bc29fe` (masq), and the project's scripts at `d37ed27`; the stage fingerprints at those
 commits equal the builds', except the masq ECO stage's, whose new step finds no net to split in that build
 (`runs/masq_route_11.rst`).
 
-@@VERDICT@@ The figures below name their runs:
+**The base revision is signed off**: run `base_route_16` gives SIGNOFF PASS with 28 checks passing, and the
+project's scripts pass on it. **The masq revision is not**: run `masq_route_11` gives SIGNOFF OPEN with 28 checks
+passing and setup at SS open by -31.7 ps on the `net_rx_tvalid` port path (see Status), so release 1.0 is not
+declared. The figures below name their runs:
 
 | Target | Specification | Base (`base_route_16`) | Masq (`masq_route_11`) | Source |
 | --- | --- | --- | --- | --- |
-| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | @@B_SETUP@@ | -31.7 ps at SS (func), 3 endpoints, 73 ps in all (miss); shift mode +696 ps | signoff slack |
-| Hold | 8 ps uncertainty, at SS and FF | @@B_HOLD@@ | +2.4 ps (FF) | signoff slack |
-| Strip latency | at most 11 cycles | @@B_SLAT@@ | 10 cycles | signoff bench |
-| Restore latency | at most 11 cycles | @@B_RLAT@@ | 10 cycles | signoff bench |
-| Strip rate | 256 Gb/s | @@B_SRATE@@ | 256.0 Gb/s | signoff bench |
-| Restore rate | 256 Gb/s | @@B_RRATE@@ | 256.0 Gb/s | signoff bench |
-| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,858 cells after synthesis (sign-off's count), @@B_CELLS@@ | 60,035 after synthesis, 69,458 in the final database with 1,588 tree cells and 1,411 hold buffers | signoff size, `make clock_report`, `make cell_mix` |
-| Starting utilization | 50% at 1.6:1 | 50.0% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); @@B_UTIL@@ routed | 56.7% at the floorplan in the base outline; 64.9% routed | `reports/outline.txt`, `make check` |
-| SLVT share | at most 35% of cells | @@B_SLVT@@ | 8.7% | `make cell_mix` |
-| Clock tree | core_clk skew at most 60 ps at SS, extracted | @@B_SKEW@@ | 29.1 ps at SS, 25.1 ps at FF | `make clock_report CLOCK_STAGE=final` |
-| Port register skew | 5% of the period | @@B_PORT@@ | within it (`clocks` passes), 13.8 ps | signoff clocks, `make clock_report` |
-| Clock pin slew | at most 60 ps at TT | @@B_PINSLEW@@ | 40.5 ps | `make clock_report` |
-| Macro clock lead | 30 to 50 ps at FF (design review R10) | @@B_LEAD@@ | 39.3 to 47.8 ps on all ten pins, after the lead step | `make clock_report CLOCK_STAGE=final` |
-| Static IR drop | 3% per rail | @@B_IR@@ | 1.08% | signoff ir |
-| Routing | M2 to M7 signals, M8 and M9 power | no router marker after 17 passes, nor after the ECO stage's route of its split net; @@B_ROUTE@@ | no router marker after 15 passes; LVS and DRC pass | signoff routing, drc, lvs |
-| Electrical | Liberty's and the SDC's limits, a buffer at each port | @@B_ELEC@@ | no slew, capacitance or port miss at any corner | signoff electrical |
-| Barred cells | none of the platform's and the project's barred masters | @@B_BARRED@@ | none (scan flops and clock gates aside) | `make barred` |
-| Power |  | @@B_POWER@@ | 80.6 mW | signoff power |
-| Mutants | 26 of 30, and 14 of 20 in control | @@B_MUT@@ | pass, 29 of 30 and 20 of 20; the mutant of a tag RAM write clock inverted survives | signoff mutants |
-| Coverage | 90% of lines and branches | @@B_COV@@ | pass, no exclusion (99.5%, 99.2%) | signoff coverage |
+| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +6.7 ps worst setup slack at SS (func), `net_rx_tvalid` into the input skid; shift mode +709 ps | -31.7 ps at SS (func), 3 endpoints, 73 ps in all (miss); shift mode +696 ps | signoff slack |
+| Hold | 8 ps uncertainty, at SS and FF | +1.6 ps (FF) | +2.4 ps (FF) | signoff slack |
+| Strip latency | at most 11 cycles | 10 cycles | 10 cycles | signoff bench |
+| Restore latency | at most 11 cycles | 9 cycles | 10 cycles | signoff bench |
+| Strip rate | 256 Gb/s | 256.0 Gb/s | 256.0 Gb/s | signoff bench |
+| Restore rate | 256 Gb/s | 256.0 Gb/s | 256.0 Gb/s | signoff bench |
+| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,858 cells after synthesis (sign-off's count), 61,127 in the final database with 1,487 tree cells and 1,067 hold buffers | 60,035 after synthesis, 69,458 in the final database with 1,588 tree cells and 1,411 hold buffers | signoff size, `make clock_report`, `make cell_mix` |
+| Starting utilization | 50% at 1.6:1 | 50.0% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); 57.2% routed | 56.7% at the floorplan in the base outline; 64.9% routed | `reports/outline.txt`, `make check` |
+| SLVT share | at most 35% of cells | 8.0% | 8.7% | `make cell_mix` |
+| Clock tree | core_clk skew at most 60 ps at SS, extracted | 44.1 ps at SS, 37.2 ps at FF | 29.1 ps at SS, 25.1 ps at FF | `make clock_report CLOCK_STAGE=final` |
+| Port register skew | 5% of the period | within it (`clocks` passes), 12.1 ps | within it (`clocks` passes), 13.8 ps | signoff clocks, `make clock_report` |
+| Clock pin slew | at most 60 ps at TT | 32.0 ps | 40.5 ps | `make clock_report` |
+| Macro clock lead | 30 to 50 ps at FF (design review R10) | 34.3 to 41.3 ps on eight pins; tag RAM 0 at 19.0 ps (write) and 22.4 ps (read) (miss) | 39.3 to 47.8 ps on all ten pins, after the lead step | `make clock_report CLOCK_STAGE=final` |
+| Static IR drop | 3% per rail | 0.93% | 1.08% | signoff ir |
+| Routing | M2 to M7 signals, M8 and M9 power | no router marker after 17 passes, nor after the ECO stage's route of its split net; LVS and DRC pass | no router marker after 15 passes; LVS and DRC pass | signoff routing, drc, lvs |
+| Electrical | Liberty's and the SDC's limits, a buffer at each port | no slew, capacitance or port miss at any corner (worst slew 0.310 ns against 0.32 ns at SS) | no slew, capacitance or port miss at any corner | signoff electrical |
+| Barred cells | none of the platform's and the project's barred masters | none (scan flops and clock gates aside) | none (scan flops and clock gates aside) | `make barred` |
+| Power |  | 79.1 mW on the workload (the macros' share is their stated power, an estimate) | 80.6 mW | signoff power |
+| Mutants | 26 of 30, and 14 of 20 in control | pass, 29 of 30 and 20 of 20; the mutant of a tag RAM write clock inverted survives | pass, 29 of 30 and 20 of 20; the mutant of a tag RAM write clock inverted survives | signoff mutants |
+| Coverage | 90% of lines and branches | pass, no exclusion (99.4%, 99.2%) | pass, no exclusion (99.5%, 99.2%) | signoff coverage |
 
 The base's earlier layouts, on RTL `8806d73` before the reset mends, were signed off (runs `base_route_12` to
 `base_route_14`, SIGNOFF PASS with +5.1 ps of setup at SS and +4.2 ps of hold at FF); the masq revision's newest
@@ -77,7 +80,10 @@ Closed:
   north band through the south one got its buffers along the detour (runs `base_route_15` and `masq_route_10`).
   The stage now moves every repeater more than 10 um outside the box of its tree's pins back to that box before
   each route (`flow/detour_repeaters.tcl`). After the stage, 55 such repeaters are left in base and 79 in masq, all
-  beside boxes over the macro row, against 759 and 744 before. @@B_CLOSED@@
+  beside boxes over the macro row, against 759 and 744 before. With the ECO stage's
+  rebuffering step (`mk/eco.mk`), which split the one net left over the slew limit, the base revision is signed
+  off in run `base_route_16`: SIGNOFF PASS, setup +6.7 ps at SS and hold +1.6 ps at FF, and the project's scripts
+  pass.
 - The two reset mends, each with a testbench run that fails on the RTL before it and passes after it, in both
   revisions (`reset_ring_edges` and `reset_core_closed`, `doc/verification.rst`). The ring reset run
   `reset_ring` now sends its access at the third `ring_clk` edge after the rise, and the interface note, integration
@@ -101,7 +107,8 @@ Closed:
   38,160.9 um2), and the global route's layer range that lets CUGR use M2 (`runs/base_groute_03.rst`).
 - The masq revision's rules, cycle tables and design review (rows C2 and Q1 to Q10), its reference model, the drop as
   `eco/masquerade/0001-masquerade.patch`, and its floorplan from the base's final database. `make compare_pins`
-  compares every pin of the two final databases. @@B_PINS@@
+  compares every pin of the two final databases. On the final databases of runs `base_route_16` and `masq_route_11` all 1,285 pins are equal, and sign-off's
+  `frozen` check passes.
 
 Open:
 - Masq setup at SS (run `masq_route_11`): -31.7 ps on 3 endpoints, from the port `net_rx_tvalid` through the input
@@ -110,7 +117,7 @@ Open:
   which the return of repeaters on detours did not reach. Every gate and buffer on it is in SLVT after the ECO
   stage, and the capture flop stays in LVT since scan flops are barred from repair. The masq revision is not signed
   off (SIGNOFF OPEN, 28 checks passing), so release 1.0 is not declared.
-@@B_OPEN@@- Base macro clock leads: tag RAM 0 at @@B_TAGLEAD@@ at FF, under R10's 30 ps (28.1 and 29.8 ps in run
+- Base macro clock leads: tag RAM 0 at 19.0 ps (write) and 22.4 ps (read) at FF, under R10's 30 ps (28.1 and 29.8 ps in run
   `base_route_15`). Both buffers are BUFx12f in SLVT already, so the ECO stage's lead step cannot raise them; a
   stronger buffer or an earlier feed belongs to the tree's stage (`trim_macro_clocks` in `flow/cts_repair.tcl`).
 - The bar of zero CUGR overflow before a detailed route is not met (262 for base and 539 for masq), though both
