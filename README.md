@@ -96,8 +96,7 @@ Closed:
   seen to fail on a copy with one `INVxp67`, `make barred-fault`). The final databases of both revisions hold no barred master.
 - CI runs both revisions: the masq patch is applied before any job (a patch that no longer applies exactly stops CI
   at once), and the masq revision's lock, design, bench, coverage, mutants and four-state check run beside the
-  base's. A rehearsal of `.ci/run` on a clean clone of commit `3bc29fe` with an empty HOME passed in 17 min 5 s, with
-  the masq sign-off run and the base's ECO stage beside it.
+  base's. A rehearsal of `.ci/run` on a clean clone of commit `9ebe486` with an empty HOME passed in 15 min 46 s.
 - RTL of every unit at full size, with NUM_SIDS set to 4. The testbench and reference model pass in both revisions
   (bench, coverage and mutants in sign-off's runs of `base_route_16` and `masq_route_11`).
 - Murphi models of the header cache (`make model`), the four-state reset check and the scan shift check.
