@@ -136,7 +136,9 @@ Runs
    * - ``reset_core``
      - A core reset of 8 cycles with both inputs inside a packet: outputs idle, tails discarded and counted, an
        access in the first ring cycle after the reset answered with status 1, reset values. The reset swept over 12
-       points of one ring access. The planned lossless reset with both inputs closed and drained.
+       points of one ring access, over each of 40 core cycles of one ``AGE_INTERVAL`` write, which must read 0
+       afterwards, and over each of the first 16 cycles of one learn, after which the learn counters must read 0.
+       The planned lossless reset with both inputs closed and drained.
      - R8, S3, S4, S5
    * - ``reset_core_closed``
      - A core reset of 8 cycles cuts a packet of 300 to 600 bytes on ``net_rx`` and a returning packet on
@@ -147,8 +149,9 @@ Runs
    * - ``reset_ring``
      - A ring reset of 4 cycles swept over 14 points of a write or read while traffic runs on both paths, each
        followed by an access whose first word is on the pins at the third ``ring_clk`` edge after ``ring_rst_n``
-       rises, the first edge at which a frame must be taken. Frames that arrive during a ring reset are lost.
-       Traffic, registers and counters are unaffected.
+       rises, the first edge at which a frame must be taken. A ring reset while a ``ROW`` waits for restores held
+       by ``net_tx``, after which the next access must be answered. Frames that arrive during a ring reset are
+       lost. Traffic, registers and counters are unaffected.
      - R8, S4, S6
    * - ``reset_ring_edges``
      - Ring resets of 4 to 6 cycles, with traffic on both paths. A write frame for the node has its first word at
@@ -249,6 +252,46 @@ while ring_rst_n was low or at the first ring_clk edge after it rose``, and in t
 frame at the first edge after the rise. ``reset_core_closed`` failed with ``net_rx_tready stayed 0 for 600 cycles
 after a core reset cut a packet 1 beat before its end, with CONTROL at 0``. On the current RTL both ``tready``
 outputs rise 132 cycles after the release.
+
+Resets that meet a learn, a write or a waiting command
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three checks aim a reset at a cycle in which one piece of state is set, since a reset elsewhere leaves that state
+idle and no output can show how it is reset.
+
+* ``reset_core`` sweeps a core reset of 8 cycles over each of the core cycles 45 to 84 after the start of one
+  ``AGE_INTERVAL`` write. The request reaches the core registers about 62 cycles after the start. The core takes a
+  request only after it has seen it low since its reset, so the write acts before the reset or not at all, and
+  ``AGE_INTERVAL`` must read 0 after the reset and the cache clear, whatever the answer was.
+* ``reset_core`` sweeps a core reset of 8 cycles over each of the first 16 cycles of one strip packet with a 64-byte
+  header, counted from its first beat; its learn takes the tag read port about 6 cycles after that beat. A learn that
+  a reset meets is written and counted before it or not at all, so the five learn counters must read 0 after the
+  reset. Only SID 0, the flow's, is bound again after each reset, to keep the sweep short.
+* ``reset_ring`` learns a flow with a 192-byte header into set 63, holds ``net_tx`` low, sends three restores of it
+  and then writes ``ROW`` 0 to the flow's way of interface 63. The second restore holds the way until the first has
+  left, so the ``ROW`` waits in the core (interface note, Static headers). A ring reset 300 core cycles after the
+  write started drops the request while the command waits; the access must end without an answer, and once
+  ``net_tx`` is released the first access after the reset must be answered. The way is then removed, since the
+  ``ROW`` wrote row 0 of the flow's header.
+
+Each check was seen to fail on a copy of the RTL in a scratch folder outside the repository with one line changed,
+built with Verilator 5.046 and run with ``+period_ns=1.0``, and the same copies passed all twelve runs with the bench
+of commit 5b93542. In both revisions:
+
+* the reset of ``learn_pending`` in ``rsfp_hcache_tag`` removed: ``reset_core`` failed with ``counter LEARN_NEW reads
+  1 after a core reset 4 cycles into a learn``. The pending learn outlives the reset and is counted in the first
+  cycle after it;
+* the move to ``STATE_IDLE`` of the access state in ``rsfp_regs`` when a static command ends after its request has
+  fallen removed: ``reset_ring`` failed with ``ring access to 000 timed out``, since the state stays in
+  ``STATE_STATIC`` and no access is taken again;
+* the reset of that access state removed (base only): ``reset_core`` failed with ``AGE_INTERVAL after a write met by
+  a core reset 60 cycles after it started: register 003 reads 00000005, expected 00000000``.
+
+The windows come from the cycle counts of the current RTL, read in a scratch copy of the bench that printed the core
+registers' state and ``learn_pending``. Nothing in the bench checks that a later RTL still puts these cycles inside
+the windows; a change of those latencies by more than about 20 cycles (write) or 6 cycles (learn) would leave a sweep
+short of its cycle. In base the checks take ``reset_core`` from 59 to 108 us of simulated time and ``reset_ring``
+from 32 to 34 us; in masq the two entries take 143 and 47 us with their masquerading runs.
 
 Learns of a static key
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -3213,6 +3213,20 @@ module recanati_sfp_tb;
       end
     endtask
 
+    // SID s bound as configure_registers binds it, and every other SID left at its reset value (invalid)
+    task automatic configure_sid_only(int s);
+      sids = {};
+      for (int n = 0; n < num_sids; n++) begin
+        sid_entry entry = new();
+        entry.valid = n == s;
+        entry.is_static = (n == s) && (n == 1);
+        entry.iface = (n == s) ? sid_iface(n) : 0;
+        entry.address = (n == s) ? sid_address(n) : 0;
+        sids.push_back(entry);
+      end
+      write_sid(s);
+    endtask
+
     task automatic test_reset_core();
       flow_info flows[$];
       int unsigned info;
@@ -3288,6 +3302,57 @@ module recanati_sfp_tb;
         ring_write(ADDR_AGE_INTERVAL, 0);
       end
 
+      // The reset swept over each cycle of one ring write, from 45 to 84 core cycles after the access starts, which
+      // hold the cycles in which the request reaches the core registers (about 62). The core
+      // takes a request only after it has seen it low since its reset ended, so a write that a reset meets acts
+      // before the reset or not at all, and the register reads its reset value afterwards whatever the answer was.
+      for (int k = 45; k < 85; k++) begin
+        int status;
+        int unsigned data;
+        fork
+          ring_access(1, ADDR_AGE_INTERVAL, 5, status, data);
+          begin
+            core_cycles(k);
+            core_reset_pulse(8);
+          end
+        join
+        if (status != 0 && status != 1)
+          fail($sformatf("a write met by a core reset %0d cycles after it started answered with status %0d", k,
+                         status));
+        wait_core_ready();
+        ring_expect(ADDR_AGE_INTERVAL, 0,
+                    $sformatf("AGE_INTERVAL after a write met by a core reset %0d cycles after it started", k));
+      end
+
+      // The reset swept over each of the first 16 cycles of one strip packet with a 64-byte header, from its first
+      // beat on, which hold its learn (about 6 cycles after that beat). A learn that a reset meets is written and
+      // counted before the reset or not at all, so the learn counters read 0 afterwards. Only SID 0, the flow's, is
+      // bound again after each reset, to keep the sweep short.
+      begin
+        flow_info fresh;
+        configure_sid_only(0);
+        set_control(1, 1);
+        fresh = make_flow_hl(0, 6, 64, 40, 40);
+        for (int d = 0; d < 16; d++) begin
+          longint values[NUM_COUNTERS];
+          void'(send_flow_strip(fresh, 40));
+          do
+            @(posedge core_clk);
+          while (!(net_rx_tvalid && net_rx_tready));
+          core_cycles(d);
+          core_reset_pulse(8);
+          wait_core_ready();
+          configure_sid_only(0);
+          set_control(1, 1);
+          read_learn_counters(values);
+          for (int n = LEARN_NEW; n <= LEARN_DROP_PINNED; n++)
+            if (values[n] != 0)
+              fail($sformatf("counter %s reads %0d after a core reset %0d cycles into a learn", counter_name(n),
+                             values[n], d));
+          wait_idle();
+        end
+      end
+
       // Planned lossless reset: close the strip input, drain, close the restore input, drain, reset
       configure_registers(0);
       set_control(1, 1);
@@ -3356,6 +3421,49 @@ module recanati_sfp_tb;
                        ring_first_word_edge - ring_release_edge));
     endfunction
 
+    // A ring reset while a static command waits in the core. A ROW on the way that a restore held by net_tx still
+    // reads waits for that restore (interface note, Static headers), so the ring reset drops the request while the
+    // command is pending. The command is then carried out without an acknowledge, and the first access after the
+    // reset must be answered. The flow is learned in set 63, which no other flow of the run uses, and its way is
+    // removed after the ROW, which wrote row 0 of its header.
+    task automatic ring_reset_held_command(int unsigned info);
+      flow_info f = make_flow_hl(0, 6, 192, 63, 63);
+      restore_expect e;
+      int status;
+      int unsigned echo;
+      bit saved_exact = learn_exact;
+      wait_idle();
+      learn_exact = 1;
+      void'(send_flow_strip(f, 40));
+      wait_idle();
+      if (cache.find(f.hash[6:0], f.iface, f.hash[31:7]) != 0)
+        fail("the flow for the held command was not learned into way 0 of set 63");
+      restore_sink.ready_mode = READY_PATTERN;
+      restore_sink.pattern_on = 0;
+      restore_sink.pattern_off = 1;
+      for (int i = 0; i < 3; i++)
+        e = send_restore_flow(f, 100, 1);
+      for (int i = 0; i < 400 && restore_source.queue.size() > 0; i++)
+        @(posedge core_clk);
+      core_cycles(20);
+      fork
+        ring_access(1, ADDR_STATIC_CMD, static_command(CMD_ROW, 63, 0, 0, 64), status, echo);
+        begin
+          core_cycles(300);
+          ring_reset_pulse(4);
+          core_cycles(100);
+          restore_sink.ready_mode = READY_ALWAYS;
+        end
+      join
+      if (status != -1)
+        fail($sformatf("a ROW waiting for a restore held by net_tx was answered with status %0d before the ring reset",
+                       status));
+      wait_idle();
+      ring_expect(ADDR_INFO, info, "INFO after a ring reset dropped a waiting static command");
+      static_remove(63, 0);
+      learn_exact = saved_exact;
+    endtask
+
     task automatic test_reset_ring();
       flow_info flows[$];
       int unsigned words[$];
@@ -3414,6 +3522,7 @@ module recanati_sfp_tb;
       ring_cycles(20);
 
       ring_feeder_running = 0;
+      ring_reset_held_command(info);
       wait_idle();
       ring_expect(ADDR_CONTROL, 3, "CONTROL after ring resets");
       for (int s = 0; s < USED_SIDS; s++)
