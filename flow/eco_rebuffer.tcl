@@ -1,4 +1,5 @@
-# SLEW BY A BUFFER ON THE ROUTED NET (ECO_STEPS = "eco_lead eco_rebuffer", mk/eco.mk)
+# SLEW AND HOLD BY A BUFFER ON THE ROUTED NET (ECO_STEPS = "eco_lead eco_rebuffer", mk/eco.mk)
+# For hold, see HOLD BY A BUFFER AT THE SINK below; what follows is the slew split.
 # The ECO stage's Vt swaps strengthen a driver in place (flow/eco.tcl), which cannot help where the wire itself is the
 # load. In run masq_route_07 eight pins on three nets stayed 2% to 5% over the slew limit at SS after those swaps, each
 # driver already in SLVT, on nets whose routes came out longer than the global route's estimate, and strip data bit 79
@@ -333,10 +334,76 @@ foreach pin_name $violators {
   }
   dict set nets [$net getName] $net
 }
+
+# HOLD BY A BUFFER AT THE SINK
+# An endpoint whose hold slack is under ECO_HOLD_BUFFER_MARGIN ps (5.0) after the ECO stage's Vt swaps gets a buffer
+# (ECO_HOLD_BUFFER_CELL, BUFx2_ASAP7_75t_R) in the free sites nearest its pin, which alone moves to the buffer's new
+# net; the old wires stay with the old net, which now ends at the buffer. This serves paths that the swaps cannot
+# slow, such as a port's input buffer, already in RVT, driving one scan flop: in the base build of commit 5b93542
+# sign-off read hold +1.6 ps at FF from scan_in[3] to the SI pin of u_strip_counters.event_counter[2].value[12] on
+# this machine, and -0.78 ps on the same path in builds of the same commit on two other machines. An endpoint is
+# taken only where its setup slack is at least ECO_HOLD_BUFFER_SETUP ps (60.0), which covers the buffer's delay at SS
+# with room for the moved wire, and where the pin is a sink of a signal net between cells. Where both a slew split
+# and a hold buffer fall on one net, the slew split is made and the hold endpoint is named as left.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_BUFFER_MARGIN)] ? $::env(ECO_HOLD_BUFFER_MARGIN) : 5.0}]
+set hold_setup [expr {[info exists ::env(ECO_HOLD_BUFFER_SETUP)] ? $::env(ECO_HOLD_BUFFER_SETUP) : 60.0}]
+set hold_cell_name [expr {[info exists ::env(ECO_HOLD_BUFFER_CELL)] ? $::env(ECO_HOLD_BUFFER_CELL) : \
+  "BUFx2_ASAP7_75t_R"}]
+set hold_master [[ord::get_db] findMaster $hold_cell_name]
+if {$hold_master eq "NULL"} {
+  error "ECO rebuffer: no master $hold_cell_name"
+}
+set hold_nets [dict create]
+set hold_left {}
+set hold_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max $hold_margin -sort_by_slack]
+puts "ECO rebuffer: [llength $hold_ends] endpoints with hold slack under $hold_margin ps before"
+# A path goes stale once the timer updates, so every endpoint is read before any other slack is asked for.
+set hold_points {}
+foreach path_end $hold_ends {
+  lappend hold_points [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
+foreach point $hold_points {
+  lassign $point pin_name hold_slack
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    lappend hold_left [list $pin_name $hold_slack "an output port"]
+    continue
+  }
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack < $hold_setup} {
+    lappend hold_left [list $pin_name $hold_slack [format "setup slack %.2f ps" $setup_slack]]
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net getFirstOutput] eq "NULL"} {
+    lappend hold_left [list $pin_name $hold_slack "on net [$net getName], not a signal net between cells"]
+    continue
+  }
+  if {[dict exists $nets [$net getName]] || [dict exists $hold_nets [$net getName]]} {
+    lappend hold_left [list $pin_name $hold_slack "on net [$net getName], which is split already"]
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set hold_nets [$net getName] [list $net $iterm $pin_name $hold_slack $setup_slack]
+}
+foreach left $hold_left {
+  puts "ECO rebuffer: hold endpoint [lindex $left 0] ([format %.2f [lindex $left 1]] ps) left: [lindex $left 2]"
+}
+
 set splits {}
 set count 0
 set taken {}
+set jobs {}
 dict for {name net} $nets {
+  lappend jobs [list slew $name $net "" ""]
+}
+dict for {name hold} $hold_nets {
+  lassign $hold net iterm pin_name
+  lappend jobs [list hold $name $net $iterm $pin_name]
+}
+foreach job $jobs {
+  lassign $job reason name net hold_iterm hold_pin
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     error "ECO rebuffer: net $name has no driver"
@@ -357,9 +424,24 @@ dict for {name net} $nets {
       set far [list $iterm $node]
     }
   }
-  # The split point: halfway along the path to the farthest sink, on the path's edge that holds it.
+  # The split point: for slew, halfway along the path to the farthest sink, on the path's edge that holds it; for
+  # hold, at the node of the endpoint's pin, so that the buffer takes that sink alone.
+  if {$reason eq "hold"} {
+    set far ""
+    foreach sink $sinks {
+      if {[lindex $sink 0] eq $hold_iterm} {
+        set far $sink
+      }
+    }
+    if {$far eq ""} {
+      error "ECO rebuffer: hold endpoint $hold_pin is not a sink of net $name"
+    }
+    if {![dict exists $previous [lindex $far 1]]} {
+      error "ECO rebuffer: hold endpoint $hold_pin lies at the driver's node of net $name"
+    }
+  }
   set path_length [dict get $distance [lindex $far 1]]
-  set half [expr {$path_length / 2.0}]
+  set half [expr {$reason eq "hold" ? double($path_length) : $path_length / 2.0}]
   set node [lindex $far 1]
   while {[dict exists $previous $node] && [dict get $distance [dict get $previous $node]] > $half} {
     set node [dict get $previous $node]
@@ -429,12 +511,17 @@ dict for {name net} $nets {
       incr kept
     }
   }
+  if {$reason eq "hold" && $moved ne [list [list [[$hold_iterm getInst] getName] [[$hold_iterm getMTerm] getName]]]} {
+    puts "ECO rebuffer: hold endpoint $hold_pin left: its node on net $name carries [llength $moved] sinks"
+    continue
+  }
+  set master_here [expr {$reason eq "hold" ? $hold_master : $buffer_master}]
   # A span chosen for an earlier buffer is taken too.
-  lassign [free_site_near $split_x $split_y [$buffer_master getWidth] $taken] left row_y orient
-  lappend taken [list $left $row_y [expr {$left + [$buffer_master getWidth]}] [expr {$row_y + [$buffer_master getHeight]}]]
+  lassign [free_site_near $split_x $split_y [$master_here getWidth] $taken] left row_y orient
+  lappend taken [list $left $row_y [expr {$left + [$master_here getWidth]}] [expr {$row_y + [$master_here getHeight]}]]
   incr count
   lappend splits [list $name $count $left $row_y $orient $split_x $split_y $moved $kept [llength $sinks] $path_length \
-    $driver_guides $far_guides]
+    $driver_guides $far_guides $reason [$master_here getName]]
 }
 
 # THE EDITS, ON A SECOND COPY OF THE INPUT DATABASE
@@ -442,9 +529,9 @@ set routed [odb::dbDatabase_create]
 odb::read_db $routed $build/$input.odb
 set routed_block [[$routed getChip] getBlock]
 set routed_tech [[$routed getTech] getName]
-set master [$routed findMaster $cell_name]
 set list [open $build/reports/13_eco_rebuffer.txt w]
-puts $list [format "%-40s %-16s %8s %8s %6s %6s %s" net buffer path_um split_um moved kept location_um]
+puts $list [format "%-40s %-16s %-6s %-20s %8s %8s %6s %6s %s" net buffer reason cell path_um split_um moved kept \
+  location_um]
 set to_route {}
 proc copy_guide {net layer via box} {
   set tech [[[[$net getBlock] getChip] getDb] getTech]
@@ -453,12 +540,14 @@ proc copy_guide {net layer via box} {
   odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0
 }
 foreach split $splits {
-  lassign $split name index left row_y orient split_x split_y moved kept sinks path_length driver_guides far_guides
+  lassign $split name index left row_y orient split_x split_y moved kept sinks path_length driver_guides far_guides \
+    reason master_name
+  set master [$routed findMaster $master_name]
   set net [$routed_block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     error "ECO rebuffer: net $name is not wired in the copy of $input"
   }
-  set buffer_name "eco_rebuffer_$index"
+  set buffer_name [expr {$reason eq "hold" ? "eco_hold_$index" : "eco_rebuffer_$index"}]
   set buffer [odb::dbInst_create $routed_block $master $buffer_name]
   $buffer setOrient $orient
   $buffer setLocation $left $row_y
@@ -467,7 +556,7 @@ foreach split $splits {
   if {[$box xMin] != $left || [$box yMin] != $row_y} {
     error "ECO rebuffer: $buffer_name lies at [$box xMin] [$box yMin], not at $left $row_y"
   }
-  set new_net [odb::dbNet_create $routed_block "eco_rebuffer_net_$index"]
+  set new_net [odb::dbNet_create $routed_block "${buffer_name}_net"]
   $new_net setSigType SIGNAL
   foreach sink $moved {
     lassign $sink inst_name mterm_name
@@ -508,14 +597,16 @@ foreach split $splits {
   }
   lappend to_route $name [$new_net getName]
   set location [format "%.2f %.2f" [expr {double($left) / $dbu}] [expr {double($row_y) / $dbu}]]
-  puts $list [format "%-40s %-16s %8.1f %8.1f %6d %6d %s" $name $buffer_name [expr {$path_length / $dbu}] \
-    [expr {$path_length / 2.0 / $dbu}] [llength $moved] $kept $location]
-  puts "ECO rebuffer: net $name, path [format %.1f [expr {$path_length / $dbu}]] um to its farthest sink,\
-    $buffer_name at ($location) drives [llength $moved] of $sinks sinks"
+  set split_length [expr {$reason eq "hold" ? double($path_length) : $path_length / 2.0}]
+  puts $list [format "%-40s %-16s %-6s %-20s %8.1f %8.1f %6d %6d %s" $name $buffer_name $reason $master_name \
+    [expr {double($path_length) / $dbu}] [expr {$split_length / $dbu}] [llength $moved] $kept $location]
+  puts "ECO rebuffer: net $name ($reason), path [format %.1f [expr {double($path_length) / $dbu}]] um to the split's sink,\
+    $buffer_name ($master_name) at ($location) drives [llength $moved] of $sinks sinks"
 }
 close $list
 if {![llength $splits]} {
-  puts "ECO rebuffer: no net over the slew limit; the database is written through unchanged"
+  puts "ECO rebuffer: no net over the slew limit and no hold endpoint to buffer; the database is written through\
+    unchanged"
 }
 set channel [open $build/reports/13_eco_rebuffer_nets.txt w]
 puts $channel [join $to_route \n]

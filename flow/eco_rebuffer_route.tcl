@@ -1,4 +1,4 @@
-# ROUTING THE SPLIT NETS (ECO_REBUFFER; the step after flow/eco_rebuffer.tcl)
+# ROUTING THE SPLIT NETS (ECO_REBUFFER; the step after flow/eco_rebuffer.tcl, for slew and for hold)
 # Reads 13_eco_rebuffered.odb, in which the nets of reports/13_eco_rebuffer_nets.txt have guides and no wires. Every
 # other net keeps its wires; the detailed router lays the open nets within their guides and repairs where they meet
 # the others. Markers left after the first route take their nets' wires off for up to DRT_RIPUP_ROUNDS rounds (2), as
