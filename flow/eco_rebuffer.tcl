@@ -358,18 +358,20 @@ set hold_left {}
 set hold_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
   -slack_max $hold_margin -sort_by_slack]
 puts "ECO rebuffer: [llength $hold_ends] endpoints with hold slack under $hold_margin ps before"
-# A path goes stale once the timer updates, so every endpoint is read before any other slack is asked for.
-set hold_points {}
+# A path goes stale once the timer updates, so every endpoint is read before any slack is asked for, and the slack
+# is then the pin's: in the masq build of commit e290047 a path's own slack, read in the same loop, stopped the step
+# with a segmentation fault in sta::Properties::getProperty.
+set hold_names {}
 foreach path_end $hold_ends {
-  lappend hold_points [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  lappend hold_names [get_full_name [get_property $path_end endpoint]]
 }
-foreach point $hold_points {
-  lassign $point pin_name hold_slack
+foreach pin_name $hold_names {
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} {
-    lappend hold_left [list $pin_name $hold_slack "an output port"]
+    lappend hold_left [list $pin_name [get_property [get_ports $pin_name] slack_min] "an output port"]
     continue
   }
+  set hold_slack [get_property $pin slack_min]
   set setup_slack [get_property $pin slack_max]
   if {$setup_slack < $hold_setup} {
     lappend hold_left [list $pin_name $hold_slack [format "setup slack %.2f ps" $setup_slack]]
