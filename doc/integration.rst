@@ -17,10 +17,10 @@ Ports
 Every port is registered beside its pin, except the two ``tready`` inputs, which drive the hold enable of their own
 output register directly. The external delays are the share of the clock period taken outside the block. They are
 counted from the mean clock arrival at the block's registers, not from the clock pin, so the top must balance its own
-registers on these paths to that arrival. On the base's final database of run base_route_16 (``make clock_report`` on
+registers on these paths to that arrival. On the base's final database of run base_route_17 (``make clock_report`` on
 the extracted wires) the ``core_clk`` insertion delay is 331.7 to 375.8 ps at the slow corner, mean 345.3 ps, with the
 port registers within 12.1 ps of that mean, and its mean is 232.8 ps at the fast corner; the ``ring_clk`` mean is
-114.2 ps at the slow corner. On the masq revision's (run masq_route_11) the ``core_clk`` mean is 345.0 ps at the slow
+114.2 ps at the slow corner. On the masq revision's (run masq_route_12) the ``core_clk`` mean is 345.0 ps at the slow
 corner and 233.2 ps at the fast one, with the port registers within 13.8 ps of it, and the ``ring_clk`` mean is 111.6
 ps. The base database is signed off and the masq database is not.
 
@@ -209,7 +209,7 @@ Hand-off views
 --------------
 
 The hand-off is built by make from the repository for each revision (``make views REVISION=base`` and
-``REVISION=masq``). The newest views were built from the final databases of runs base_route_16 and masq_route_11
+``REVISION=masq``). The newest views were built from the final databases of runs base_route_17 and masq_route_12
 (the base signed off, the masq not).
 
 .. list-table::
@@ -306,7 +306,7 @@ written out.
 The final stage, the stream and the views ran on the routed base databases of runs base_route_01, base_route_06,
 base_route_07, base_route_08, base_route_09 and base_route_10 (``make final gds views``, from base_route_08 on with
 each timing model in a session of its own), and on the masq databases of runs masq_route_02 and masq_route_04. The
-newest ran on those of runs base_route_16 and masq_route_11, and ``runs/runs.rst`` gives the stage that each run
+newest ran on those of runs base_route_17 and masq_route_12, and ``runs/runs.rst`` gives the stage that each run
 reached.
 
 Revisions
@@ -377,22 +377,22 @@ also uses the typical corner for clock slew and power.
      - the final layout with its extracted parasitics and built clock tree, the kit cells at SS or FF, and the SRAM
        macros' typical-only Liberty, derated by 10% in the constraints, so every arc through a macro is an
        estimate
-     - base from run base_route_16, masq from run masq_route_11
+     - base from run base_route_17, masq from run masq_route_12
    * - SPEF
      - OpenRCX with the kit's one set of rules, so both files hold the same values
-     - base from run base_route_16, masq from run masq_route_11
+     - base from run base_route_17, masq from run masq_route_12
    * - LEF
      - the final database, with the kit's abstracts of the two SRAM macros
-     - base from run base_route_16, masq from run masq_route_11
+     - base from run base_route_17, masq from run masq_route_12
    * - GDS
      - the kit's cell layouts, with the eight SRAM macros as empty cells
-     - base from run base_route_16, masq from run masq_route_11
+     - base from run base_route_17, masq from run masq_route_12
    * - netlist, SDC
      - the final database, and the two mode constraints, which are the same files in both revisions
-     - base from run base_route_16, masq from run masq_route_11
+     - base from run base_route_17, masq from run masq_route_12
    * - pin order
      - the final database, with the masq pins copied from the base
-     - base from run base_route_16, masq from run masq_route_11
+     - base from run base_route_17, masq from run masq_route_12
 
 Power figures take the SRAM macros at the specification's figures (5 mW a data bank, 1.5 mW a tag RAM), not from a
 model, so they are estimates in both revisions.
@@ -413,9 +413,9 @@ many cycles.
 Open items
 ^^^^^^^^^^
 
-* The masq revision is not signed off on the current RTL (``ebf387c``). Run masq_route_11 ends with every sign-off
-  check passing but setup at SS, -31.7 ps from ``net_rx_tvalid`` to the input skid's data flops. The base revision
-  is signed off (run base_route_16), and both revisions' hand-off views were built from these final databases. The
+* The masq revision is not signed off on the current RTL (``ebf387c``). Run masq_route_12 ends with every sign-off
+  check passing but setup at SS, -30.6 ps from ``net_rx_tvalid`` to the input skid's data flops. The base revision
+  is signed off (run base_route_17), and both revisions' hand-off views were built from these final databases. The
   base's tag RAM 0 clock leads are 19.0 and 22.4 ps at FF, under design review R10's 30 ps.
 * The current RTL keeps the SID address words and event counters outside the register file. A ring read of a SID
   address word or a counter then takes four ``core_clk`` cycles more inside the block, and the response may come one

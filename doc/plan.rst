@@ -1589,6 +1589,13 @@ split nets, since both nets of a pair had the old net's whole guides and the rou
 which keeps the stopped attempt's markers (run masq_route_08). Each net now gets guides on its own side of the old
 wires and each restart runs in a new process. In run base_route_16 the step split net9434, a south-band BUFx3 driving
 four north-band pins 7% over the limit through 177 um of wire, and its route ended with no marker after one restart.
+The same step puts a slow buffer (BUFx2 in RVT) beside the pin of each endpoint whose hold slack at FF is still
+under 5 ps after the Vt swaps and whose setup slack is at least 60 ps, on a net of its own from the buffer. Hold
+paths that the swaps cannot slow are those whose cells are all in RVT already, such as a port's input buffer
+driving one scan flop: builds of one commit gave sign-off +1.6 ps on this machine and -0.78 ps on two others on
+the path from ``scan_in[3]``, whose input buffer drives 136 um of wire. The 5 ps stand above that spread of 2.4 ps
+and the 0.5 ps between the ECO stage's worst hold slack (+1.08 ps) and sign-off's (+1.6 ps) in run base_route_16. In run base_route_17
+the step buffered that path and two register-to-register paths.
 
 The links of ``channel_stage[2]`` run about 59 um, from the channel of B4 and B5 to the middle channel. On the final
 database of run base_route_10 their x1 drivers gave up to 0.324 ns of slew at the far pin at the slow corner, over the

@@ -635,3 +635,27 @@ unless the stage says otherwise. Records of the runs that decided something are 
      - 0 router markers after 15 passes; LVS, DRC and routing pass
      - 12,418
      - 64.9% (routed, ``make check``)
+   * - base_route_17
+     - ebf387c
+     - synthesis to views from an empty build folder at 65308db, eight threads; ECO stage again with the hold buffers
+       of e290047 and at 847eac5 (same final database); sign-off at e290047 (runs/base_route_17.rst)
+     - +6.7 at sign-off (+1.41 at global route, -44.79 before the ECO stage, +6.81 after it)
+     - 0 at sign-off
+     - +5.8 at sign-off (FF); +1.6 before the ECO stage's hold buffers
+     - 262 (wire, global route)
+     - 0 router markers after 17 passes, and after the rebuffering step's route of 9 nets; LVS, DRC and routing pass;
+       pins equal to masq_route_12's
+     - 10,944
+     - 57.2% (routed, ``make check``)
+   * - masq_route_12
+     - ebf387c with the masq patch
+     - synthesis to views from an empty build folder at 65308db, six threads from global placement on, beside
+       base_route_17; ECO stage at 847eac5; sign-off at 847eac5 (runs/masq_route_12.rst)
+     - -30.6 at sign-off, 3 endpoints (+1.50 at global route, -45.68 before the ECO stage, -31.61 after its Vt swaps);
+       SIGNOFF OPEN on slack
+     - -70 at sign-off
+     - +5.2 at sign-off (FF)
+     - 539 (wire, global route)
+     - 0 router markers after 15 passes, and after the rebuffering step's route of 10 nets; LVS, DRC and routing pass
+     - 12,418
+     - 64.9% (routed, ``make check``)

@@ -7,9 +7,9 @@ header cache of two tag SRAMs and six data SRAMs and leave for the network (`net
 register ring in its own 100 MHz clock. The block is delivered in two revisions in one outline: base, and masq with
 the final RTL drop (the masquerading proxy).
 
-![Routed base revision](runs/base_route_16_layout.png)
+![Routed base revision](runs/base_route_17_layout.png)
 
-The picture is the base revision's final database of run `base_route_16` (signal layers M2 to M7): six data banks in
+The picture is the base revision's final database of run `base_route_17` (signal layers M2 to M7): six data banks in
 a row across the middle, the two tag RAMs stacked at the east end, the strip path in the north band and the restore
 path in the south band.
 
@@ -17,29 +17,29 @@ path in the south band.
 
 The RTL is that of commit `ebf387c`, which mends two reset faults: a ring request that arrives while the ring node is
 in reset is no longer carried out, and a strip input cut off by a core reset drops the rest of its packet as soon as
-the cache has been cleared, whether or not `CONTROL` opens it. Both revisions were built on it from synthesis to the
-tree with an empty build folder (runs `base_route_15` and `masq_route_10`), and routed again from the tree with the
-flow of commit `879415c`, whose global route stage returns the repeaters that its repairs put on detours to the box
-of their trees' pins (runs `base_route_16`, eight threads, and `masq_route_11`, six threads). The base's ECO stage
-then ran again at `d37ed27`, which adds the rebuffering step for a net left over the slew limit. Sign-off ran at
-`e288968` (base) and `3bc29fe` (masq), and the project's scripts at `d37ed27`; the stage fingerprints at those
-commits equal the builds', except the masq ECO stage's, whose new step finds no net to split in that build
-(`runs/masq_route_11.rst`).
+the cache has been cleared, whether or not `CONTROL` opens it. Both revisions were built on it from an empty build
+folder on this machine at commit `65308db` (runs `base_route_17`, eight threads, and `masq_route_12`, six threads
+from global placement on), and each repeated its earlier run (`base_route_16`, `masq_route_11`) figure for figure
+through the ECO stage's Vt repair. The ECO stage then ran again with the hold buffers of commit `e290047`, base
+sign-off ran on that final database, and at `847eac5`, which changes how the step reads its hold endpoints, `make`
+ran the ECO stage of both revisions again: the base's final database came out with the same md5 sum as the one
+signed off, and the masq build's ECO stage, sign-off and scripts ran at `847eac5`. The stage fingerprints at
+`847eac5` equal both builds'.
 
-**The base revision is signed off**: run `base_route_16` gives SIGNOFF PASS with 28 checks passing, and the
-project's scripts pass on it. **The masq revision is not**: run `masq_route_11` gives SIGNOFF OPEN with 28 checks
-passing and setup at SS open by -31.7 ps on the `net_rx_tvalid` port path (see Status), so release 1.0 is not
-declared. The figures below name their runs:
+**The base revision is signed off**: run `base_route_17` gives SIGNOFF PASS with 28 checks passing, and the
+project's scripts pass on it. **The masq revision is not**: run `masq_route_12` gives SIGNOFF OPEN, with setup at SS
+open by -30.6 ps on the `net_rx_tvalid` port path (see Status), so release 1.0 is not declared. The figures below
+name their runs:
 
-| Target | Specification | Base (`base_route_16`) | Masq (`masq_route_11`) | Source |
+| Target | Specification | Base (`base_route_17`) | Masq (`masq_route_12`) | Source |
 | --- | --- | --- | --- | --- |
-| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +6.7 ps worst setup slack at SS (func), `net_rx_tvalid` into the input skid; shift mode +709 ps | -31.7 ps at SS (func), 3 endpoints, 73 ps in all (miss); shift mode +696 ps | signoff slack |
-| Hold | 8 ps uncertainty, at SS and FF | +1.6 ps (FF) | +2.4 ps (FF) | signoff slack |
+| Clock | core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +6.7 ps worst setup slack at SS (func), `net_rx_tvalid` into the input skid; shift mode +709 ps | -30.6 ps at SS (func), 3 endpoints, 70 ps in all (miss); shift mode +696 ps | signoff slack |
+| Hold | 8 ps uncertainty, at SS and FF | +5.8 ps (FF) | +5.2 ps (FF) | signoff slack |
 | Strip latency | at most 11 cycles | 10 cycles | 10 cycles | signoff bench |
 | Restore latency | at most 11 cycles | 9 cycles | 10 cycles | signoff bench |
 | Strip rate | 256 Gb/s | 256.0 Gb/s | 256.0 Gb/s | signoff bench |
 | Restore rate | 256 Gb/s | 256.0 Gb/s | 256.0 Gb/s | signoff bench |
-| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,858 cells after synthesis (sign-off's count), 61,127 in the final database with 1,487 tree cells and 1,067 hold buffers | 60,035 after synthesis, 69,458 in the final database with 1,588 tree cells and 1,411 hold buffers | signoff size, `make clock_report`, `make cell_mix` |
+| Size | about 47,000 cells as placed; planned at about 57,700 synthesized (base) and 62,300 (masq) | 52,858 cells after synthesis (sign-off's count), 61,130 in the final database with 1,487 tree cells, 1,067 hold buffers and 3 hold buffers of the ECO stage | 60,035 after synthesis, 69,463 in the final database with 1,588 tree cells, 1,411 hold buffers and 5 hold buffers of the ECO stage | signoff size, `make clock_report`, `make cell_mix` |
 | Starting utilization | 50% at 1.6:1 | 50.0% at the floorplan in the frozen outline (core 241.06 x 151.2 um, die 38,160.9 um2); 57.2% routed | 56.7% at the floorplan in the base outline; 64.9% routed | `reports/outline.txt`, `make check` |
 | SLVT share | at most 35% of cells | 8.0% | 8.7% | `make cell_mix` |
 | Clock tree | core_clk skew at most 60 ps at SS, extracted | 44.1 ps at SS, 37.2 ps at FF | 29.1 ps at SS, 25.1 ps at FF | `make clock_report CLOCK_STAGE=final` |
@@ -47,12 +47,12 @@ declared. The figures below name their runs:
 | Clock pin slew | at most 60 ps at TT | 32.0 ps | 40.5 ps | `make clock_report` |
 | Macro clock lead | 30 to 50 ps at FF (design review R10) | 34.3 to 41.3 ps on eight pins; tag RAM 0 at 19.0 ps (write) and 22.4 ps (read) (miss) | 39.3 to 47.8 ps on all ten pins, after the lead step | `make clock_report CLOCK_STAGE=final` |
 | Static IR drop | 3% per rail | 0.93% | 1.08% | signoff ir |
-| Routing | M2 to M7 signals, M8 and M9 power | no router marker after 17 passes, nor after the ECO stage's route of its split net; LVS and DRC pass | no router marker after 15 passes; LVS and DRC pass | signoff routing, drc, lvs |
+| Routing | M2 to M7 signals, M8 and M9 power | no router marker after 17 passes, nor after the ECO stage's route of its split nets; LVS and DRC pass | no router marker after 15 passes, nor after the ECO stage's route of its split nets; LVS and DRC pass | signoff routing, drc, lvs |
 | Electrical | Liberty's and the SDC's limits, a buffer at each port | no slew, capacitance or port miss at any corner (worst slew 0.310 ns against 0.32 ns at SS) | no slew, capacitance or port miss at any corner | signoff electrical |
 | Barred cells | none of the platform's and the project's barred masters | none (scan flops and clock gates aside) | none (scan flops and clock gates aside) | `make barred` |
 | Power |  | 79.1 mW on the workload (the macros' share is their stated power, an estimate) | 80.6 mW | signoff power |
 | Mutants | 26 of 30, and 14 of 20 in control | pass, 29 of 30 and 20 of 20; the mutant of a tag RAM write clock inverted survives | pass, 29 of 30 and 20 of 20; the mutant of a tag RAM write clock inverted survives | signoff mutants |
-| Coverage | 90% of lines and branches | pass, no exclusion (99.4%, 99.2%) | pass, no exclusion (99.5%, 99.2%) | signoff coverage |
+| Coverage | 90% of lines and branches | pass, no exclusion (99.6%, 99.4%) | pass, no exclusion (99.6%, 99.4%) | signoff coverage |
 
 The base's earlier layouts, on RTL `8806d73` before the reset mends, were signed off (runs `base_route_12` to
 `base_route_14`, SIGNOFF PASS with +5.1 ps of setup at SS and +4.2 ps of hold at FF); the masq revision's newest
@@ -76,14 +76,29 @@ the SID address words and event counters kept outside the register file, `runs/b
 F1 to F15), and the two reset mends of commit `ebf387c`.
 
 Closed:
+- Hold in clean rebuilds. Builds of commit `5b93542` on two other machines failed sign-off on one path at FF, -0.78
+  ps from `scan_in[3]` to a scan flop's SI pin in both modes, where this machine's rebuild (run `base_route_17`)
+  gave +1.6 ps, the figure of run `base_route_16`; the cause of the 2.4 ps between machines was not found. The
+  path's input buffer was already in RVT, so the ECO stage's Vt swaps could not slow it. The ECO stage's
+  rebuffering step now also puts a slow buffer (BUFx2 in RVT) beside the pin of every endpoint still under 5 ps of
+  hold slack whose setup slack is at least 60 ps (`flow/eco_rebuffer.tcl`, `mk/eco.mk`). In run `base_route_17` it
+  buffered that path and two others, and sign-off gives hold +5.8 ps at FF (+22.1 ps on the `scan_in[3]` path); in
+  run `masq_route_12` it buffered five, and hold is +5.2 ps.
+- Resets aimed at state that a reset elsewhere leaves idle (`doc/verification.rst`, Resets that meet a learn, a
+  write or a waiting command). `reset_core` sweeps a core reset over each cycle of one `AGE_INTERVAL` write and of
+  one learn, and `reset_ring` drops, by a ring reset, the request of a `ROW` that waits for restores held by
+  `net_tx`. With the bench before them, two one-line faults passed all twelve base runs: the reset of
+  `learn_pending` in `rsfp_hcache_tag` removed, and the move to `STATE_IDLE` in `rsfp_regs` when a static command
+  ends after its request has fallen removed. Each now fails one run in both revisions (`reset_core`: a learn
+  counted after the reset; `reset_ring`: the next access times out), and so does, in base, the reset of the access
+  state removed.
 - The global route stage's repairs build their buffer trees on CUGR's routes, and a net routed round the crowded
   north band through the south one got its buffers along the detour (runs `base_route_15` and `masq_route_10`).
   The stage now moves every repeater more than 10 um outside the box of its tree's pins back to that box before
   each route (`flow/detour_repeaters.tcl`). After the stage, 55 such repeaters are left in base and 79 in masq, all
   beside boxes over the macro row, against 759 and 744 before. With the ECO stage's
-  rebuffering step (`mk/eco.mk`), which split the one net left over the slew limit, the base revision is signed
-  off in run `base_route_16`: SIGNOFF PASS, setup +6.7 ps at SS and hold +1.6 ps at FF, and the project's scripts
-  pass.
+  rebuffering step (`mk/eco.mk`), which split the one net left over the slew limit, the base revision was signed
+  off in run `base_route_16` (setup +6.7 ps at SS, hold +1.6 ps at FF).
 - The two reset mends, each with a testbench run that fails on the RTL before it and passes after it, in both
   revisions (`reset_ring_edges` and `reset_core_closed`, `doc/verification.rst`). The ring reset run
   `reset_ring` now sends its access at the third `ring_clk` edge after the rise, and the interface note, integration
@@ -96,9 +111,9 @@ Closed:
   seen to fail on a copy with one `INVxp67`, `make barred-fault`). The final databases of both revisions hold no barred master.
 - CI runs both revisions: the masq patch is applied before any job (a patch that no longer applies exactly stops CI
   at once), and the masq revision's lock, design, bench, coverage, mutants and four-state check run beside the
-  base's. A rehearsal of `.ci/run` on a clean clone of commit `9ebe486` with an empty HOME passed in 15 min 46 s.
+  base's. A rehearsal of `.ci/run` on a clean clone of commit `847eac5` with an empty HOME passed in 15 min 53 s.
 - RTL of every unit at full size, with NUM_SIDS set to 4. The testbench and reference model pass in both revisions
-  (bench, coverage and mutants in sign-off's runs of `base_route_16` and `masq_route_11`).
+  (bench, coverage and mutants in sign-off's runs of `base_route_17` and `masq_route_12`).
 - Murphi models of the header cache (`make model`), the four-state reset check and the scan shift check.
 - The clock tree designed from the floorplan (`runs/base_clock_01.rst`): band trunks, one branch per band at each
   macro column, a gate at the head of each group, macro clock pins on their own buffers.
@@ -106,16 +121,17 @@ Closed:
   38,160.9 um2), and the global route's layer range that lets CUGR use M2 (`runs/base_groute_03.rst`).
 - The masq revision's rules, cycle tables and design review (rows C2 and Q1 to Q10), its reference model, the drop as
   `eco/masquerade/0001-masquerade.patch`, and its floorplan from the base's final database. `make compare_pins`
-  compares every pin of the two final databases. On the final databases of runs `base_route_16` and `masq_route_11` all 1,285 pins are equal, and sign-off's
+  compares every pin of the two final databases. On the final databases of runs `base_route_17` and `masq_route_12` all 1,285 pins are equal, and sign-off's
   `frozen` check passes.
 
 Open:
-- Masq setup at SS (run `masq_route_11`): -31.7 ps on 3 endpoints, from the port `net_rx_tvalid` through the input
+- Masq setup at SS (run `masq_route_12`): -30.6 ps on 3 endpoints, from the port `net_rx_tvalid` through the input
   skid's accept logic, two long-wire buffers and a fanout tree of five buffers to its 280 data flops, whose clock
-  arrives 50 ps before the port budget's reference register. This is the path of run `masq_route_10` (-29.2 ps),
-  which the return of repeaters on detours did not reach. Every gate and buffer on it is in SLVT after the ECO
-  stage, and the capture flop stays in LVT since scan flops are barred from repair. The masq revision is not signed
-  off (SIGNOFF OPEN, 28 checks passing), so release 1.0 is not declared.
+  arrives 50 ps before the port budget's reference register. This is the path of runs `masq_route_10` (-29.2 ps)
+  and `masq_route_11` (-31.7 ps), which the return of repeaters on detours did not reach. Every gate and buffer on
+  it is in SLVT after the ECO stage, and the capture flop stays in LVT since scan flops are barred from repair. The
+  masq revision is not signed off (SIGNOFF OPEN), so release 1.0 is not declared. Its build ran at six threads, and
+  `make signoff` builds it at eight, whose routes were not run here.
 - Base macro clock leads: tag RAM 0 at 19.0 ps (write) and 22.4 ps (read) at FF, under R10's 30 ps (28.1 and 29.8 ps in run
   `base_route_15`). Both buffers are BUFx12f in SLVT already, so the ECO stage's lead step cannot raise them; a
   stronger buffer or an earlier feed belongs to the tree's stage (`trim_macro_clocks` in `flow/cts_repair.tcl`).
@@ -126,10 +142,16 @@ Open:
 - The ECO stage's own repair is by Vt swaps only. Its full path (buffers, resizing and rerouting, `ECO_REPAIR=full`)
   fails (`runs/base_route_06.rst`), and upsizing in place for slew (`ECO_UPSIZE=1`) is off; in a trial on run
   `base_route_16` it found no stronger driver that mended net9434. The rebuffering step's route restarts in a new
-  process after DRT-1231 (once in run `base_route_16`, on a scan enable pin it had not touched); the detailed route
+  process after DRT-1231 (once in runs `base_route_16` and `base_route_17`, on a scan enable pin it had not
+  touched); the detailed route
   stage's own restarts (`flow/route_retry.tcl`) run in the same session, which in run `masq_route_09` kept a stopped
   attempt's markers until a round in a session of its own.
 - The mutant of a tag RAM write clock inverted survives, as `doc/verification.rst` explains.
+- The reset sweeps of `reset_core` and the held `ROW` of `reset_ring` aim at cycles read off the current RTL; no
+  check in the bench tells when a later RTL moves those cycles out of the sweeps' windows
+  (`doc/verification.rst`).
+- The 2.4 ps between this machine's base build and two others' on the `scan_in[3]` path is not explained; the ECO
+  stage's 5 ps hold margin covers it on the paths it buffers, and sign-off on another machine was not run here.
 - Cache scenario C3 does not always meet both keys in one set: at seed 1 its flow is learned into way 1, since a
   flow of interface 40 holds way 0 of set 3, and the `BEGIN` of C3's static write removes it. The `headers` run's
   learns of a static key set that case up on every seed (`doc/verification.rst`).
@@ -201,7 +223,9 @@ entries beside it (run `masq_route_07`), and `mk/masq_route.mk` gives its global
 the last incremental route (`flow/global_route_masq.tcl`, up to `GRT_SLEW_ROUNDS`). In both revisions `mk/eco.mk`
 adds two steps after the ECO stage's Vt repair: `eco_lead` (macro clock leads by Vt swaps, within R10's window less
 `ECO_LEAD_MARGIN` ps) and `eco_rebuffer`, which puts a buffer halfway along each net still over the slew limit and
-routes the split nets while every other net keeps its wires. The stage keeps `13_eco_vt.odb`, `13_eco_lead.odb` and
+a slow buffer (`ECO_HOLD_BUFFER_CELL`) beside each endpoint pin still under `ECO_HOLD_BUFFER_MARGIN` ps of hold
+slack where setup has `ECO_HOLD_BUFFER_SETUP` ps to spare, and routes the split nets while every other net keeps its
+wires. The stage keeps `13_eco_vt.odb`, `13_eco_lead.odb` and
 `13_eco_rebuffered.odb`.
 `TRIAL_ADJUSTMENT` routes a trial with one share held back on M2 to M7 in place of the flow's shares by layer. Set `REVISION` to choose the revision. The full sign-off run is
 `signoff run signoff/recanati_sfp.toml -D revision=base`.
