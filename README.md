@@ -111,7 +111,7 @@ Closed:
   seen to fail on a copy with one `INVxp67`, `make barred-fault`). The final databases of both revisions hold no barred master.
 - CI runs both revisions: the masq patch is applied before any job (a patch that no longer applies exactly stops CI
   at once), and the masq revision's lock, design, bench, coverage, mutants and four-state check run beside the
-  base's. A rehearsal of `.ci/run` on a clean clone of commit `847eac5` with an empty HOME passed in 15 min 53 s.
+  base's. A rehearsal of `.ci/run` on a clean clone of commit `03ba8df` with an empty HOME passed in 17 min 27 s (and on `847eac5`, the last commit that changed code, in 15 min 53 s).
 - RTL of every unit at full size, with NUM_SIDS set to 4. The testbench and reference model pass in both revisions
   (bench, coverage and mutants in sign-off's runs of `base_route_17` and `masq_route_12`).
 - Murphi models of the header cache (`make model`), the four-state reset check and the scan shift check.
